@@ -1,0 +1,340 @@
+..  ===========================================================================
+..  interface.rst  Ports, stream formats and registers of the engine
+..  ===========================================================================
+
+===============================
+Precoder Engine Interface
+===============================
+
+1 Overview
+==========
+
+The engine takes Type II port-selection reports and beam-table loads on two
+64-bit AXI4-Stream inputs and returns one 64-antenna precoder per layer and
+frequency unit on a 32-bit AXI4-Stream output. An AXI4-Lite slave on
+``ctrl_clk`` holds the status, event and interrupt registers. Every stream
+port is timed on ``core_clk``. Every input is registered next to its pin and
+every output is driven by a register, except ``m_axis_wgt_tready``, which
+enables the output register directly.
+
+2 Ports
+=======
+
+The ports are listed in the following table. Directions are seen from the
+engine.
+
+=======================  =====  ======  =========  ====================================
+Port                     Dir    Width   Clock      Function
+=======================  =====  ======  =========  ====================================
+``core_clk``             in     1                  core clock, 1105.92 MHz
+``core_rst_n``           in     1                  core reset, active low
+``ctrl_clk``             in     1                  control clock, 552.96 MHz
+``ctrl_rst_n``           in     1                  control reset, active low
+``s_axis_rpt_tdata``     in     64      core_clk   report beat
+``s_axis_rpt_tuser``     in     1       core_clk   start of report
+``s_axis_rpt_tlast``     in     1       core_clk   last beat of report
+``s_axis_rpt_tvalid``    in     1       core_clk   beat valid
+``s_axis_rpt_tready``    out    1       core_clk   beat accepted
+``s_axis_tbl_tdata``     in     64      core_clk   table-load beat
+``s_axis_tbl_tuser``     in     1       core_clk   start of load
+``s_axis_tbl_tlast``     in     1       core_clk   last beat of load
+``s_axis_tbl_tvalid``    in     1       core_clk   beat valid
+``s_axis_tbl_tready``    out    1       core_clk   beat accepted
+``m_axis_wgt_tdata``     out    32      core_clk   weight, I in 15:0, Q in 31:16
+``m_axis_wgt_tuser``     out    8       core_clk   layer in 1:0, unit in 7:2
+``m_axis_wgt_tlast``     out    1       core_clk   last weight of report
+``m_axis_wgt_tvalid``    out    1       core_clk   weight valid
+``m_axis_wgt_tready``    in     1       core_clk   weight accepted
+``s_axil_aw*``           in     12+1    ctrl_clk   write address, ``awready`` out
+``s_axil_w*``            in     32+4+1  ctrl_clk   write data and strobes, ``wready`` out
+``s_axil_b*``            out    2+1     ctrl_clk   write response, ``bready`` in
+``s_axil_ar*``           in     12+1    ctrl_clk   read address, ``arready`` out
+``s_axil_r*``            out    32+2+1  ctrl_clk   read data and response, ``rready`` in
+``irq``                  out    1       ctrl_clk   interrupt, active high level
+``scan_en``              in     1                  scan shift enable
+``test_mode``            in     1                  test mode, opens clock gates
+``scan_in``              in     8                  scan chain inputs
+``scan_out``             out    8                  scan chain outputs
+=======================  =====  ======  =========  ====================================
+
+The AXI4-Lite slave has no PROT signals and ignores the low two address bits.
+
+3 Reports
+=========
+
+3.1 Beat layout
+---------------
+
+A report is 4 + 4L beats long, where L is its number of layers. The first
+beat has ``s_axis_rpt_tuser`` set and the last has ``s_axis_rpt_tlast`` set.
+Reserved bits are ignored. The header beats are laid out as follows.
+
+====  =======  ==================================================================
+Beat  Bits     Field
+====  =======  ==================================================================
+0     1:0      table select
+0     3:2      number of layers minus one (L = 1 to 4)
+0     9:4      N3, the number of frequency units (1 to 38)
+0     47:16    port bitmap, bit p for port p (1 to 8 ports)
+0     55:48    number of bases minus one, two bits per layer (layer l at 2l+1:2l)
+1     63:0     basis indices of layers 0 and 1
+2     63:0     basis indices of layers 2 and 3
+3     31:0     reference amplitude codes, four bits per layer and polarization
+====  =======  ==================================================================
+
+In beats 1 and 2, basis m of layer l is the byte at bits 8j+5:8j of beat
+1 + (l div 2), with j = 4 (l mod 2) + m. Bits 8j+7:8j+6 are reserved. In beat 3,
+the reference amplitude code of layer l and polarization q is at bits
+8l+4q+3:8l+4q. Polarization 0 holds ports 0 to 15 and polarization 1 holds
+ports 16 to 31.
+
+Beats 4 to 3 + 4L carry the coefficients, four beats per layer in layer order.
+The selected ports are numbered k = 0 to 7 in ascending port number. The
+coefficient of layer l, selected port k and basis m is byte 4 (k mod 2) + m of
+beat 4 + 4l + (k div 2), and contains the fields below.
+
+=====  ==========================================================
+Bits   Field
+=====  ==========================================================
+2:0    differential amplitude code (0 to 7)
+6:3    phase code (16-PSK, 0 to 15)
+7      non-zero, where clear the coefficient is zero
+=====  ==========================================================
+
+Bytes for k at or above the number of selected ports, and for m at or above
+the layer's number of bases, are ignored and taken as zero coefficients.
+
+Coefficients arrive in ascending port number. Where the UE's port window
+wraps (four ports from port 14 are 14, 15, 0 and 1), the UCI decoder must
+reorder them, because the bitmap alone cannot tell the engine the UE's order.
+
+3.2 Range and length rules
+--------------------------
+
+A report that breaks a rule below is dropped whole. The first rule found
+decides the event flag, and the drop counter advances by one.
+
+===================================================  ==================
+Rule                                                 Event on breach
+===================================================  ==================
+N3 from 1 to 38                                      ``RANGE``
+1 to 8 ports, and at most one port in each bank      ``RANGE``
+every used basis index below N3                      ``RANGE``
+every reference amplitude code of a used layer       ``RANGE``
+not 0
+the selected table holds a complete load             ``TABLE``
+exactly 4 + 4L beats, ``tlast`` on the last only     ``LENGTH``
+===================================================  ==================
+
+Port p lies in bank (p mod 4) + 4 (p div 16), so a bitmap with two ports in one
+bank is a range error. Every codebook-legal window of at most four consecutive
+ports modulo 16 in each polarization uses one port per bank. A 12-port
+resource is not served, because its wrapped windows fall twice in one bank.
+
+A beat with ``tuser`` set always starts a new report. A report still open at
+that beat is dropped as a ``LENGTH`` error. A beat without ``tuser`` outside a
+report is discarded and sets ``FRAMING``. After a report whose length is
+wrong, beats are discarded until ``tlast`` or until a beat with ``tuser``.
+After a core reset, beats are discarded until one with ``tuser`` arrives, so
+the rest of a report interrupted by the reset is never taken as a new one.
+
+4 Table loads
+=============
+
+A load writes one whole table: a header beat with ``s_axis_tbl_tuser`` set,
+whose bits 1:0 select the table, then 512 data beats, the last with
+``s_axis_tbl_tlast``. Data beat i (from 0) carries row r = i mod 16 of port
+p = i div 16. Weight w of the row, for antenna 4r + w, is at bits 16w+15:16w,
+with I at 16w+7:16w and Q at 16w+15:16w+8, both in two's complement.
+
+Each data beat writes one row of one bank at address
+{table, slot, row}, where the bank is (p mod 4) + 4 (p div 16) and the slot is
+(p div 4) mod 4.
+
+A table is valid only after a load of exactly 513 beats. A load that ends
+early, runs past 513 beats without ``tlast``, or meets a beat with ``tuser``
+before its end leaves the table invalid and sets ``LOAD_ERROR``. A table is
+also invalid after a core reset, because a reset can cut a load short. A
+report that selects an invalid table is dropped with ``TABLE``. A beat without
+``tuser`` outside a load is discarded and sets ``LOAD_ERROR`` without counting
+a failed load. After a failed load, beats are discarded until ``tlast`` or a
+beat with ``tuser``, and after a core reset until a beat with ``tuser``.
+
+5 Weights out
+=============
+
+Weights leave in order of frequency unit, then layer, then antenna 0 to 63.
+``tdata`` holds I in bits 15:0 and Q in bits 31:16, ``tuser`` holds the layer in
+bits 1:0 and the unit in bits 7:2, and ``tlast`` marks antenna 63 of the last
+layer of the last unit. A report of L layers and N3 units gives 64 L N3
+weights. The output follows AXI4-Stream: ``tvalid`` stays high and ``tdata``
+stays stable until ``tready`` is seen high.
+
+The first weight of a report leaves once its first set has passed the
+coefficient path, which takes up to 64 cycles in each of its stages. With ``tready`` held high and reports back to back, one weight
+leaves in every cycle and a report of four layers and 38 units takes 9,728
+cycles from the last weight of the report before it.
+
+6 Requests that meet
+====================
+
+The outcome of every meeting on one resource is listed below.
+
+===============================================  =======================================================
+Meeting                                          Outcome
+===============================================  =======================================================
+report header and a running load on one table    the report waits until the load ends, then reads the
+                                                 new weights or is dropped with ``TABLE`` if the load
+                                                 failed
+load header and a report that holds the table    the load waits until every report that holds the table
+                                                 has issued its last bank read
+load waiting, then a report for that table       the load takes the table first, the report then waits
+reports and loads on different tables            independent, in any order
+load beat and a read slot on one bank            the read wins; a load beat is written in a cycle with no
+                                                 read, so loads take up to three beats in four while a
+                                                 report runs, and every cycle otherwise
+AXI4-Lite read and write in one cycle            both are taken; the read returns the value from before
+                                                 the write
+two writes, or two reads                         taken one at a time; each response comes before the
+                                                 next request is accepted
+clear of an event bit and a new event            the event wins, so the bit stays set
+clear of a counter and a new count               the counter restarts at one
+core reset during a report or load transfer      see section 8
+control reset during a register access           see section 8
+===============================================  =======================================================
+
+A report holds its table from the cycle its header is accepted until it has
+issued its last bank read, or until it is dropped. A dropped report leaves
+the table as it was.
+
+7 Registers
+===========
+
+7.1 Map
+-------
+
+The registers are 32 bits wide at 4-byte steps. An access to an unlisted
+address returns ``SLVERR`` with read data 0 and changes nothing. Writes to
+read-only registers are ignored with ``OKAY``. ``wstrb`` is ignored, and every
+write writes the whole register.
+
+=======  ===================  ======  ========  =============================================
+Offset   Name                 Access  Domain    Content
+=======  ===================  ======  ========  =============================================
+0x000    ``ID``               RO      control   0x50524543
+0x004    ``STATUS``           RO      core      3:0 table valid, 7:4 table loading, 8 busy
+0x008    ``EVENTS``           RW1C    core      event flags, see 7.2
+0x00C    ``IRQ_ENABLE``       RW      control   7:0 interrupt enable per event
+0x010    ``REPORT_COUNT``     RO      core      15:0 reports completed
+0x014    ``DROP_COUNT``       RO      core      15:0 reports dropped
+0x018    ``FLOOR_COUNT``      RO      core      15:0 sets below the power floor
+0x01C    ``LOAD_COUNT``       RO      core      15:0 loads completed
+0x020    ``LOAD_ERROR_COUNT`` RO      core      15:0 loads failed
+0x024    ``COUNT_CLEAR``      WO      control   bit n clears counter n, in the order above
+                                                (bit 0 ``REPORT_COUNT`` to bit 4
+                                                ``LOAD_ERROR_COUNT``); reads as 0
+=======  ===================  ======  ========  =============================================
+
+Counters saturate at 0xFFFF. Every register and field resets to 0 except
+``ID``.
+
+7.2 Events
+----------
+
+The event bits are listed in the following table. Writing 1 clears a bit and
+writing 0 leaves it.
+
+===  ===============  ==================================================
+Bit  Name             Set when
+===  ===============  ==================================================
+0    ``DONE``         the last weight of a report leaves
+1    ``RANGE``        a report is dropped for a range error
+2    ``LENGTH``       a report is dropped for a length error
+3    ``TABLE``        a report is dropped for an invalid table
+4    ``FRAMING``      a report beat is discarded outside a report
+5    ``LOAD_DONE``    a load completes and its table becomes valid
+6    ``LOAD_ERROR``   a load fails
+7    ``FLOOR``        a set's power is below the floor
+===  ===============  ==================================================
+
+``irq`` is high while any event bit is set whose enable bit is set. It is a
+register on ``ctrl_clk``, so it follows a change of the event bits within two
+``ctrl_clk`` cycles.
+
+8 Clocks, resets and crossings
+==============================
+
+8.1 Clocks
+----------
+
+``ctrl_clk`` is divided by two from the source of ``core_clk`` and their rising
+edges are aligned at the ports. Every path between the domains is timed as a
+single-cycle ``core_clk`` path, so no synchronizer stands between them. The
+SoC must keep the skew between the two clock ports within 10 ps, and the
+engine's constraints add that figure to the uncertainty between the clocks.
+
+8.2 Resets
+----------
+
+Each domain has its own active-low reset, asserted and released through a
+two-stage synchronizer. Let edge E0 be the rising edge of the domain's clock
+at which the synchronizer's output first shows the port low. At E1 every
+ready and valid output of the domain is cleared, and at E2 every other
+register with a reset takes its reset value. The domain is in reset from E2,
+and since the readies are already low, no handshake completes from E2 on.
+Release is the same, delayed by one edge: readies may rise after the first
+edge at which the synchronizer shows the port high, and the domain leaves
+reset at the next edge. Each clock keeps running throughout, and every clock
+gate is open while its domain is in reset.
+
+The minimum length of each reset is four cycles of its own clock with the
+port low, which gives the synchronizer two clean samples and the domain two
+edges in reset. A shorter pulse may or may not be seen.
+
+A core reset alone does the following: it clears the report parser, both
+report buffers, the coefficient pipeline, the weight pipeline and the skid
+FIFO, marks every table invalid, and clears every event flag and counter. The
+SRAM contents are kept but can only be used after a new load. The control
+domain keeps running, ``IRQ_ENABLE`` keeps its value, and reads return the
+cleared values. ``irq`` falls because the event bits are clear.
+
+A control reset alone clears ``IRQ_ENABLE``, any pending counter clear and
+the AXI4-Lite slave, which drops a transaction in flight without a response.
+``irq`` falls. The core domain keeps running, with its events, counters,
+tables and traffic unchanged.
+
+8.3 Crossing signals
+--------------------
+
+Every signal that crosses between the domains follows one of the rules below.
+
+==========================  =====================  ===========================================
+Signal                      Direction              Rule
+==========================  =====================  ===========================================
+event flags, counters,      core to control        levels, read directly; a read returns the
+table state, busy                                  value at the ``ctrl_clk`` edge that takes it
+event clear mask            control to core        held for exactly one ``ctrl_clk`` cycle;
+                                                   acted on once, at its first ``core_clk``
+                                                   edge
+counter clear mask          control to core        the same as the event clear mask
+==========================  =====================  ===========================================
+
+A clear lasts one ``ctrl_clk`` cycle, which is two ``core_clk`` cycles, and the
+core domain acts on its first cycle only, so an event in the second cycle is
+kept. Two writes are always at least two ``ctrl_clk`` cycles apart, because a
+write is answered before the next is accepted, so every clear mask returns to
+zero between writes.
+
+9 Integration notes
+===================
+
+The output's latency from the bank read to the output register is fixed at
+nine ``core_clk`` cycles for every weight read while ``m_axis_wgt_tready`` is
+high and the skid FIFO is empty. The weight applier can schedule against that
+figure. After a stall, reads resume only once the skid FIFO has drained, so
+that later weights again take the direct path.
+
+The clock ports must be driven from one divider, with the port-to-port skew
+given in 8.1. The streams keep AXI4-Stream rules across a reset of the engine:
+a source that is not reset may hold its beat valid through the engine's
+reset, and the engine resynchronizes on ``tuser``.

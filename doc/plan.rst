@@ -1,0 +1,306 @@
+..  ===========================================================================
+..  plan.rst  Specification of the precoder engine
+..  ===========================================================================
+
+==================================
+Precoder Engine Specification
+==================================
+
+1 Design
+========
+
+The precoder engine rebuilds the 64-antenna precoder of every layer and
+frequency unit from a Type II port-selection CSI report. One engine serves one
+carrier of a 64-antenna massive-MIMO radio, and the SoC carries four. The
+engine is one flat ASAP7 hard macro, ``precoder_engine``, of about 50,000
+standard cells and eight 256x64 SRAMs, closed at 1105.92 MHz at the slow
+corner (SS, 0.63 V, 100 C).
+
+For each frequency unit t, layer l and antenna a the engine computes
+
+.. code-block:: text
+
+    W[l,t,a] = sum over lanes k of  b_k[a] * c[l,k,t]
+
+where b_k is the stored beam weight vector of the k-th selected port and
+c[l,k,t] is its normalized combining coefficient. The coefficient path forms
+c once per set, a set being one layer of one unit. The weight path then
+streams the 64 antennas of the set at one weight per cycle. Ports, stream
+formats and registers are given in the Precoder Engine Interface.
+
+2 Targets
+=========
+
+The targets of the block are listed in the following table.
+
+===================================  ==========================================
+Target                               Value
+===================================  ==========================================
+core clock                           1105.92 MHz (904.225 ps)
+control clock                        552.96 MHz (1808.45 ps)
+corners                              SS 0.63 V 100 C for setup and hold, FF for
+                                     hold, 5% OCV
+uncertainty                          30 ps setup, 8 ps hold
+scan shift                           100 MHz on both clocks
+throughput                           one weight per cycle, 9,728 cycles for a
+                                     report of four layers and 38 units
+latency, bank read to output         at most 9 cycles for every weight
+register
+utilization                          48% at the first placement
+aspect                               1.0 to 1.25
+signal layers                        M1 to M7, M8 and M9 for power only
+SLVT share                           at most 28% of cells
+static IR drop                       at most 3% per rail, 4 mW per SRAM
+===================================  ==========================================
+
+3 Arithmetic
+============
+
+3.1 Formats
+-----------
+
+Every value is two's complement fixed point unless it is marked unsigned.
+Every narrowing rounds half to even (RHE), and only the output saturates.
+RHE(x / 2^s) is the integer nearest to x / 2^s, and the even one of the two
+at a tie. The formats are listed in the following table.
+
+================================  ========  ===========  ======================
+Value                             Width     Scale (1.0)  Range
+================================  ========  ===========  ======================
+beam weight b, I and Q            8         128          -128 to 127
+amplitude A                       12, uns.  2048         0 to 2048
+sine table S                      11, uns.  2047         0 to 2047
+combined coefficient y, I and Q   16        4096         -16376 to 16376
+set power P                       32, uns.  2^24         0 to 2^32 - 1
+normalized coefficient c          12        1024         -2047 to 2047
+lane product                      21        2^17
+lane sum                          24        2^17
+weight out, I and Q               16        8192         -32768 to 32767
+================================  ========  ===========  ======================
+
+3.2 Coefficient amplitude and phase
+-----------------------------------
+
+A coefficient of layer l, selected port k and basis m with its non-zero bit
+set has the exponent
+
+.. code-block:: text
+
+    e = (15 - kr) + 2 * (7 - kd)        0 <= e <= 28
+
+where kr is the reference amplitude code of the port's polarization in layer
+l and kd is the differential amplitude code. Its amplitude is A = AMP[e], with
+AMP[e] = RHE(2048 * 2^(-e/4)), so that the reference amplitude is
+2^(-(15-kr)/4) and the differential amplitude is 2^(-(7-kd)/2), as the NR
+tables give them. A coefficient whose non-zero bit is clear has A = 0.
+
+3.3 Frequency-basis expansion
+-----------------------------
+
+For unit t and a basis of index n, the DFT phase is
+
+.. code-block:: text
+
+    j     = (t * n) mod N3
+    alpha = round(1024 * j / N3)        (no ties occur for N3 <= 38)
+
+and the coefficient's total angle is theta = (alpha + 64 * phi) mod 1024, in
+units of 2 pi / 1024, where phi is its phase code. The quarter-wave table
+S[i] = RHE(2047 * sin(pi * i / 512)) holds 257 entries, i = 0 to 256. With
+quadrant q = theta div 256 and offset o = theta mod 256,
+
+.. code-block:: text
+
+    sin(theta) = S[o], S[256 - o], -S[o], -S[256 - o]      for q = 0, 1, 2, 3
+    cos(theta) = sin((theta + 256) mod 1024)
+
+The combined coefficient of port k is summed exactly over the layer's bases
+and narrowed once:
+
+.. code-block:: text
+
+    yI[k] = RHE( sum over m of A[k,m] * cos(theta[k,m]) / 2^10 )
+    yQ[k] = RHE( sum over m of A[k,m] * sin(theta[k,m]) / 2^10 )
+
+3.4 Normalization
+-----------------
+
+The power of a set is P = sum over k of yI[k]^2 + yQ[k]^2, exact in 32 bits.
+A set with P below the power floor of 256 gives zero coefficients, so its 64
+weights are zero, and sets the ``FLOOR`` event. The floor lies far below the
+weakest single coefficient (amplitude 2^-7, P of about 1,000) and above the
+few LSBs that rounding leaves when coefficients cancel (one port, N3 = 2,
+bases 0 and 1 at equal amplitude and phase, unit 1).
+
+Otherwise the power is normalized by an even shift, and its reciprocal
+square root is taken exactly:
+
+.. code-block:: text
+
+    s2    = the largest even shift with P * 2^s2 < 2^32,  s2 = 2 * h
+    Pn    = P * 2^s2                              2^30 <= Pn < 2^32
+    r     = floor( sqrt( floor(2^62 / Pn) ) )
+    R     = (r + 1) div 2                         2^14 <= R <= 2^15
+    cI[k] = RHE( yI[k] * R / 2^(20 - h) )
+    cQ[k] = RHE( yQ[k] * R / 2^(20 - h) )
+
+R is 2^30 / sqrt(Pn) rounded to nearest, and no tie can occur in its range.
+A one-port set with full power gives c = 1024, which is 1.0, so c keeps 10
+fraction bits. Because |y[k]| never exceeds sqrt(P), |c| stays at or below
+1025 and c needs no saturation.
+
+3.5 Weights
+-----------
+
+For antenna a, with b_k[a] the weight of the k-th selected port:
+
+.. code-block:: text
+
+    pI[k] = bI * cI - bQ * cQ            pQ[k] = bI * cQ + bQ * cI
+    sI    = sum over k of pI[k]          sQ    = sum over k of pQ[k]
+    wI    = SAT16( RHE(sI / 2^4) )       wQ    = SAT16( RHE(sQ / 2^4) )
+
+Lanes whose port is not selected have c = 0. SAT16 clamps to -32768 to 32767.
+
+4 Data flow
+===========
+
+4.1 Coefficient path
+--------------------
+
+The report parser checks each report beat and writes it into the free
+buffer of the coefficient store. The store holds two reports, one being
+expanded and one waiting, so the first set of the next report is ready when
+the last set of the current one ends. Sets are formed in order of unit, then
+layer.
+
+The coefficient path has three stages of one set each, and each stage has 64
+cycles per set. The basis expansion performs up to 32 multiply-accumulates
+per set (eight ports, four bases) on one time-shared multiplier of the
+amplitude by the unit phasor. The normalizer sums the power, takes the
+reciprocal square root bit by bit (17 steps of shifts and adds) and scales
+the 16 coefficient components on one time-shared multiplier. The coefficient
+register at the MAC array is double-buffered and switches at the set
+boundary.
+
+4.2 Banks
+---------
+
+Eight single-port ``fakeram_256x64`` banks hold the four tables. Port p of a
+table lies in bank (p mod 4) + 4 (p div 16) and slot (p div 4) mod 4. The bank
+address is {table, slot, row}, and row r holds antennas 4r to 4r+3. Every
+codebook-legal selection therefore reads one port per bank, and all banks
+read the same row in one cycle of every four. A load beat is written in any
+cycle without a read, so loads use the free slots while a report runs. The
+SRAM's Liberty view is typical only, so timing derates it by 10% and every
+figure that rests on it is an estimate.
+
+4.3 Weight path
+---------------
+
+The weight path is timed from the rising edge that clocks a bank read (edge
+0). The stages are listed in the following table.
+
+=======  ===========  ========================================================
+Edge     Stage        Content
+=======  ===========  ========================================================
+0        bank read    address and ``ce_in`` at the eight banks
+1        capture      512 bits from the banks, registered at the center
+2        crossbar     8:1 row select per lane, held for four cycles
+3        products     antenna select, Booth recoding, 8x12 complex partial
+                      products, carry-save
+4        compress     lane products compressed and summed across lanes,
+                      carry-save
+5        tree         tree completed and carry-propagate add
+6 to 9   output       rounding, saturation and output register, for antennas
+                      0 to 3 of the row
+=======  ===========  ========================================================
+
+Antenna w of a row (w = 0 to 3) passes the products stage at edge 3 + w and
+reaches the output register at edge 6 + w, so the fourth weight of a row
+arrives at edge 9, within the latency limit of 9 cycles.
+
+With ``m_axis_wgt_tready`` low the output register holds, and weights in
+flight land in a 16-entry skid FIFO. The read scheduler issues a read only
+while the skid FIFO is empty and at least four output credits are free. At
+most 12 weights can be in flight when a read is issued, so the FIFO never
+overflows. The latency limit applies to every weight read while
+``m_axis_wgt_tready`` is high and the FIFO is empty.
+
+4.4 Lanes
+---------
+
+``MAC_LANES`` is 8. A build with 4 lanes reads each row twice, each read
+serving two antennas in two passes (selected ports 0 to 3, then 4 to 7), and
+adds the first pass in carry-save into the compress stage of the second. It
+meets the latency limit but halves the rate, so a report of four layers and
+38 units takes 19,456 cycles and misses the throughput target. Eight lanes is
+the shipped value.
+
+5 Clocks and resets
+===================
+
+``core_clk`` clocks every unit but the register file, and ``ctrl_clk`` clocks
+the AXI4-Lite slave and its registers. Both come from one SoC source, their
+rising edges are aligned at the ports, and every path between them is timed
+as a single-cycle ``core_clk`` path. Both trees are balanced to one insertion
+delay. The reset sequence, its minimum length and the effect of each reset
+alone are given in the Precoder Engine Interface, section 8.
+
+Registers are clock-gated by group: the report buffers, the coefficient
+stages, the weight pipeline when idle, and each register group of the
+register file. Every gate is open while its domain is in reset. In
+``scan_shift``, ``test_mode`` opens every gate and bypasses both reset
+synchronizers. Every flip-flop is a scan flop, in eight chains, each within
+one clock domain.
+
+6 Floorplan
+===========
+
+The floorplan follows the data flow from the west and north to the east.
+
+====================  ==========================================================
+Region                Content
+====================  ==========================================================
+north row             banks 0 to 3, in two facing pairs (MY and R0) with a pin
+                      channel between each pair
+south row             banks 4 to 7, the same, flipped (MX and R180) so that
+                      ``rd_out`` faces the middle band
+middle band, west     register file, report input stage, parser, store, basis
+                      expansion, normalizer
+middle band, center   capture registers, crossbar, MAC lanes, adder tree, read
+                      scheduler
+middle band, east     output stage, with the output register near the east pins
+north center          table-load ingress and the write bus into the channels
+====================  ==========================================================
+
+The outline is set by area: (cell area + 5,618 um2 of SRAM) / 0.48, near square
+with an aspect from 1.0 to 1.25, from the cell area at the first placement with
+scan flops. Pins are placed at the edges given in the interface, on M4 and M6
+at the west and east and on M5 at the north and south.
+
+The grid has M1 rails, M5 and M6 straps over the logic and the banks, M7
+straps, and an M8 and M9 mesh with the supply pins on M9. The M7 straps are
+needed because M6 and M8 are both horizontal, and their tracks are counted out
+of the M7 signal budget.
+
+7 Budgets
+=========
+
+The main budgets at the slow corner are listed below. The SRAM figures rest on
+its typical view and are estimates.
+
+======================================  ==========  ===========================
+Path                                    Budget      Derivation
+======================================  ==========  ===========================
+bank read to center capture             874 ps      904 - 30 uncertainty; SRAM
+                                                    218 ps + 10% and the wire
+                                                    to the center
+report input to first register          467 ps      904 - 407 - 30
+table-load input to first register      512 ps      904 - 362 - 30
+output register to weight port          558 ps      904 - 316 - 30
+control ports                           874 ps      1808 - 904 - 30
+======================================  ==========  ===========================
+
+The core area is about (cell area + 5,618 um2) / 0.48, which is near 24,200 um2
+or 156 um square for 6,000 um2 of cells.
