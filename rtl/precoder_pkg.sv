@@ -8,11 +8,7 @@ package precoder_pkg;
   localparam int MAC_LANES  = 8;
   localparam int BANKS      = 8;
   localparam int LANES      = 8;
-  localparam int PORTS      = 32;
-  localparam int MAX_LAYERS = 4;
-  localparam int MAX_BASES  = 4;
   localparam int MAX_N3     = 38;
-  localparam int ANTENNAS   = 64;
   localparam int ROWS       = 16;
 
   // Number formats
