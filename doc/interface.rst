@@ -14,8 +14,10 @@ The engine takes Type II port-selection reports and beam-table loads on two
 frequency unit on a 32-bit AXI4-Stream output. An AXI4-Lite slave on
 ``ctrl_clk`` holds the status, event and interrupt registers. Every stream
 port is timed on ``core_clk``. Every input is registered next to its pin and
-every output is driven by a register, except ``m_axis_wgt_tready``, which
-enables the output register directly.
+every output is driven by a register. Three ready inputs reach their
+registers through a gate: ``m_axis_wgt_tready`` enables the output register,
+and ``s_axil_bready`` and ``s_axil_rready`` clear the response valids, since
+a registered ready would let one response be taken twice.
 
 2 Ports
 =======
@@ -111,8 +113,13 @@ reorder them, because the bitmap alone cannot tell the engine the UE's order.
 3.2 Range and length rules
 --------------------------
 
-A report that breaks a rule below is dropped whole. The first rule found
-decides the event flag, and the drop counter advances by one.
+A report that breaks a rule below is dropped whole, and the drop counter
+advances by one. The first rule found decides the event flag. Rules are
+taken in the order in which their beats arrive, and in the order of the
+table within one beat. The table is checked once beat 3 has passed the range
+rules, so a report that also breaks a range rule in beats 0 to 3 gives
+``RANGE``. A report cut short by ``tlast`` or ``tuser`` gives ``LENGTH`` unless a
+range rule failed on the beats that did arrive.
 
 ===================================================  ==================
 Rule                                                 Event on breach
@@ -133,10 +140,10 @@ resource is not served, because its wrapped windows fall twice in one bank.
 
 A beat with ``tuser`` set always starts a new report. A report still open at
 that beat is dropped as a ``LENGTH`` error. A beat without ``tuser`` outside a
-report is discarded and sets ``FRAMING``. After a report whose length is
-wrong, beats are discarded until ``tlast`` or until a beat with ``tuser``.
-After a core reset, beats are discarded until one with ``tuser`` arrives, so
-the rest of a report interrupted by the reset is never taken as a new one.
+report is discarded and sets ``FRAMING``. After a dropped report, beats are
+discarded quietly until ``tlast`` or a beat with ``tuser``. After a core reset,
+beats are discarded quietly until one with ``tuser`` arrives, so the rest of a
+report interrupted by the reset is never taken as a new one.
 
 4 Table loads
 =============
@@ -157,8 +164,10 @@ before its end leaves the table invalid and sets ``LOAD_ERROR``. A table is
 also invalid after a core reset, because a reset can cut a load short. A
 report that selects an invalid table is dropped with ``TABLE``. A beat without
 ``tuser`` outside a load is discarded and sets ``LOAD_ERROR`` without counting
-a failed load. After a failed load, beats are discarded until ``tlast`` or a
-beat with ``tuser``, and after a core reset until a beat with ``tuser``.
+a failed load. After a failed load, beats are discarded quietly until
+``tlast`` or a beat with ``tuser``, and after a core reset until a beat with
+``tuser``. A load that must wait for the holders of its table takes no beat
+after its header until it has the table.
 
 5 Weights out
 =============
@@ -196,16 +205,20 @@ load beat and a read slot on one bank            the read wins; a load beat is w
 AXI4-Lite read and write in one cycle            both are taken; the read returns the value from before
                                                  the write
 two writes, or two reads                         taken one at a time; each response comes before the
-                                                 next request is accepted
+                                                 next request is accepted; a write whose handshake
+                                                 falls on the edge at which a control reset clears the
+                                                 readies changes nothing
 clear of an event bit and a new event            the event wins, so the bit stays set
 clear of a counter and a new count               the counter restarts at one
 core reset during a report or load transfer      see section 8
 control reset during a register access           see section 8
 ===============================================  =======================================================
 
-A report holds its table from the cycle its header is accepted until it has
-issued its last bank read, or until it is dropped. A dropped report leaves
-the table as it was.
+A report requests its table once beat 3 has passed the range rules and a
+store buffer is free, and holds it from the grant until it has issued its
+last bank read, or until it is dropped. A dropped report leaves the table as
+it was. The order of a report and a load on one table is the order of the
+report's request and the load's header.
 
 7 Registers
 ===========
