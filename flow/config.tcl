@@ -1,0 +1,89 @@
+# ==============================================================================
+# config.tcl  Layout settings of the engine by flow stage
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+
+set design_name    precoder_engine
+set platform_dir   $::env(FLOW_HOME)/platforms/asap7
+set func_sdc       constraints/precoder_engine_func.sdc
+
+# ------------------------------------------------------------------------------
+# Libraries and corners
+# ------------------------------------------------------------------------------
+
+set vt_flavors     {R L SL}
+set sram_cell      fakeram_256x64
+set tech_lef       $platform_dir/lef/asap7_tech_1x_201209.lef
+set sram_lef       $platform_dir/lef/$sram_cell.lef
+set sram_lib       $platform_dir/lib/NLDM/$sram_cell.lib
+
+# Setup and hold at SS, hold at FF as well
+set corners        {SS FF}
+
+# As in synthesis: flops without a scan twin, latches and the weak xp cells.
+# Scan flops stay free, so that repair can size them.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR* DHL* DLL*}
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+set site_name          asap7sc7p5t
+set core_margin        1.08
+set target_utilization 0.48
+set sram_area          5618
+set aspect_ratio       1.0
+
+# Frozen core in um (width height), from the first placement with scan
+# flops: (6,897 um2 of cells + 5,618 um2 of SRAM) / 0.48 = 26,072 um2, taken
+# as 161.46 um square (2,990 sites by 598 rows). Empty derives the core from
+# the netlist instead (floorplan.tcl).
+set core_size          {161.46 161.46}
+
+set tap_cell           TAPCELL_ASAP7_75t_R
+set tap_distance       25
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+set bank_halo          1.08
+set bank_channel       16.0
+set bank_center_gap    24.0
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+set pin_layers_side    {M4 M6}
+set pin_layers_end     {M5}
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+set power_net          VDD
+set ground_net         VSS
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+set scan_chains        8
+set scan_enable_port   scan_en
+set scan_in_port       scan_in
+set scan_out_port      scan_out
+set async_inputs       {core_rst_n ctrl_rst_n}
+
+# ------------------------------------------------------------------------------
+# Placement and routing
+# ------------------------------------------------------------------------------
+
+set place_density      0.60
+set route_layers       {M2 M7}
+# Hold margin in ps, and the largest share of SLVT cells
+set hold_margin        10
+set slvt_limit         0.28

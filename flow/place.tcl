@@ -1,0 +1,122 @@
+# ==============================================================================
+# place.tcl  Repair and detailed placement with the stitched chains
+# ==============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Port buffers and design rules
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+buffer_ports
+
+# test_mode stays under case analysis, which buffer_ports passes over
+insert_buffer -net [[$block findBTerm test_mode] getNet] -buffer_cell BUFx4_ASAP7_75t_R \
+  -buffer_name test_mode_buf -net_name test_mode_buffered
+
+# The scan enable fans out to every flop and gets its buffer tree here
+repair_design
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+check_constraints
+
+# Worst and total slack of each clock at SS
+proc report_clock_slack {file} {
+  set out [open $file w]
+  puts $out [format "%-9s %-5s %10s %12s %9s" clock check "WNS (ps)" "TNS (ps)" failing]
+  foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+    foreach {check delay} {setup max hold min} {
+      sta::with_output_to_variable text {
+        report_checks -path_group $clock -path_delay $delay -scenes SS -format end \
+          -group_path_count 100000 -digits 2
+      }
+      set slacks {}
+      foreach line [split $text "\n"] {
+        if {[regexp {\s(-?[0-9.]+) \((MET|VIOLATED)\)\s*$} $line -> slack]} {
+          lappend slacks $slack
+        }
+      }
+      set worst   [expr {[llength $slacks] ? [tcl::mathfunc::min {*}$slacks] : "none"}]
+      set failing [lmap slack $slacks { if {$slack < 0} { set slack } else continue }]
+      set total   [expr {[llength $failing] ? [tcl::mathop::+ {*}$failing] : 0.0}]
+      puts $out [format "%-9s %-5s %10s %12.2f %9d" $clock $check $worst $total [llength $failing]]
+    }
+  }
+  close $out
+}
+report_clock_slack $report_dir/place_clock_slack.rpt
+puts [read [set file [open $report_dir/place_clock_slack.rpt]]][close $file]
+
+report_checks -path_delay max -scenes SS -group_path_count 5 -fields {slew cap fanout} \
+                                        > $report_dir/place_setup_paths.rpt
+report_checks -path_delay min -scenes SS -group_path_count 5 \
+                                        > $report_dir/place_hold_paths.rpt
+report_checks -path_delay min -scenes FF -group_path_count 5 \
+                                        > $report_dir/place_hold_ff_paths.rpt
+report_design_area
+report_design_area                      > $report_dir/place_area.rpt
+
+# Static drop at SS with the timer's default activity, 4 mW for each bank
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set_pdnsim_inst_power -inst [$inst getName] -power 0.004 -corner SS
+  }
+}
+set supply 0.63
+set_pdnsim_net_voltage -net $power_net -voltage $supply
+set out [open $report_dir/place_ir.rpt w]
+foreach net [list $power_net $ground_net] {
+  analyze_power_grid -net $net -corner SS -voltage_file $report_dir/place_ir_$net.csv
+  set worst 0.0
+  set file [open $report_dir/place_ir_$net.csv]
+  gets $file
+  while {[gets $file line] >= 0} {
+    set volts [lindex [split $line ,] end]
+    set drop  [expr {$net eq $power_net ? $supply - $volts : $volts}]
+    set worst [expr {max($worst, $drop)}]
+  }
+  close $file
+  puts $out [format "%-4s worst static drop %5.1f mV, %4.2f%% of %.2f V" $net \
+               [expr {1000 * $worst}] [expr {100 * $worst / $supply}] $supply]
+}
+close $out
+
+# Threshold flavors, taps and end caps aside
+set flavors {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP}} continue
+  regexp {_ASAP7_75t_(\w+)$} [$master getName] -> flavor
+  dict incr flavors $flavor
+}
+set cells [tcl::mathop::+ {*}[dict values $flavors]]
+set out [open $report_dir/place_flavors.rpt w]
+dict for {flavor count} $flavors {
+  puts $out [format "%-3s %7d %6.2f%%" $flavor $count [expr {100.0 * $count / $cells}]]
+}
+close $out
+set slvt_share [expr {[dict exists $flavors SL] ? double([dict get $flavors SL]) / $cells : 0.0}]
+if {$slvt_share > $slvt_limit} {
+  error [format "SLVT holds %.1f%% of the cells, above %.0f%%" [expr {100 * $slvt_share}] [expr {100 * $slvt_limit}]]
+}
+
+save_stage
+write_verilog $stage_out.v
