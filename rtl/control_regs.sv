@@ -130,7 +130,9 @@ module control_regs (
   end
 
   always_ff @(posedge ctrl_clk) begin
-    if (s_axil_awready) begin
+    if (!ctrl_rst_port_n) begin
+      s_axil_bresp <= RESP_OKAY;
+    end else if (s_axil_awready) begin
       s_axil_bresp <= write_mapped ? RESP_OKAY : RESP_SLVERR;
     end
   end

@@ -143,7 +143,6 @@ module output_stage
   logic         next_valid;
   logic         out_load;
   logic         out_clk;
-  weight_word_t out_word;
 
   assign next_word  = skid_nonempty ? skid_entry[skid_head] : arrival;
   assign next_valid = skid_nonempty | in_valid;
@@ -170,13 +169,30 @@ module output_stage
     .gated_clk (out_clk)
   );
 
+  logic [OUT_W-1:0] out_data_q;
+  logic [OUT_W-1:0] out_data_i;
+  logic [7:0]       out_user;
+  logic             out_last;
+
+  // The sideband is reset so that no control output is unknown after reset
   always_ff @(posedge out_clk) begin
-    out_word <= next_word;
+    if (!rst_n) begin
+      out_user <= '0;
+      out_last <= 1'b0;
+    end else begin
+      out_user <= next_word.user;
+      out_last <= next_word.last;
+    end
   end
 
-  assign m_axis_tdata = {out_word.data_q, out_word.data_i};
-  assign m_axis_tuser = out_word.user;
-  assign m_axis_tlast = out_word.last;
+  always_ff @(posedge out_clk) begin
+    out_data_q <= next_word.data_q;
+    out_data_i <= next_word.data_i;
+  end
+
+  assign m_axis_tdata = {out_data_q, out_data_i};
+  assign m_axis_tuser = out_user;
+  assign m_axis_tlast = out_last;
 
   // ---------------------------------------------------------------------------
   // Credits and report end
