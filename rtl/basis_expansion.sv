@@ -344,8 +344,8 @@ module basis_expansion
   logic [2:0]        sine_lane;
 
   always_ff @(posedge pipe_clk) begin
-    sine_sin     <= fold_sin_full ? SINE_TABLE[256] : SINE_TABLE[{1'b0, fold_sin_index}];
-    sine_cos     <= fold_cos_full ? SINE_TABLE[256] : SINE_TABLE[{1'b0, fold_cos_index}];
+    sine_sin     <= fold_sin_full ? SINE_TABLE[256] : SINE_TABLE[fold_sin_index];
+    sine_cos     <= fold_cos_full ? SINE_TABLE[256] : SINE_TABLE[fold_cos_index];
     sine_sin_neg <= fold_sin_neg;
     sine_cos_neg <= fold_cos_neg;
     sine_amp     <= fold_amp;
