@@ -1,0 +1,28 @@
+..  ===========================================================================
+..  index.rst  Table of the layout runs
+..  ===========================================================================
+
+==========
+Runs
+==========
+
+Every run that decided something has a record below. Timing is at SS with
+5% OCV, the 10% derate on the SRAM and 30 ps of setup uncertainty. Placed
+runs use ideal clocks and estimated wires. Area is the standard-cell area
+with the SRAMs (5,618 um2) added. Run 001 ran on a working tree before the
+first commit of the RTL.
+
+=====  =======  ===============  ========  ========  ========  =========  =====  ==========  ======
+Run    Commit   Stage reached    WNS (ps)  TNS (ps)  Hold      Overflow   DRC    Area (um2)  Cells
+=====  =======  ===============  ========  ========  ========  =========  =====  ==========  ======
+001    none     placement        +26.4     0         +30.3     not run    n/a    11,037      33,599
+002    1747564  placement        +28.7     0         +25.8     not run    n/a    11,249      33,954
+=====  =======  ===============  ========  ========  ========  =========  =====  ==========  ======
+
+Records
+=======
+
+.. toctree::
+
+   001-first-placement
+   002-placement
