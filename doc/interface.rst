@@ -295,9 +295,12 @@ at which the synchronizer's output first shows the port low. At E1 every
 ready and valid output of the domain is cleared, and at E2 every other
 register with a reset takes its reset value. The domain is in reset from E2,
 and since the readies are already low, no handshake completes from E2 on.
-Release is the same, delayed by one edge: readies may rise after the first
-edge at which the synchronizer shows the port high, and the domain leaves
-reset at the next edge. Each clock keeps running throughout, and every clock
+At release the readies and valids stay low until the domain leaves reset,
+at the second edge after the synchronizer shows the port high, and may rise
+from that edge on. A pulse shorter than the minimum may or may not be seen,
+but when seen it acts as a reset of at least one edge, with every ready and
+valid low from the edge before the domain resets until the domain leaves
+reset. Each clock keeps running throughout, and every clock
 gate is open while its domain is in reset.
 
 The minimum length of each reset is four cycles of its own clock with the

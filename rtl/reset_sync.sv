@@ -26,8 +26,14 @@ module reset_sync (
     stage3_n <= stage2_n;
   end
 
+  // The port reset covers both stages, so a pulse of one cycle cannot let a
+  // valid rise while the domain behind it is still being reset.
+  logic port_stages_n;
+
+  assign port_stages_n = stage2_n & stage3_n;
+
   // Test bypass
-  assign rst_port_n = test_mode ? rst_in_n : stage2_n;
+  assign rst_port_n = test_mode ? rst_in_n : port_stages_n;
   assign rst_n      = test_mode ? rst_in_n : stage3_n;
 
 endmodule
