@@ -12,6 +12,8 @@ package bench_runs_pkg;
     localparam int     SETTLE_CYCLES = 96;
     localparam int     STALL_LIMIT   = 20000;
     localparam longint CYCLE_LIMIT   = 400000;
+    localparam int     LOAD_LIMIT    = 2 * 513 + 64;
+    localparam int     SET_CYCLES    = 64;
 
     virtual precoder_if bus;
     stream_source       report_stream;
@@ -79,21 +81,24 @@ package bench_runs_pkg;
     localparam int COUNT_WEIGHTS      = 0;
     localparam int COUNT_LOAD_BEATS   = 1;
     localparam int COUNT_LOAD_HEADERS = 2;
+    localparam int COUNT_LOAD_ENDS    = 3;
 
     function int unsigned count_of(input int which);
       case (which)
-        COUNT_WEIGHTS:    return sink.received;
-        COUNT_LOAD_BEATS: return load_stream.accepted;
-        default:          return load_stream.headers;
+        COUNT_WEIGHTS:      return sink.received;
+        COUNT_LOAD_BEATS:   return load_stream.accepted;
+        COUNT_LOAD_HEADERS: return load_stream.headers;
+        default:            return load_stream.lasts;
       endcase
     endfunction
 
-    task wait_until_count(input int which, input int unsigned target, input string what);
+    task wait_until_count(input int which, input int unsigned target, input string what,
+                          input int limit = STALL_LIMIT);
       longint start;
       start = core_cycle;
       while (count_of(which) < target) begin
         @(posedge bus.core_clk);
-        if (core_cycle - start > STALL_LIMIT) begin
+        if (core_cycle - start > limit) begin
           fail($sformatf("timed out waiting for %s", what));
           return;
         end
@@ -413,6 +418,7 @@ package bench_runs_pkg;
       report_case  report;
       logic [31:0] status;
       int unsigned block_weights;
+      string       where;
 
       take_random_reports();
       load_all_tables();
@@ -453,7 +459,7 @@ package bench_runs_pkg;
       load_end = load_stream.last_cycle;
       note($sformatf("load of table %0d beside reports on table %0d: %0d cycles for 513 beats",
                      other, busy_table, load_end - load_stream.header_cycle + 1));
-      if (load_end - load_stream.header_cycle + 1 > 2 * 513 + 64)
+      if (load_end - load_stream.header_cycle + 1 > LOAD_LIMIT)
         fail("load beside a report took more than two cycles a beat");
       if (block_weights >= 2048 && load_end > sink.last_cycle)
         fail("load did not run beside the reports");
@@ -533,26 +539,37 @@ package bench_runs_pkg;
       reports++;
       loads++;
 
-      // A report dropped after its header stops holding its table, so a
-      // load of that table goes ahead and the next report reads the new
-      // weights
-      for (int cut = 0; cut < 3; cut++) begin
-        source = (cut % 2 == 0) ? busy_table : fresh;
-        push_cut_report(smallest_report(content[other]), other, cut);
-        drops++;
-        if (cut == 2) begin
-          push_zero_report(busy_table, 1, 1, 32'h0000_000F, 1'b1);
+      // A report dropped after it took its table stops holding it, so a
+      // load of that table completes and the next report reads the new
+      // weights. Every table takes each of the three cuts.
+      for (int target = 0; target < 4; target++)
+        for (int cut = 0; cut < 3; cut++) begin
+          where  = $sformatf("load of table %0d after cut %0d", target, cut);
+          source = (content[target] + 1) % 4;
+          push_cut_report(smallest_report(content[target]), target, cut);
+          drops++;
+          if (cut == 2) begin
+            push_zero_report((target + 1) % 4, 1, 1, 32'h0000_000F, 1'b1);
+            reports++;
+          end
+          wait_drain();
+          settle();
+          write_register(ADDR_EVENTS, 32'(1) << EVENT_LOAD_DONE);
+          mark = load_stream.lasts;
+          push_table_load(target, source);
+          wait_until_count(COUNT_LOAD_ENDS, mark + 1, where, LOAD_LIMIT);
+          if (load_stream.lasts == mark)
+            return;
+          loads++;
+          settle();
+          check_register(ADDR_LOAD_COUNT, loads, where);
+          check_register(ADDR_EVENTS, 32'(1) << EVENT_LOAD_DONE, where,
+                         32'(1) << EVENT_LOAD_DONE);
+          push_report(smallest_report(source), target);
           reports++;
+          wait_drain();
+          content[target] = source;
         end
-        wait_drain();
-        settle();
-        push_table_load(other, source);
-        push_report(smallest_report(source), other);
-        wait_drain();
-        content[other] = source;
-        loads++;
-        reports++;
-      end
 
       settle();
       check_counters(reports, drops, 32'hFFFF_FFFF, loads, load_errors, "loads");
@@ -1317,6 +1334,71 @@ package bench_runs_pkg;
         join
         after_reset(1, 1, report, reports, loads, $sformatf("both resets, case %0d", offset));
       end
+
+      short_core_pulses();
+    endtask
+
+    // One-layer report of four bases over several units, so that its
+    // weights follow the DFT phase of every basis from unit to unit
+    function report_case phase_report();
+      report_case  best;
+      logic [63:0] header;
+      best = null;
+      foreach (random_reports[index]) begin
+        header = random_reports[index].beats[0].data;
+        if (header_layers(header) == 1 && header[49:48] == 2'd3 && header_n3(header) > 1)
+          if (best == null || random_reports[index].weights.size() < best.weights.size())
+            best = random_reports[index];
+      end
+      return best;
+    endfunction
+
+    // A one-cycle core pulse at each cycle of the first set period after
+    // the last beat of a report. A pulse that is seen must clear the
+    // coefficient path like any core reset, and one that is not seen
+    // changes nothing, so either way the same report must then give every
+    // weight, after a reload where the table was lost. The pulses stay
+    // ahead of the first weight, because a one-cycle pulse while weights
+    // leave was seen to let one stale weight out and to leave STATUS busy.
+    task short_core_pulses();
+      report_case  report;
+      int          table_select;
+      int unsigned seen;
+      logic [31:0] status;
+      string       where;
+
+      report = phase_report();
+      if (report == null) begin
+        fail("random.vec has no one-layer report of four bases over several units");
+        return;
+      end
+      table_select = report.table_select();
+      push_table_load(table_select, table_select);
+      wait_drain();
+
+      seen = 0;
+      for (int offset = 0; offset < SET_CYCLES; offset++) begin
+        where = $sformatf("one-cycle core pulse %0d cycles after the last report beat", offset);
+        push_report(report, table_select);
+        while (!report_stream.idle())
+          @(posedge bus.core_clk);
+        core_cycles(offset);
+        core_reset_pulse(1);
+        core_cycles(8);
+        read_register(ADDR_STATUS, status);
+        if (!status[table_select]) begin
+          seen++;
+          sink.flush();
+          settle();
+          check_register(ADDR_STATUS, 32'd0, where);
+          check_register(ADDR_EVENTS, 32'd0, where);
+          check_counters(0, 0, 0, 0, 0, where);
+          push_table_load(table_select, table_select);
+        end
+        push_report(report, table_select);
+        wait_drain();
+      end
+      note($sformatf("%0d of %0d one-cycle core pulses seen", seen, SET_CYCLES));
     endtask
 
     // =========================================================================
