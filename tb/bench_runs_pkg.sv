@@ -14,6 +14,7 @@ package bench_runs_pkg;
     localparam longint CYCLE_LIMIT   = 400000;
     localparam int     LOAD_LIMIT    = 2 * 513 + 64;
     localparam int     SET_CYCLES    = 64;
+    localparam int     OUTPUT_STRIDE = 11;
 
     virtual precoder_if bus;
     stream_source       report_stream;
@@ -1354,16 +1355,22 @@ package bench_runs_pkg;
     endfunction
 
     // A one-cycle core pulse at each cycle of the first set period after
-    // the last beat of a report. A pulse that is seen must clear the
-    // coefficient path like any core reset, and one that is not seen
-    // changes nothing, so either way the same report must then give every
-    // weight, after a reload where the table was lost. The pulses stay
-    // ahead of the first weight, because a one-cycle pulse while weights
-    // leave was seen to let one stale weight out and to leave STATUS busy.
+    // the last beat of a report, then at every OUTPUT_STRIDE cycles until
+    // its last weight has left. A pulse that is seen acts as a core reset,
+    // so the cut report is abandoned and sent again after a reload. A pulse
+    // that is not seen changes nothing, so the report finishes on a valid
+    // table. Either way the engine must then be idle and give the whole
+    // report again.
     task short_core_pulses();
       report_case  report;
       int          table_select;
+      int          window;
+      int          offset;
+      int unsigned pulses;
       int unsigned seen;
+      int unsigned reports;
+      int unsigned loads;
+      longint      pulse_cycle;
       logic [31:0] status;
       string       where;
 
@@ -1373,32 +1380,73 @@ package bench_runs_pkg;
         return;
       end
       table_select = report.table_select();
+
+      // Clean pass
+      clear_all();
       push_table_load(table_select, table_select);
       wait_drain();
+      push_report(report, table_select);
+      wait_drain();
+      reports = 1;
+      loads   = 1;
 
-      seen = 0;
-      for (int offset = 0; offset < SET_CYCLES; offset++) begin
+      // Window from the last report beat to the last weight
+      window = int'(sink.last_cycle - report_stream.last_cycle);
+      note($sformatf("last weight of the pulse report %0d cycles after its last beat", window));
+
+      pulses = 0;
+      seen   = 0;
+      offset = 0;
+      while (offset <= window) begin
+        // Pulse
         where = $sformatf("one-cycle core pulse %0d cycles after the last report beat", offset);
         push_report(report, table_select);
         while (!report_stream.idle())
           @(posedge bus.core_clk);
         core_cycles(offset);
+        pulse_cycle = core_cycle;
         core_reset_pulse(1);
         core_cycles(8);
         read_register(ADDR_STATUS, status);
+
         if (!status[table_select]) begin
+          // Pulse seen
           seen++;
           sink.flush();
           settle();
           check_register(ADDR_STATUS, 32'd0, where);
           check_register(ADDR_EVENTS, 32'd0, where);
           check_counters(0, 0, 0, 0, 0, where);
+          // Edge E1 of a seen pulse is the third edge after it is driven,
+          // and no weight may be taken after that edge.
+          if (sink.last_cycle > pulse_cycle + 3)
+            fail($sformatf("%s: weight %0d taken %0d cycles after the pulse", where,
+                           sink.received - 1, sink.last_cycle - pulse_cycle));
           push_table_load(table_select, table_select);
+          reports = 0;
+          loads   = 1;
+        end else begin
+          // Pulse not seen
+          wait_drain();
+          settle();
+          reports++;
+          check_register(ADDR_STATUS, 32'(1) << table_select, where);
+          check_counters(reports, 0, 32'hFFFF_FFFF, loads, 0, where);
         end
+
+        // Whole report again
         push_report(report, table_select);
+        reports++;
         wait_drain();
+        pulses++;
+        offset += offset < SET_CYCLES ? 1 : OUTPUT_STRIDE;
       end
-      note($sformatf("%0d of %0d one-cycle core pulses seen", seen, SET_CYCLES));
+
+      // Idle after the last pulse
+      settle();
+      check_register(ADDR_STATUS, 32'(1) << table_select, "after the one-cycle core pulses");
+      check_counters(reports, 0, 32'hFFFF_FFFF, loads, 0, "after the one-cycle core pulses");
+      note($sformatf("%0d of %0d one-cycle core pulses seen", seen, pulses));
     endtask
 
     // =========================================================================
