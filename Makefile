@@ -1,5 +1,5 @@
 # ==============================================================================
-# Makefile  Synthesis, layout through placement, checks and CI
+# Makefile  Synthesis, layout to GDS, views, checks and sign-off
 # ==============================================================================
 
 DESIGN           := precoder_engine
@@ -22,6 +22,7 @@ PACKAGES         := $(wildcard rtl/precoder_pkg.sv rtl/precoder_tables_pkg.sv)
 RTL              ?= $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC         := constraints/precoder_engine_func.sdc
 SIGNOFF          := signoff/precoder_engine.toml
+SRAM_CELL        := fakeram_256x64
 
 PLATFORM         := $(FLOW_HOME)/platforms/asap7
 LIB_GROUPS        = AO_$(1)_SS_nldm_211120.lib.gz INVBUF_$(1)_SS_nldm_220122.lib.gz \
@@ -47,8 +48,9 @@ EQ_BUDGET        ?= 1800
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan global-place stitch place picture check-floorplan \
-        check-floorplan-cases eqcheck early front ci sim versions clean FORCE
+.PHONY: all synth floorplan global-place stitch place cts global-route route eco final \
+        gds views picture route-picture check-floorplan check-floorplan-cases equivalence \
+        early front signoff own-checks ci sim versions clean FORCE
 
 all: place picture check-floorplan
 
@@ -109,23 +111,117 @@ $(eval $(call layout_stage,5_scan,4_power,flow/scan_swap.tcl))
 $(eval $(call layout_stage,6_global_place,5_scan,flow/global_place.tcl))
 $(eval $(call layout_stage,7_stitch,6_global_place,flow/scan_stitch.tcl))
 $(eval $(call layout_stage,8_place,7_stitch,flow/place.tcl))
+$(eval $(call layout_stage,9_cts,8_place,flow/cts.tcl))
+$(eval $(call layout_stage,10_global_route,9_cts,flow/global_route.tcl))
+$(eval $(call layout_stage,11_route,10_global_route,flow/detail_route.tcl))
+$(eval $(call layout_stage,12_eco,11_route,flow/eco.tcl))
+$(eval $(call layout_stage,final,12_eco,flow/final.tcl))
 
 floorplan:    $(BUILD)/5_scan.odb
 global-place: $(BUILD)/6_global_place.odb
 stitch:       $(BUILD)/7_stitch.odb
 place:        $(BUILD)/8_place.odb
 	@cat $(REPORTS)/place_clock_slack.rpt
+cts:          $(BUILD)/9_cts.odb
+	@cat $(REPORTS)/cts_clock_slack.rpt
+global-route: $(BUILD)/10_global_route.odb
+	@cat $(REPORTS)/global_route_clock_slack.rpt
+route:        $(BUILD)/11_route.odb route-picture
+	@cat $(REPORTS)/route_faults.rpt $(REPORTS)/route_clock_slack.rpt
+eco:          $(BUILD)/12_eco.odb
+	@cat $(REPORTS)/eco_faults.rpt $(REPORTS)/eco_clock_slack.rpt
+final:        $(BUILD)/final.odb
+gds:          $(BUILD)/final.gds
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+
+# The cells' layouts are merged into the DEF's wiring, each cell kept as an
+# instance. The banks have no layout and stay empty. KLayout finds the LEF
+# files of the technology file relative to the DEF's folder, so the file is
+# written for that folder, or the vias would be lost.
+GDS_CELLS        := $(foreach flavor,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+
+$(BUILD)/gds.hash: $(BUILD)/final.hash FORCE
+	@$(call stamp,$(BUILD)/final.hash Makefile)
+
+$(BUILD)/final.gds: $(BUILD)/gds.hash | $(BUILD)/final.odb
+	@echo "layout: GDS merge"
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM)/KLayout/asap7.lyt --output $(BUILD)/klayout.lyt \
+	  --lef-files $(LEFS) --reference-dir $(BUILD)
+	GDS_ALLOW_EMPTY='$(SRAM_CELL)' klayout -zz \
+	  -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/final.def \
+	  -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd layer_map= \
+	  -rd tech_file=$(BUILD)/klayout.lyt -rd out_file=$(BUILD)/final_merge.gds \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds.log 2>&1 \
+	  || { tail -20 $(LOGS)/gds.log; exit 1; }
+	mv $(BUILD)/final_merge.gds $@
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# Each timing view is written in a session of its own corner, from the
+# functional SDC without its input drivers, which would count into every arc
+VIEWS            := $(BUILD)/views
+VIEW_CORNERS     := SS FF
+VIEW_SDC         := $(VIEWS)/$(DESIGN)_views.sdc
+VIEW_FILES       := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v \
+                    $(VIEWS)/$(DESIGN).sdc \
+                    $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib \
+                                                     $(VIEWS)/$(DESIGN)_$(corner).spef)
+
+$(BUILD)/views.hash: $(BUILD)/final.hash FORCE
+	@$(call stamp,$(BUILD)/final.hash flow/views_timing.tcl flow/views_abstract.tcl $(FLOW_COMMON))
+
+$(VIEWS)/$(DESIGN).lef: $(BUILD)/views.hash | $(BUILD)/final.odb
+	@mkdir -p $(VIEWS)
+	@echo "views: abstract, netlist and SDC"
+	@$(call layout,$(BUILD)/final.odb,$(VIEWS)/$(DESIGN),flow/views_abstract.tcl)
+
+$(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).sdc: $(VIEWS)/$(DESIGN).lef
+
+$(VIEW_SDC): $(FUNC_SDC)
+	@mkdir -p $(VIEWS)
+	grep -v '^set_driving_cell' $< > $@
+
+# $(call view_corner,CORNER)
+define view_corner
+$(VIEWS)/$(DESIGN)_$(1).lib: $(BUILD)/views.hash $(VIEW_SDC) | $(BUILD)/final.odb
+	@echo "views: timing at $(1)"
+	@FLOW_CORNERS=$(1) FLOW_SDC=$(VIEW_SDC) \
+	  $$(call layout,$(BUILD)/final.odb,$(VIEWS)/$(DESIGN)_$(1),flow/views_timing.tcl)
+
+$(VIEWS)/$(DESIGN)_$(1).spef: $(VIEWS)/$(DESIGN)_$(1).lib
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(corner))))
+
+$(VIEWS)/$(DESIGN).gds: $(BUILD)/final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+views: $(VIEW_FILES)
+	@ls -l $(VIEW_FILES)
 
 # ------------------------------------------------------------------------------
 # Picture
 # ------------------------------------------------------------------------------
 
-picture: $(REPORTS)/place.png
+picture:       $(REPORTS)/place.png
+route-picture: $(REPORTS)/route.png
 
 $(REPORTS)/place.png: $(BUILD)/8_place.odb scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/8_place.def PICTURE_PNG=$@ \
 	  openroad -no_init -exit scripts/picture.tcl > $(LOGS)/picture.log 2>&1 \
 	  || { tail -20 $(LOGS)/picture.log; exit 1; }
+	test -s $@
+
+$(REPORTS)/route.png: $(BUILD)/11_route.odb scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/11_route.def PICTURE_PNG=$@ \
+	  openroad -no_init -exit scripts/picture.tcl > $(LOGS)/route_picture.log 2>&1 \
+	  || { tail -20 $(LOGS)/route_picture.log; exit 1; }
 	test -s $@
 
 # ------------------------------------------------------------------------------
@@ -155,9 +251,9 @@ check-floorplan-cases: $(BUILD)/7_stitch.odb
 # ------------------------------------------------------------------------------
 
 EQ_NETLIST       ?= $(BUILD)/8_place.v
-EQ_DIR           := $(BUILD)/eqcheck
+EQ_DIR           := $(BUILD)/equivalence
 
-eqcheck: $(EQ_NETLIST) $(BUILD)/1_synth.v
+equivalence: $(EQ_NETLIST) $(BUILD)/1_synth.v
 	@echo "equivalence: $(EQ_NETLIST) against the RTL"
 	@rm -rf $(EQ_DIR)
 	@mkdir -p $(EQ_DIR)/in
@@ -179,10 +275,43 @@ early: $(EARLY_DEF)
 	signoff run $(SIGNOFF) -j $(THREADS) --early $(EARLY_DEF)
 
 $(BUILD)/8_place.def: $(BUILD)/8_place.odb
+$(BUILD)/final.def: $(BUILD)/final.odb
 $(BUILD)/7_stitch.def: $(BUILD)/7_stitch.odb
 
 front:
-	signoff run $(SIGNOFF) -j $(THREADS) --out build/signoff/front --only lock,design,bench
+	signoff run $(SIGNOFF) -j $(THREADS) --out build/signoff/front --only lock,design,bench,mutants,coverage
+
+# ------------------------------------------------------------------------------
+# Sign-off of the routed layout
+# ------------------------------------------------------------------------------
+
+# The whole run takes about 25 minutes and much memory, so only one runs on a
+# machine at a time. Both sign-off and the project's own checks run, and
+# either failing fails the target. SIGNOFF_ARGS=--record writes the run's
+# figures to runs/signoff.csv.
+SIGNOFF_ARGS     ?=
+
+signoff: $(BUILD)/final.gds $(BUILD)/final.def
+	@status=0; \
+	signoff run $(SIGNOFF) -j $(THREADS) --out build/signoff/full $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+OWN_STEPS        := own-scan own-scan-case own-reset-rtl own-reset own-reset-case \
+                    own-latency own-latency-case own-cell-mix own-cell-mix-case
+
+own-checks:
+	@passed=0; failed=0; \
+	for step in $(OWN_STEPS); do \
+	  echo "own-checks: make $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); echo "own-checks: $$step FAILED"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # ------------------------------------------------------------------------------
 # CI
@@ -194,7 +323,7 @@ front:
 # fails the whole.
 CI_STEPS := "front" \
             "stitch" \
-            "eqcheck EQ_NETLIST=$(BUILD)/7_stitch.v" \
+            "equivalence EQ_NETLIST=$(BUILD)/7_stitch.v" \
             "early EARLY_DEF=$(BUILD)/7_stitch.def" \
             "check-floorplan" \
             "check-floorplan-cases"
@@ -225,3 +354,197 @@ versions:
 
 clean:
 	rm -rf $(BUILD)
+
+# ------------------------------------------------------------------------------
+# Own checks on a layout
+# ------------------------------------------------------------------------------
+
+# Every check takes the latest layout of the build unless OWN_NETLIST or
+# OWN_DEF names another, and fails where none exists.
+own_latest       = $(lastword $(wildcard $(addprefix $(BUILD)/,7_stitch.$(1) 8_place.$(1) \
+                     9_*.$(1) 1[0-9]_*.$(1) final.$(1))))
+OWN_NETLIST      ?= $(call own_latest,v)
+OWN_DEF          ?= $(call own_latest,def)
+OWN_FIRST_DEF    ?= $(BUILD)/6_global_place.def
+OWN_SCAN_REPORT  ?= $(REPORTS)/scan_chains.rpt
+OWN_SLVT_LIMIT   ?=
+OWN_UTIL_LIMIT   ?=
+
+OWN_DIR          := $(BUILD)/own
+OWN_RUN           = $(OWN_DIR)/$(basename $(notdir $(OWN_NETLIST)))
+
+.PHONY: own-scan own-scan-case own-reset-rtl own-reset own-reset-case own-latency \
+        own-latency-case own-cell-mix own-cell-mix-case
+
+own_need_netlist = test -n "$(OWN_NETLIST)" -a -f "$(OWN_NETLIST)" || \
+  { echo "OWN FAIL no layout netlist ('$(OWN_NETLIST)'), run make place or give OWN_NETLIST"; exit 1; }
+
+# Cell models of a netlist
+CELL_MODELS      := $(addprefix $(PLATFORM)/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v \
+                      asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v \
+                      asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
+OWN_CELLS        := $(OWN_DIR)/cells.v
+NETLIST_MODELS   := $(OWN_CELLS) $(PLATFORM)/verilog/fakeram_256x64.v
+
+# The cell models of the kit cover RVT only, so the LVT and SLVT cells are
+# renamed copies, and the guards in the models define the primitives of the
+# flops once. Each flop output is delayed by 10 ps, so that a flop behind a
+# clock gate, whose clock arrives a few zero-delay gates later, cannot take
+# the new value of a flop on the plain clock at the same edge.
+$(OWN_CELLS): $(CELL_MODELS)
+	@mkdir -p $(@D)
+	@for flavor in R L SL; do \
+	  sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavor/g" \
+	      -e 's/^\(\s*buf \)(\(QN\?\), \(int_fwire_IQN\?\));/\1#(0.01) (\2, \3);/' $^; \
+	done > $@.new
+	@mv $@.new $@
+
+# The simulation macro takes its design from RTL, so a netlist stands in for
+# it in the netlist runs.
+
+# Scan shift through every chain of a netlist
+own-scan: RTL        = $(OWN_NETLIST)
+own-scan: SIM_MODELS = $(NETLIST_MODELS)
+own-scan: BENCH      = tb/scan_shift_tb.sv
+own-scan: BENCH_TOP  = scan_shift_tb
+own-scan: $(OWN_CELLS)
+	@$(own_need_netlist)
+	@mkdir -p $(OWN_RUN)
+	@python3 scripts/scan_shift.py plan --netlist $(OWN_NETLIST) --report $(OWN_SCAN_REPORT) \
+	  --out $(OWN_RUN)/scan_plusargs.f
+	@$(call simulate,$$(cat $(OWN_RUN)/scan_plusargs.f)) > $(OWN_RUN)/scan_shift.log 2>&1; \
+	  python3 scripts/scan_shift.py verdict --report $(OWN_SCAN_REPORT) \
+	    --log $(OWN_RUN)/scan_shift.log --status $$?
+
+# Control outputs after a minimum reset from X
+own-reset-rtl: BENCH     = tb/reset_x_tb.sv
+own-reset-rtl: BENCH_TOP = reset_x_tb
+own-reset-rtl:
+	@mkdir -p $(OWN_DIR)/rtl
+	@$(call simulate,+label=reset_rtl) > $(OWN_DIR)/rtl/reset_x.log 2>&1; \
+	  scripts/reset_x.sh reset_rtl $(OWN_DIR)/rtl/reset_x.log $$?
+
+own-reset: RTL        = $(OWN_NETLIST)
+own-reset: SIM_MODELS = $(NETLIST_MODELS)
+own-reset: BENCH      = tb/reset_x_tb.sv
+own-reset: BENCH_TOP  = reset_x_tb
+own-reset: $(OWN_CELLS)
+	@$(own_need_netlist)
+	@mkdir -p $(OWN_RUN)
+	@$(call simulate,+label=reset_netlist) > $(OWN_RUN)/reset_x.log 2>&1; \
+	  scripts/reset_x.sh reset_netlist $(OWN_RUN)/reset_x.log $$?
+
+# Bank read to output register latency of a netlist
+OWN_LATENCY_VECTORS ?= random
+OWN_LATENCY_LIMIT   ?= 9
+
+# The bench finds the banks of a flat netlist only when NETLIST is defined,
+# so a header in the run's folder defines it ahead of the bench. A run that
+# stops at the bench's error limit prints no distribution.
+own-latency: RTL        = $(OWN_NETLIST)
+own-latency: SIM_MODELS = $(NETLIST_MODELS)
+own-latency: BENCH      = tb/precoder_if.sv tb/bench_pkg.sv tb/bench_agents_pkg.sv \
+                          tb/bench_runs_pkg.sv $(OWN_RUN)/netlist.svh tb/latency_tb.sv
+own-latency: BENCH_TOP  = latency_tb
+own-latency: $(OWN_CELLS)
+	@$(own_need_netlist)
+	@mkdir -p $(OWN_RUN)
+	@printf '`define NETLIST\n' > $(OWN_RUN)/netlist.svh
+	@echo "OWN latency_netlist $(basename $(notdir $(OWN_NETLIST)))"
+	@echo "OWN latency_vectors $(OWN_LATENCY_VECTORS)"
+	@$(call simulate,+vectors=$(OWN_LATENCY_VECTORS) +limit=$(OWN_LATENCY_LIMIT)) \
+	  > $(OWN_RUN)/latency.log 2>&1; \
+	awk -v limit=$(OWN_LATENCY_LIMIT) -v status=$$? -v file=$(OWN_RUN)/latency.log ' \
+	  /^bench: latency -?[0-9]+ cycles: [0-9]+ weights$$/ { \
+	    if (!total || $$3 < low) low = $$3; \
+	    if (!total || $$3 > high) high = $$3; \
+	    count[$$3] = $$5; total += $$5; next } \
+	  /^bench: latency / { unparsed = $$0; next } \
+	  /^BENCH ERROR in cycle [0-9]+: weight [0-9]+ left -?[0-9]+ cycles after its bank read$$/ { \
+	    if (!late || $$9 > late_max) late_max = $$9; \
+	    if (!late++) late_text = substr($$0, index($$0, "weight")); next } \
+	  /^BENCH ERROR / { if (!other++) other_text = substr($$0, 13); next } \
+	  /^BENCH PASS$$/ { passed = 1 } \
+	  /^bench: [0-9]+ report beats, [0-9]+ load beats, [0-9]+ weights, [0-9]+ cycles$$/ { \
+	    received = $$8 } \
+	  END { \
+	    for (latency = low; total && latency <= high; latency++) \
+	      if (latency in count) printf "OWN latency_%d %d\n", latency, count[latency]; \
+	    if (late && (!total || late_max > high)) high = late_max; \
+	    if (total || late) printf "OWN latency_max %d\n", high; \
+	    printf "OWN latency_weights %d\n", total; \
+	    for (latency in count) if (latency + 0 > limit) over += count[latency]; \
+	    if (status) { faults++; \
+	      print "OWN FAIL latency_run the simulation exited with " status ", see " file } \
+	    if (late) { faults++; \
+	      printf "OWN FAIL latency_limit %s (limit %d, first of %d errors)\n", late_text, limit, late } \
+	    else if (over) { faults++; \
+	      printf "OWN FAIL latency_limit %d weights over %d cycles\n", over, limit } \
+	    if (other) { faults++; print "OWN FAIL latency_bench " other_text } \
+	    if (unparsed != "") { faults++; print "OWN FAIL latency_bench unparsed line: " unparsed } \
+	    if (!late && !other && !passed) { faults++; \
+	      print "OWN FAIL latency_bench the testbench did not pass, see " file } \
+	    if (!late && !total) { faults++; print "OWN FAIL latency_none no weight was measured" } \
+	    if (passed && received != total) { faults++; \
+	      printf "OWN FAIL latency_bench %d weights received, %d measured\n", received, total } \
+	    if (!faults) print "OWN latency PASS"; \
+	    exit (faults > 0) }' $(OWN_RUN)/latency.log
+
+# SLVT share and utilization at the first placement and on the latest layout
+# $(call cell_mix,DEF,STAGE,UTIL_CHECKED)
+cell_mix = CELL_MIX_DEF=$(1) CELL_MIX_STAGE=$(2) CELL_MIX_UTIL_CHECKED=$(3) \
+  CELL_MIX_SLVT_LIMIT=$(OWN_SLVT_LIMIT) CELL_MIX_UTIL_LIMIT=$(OWN_UTIL_LIMIT) \
+  openroad -no_init -exit scripts/cell_mix.tcl > $(OWN_DIR)/cell_mix_$(2).log 2>&1; \
+  code=$$?; grep '^OWN ' $(OWN_DIR)/cell_mix_$(2).log || tail -20 $(OWN_DIR)/cell_mix_$(2).log; \
+  test $$code -eq 0 && grep -q '^OWN $(2)_util_pct ' $(OWN_DIR)/cell_mix_$(2).log
+
+own-cell-mix:
+	@mkdir -p $(OWN_DIR)
+	@echo "OWN first_layout $(basename $(notdir $(OWN_FIRST_DEF)))"
+	@echo "OWN latest_layout $(basename $(notdir $(OWN_DEF)))"
+	@status=0; \
+	{ $(call cell_mix,$(OWN_FIRST_DEF),first,1); } || status=1; \
+	{ $(call cell_mix,$(OWN_DEF),latest,0); } || status=1; \
+	exit $$status
+
+# Each bad input must fail its check
+own-scan-case: $(OWN_CELLS)
+	@$(own_need_netlist)
+	@mkdir -p $(OWN_DIR)/cases
+	sed -f tests/cases/own_scan_open_si.sed $(OWN_NETLIST) > $(OWN_DIR)/cases/scan_open_si.v
+	! cmp -s $(OWN_NETLIST) $(OWN_DIR)/cases/scan_open_si.v
+	! $(MAKE) --no-print-directory own-scan OWN_NETLIST=$(OWN_DIR)/cases/scan_open_si.v \
+	    > $(OWN_DIR)/cases/scan_open_si.log 2>&1
+	grep -q '^OWN FAIL scan_chain_' $(OWN_DIR)/cases/scan_open_si.log
+	@echo "OWN case_scan_open_si failed as it must"
+
+own-reset-case: $(OWN_CELLS)
+	@$(own_need_netlist)
+	@mkdir -p $(OWN_DIR)/cases
+	sed -f tests/cases/own_reset_cut.sed $(OWN_NETLIST) > $(OWN_DIR)/cases/reset_cut.v
+	! cmp -s $(OWN_NETLIST) $(OWN_DIR)/cases/reset_cut.v
+	! $(MAKE) --no-print-directory own-reset OWN_NETLIST=$(OWN_DIR)/cases/reset_cut.v \
+	    > $(OWN_DIR)/cases/reset_cut.log 2>&1
+	grep -q '^OWN FAIL reset_netlist s_axil_arready ' $(OWN_DIR)/cases/reset_cut.log
+	@echo "OWN case_reset_cut failed as it must"
+
+# The limit of 8 must fail on the latency alone, since a quarter of the
+# weights take 9 cycles
+own-latency-case: $(OWN_CELLS)
+	@$(own_need_netlist)
+	@mkdir -p $(OWN_DIR)/cases
+	! $(MAKE) --no-print-directory own-latency OWN_LATENCY_LIMIT=8 OWN_DIR=$(OWN_DIR)/cases \
+	    > $(OWN_DIR)/cases/latency_limit.log 2>&1
+	grep '^OWN FAIL latency_limit ' $(OWN_DIR)/cases/latency_limit.log
+	! grep '^OWN FAIL ' $(OWN_DIR)/cases/latency_limit.log | grep -v '^OWN FAIL latency_limit '
+	@echo "OWN case_latency_limit failed as it must"
+
+own-cell-mix-case:
+	@mkdir -p $(OWN_DIR)/cases
+	! $(MAKE) --no-print-directory own-cell-mix OWN_SLVT_LIMIT=1 OWN_DIR=$(OWN_DIR)/cases \
+	    > $(OWN_DIR)/cases/slvt_limit.log 2>&1
+	grep -q '^OWN FAIL latest slvt_pct ' $(OWN_DIR)/cases/slvt_limit.log
+	! $(MAKE) --no-print-directory own-cell-mix OWN_UTIL_LIMIT=40 OWN_DIR=$(OWN_DIR)/cases \
+	    > $(OWN_DIR)/cases/util_limit.log 2>&1
+	grep -q '^OWN FAIL first util_pct ' $(OWN_DIR)/cases/util_limit.log
+	@echo "OWN case_cell_mix_limits failed as they must"

@@ -79,11 +79,35 @@ set scan_out_port      scan_out
 set async_inputs       {core_rst_n ctrl_rst_n}
 
 # ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+
+# Skew and sink slew in ps. Sign-off holds the clock pins to 60 ps of slew at
+# TT, so the tree aims at 48 ps at SS.
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer  BUFx16f_ASAP7_75t_L
+set clock_wire_layer   M5
+set clock_max_skew     30
+set clock_sink_slew    60
+set clock_delay_cell   BUFx4_ASAP7_75t_L
+set sram_clock_pin     clk
+
+# ------------------------------------------------------------------------------
 # Placement and routing
 # ------------------------------------------------------------------------------
 
 set place_density      0.60
 set route_layers       {M2 M7}
+set clock_route_layers {M4 M7}
+# Share of each routing layer that global routing keeps free, as the
+# platform's own setting
+set route_adjustment   0.25
+set route_rounds       100
 # Hold margin in ps, and the largest share of SLVT cells
 set hold_margin        10
+# The platform bars these delay cells with the other xp cells. Hold repair
+# into the banks takes them, because plain buffers need about five an input.
+set hold_cells         {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set slvt_limit         0.28
+# Each threshold flavor has fillers of its own implant
+set fill_cells         {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

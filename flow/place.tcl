@@ -38,30 +38,6 @@ check_placement
 estimate_parasitics -placement
 check_constraints
 
-# Worst and total slack of each clock at SS
-proc report_clock_slack {file} {
-  set out [open $file w]
-  puts $out [format "%-9s %-5s %10s %12s %9s" clock check "WNS (ps)" "TNS (ps)" failing]
-  foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
-    foreach {check delay} {setup max hold min} {
-      sta::with_output_to_variable text {
-        report_checks -path_group $clock -path_delay $delay -scenes SS -format end \
-          -group_path_count 100000 -digits 2
-      }
-      set slacks {}
-      foreach line [split $text "\n"] {
-        if {[regexp {\s(-?[0-9.]+) \((MET|VIOLATED)\)\s*$} $line -> slack]} {
-          lappend slacks $slack
-        }
-      }
-      set worst   [expr {[llength $slacks] ? [tcl::mathfunc::min {*}$slacks] : "none"}]
-      set failing [lmap slack $slacks { if {$slack < 0} { set slack } else continue }]
-      set total   [expr {[llength $failing] ? [tcl::mathop::+ {*}$failing] : 0.0}]
-      puts $out [format "%-9s %-5s %10s %12.2f %9d" $clock $check $worst $total [llength $failing]]
-    }
-  }
-  close $out
-}
 report_clock_slack $report_dir/place_clock_slack.rpt
 puts [read [set file [open $report_dir/place_clock_slack.rpt]]][close $file]
 

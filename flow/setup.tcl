@@ -5,6 +5,15 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/config.tcl
 
+# A timing view is written in a session of its own corner, from an SDC
+# without the input drivers
+if {[info exists ::env(FLOW_CORNERS)]} {
+  set corners $::env(FLOW_CORNERS)
+}
+if {[info exists ::env(FLOW_SDC)]} {
+  set func_sdc $::env(FLOW_SDC)
+}
+
 set stage_in   $::env(FLOW_IN)
 set stage_out  $::env(FLOW_OUT)
 set report_dir $::env(FLOW_REPORTS)
@@ -71,22 +80,32 @@ proc strict_query {name args} {
   return $found
 }
 
-set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
-foreach query $queries {
-  rename ::$query {}
-  interp alias {} ::$query {} strict_query $query
-}
-read_sdc $func_sdc
-foreach query $queries {
-  interp alias {} ::$query {}
-  namespace eval :: [list namespace import ::sta::$query]
-}
-
 # The flow repairs shift paths too, so scan_en is released from its case
 # analysis and timed as a core_clk input. Sign-off holds it in each mode.
-unset_case_analysis [get_ports $scan_enable_port]
-set_input_delay -clock core_clk -min 0   [get_ports $scan_enable_port]
-set_input_delay -clock core_clk -max 300 [get_ports $scan_enable_port]
+# In shift mode the tester drives the resets as data, so their hold checks
+# are taken back from the false paths of the functional mode.
+proc read_constraints {} {
+  global func_sdc scan_enable_port async_inputs
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach query $queries {
+    rename ::$query {}
+    interp alias {} ::$query {} strict_query $query
+  }
+  read_sdc $func_sdc
+  foreach query $queries {
+    interp alias {} ::$query {}
+    namespace eval :: [list namespace import ::sta::$query]
+  }
+
+  unset_case_analysis [get_ports $scan_enable_port]
+  set_input_delay -clock core_clk -min 0   [get_ports $scan_enable_port]
+  set_input_delay -clock core_clk -max 300 [get_ports $scan_enable_port]
+  unset_path_exceptions -hold -from [get_ports $async_inputs]
+}
+
+# Stages behind the clock tree set ::clock_tree_built before this file is
+# sourced, so that the port budgets follow the tree
+read_constraints
 
 # check_setup prints a line for each gap. Messages of the timer that the
 # first timing update may bring are not gaps.
@@ -96,6 +115,27 @@ proc check_constraints {} {
       -no_output_delay -no_clock -loops -generated_clocks
   }
   set gaps [lsearch -all -inline -not -regexp [split $text "\n"] {^\s*$|^\[}]
+
+  # Behind the tree the input delays have a reference pin, and the timer then
+  # lists each input that drives nothing as an endpoint of its own. Such a
+  # port has no path, so it is passed over, and so is a header left without
+  # names.
+  set idle {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && ![llength [[$bterm getNet] getITerms]]} {
+      lappend idle [$bterm getName]
+    }
+  }
+  set kept [lmap line $gaps {
+    if {[string trim $line] in $idle} continue
+    set line
+  }]
+  set gaps {}
+  foreach line $kept next [lrange $kept 1 end] {
+    if {[regexp {unconstrained endpoints} $line] &&
+        ($next eq "" || ![string match " *" $next])} continue
+    lappend gaps $line
+  }
   if {[llength $gaps]} {
     puts [join $gaps "\n"]
     error "constraints leave paths or ports untimed"
@@ -136,6 +176,57 @@ proc check_supplies {} {
   if {[llength $open]} {
     error "[llength $open] supply pins are unconnected, first [lindex $open 0]"
   }
+}
+
+# Worst and total slack of each clock, setup at SS and hold at every corner
+proc report_clock_slack {file} {
+  global corners
+  set out [open $file w]
+  puts $out [format "%-9s %-5s %-6s %10s %12s %9s" clock check corner "WNS (ps)" "TNS (ps)" failing]
+  foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+    foreach {check delay scenes} [list setup max SS hold min $corners] {
+      foreach scene $scenes {
+        sta::with_output_to_variable text {
+          report_checks -path_group $clock -path_delay $delay -scenes $scene -format end \
+            -group_path_count 100000 -digits 2
+        }
+        set slacks {}
+        foreach line [split $text "\n"] {
+          if {[regexp {\s(-?[0-9.]+) \((MET|VIOLATED)\)\s*$} $line -> slack]} {
+            lappend slacks $slack
+          }
+        }
+        set worst   [expr {[llength $slacks] ? [tcl::mathfunc::min {*}$slacks] : "none"}]
+        set failing [lmap slack $slacks { if {$slack < 0} { set slack } else continue }]
+        set total   [expr {[llength $failing] ? [tcl::mathop::+ {*}$failing] : 0.0}]
+        puts $out [format "%-9s %-5s %-6s %10s %12.2f %9d" $clock $check $scene $worst $total \
+                     [llength $failing]]
+      }
+    }
+  }
+  close $out
+}
+
+# Router violations and wiring faults of a routed stage. The router's report
+# holds one entry for each violation.
+proc report_route_faults {drc_file file} {
+  if {![file exists $drc_file]} {
+    error "the router wrote no report $drc_file"
+  }
+  set markers 0
+  set in [open $drc_file]
+  while {[gets $in line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr markers
+    }
+  }
+  close $in
+  set faults [check_wiring]
+  set out [open $file w]
+  puts $out "router violations $markers"
+  puts $out "wiring faults     $faults"
+  close $out
+  puts "Route: $markers router violations, $faults wiring faults"
 }
 
 # Once the grid exists, cells added by a stage join it before the stage is

@@ -11,7 +11,11 @@ read_lef $sram_lef
 read_def $::env(PICTURE_DEF)
 
 # The supply grid would hide the cells
-save_image -resolution 0.1 \
+set resolution 0.1
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $::env(PICTURE_PNG)

@@ -1,0 +1,121 @@
+# ==============================================================================
+# eco.tcl  Incremental repair on the routed wires
+# ==============================================================================
+
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+
+set block [ord::get_db_block]
+
+set_routing_layers -signal [join $route_layers -] -clock [join $clock_route_layers -]
+
+# ------------------------------------------------------------------------------
+# Routed parasitics
+# ------------------------------------------------------------------------------
+
+set route_spef [file rootname $stage_in].spef
+foreach corner $corners {
+  read_spef -corner $corner $route_spef
+}
+report_clock_slack $report_dir/eco_before_clock_slack.rpt
+puts [read [set file [open $report_dir/eco_before_clock_slack.rpt]]][close $file]
+
+# ------------------------------------------------------------------------------
+# Net pins before the repair
+# ------------------------------------------------------------------------------
+
+# A net whose pins change cell, place or orientation is routed again
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set terms [lmap iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        {*}[$inst getLocation] [$inst getOrient]
+    }]
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+
+set before [net_pins]
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+global_route -start_incremental
+
+repair_design
+repair_timing -setup
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+
+# Cells that the repair kept as they were stay where they are, so that only
+# new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# ------------------------------------------------------------------------------
+# Wires of the touched nets
+# ------------------------------------------------------------------------------
+
+set touched 0
+dict for {name pins} [net_pins] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr touched
+}
+puts "ECO: $touched nets touched"
+
+global_route -end_incremental
+
+detailed_route \
+  -output_drc           $report_dir/eco_drc.rpt \
+  -bottom_routing_layer [lindex $route_layers 0] \
+  -top_routing_layer    [lindex $route_layers 1] \
+  -verbose 1
+
+report_route_faults $report_dir/eco_drc.rpt $report_dir/eco_faults.rpt
+
+save_stage
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $stage_out.spef
+foreach corner $corners {
+  read_spef -corner $corner $stage_out.spef
+}
+check_constraints
+report_clock_slack $report_dir/eco_clock_slack.rpt
+puts [read [set file [open $report_dir/eco_clock_slack.rpt]]][close $file]
+report_checks -path_delay max -scenes SS -group_path_count 5 -fields {slew cap fanout} \
+                                        > $report_dir/eco_setup_paths.rpt
+report_checks -path_delay min -scenes FF -group_path_count 5 > $report_dir/eco_hold_ff_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+                                        > $report_dir/eco_limits.rpt
+report_design_area
