@@ -302,5 +302,33 @@ output register to weight port          558 ps      904 - 316 - 30
 control ports                           874 ps      1808 - 904 - 30
 ======================================  ==========  ===========================
 
-The core area is about (cell area + 5,618 um2) / 0.48, which is near 24,200 um2
-or 156 um square for 6,000 um2 of cells.
+The core area is (cell area + 5,618 um2) / 0.48, which was planned near 24,200
+um2, or 156 um square, for 6,000 um2 of cells. Section 8 gives the figure from
+the first placement.
+
+8 RTL freeze
+============
+
+The RTL is frozen at commit 0278fa5. From then on an RTL change needs a
+reason from a report, a review or a failing test, and the outline below is
+fixed.
+
+The first placement with scan flops held 6,897 um2 of standard cells. With
+the 5,618 um2 of the eight banks at 48% utilization, the core needs
+
+.. code-block:: text
+
+    (6,897 + 5,618) / 0.48 = 26,072 um2,  sqrt(26,072) = 161.47 um
+
+and is taken as a square of 2,990 sites by 598 rows. The outline is listed
+in the following table.
+
+=============  ================  ===============
+Outline        Width x height    Area
+=============  ================  ===============
+core           161.46 x 161.46   26,069 um2
+die            163.62 x 163.62   26,771 um2
+=============  ================  ===============
+
+The die adds a margin of 1.08 um on each side between the core rows and
+the pins. The aspect is 1.0.
