@@ -34,13 +34,13 @@ LEFS             := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
                     $(foreach flavor,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
                     $(PLATFORM)/lef/fakeram_256x64.lef
 
-# Testbench as design.json gives it, with the kit's models of the clock gate
-# and the SRAM. Note that the kit's SRAM model ORs each write into the stored
-# word.
+# Testbench as design.json gives it, with the kit's model of the clock gate
+# and the bench's own model of the SRAM. The kit's SRAM model ORs each write
+# into the stored word, so it is used in none of the project's simulations.
 BENCH            := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 BENCH_TOP        := $(shell python3 -c "import json; print(json.load(open('design.json'))['bench']['top'])")
-SIM_MODELS       := $(PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-                    $(PLATFORM)/verilog/fakeram_256x64.v
+SRAM_MODEL       := tb/models/fakeram_256x64.sv
+SIM_MODELS       := $(PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(SRAM_MODEL)
 SEED             ?= 1
 TEST             ?= workload
 
@@ -384,7 +384,7 @@ CELL_MODELS      := $(addprefix $(PLATFORM)/verilog/stdcell/,asap7sc7p5t_AO_RVT_
                       asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v \
                       asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
 OWN_CELLS        := $(OWN_DIR)/cells.v
-NETLIST_MODELS   := $(OWN_CELLS) $(PLATFORM)/verilog/fakeram_256x64.v
+NETLIST_MODELS   := $(OWN_CELLS) $(SRAM_MODEL)
 
 # The cell models of the kit cover RVT only, so the LVT and SLVT cells are
 # renamed copies, and the guards in the models define the primitives of the
@@ -548,3 +548,126 @@ own-cell-mix-case:
 	    > $(OWN_DIR)/cases/util_limit.log 2>&1
 	grep -q '^OWN FAIL first util_pct ' $(OWN_DIR)/cases/util_limit.log
 	@echo "OWN case_cell_mix_limits failed as they must"
+
+# ------------------------------------------------------------------------------
+# Build with four MAC lanes
+# ------------------------------------------------------------------------------
+
+# The build runs from a copy of the RTL that differs from rtl/ in MAC_LANES
+# alone, because the benches set no parameter of the engine. Each row is then
+# read twice and a report of four layers and 38 units takes 19,456 cycles.
+LANES4_DIR       := $(BUILD)/lanes4
+LANES4_SOURCES   := $(RTL)
+LANES4_RTL       := $(addprefix $(LANES4_DIR)/rtl/,$(notdir $(LANES4_SOURCES)))
+LANES4_CYCLES    ?= 19456
+LANES4_LIMIT     ?= 9
+LANES4_STEPS     := bench-4lane-latency bench-4lane-workload bench-4lane-random \
+                    bench-4lane-corrupt
+
+.PHONY: bench-4lane lanes4-rtl $(LANES4_STEPS)
+
+bench-4lane:
+	@passed=0; failed=0; \
+	for step in $(LANES4_STEPS); do \
+	  echo "bench-4lane: make $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); echo "bench-4lane: $$step FAILED"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# The copy must differ from the package in exactly the one line of MAC_LANES
+lanes4-rtl:
+	@rm -rf $(LANES4_DIR)/rtl
+	@mkdir -p $(LANES4_DIR)/rtl
+	@cp $(LANES4_SOURCES) $(LANES4_DIR)/rtl/
+	@sed -i 's/^\( *localparam int MAC_LANES *= *\)8;/\14;/' $(LANES4_DIR)/rtl/precoder_pkg.sv
+	@diff $(filter %/precoder_pkg.sv,$(LANES4_SOURCES)) $(LANES4_DIR)/rtl/precoder_pkg.sv \
+	  | grep '^[<>]' > $(LANES4_DIR)/rtl.diff; \
+	if test "$$(wc -l < $(LANES4_DIR)/rtl.diff)" -eq 2 && \
+	   grep -q '^< *localparam int MAC_LANES *= *8;' $(LANES4_DIR)/rtl.diff && \
+	   grep -q '^> *localparam int MAC_LANES *= *4;' $(LANES4_DIR)/rtl.diff; then \
+	  echo "LANES4 rtl $(LANES4_DIR)/rtl, MAC_LANES 8 to 4"; \
+	else \
+	  echo "LANES4 FAIL rtl the copy of the package does not differ in MAC_LANES alone:"; \
+	  cat $(LANES4_DIR)/rtl.diff; exit 1; \
+	fi
+
+# Bank read to output register latency, with the same bench as own-latency
+bench-4lane-latency: RTL       = $(LANES4_RTL)
+bench-4lane-latency: BENCH     = tb/precoder_if.sv tb/bench_pkg.sv tb/bench_agents_pkg.sv \
+                                 tb/bench_runs_pkg.sv tb/latency_tb.sv
+bench-4lane-latency: BENCH_TOP = latency_tb
+bench-4lane-latency: lanes4-rtl
+	@$(call simulate,+vectors=random +limit=$(LANES4_LIMIT)) > $(LANES4_DIR)/latency.log 2>&1; \
+	awk -v limit=$(LANES4_LIMIT) -v status=$$? -v file=$(LANES4_DIR)/latency.log ' \
+	  /^bench: latency -?[0-9]+ cycles: [0-9]+ weights$$/ { \
+	    if (!total || $$3 < low) low = $$3; \
+	    if (!total || $$3 > high) high = $$3; \
+	    count[$$3] = $$5; total += $$5; next } \
+	  /^bench: latency / { unparsed = $$0; next } \
+	  /^BENCH ERROR / { if (!errors++) first = substr($$0, 13); next } \
+	  /^BENCH PASS$$/ { passed = 1 } \
+	  END { \
+	    for (latency = low; total && latency <= high; latency++) \
+	      if (latency in count) printf "LANES4 latency_%d %d\n", latency, count[latency]; \
+	    if (total) printf "LANES4 latency_max %d\n", high; \
+	    printf "LANES4 latency_weights %d\n", total; \
+	    if (status) { faults++; \
+	      print "LANES4 FAIL latency the simulation exited with " status ", see " file } \
+	    if (errors) { faults++; \
+	      printf "LANES4 FAIL latency %d errors, the first: %s\n", errors, first } \
+	    if (total && high > limit) { faults++; \
+	      printf "LANES4 FAIL latency_limit up to %d cycles, limit %d\n", high, limit } \
+	    if (unparsed != "") { faults++; print "LANES4 FAIL latency unparsed line: " unparsed } \
+	    if (!passed) { faults++; print "LANES4 FAIL latency the testbench did not pass, see " file } \
+	    if (!errors && !total) { faults++; print "LANES4 FAIL latency no weight was measured" } \
+	    if (!faults) print "LANES4 latency PASS"; \
+	    exit (faults > 0) }' $(LANES4_DIR)/latency.log
+
+# Top-level testbench on the copy, where a given report figure must match
+# $(call lanes4_bench,RUN,PLUSARGS,REPORT_CYCLES)
+lanes4_bench = $(call simulate,$(2)) > $(LANES4_DIR)/$(1).log 2>&1; \
+  awk -v run=$(1) -v cycles=$(3) -v status=$$? -v file=$(LANES4_DIR)/$(1).log ' \
+    /^FIGURE report_cycles [0-9]+$$/ { figure = $$3; figures++; next } \
+    /^FIGURE / { unparsed = $$0; next } \
+    /^BENCH ERROR / { if (!errors++) first = substr($$0, 13); next } \
+    /^BENCH PASS$$/ { passed = 1 } \
+    END { \
+      if (figures) printf "LANES4 report_cycles %d\n", figure; \
+      if (status) { faults++; \
+        print "LANES4 FAIL " run " the simulation exited with " status ", see " file } \
+      if (errors) { faults++; \
+        printf "LANES4 FAIL %s %d errors, the first: %s\n", run, errors, first } \
+      if (unparsed != "") { faults++; print "LANES4 FAIL " run " unparsed line: " unparsed } \
+      if (!passed) { faults++; print "LANES4 FAIL " run " the testbench did not pass, see " file } \
+      if (cycles != "" && figures != 1) { faults++; \
+        printf "LANES4 FAIL %s %d report_cycles figures, expected one\n", run, figures } \
+      else if (cycles != "" && figure != cycles) { faults++; \
+        printf "LANES4 FAIL %s report_cycles %d, expected %d\n", run, figure, cycles } \
+      if (!faults) print "LANES4 " run " PASS"; \
+      exit (faults > 0) }' $(LANES4_DIR)/$(1).log
+
+# Each row is read twice, so the workload gives one weight in every two cycles
+bench-4lane-workload: RTL = $(LANES4_RTL)
+bench-4lane-workload: lanes4-rtl
+	@$(call lanes4_bench,workload,+test=workload +rate=2,$(LANES4_CYCLES))
+
+bench-4lane-random: RTL = $(LANES4_RTL)
+bench-4lane-random: lanes4-rtl
+	@$(call lanes4_bench,random,+test=random +seed=1,)
+
+# A weight flipped on purpose must fail the run, and alone
+bench-4lane-corrupt: RTL = $(LANES4_RTL)
+bench-4lane-corrupt: lanes4-rtl
+	@$(call simulate,+test=random +seed=1 +corrupt=0) > $(LANES4_DIR)/corrupt.log 2>&1; \
+	if grep -q '^BENCH ERROR in cycle [0-9]*: weight 0 (.*): got ' $(LANES4_DIR)/corrupt.log && \
+	   grep -qx 'BENCH FAIL after 1 errors' $(LANES4_DIR)/corrupt.log; then \
+	  echo "LANES4 corrupt weight 0 failed the weight check alone, as it must"; \
+	else \
+	  echo "LANES4 FAIL corrupt weight 0 flipped on purpose did not fail alone, see $(LANES4_DIR)/corrupt.log"; \
+	  exit 1; \
+	fi

@@ -63,7 +63,7 @@ package bench_agents_pkg;
       return table_stream ? bus.s_axis_tbl_tvalid : bus.s_axis_rpt_tvalid;
     endfunction
 
-    function bit ready();
+    function logic ready();
       return table_stream ? bus.s_axis_tbl_tready : bus.s_axis_rpt_tready;
     endfunction
 
@@ -101,7 +101,10 @@ package bench_agents_pkg;
       forever begin
         @(posedge bus.core_clk);
         holding = valid();
-        if (valid() && ready()) begin
+        if (valid() && $isunknown(ready()))
+          fail($sformatf("%s tready unknown with a beat on offer",
+                         table_stream ? "s_axis_tbl" : "s_axis_rpt"));
+        if (valid() && ready() === 1'b1) begin
           accepted++;
           if (user()) begin
             headers++;
@@ -145,6 +148,8 @@ package bench_agents_pkg;
     int unsigned        stall_left;
     bit                 armed;
     bit                 check_gapless;
+    int unsigned        gap_limit;
+    int unsigned        gap_length;
     int                 corrupt_index;
     record_t            expected[$];
     int unsigned        received;
@@ -169,6 +174,8 @@ package bench_agents_pkg;
       stall_left    = 0;
       armed         = 1'b0;
       check_gapless = 1'b0;
+      gap_limit     = 0;
+      gap_length    = 0;
       corrupt_index = -1;
       received      = 0;
       first_cycle   = -1;
@@ -191,7 +198,8 @@ package bench_agents_pkg;
 
     function void flush();
       expected.delete();
-      in_report = 1'b0;
+      in_report  = 1'b0;
+      gap_length = 0;
     endfunction
 
     function void clear_bubbles();
@@ -216,7 +224,7 @@ package bench_agents_pkg;
           want.data[0] = !want.data[0];
           note($sformatf("expected weight %0d flipped on purpose", received));
         end
-        if (data != want.data[31:0] || user != want.user || last != want.last)
+        if (data !== want.data[31:0] || user !== want.user || last !== want.last)
           fail($sformatf("weight %0d (%s): got %02h %0d %08h, expected %02h %0d %08h",
                          received, origin_text(want.origin), user, last, data,
                          want.user, want.last, want.data[31:0]));
@@ -225,11 +233,12 @@ package bench_agents_pkg;
         first_cycle = core_cycle;
       if (!in_report)
         report_starts.push_back(core_cycle);
-      in_report  = !last;
+      in_report  = last !== 1'b1;
       last_cycle = core_cycle;
       received++;
       in_bubble  = 1'b0;
-      if (last)
+      gap_length = 0;
+      if (last === 1'b1)
         tlast_cycles.push_back(core_cycle);
     endfunction
 
@@ -238,16 +247,18 @@ package bench_agents_pkg;
       bit          ready;
       bit          in_reset;
       logic [40:0] payload;
-      valid    = bus.m_axis_wgt_tvalid;
+      valid    = bus.m_axis_wgt_tvalid === 1'b1;
       ready    = bus.m_axis_wgt_tready;
       in_reset = !bus.core_rst_n;
       payload  = {bus.m_axis_wgt_tuser, bus.m_axis_wgt_tlast, bus.m_axis_wgt_tdata};
+      if ($isunknown(bus.m_axis_wgt_tvalid))
+        fail($sformatf("m_axis_wgt_tvalid unknown after weight %0d", received));
 
       // Stability while stalled, except where a core reset empties the output
       if (held && !in_reset) begin
         if (!valid)
           fail($sformatf("weight %0d: tvalid fell before tready", received));
-        else if (payload != held_payload)
+        else if (payload !== held_payload)
           fail($sformatf("weight %0d: payload changed while stalled", received));
       end
       held         = valid && !ready && !in_reset;
@@ -260,7 +271,8 @@ package bench_agents_pkg;
         if (!in_bubble)
           bubble_runs++;
         in_bubble = 1'b1;
-        if (check_gapless)
+        gap_length++;
+        if (check_gapless && gap_length > gap_limit)
           fail($sformatf("no weight in cycle %0d of a report, tready high, after weight %0d",
                          core_cycle, received));
       end
@@ -415,7 +427,10 @@ package bench_agents_pkg;
         if (!request.may_abort)
           fail($sformatf("%s: %s of %s ended without a response", request.where, kind,
                          register_name(request.address)));
-      end else if (result.resp != request.resp) begin
+      end else if ($isunknown(result.resp) || (is_read && $isunknown(result.data))) begin
+        fail($sformatf("%s: %s of %s answered %0d with data %08h", request.where, kind,
+                       register_name(request.address), result.resp, result.data));
+      end else if (result.resp !== request.resp) begin
         fail($sformatf("%s: %s of %s answered %0d, expected %0d", request.where, kind,
                        register_name(request.address), result.resp, request.resp));
       end else if (request.check && is_read &&
@@ -550,10 +565,16 @@ package bench_agents_pkg;
             fail("bvalid without a write whose address and data were taken");
           if (bus.s_axil_rvalid && address_reads <= data_reads)
             fail("rvalid without a read whose address was taken");
-          if (bvalid_seen && (!bus.s_axil_bvalid || bus.s_axil_bresp != bresp_seen))
+          if ($isunknown({bus.s_axil_awready, bus.s_axil_wready, bus.s_axil_bvalid,
+                          bus.s_axil_arready, bus.s_axil_rvalid, bus.irq}))
+            fail($sformatf("awready, wready, bvalid, arready, rvalid and irq are %b",
+                           {bus.s_axil_awready, bus.s_axil_wready, bus.s_axil_bvalid,
+                            bus.s_axil_arready, bus.s_axil_rvalid, bus.irq}));
+          if (bvalid_seen && (bus.s_axil_bvalid !== 1'b1 || bus.s_axil_bresp !== bresp_seen))
             fail("write response changed before bready");
           if (rvalid_seen &&
-              (!bus.s_axil_rvalid || {bus.s_axil_rresp, bus.s_axil_rdata} != rdata_seen))
+              (bus.s_axil_rvalid !== 1'b1 ||
+               {bus.s_axil_rresp, bus.s_axil_rdata} !== rdata_seen))
             fail("read response changed before rready");
           address_writes += bus.s_axil_awvalid && bus.s_axil_awready;
           data_writes    += bus.s_axil_wvalid && bus.s_axil_wready;
@@ -613,7 +634,7 @@ package bench_agents_pkg;
           data_taken++;
         end
         if (bus.s_axil_bvalid && bus.s_axil_bready) begin
-          if (bus.s_axil_bresp != RESP_OKAY)
+          if (bus.s_axil_bresp !== RESP_OKAY)
             fail($sformatf("write response %0d to a mapped register", bus.s_axil_bresp));
           responses_taken++;
           completed++;
@@ -665,7 +686,7 @@ package bench_agents_pkg;
           address_taken++;
         end
         if (bus.s_axil_rvalid && bus.s_axil_rready) begin
-          if (bus.s_axil_rresp != RESP_OKAY)
+          if (bus.s_axil_rresp !== RESP_OKAY)
             fail($sformatf("read response %0d from a mapped register", bus.s_axil_rresp));
           if (data_taken == 0)
             first_data = bus.s_axil_rdata;

@@ -1484,11 +1484,17 @@ package bench_runs_pkg;
     // Reads the settings, starts the agents and applies the first reset
     task start();
       int corrupt_index;
+      int rate;
       corrupt_index = -1;
+      rate          = 1;
       void'($value$plusargs("test=%s", test_name));
       void'($value$plusargs("seed=%d", seed));
       void'($value$plusargs("corrupt=%d", corrupt_index));
+      void'($value$plusargs("rate=%d", rate));
+      if (rate < 1)
+        fail($sformatf("+rate=%0d, expected at least 1", rate));
       sink.corrupt_index         = corrupt_index;
+      sink.gap_limit             = rate < 1 ? 0 : rate - 1;
       report_stream.random_state = seed * 3 + 1;
       load_stream.random_state   = seed * 3 + 2;
       sink.random_state          = seed * 3 + 3;

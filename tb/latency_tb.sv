@@ -134,7 +134,15 @@ module latency_tb;
   // ===========================================================================
 
   // The output register takes a weight one edge before its transfer,
-  // because tready stays high. Weight k comes from read k / 4.
+  // because tready stays high. A read serves four antennas, or two where
+  // each row is read twice with fewer MAC lanes. A flat netlist has no
+  // package and is taken as the shipped build with eight lanes.
+`ifdef NETLIST
+  localparam int READ_WEIGHTS = 4;
+`else
+  localparam int READ_WEIGHTS = 4 * precoder_pkg::MAC_LANES / precoder_pkg::LANES;
+`endif
+
   int unsigned weights    = 0;
   int unsigned histogram[int];
   int          limit      = 9;
@@ -142,10 +150,10 @@ module latency_tb;
   always @(posedge bus.core_clk) begin
     int latency;
     if (measuring && bus.m_axis_wgt_tvalid && bus.m_axis_wgt_tready) begin
-      if (weights / 4 >= read_times.size()) begin
+      if (weights / READ_WEIGHTS >= read_times.size()) begin
         fail($sformatf("weight %0d without a bank read", weights));
       end else begin
-        latency = int'(($realtime - read_times[weights / 4]) / period_ns) - 1;
+        latency = int'(($realtime - read_times[weights / READ_WEIGHTS]) / period_ns) - 1;
         if (histogram.exists(latency))
           histogram[latency]++;
         else
@@ -176,7 +184,7 @@ module latency_tb;
     runs.play_file(file);
     measuring = 1'b0;
 
-    if (weights != 4 * read_times.size())
+    if (weights != READ_WEIGHTS * read_times.size())
       fail($sformatf("%0d weights for %0d bank reads, so reads and weights do not pair",
                      weights, read_times.size()));
     foreach (histogram[latency])

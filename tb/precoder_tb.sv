@@ -99,12 +99,12 @@ module precoder_tb;
   always @(posedge bus.core_clk) begin
     if (!bus.core_rst_n) begin
       if (core_low_edges >= 3) begin
-        if (bus.s_axis_rpt_tready)
-          fail("s_axis_rpt_tready high in core reset");
-        if (bus.s_axis_tbl_tready)
-          fail("s_axis_tbl_tready high in core reset");
-        if (bus.m_axis_wgt_tvalid)
-          fail("m_axis_wgt_tvalid high in core reset");
+        if (bus.s_axis_rpt_tready !== 1'b0)
+          fail("s_axis_rpt_tready not low in core reset");
+        if (bus.s_axis_tbl_tready !== 1'b0)
+          fail("s_axis_tbl_tready not low in core reset");
+        if (bus.m_axis_wgt_tvalid !== 1'b0)
+          fail("m_axis_wgt_tvalid not low in core reset");
       end
       core_low_edges <= core_low_edges + 1;
     end else begin
@@ -115,13 +115,13 @@ module precoder_tb;
   always @(posedge bus.ctrl_clk) begin
     if (!bus.ctrl_rst_n) begin
       if (ctrl_low_edges >= 3) begin
-        if (bus.s_axil_awready || bus.s_axil_wready || bus.s_axil_arready)
-          fail("AXI4-Lite ready high in control reset");
-        if (bus.s_axil_bvalid || bus.s_axil_rvalid)
-          fail("AXI4-Lite response valid in control reset");
+        if ({bus.s_axil_awready, bus.s_axil_wready, bus.s_axil_arready} !== 3'b000)
+          fail("AXI4-Lite ready not low in control reset");
+        if ({bus.s_axil_bvalid, bus.s_axil_rvalid} !== 2'b00)
+          fail("AXI4-Lite response valid not low in control reset");
       end
-      if (ctrl_low_edges >= 4 && bus.irq)
-        fail("irq high in control reset");
+      if (ctrl_low_edges >= 4 && bus.irq !== 1'b0)
+        fail("irq not low in control reset");
       ctrl_low_edges <= ctrl_low_edges + 1;
     end else begin
       ctrl_low_edges <= 0;
