@@ -16,63 +16,103 @@ severity, the fix made to the plan or the reason for none, and the test or
 run that covers it. The covering runs are named by the testbench's plusargs
 (``+test=...``) and by the flow's make targets.
 
-======  ==========================================  ========  ==============================================  ==============================
-Id      Failing case                                Severity  Fix or reason                                   Cover
-======  ==========================================  ========  ==============================================  ==============================
-O1      With 4 MAC lanes and one read per row,      serious   a build with fewer lanes reads each row twice,  ``make bench-4lane`` with the
-        antenna 3 of a row reaches the output               one read per two antennas, and adds the first   latency bench; the 8-lane
-        register at edge 13, against 9, and a                pass into the second pass's compress stage; 8   latency bench on RTL and
-        report of 4 layers and 38 units takes               lanes is shipped and a 4-lane build is stated    netlist
-        19,456 cycles                                       to miss the throughput target
-O2      With credits equal to the FIFO depth, one   minor     no read is issued while the skid FIFO holds     ``+test=stall``; latency bench
-        dropped ``tready`` cycle delays every                data, so later weights take the direct path
-        later weight by a cycle
-O3      A 16-port resource with ports 0 to 3 and    minor     reports use the 32-port numbering with the      ``+test=directed`` (wrapped
-        8 to 11 puts both polarizations in banks            second polarization from port 16; a 12-port     windows), ``+test=malformed``
-        0 to 3                                              resource is not served                          (bank collision)
-L1      Clock gates block synchronous resets, so    serious   every gate is open while its domain is in       ``+test=reset_core``,
-        gated groups keep power-up values                   reset, and the latch cycle counts in the        ``+test=reset_min``; gate-level
-                                                            minimum reset length                            runs from random starts
-L2      A one-cycle drop pulse at an odd core       serious   event flags and counters live in the core       ``+test=phases``
-        edge is never sampled by ``ctrl_clk``,              domain and are read as levels; a clear lasts
-        and two drops on consecutive edges count            one ``ctrl_clk`` cycle and acts once
-        once
-L3      One port, N3 = 2, bases 0 and 1 at equal    serious   coefficients keep 10 fraction bits, the         ``model/test_model.py``,
-        amplitude and phase cancel at unit 1, and           reciprocal square root has a stated input      ``+test=directed``
-        the reciprocal square root turns a few              range, and a set below the power floor of 256
-        LSBs into a full-scale weight                       gives zero weights and ``FLOOR``
-L4      The locked ceiling of 100,000 cells         serious   none: the figure is a ceiling, the outline      cell count at every synthesis
-        admits 150,000 against the planned 50,000           comes from the measured area, and nothing is    in the runs table
-                                                            padded
-L5      A shift SDC that copies the functional      minor     in ``scan_shift`` every port but the clocks     ``make early`` in CI, both
-        port delays fails every port                        has 3.0 ns in and out                           modes
-L6      Asynchronous reset assertion lets one or    minor     resets are asserted and released                ``+test=reset_core``,
-        two beats be handshaken after reset falls           synchronously, readies fall one edge before     ``+test=reset_ctrl``,
-                                                            the domain resets, and every flop is a scan     ``+test=reset_min``
-                                                            flop
-B1      M6 and M8 are both horizontal, so with no   serious   vertical M7 straps join M6 to M8, counted out   sign-off ``grid`` and ``ir``;
-        M7 straps the M9 pins reach no cell                 of the M7 signal budget                         floorplan check in CI
-B2      The 4-lane latency miss, found again from   serious   as O1                                           as O1
-        the budgets
-R1      The report had no way to carry a zero       serious   a non-zero bit per layer, port and basis;       ``+test=directed`` (sparse
-        coefficient: the 3-bit amplitude has no             where clear the coefficient is zero             report), ``+test=random``
-        zero, so a sparse report of one strong
-        coefficient gave 0.80 instead of 1.0
-R2      With a wrapped window (ports 14, 15, 0,     serious   coefficients arrive in ascending port number    ``+test=directed`` (both
-        1) the UE's coefficient order differs               and the UCI decoder reorders wrapped windows;   polarizations)
-        from the bitmap's, and every coefficient            stated in the interface
-        lands on the wrong port
-R3      A load cut short by a core reset or an      serious   a table is valid only after a load of exactly   ``+test=malformed``,
-        early ``tlast`` leaves a mix of two beam            513 beats; core reset marks every table         ``+test=reset_core``
-        sets that a later report reads                      invalid; a report on an invalid table is
-                                                            dropped with ``TABLE``
-R4      After a core reset, the rest of an          serious   a start-of-packet ``tuser`` bit on both input   ``+test=reset_core``
-        interrupted packet held valid by its                streams; after reset, beats are discarded
-        source is taken as a new header                     until one has it set
-R5      A skew of 25 ps between the two clock       serious   the interface limits the port-to-port skew to   ``make early`` (constraints);
-        ports breaks a hold-clean crossing path             10 ps and the constraints add it to the         sign-off ``slack``
-                                                            uncertainty between the clocks
-======  ==========================================  ========  ==============================================  ==============================
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Cover
+   * - O1
+     - With 4 MAC lanes and one read per row, antenna 3 of a row reaches the output register at edge 13, against 9, and a report of 4 layers and 38 units takes 19,456 cycles.
+     - serious
+     - A build with fewer lanes reads each row twice, one read per two antennas, and adds the first pass into the second pass's compress stage. Eight lanes is shipped, and a 4-lane build is stated to miss the throughput target.
+     - The netlist latency check (``make own-latency``) at 8 lanes; the unit runs of the weight path at 4 lanes (latency 7 and 9, 19,456 cycles per report). A 4-lane run of the top-level testbench is not in the repository yet.
+   * - O2
+     - With credits equal to the FIFO depth, one dropped ``tready`` cycle delays every later weight by a cycle.
+     - minor
+     - No read is issued while the skid FIFO holds data, so later weights take the direct path again.
+     - ``+test=stall``; the netlist latency check.
+   * - O3
+     - A 16-port resource with ports 0 to 3 and 8 to 11 puts both polarizations in banks 0 to 3.
+     - minor
+     - Reports use the 32-port numbering with the second polarization from port 16. A 12-port resource is not served.
+     - ``+test=directed`` (wrapped windows), ``+test=malformed`` (bank collision), ``model/test_model.py``.
+   * - L1
+     - Clock gates block synchronous resets, so gated groups keep their power-up values.
+     - serious
+     - Every gate is open while its domain is in reset, and the latch cycle counts in the minimum reset length.
+     - ``+test=reset_core``, ``+test=reset_min``; gate-level runs from random starts in sign-off; the four-state reset check.
+   * - L2
+     - A one-cycle drop pulse at an odd core edge is never sampled by ``ctrl_clk``, and two drops on consecutive edges count once.
+     - serious
+     - Event flags and counters live in the core domain and are read as levels. A clear lasts one ``ctrl_clk`` cycle and acts once.
+     - ``+test=phases``.
+   * - L3
+     - One port, N3 = 2, bases 0 and 1 at equal amplitude and phase cancel at unit 1, and the reciprocal square root turns a few LSBs into a full-scale weight.
+     - serious
+     - Coefficients keep 10 fraction bits, the reciprocal square root has a stated input range, and a set below the power floor of 256 gives zero weights and ``FLOOR``.
+     - ``model/test_model.py``, ``+test=directed``.
+   * - L4
+     - The locked ceiling of 100,000 cells admits 150,000 against the planned 50,000.
+     - serious
+     - None. The figure is a ceiling, the outline comes from the measured area, and nothing is padded.
+     - The cell count of every synthesis in the runs table.
+   * - L5
+     - A shift SDC that copies the functional port delays fails every port.
+     - minor
+     - In ``scan_shift`` every port but the clocks has 3.0 ns in and out.
+     - ``make early`` in CI, both modes; sign-off ``sdc``.
+   * - L6
+     - An asynchronous reset assertion lets one or two beats be handshaken after the reset falls.
+     - minor
+     - Resets are asserted and released synchronously, readies fall one edge before the domain resets, and every flop is a scan flop.
+     - ``+test=reset_core``, ``+test=reset_ctrl``, ``+test=reset_min``.
+   * - B1
+     - M6 and M8 are both horizontal, so with no M7 straps the M9 pins reach no cell.
+     - serious
+     - Vertical M7 straps join M6 to M8, counted out of the M7 signal budget.
+     - Sign-off ``grid`` and ``ir``; the floorplan check in CI.
+   * - B2
+     - The 4-lane latency miss, found again from the budgets.
+     - serious
+     - As O1.
+     - As O1.
+   * - R1
+     - The report had no way to carry a zero coefficient. The 3-bit amplitude has no zero, so a sparse report of one strong coefficient gave 0.80 instead of 1.0.
+     - serious
+     - A non-zero bit per layer, port and basis. Where it is clear, the coefficient is zero.
+     - ``+test=directed`` (sparse report), ``+test=random``.
+   * - R2
+     - With a wrapped window (ports 14, 15, 0, 1) the UE's coefficient order differs from the bitmap's, and every coefficient lands on the wrong port.
+     - serious
+     - Coefficients arrive in ascending port number and the UCI decoder reorders wrapped windows, as the interface states.
+     - ``+test=directed`` (both polarizations).
+   * - R3
+     - A load cut short by a core reset or an early ``tlast`` leaves a mix of two beam sets that a later report reads.
+     - serious
+     - A table is valid only after a load of exactly 513 beats. A core reset marks every table invalid, and a report on an invalid table is dropped with ``TABLE``.
+     - ``+test=malformed``, ``+test=reset_core``.
+   * - R4
+     - After a core reset, the rest of an interrupted packet held valid by its source is taken as a new header.
+     - serious
+     - A start-of-packet ``tuser`` bit on both input streams. After a reset, beats are discarded until one has it set.
+     - ``+test=reset_core``.
+   * - R5
+     - A skew of 25 ps between the two clock ports breaks a hold-clean crossing path.
+     - serious
+     - The interface limits the port-to-port skew to 10 ps, and the constraints add it to the uncertainty between the clocks.
+     - ``make early`` (constraints); sign-off ``slack``.
+   * - R6
+     - A one-cycle ``core_rst_n`` pulse while weights leave lets the output valid reload at the edge where the domain resets. A stale weight is taken, the credits go below zero and the engine stops.
+     - serious
+     - The port reset covers both the second and the third synchronizer stages, so every ready and valid stays low until the domain leaves reset.
+     - ``+test=reset_min`` (110 short pulses, 41 of them while the output runs).
+
+Finding R6 came from a probe of the testbench after the RTL was written, and
+changed the reset sequence of the interface, section 8.2.
 
 2 Budgets that closed
 =====================

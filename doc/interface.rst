@@ -231,22 +231,22 @@ address returns ``SLVERR`` with read data 0 and changes nothing. Writes to
 read-only registers are ignored with ``OKAY``. ``wstrb`` is ignored, and every
 write writes the whole register.
 
-=======  ===================  ======  ========  =============================================
-Offset   Name                 Access  Domain    Content
-=======  ===================  ======  ========  =============================================
-0x000    ``ID``               RO      control   0x50524543
-0x004    ``STATUS``           RO      core      3:0 table valid, 7:4 table loading, 8 busy
-0x008    ``EVENTS``           RW1C    core      event flags, see 7.2
-0x00C    ``IRQ_ENABLE``       RW      control   7:0 interrupt enable per event
-0x010    ``REPORT_COUNT``     RO      core      15:0 reports completed
-0x014    ``DROP_COUNT``       RO      core      15:0 reports dropped
-0x018    ``FLOOR_COUNT``      RO      core      15:0 sets below the power floor
-0x01C    ``LOAD_COUNT``       RO      core      15:0 loads completed
-0x020    ``LOAD_ERROR_COUNT`` RO      core      15:0 loads failed
-0x024    ``COUNT_CLEAR``      WO      control   bit n clears counter n, in the order above
-                                                (bit 0 ``REPORT_COUNT`` to bit 4
-                                                ``LOAD_ERROR_COUNT``); reads as 0
-=======  ===================  ======  ========  =============================================
+=======  ====================  ======  ========  =============================================
+Offset   Name                  Access  Domain    Content
+=======  ====================  ======  ========  =============================================
+0x000    ``ID``                RO      control   0x50524543
+0x004    ``STATUS``            RO      core      3:0 table valid, 7:4 table loading, 8 busy
+0x008    ``EVENTS``            RW1C    core      event flags, see 7.2
+0x00C    ``IRQ_ENABLE``        RW      control   7:0 interrupt enable per event
+0x010    ``REPORT_COUNT``      RO      core      15:0 reports completed
+0x014    ``DROP_COUNT``        RO      core      15:0 reports dropped
+0x018    ``FLOOR_COUNT``       RO      core      15:0 sets below the power floor
+0x01C    ``LOAD_COUNT``        RO      core      15:0 loads completed
+0x020    ``LOAD_ERROR_COUNT``  RO      core      15:0 loads failed
+0x024    ``COUNT_CLEAR``       WO      control   bit n clears counter n, in the order above
+                                                 (bit 0 ``REPORT_COUNT`` to bit 4
+                                                 ``LOAD_ERROR_COUNT``); reads as 0
+=======  ====================  ======  ========  =============================================
 
 Counters saturate at 0xFFFF. Every register and field resets to 0 except
 ``ID``.

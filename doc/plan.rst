@@ -146,8 +146,8 @@ square root is taken exactly:
 
 R is 2^30 / sqrt(Pn) rounded to nearest, and no tie can occur in its range.
 A one-port set with full power gives c = 1024, which is 1.0, so c keeps 10
-fraction bits. Because |y[k]| never exceeds sqrt(P), |c| stays at or below
-1025 and c needs no saturation.
+fraction bits. Because the magnitude of y[k] never exceeds sqrt(P), the
+magnitude of c stays at or below 1025 and c needs no saturation.
 
 3.5 Weights
 -----------

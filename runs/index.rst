@@ -22,7 +22,6 @@ Run    Commit   Stage reached    WNS (ps)  TNS (ps)  Hold      Overflow   DRC   
 Records
 =======
 
-.. toctree::
-
-   001-first-placement
-   002-placement
+- ``001-first-placement.rst``: first full synthesis and placement
+- ``002-placement.rst``: placement at the frozen outline
+- ``003-first-signoff.rst``: first routed layout and whole sign-off
