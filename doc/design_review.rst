@@ -29,7 +29,7 @@ run that covers it. The covering runs are named by the testbench's plusargs
      - With 4 MAC lanes and one read per row, antenna 3 of a row reaches the output register at edge 13, against 9, and a report of 4 layers and 38 units takes 19,456 cycles.
      - serious
      - A build with fewer lanes reads each row twice, one read per two antennas, and adds the first pass into the second pass's compress stage. Eight lanes is shipped, and a 4-lane build is stated to miss the throughput target.
-     - The netlist latency check (``make own-latency``) at 8 lanes; the unit runs of the weight path at 4 lanes (latency 7 and 9, 19,456 cycles per report). A 4-lane run of the top-level testbench is not in the repository yet.
+     - The netlist latency check (``make own-latency``) at 8 lanes; ``make bench-4lane`` at 4 lanes (latency 7 and 9 cycles, 19,456 cycles per report).
    * - O2
      - With credits equal to the FIFO depth, one dropped ``tready`` cycle delays every later weight by a cycle.
      - minor

@@ -10,13 +10,18 @@ Every run that decided something has a record below. Timing is at SS with
 5% OCV, the 10% derate on the SRAM and 30 ps of setup uncertainty. Placed
 runs use ideal clocks and estimated wires. Area is the standard-cell area
 with the SRAMs (5,618 um2) added. Run 001 ran on a working tree before the
-first commit of the RTL.
+first commit of the RTL, and run 003 on a copy of the working tree before
+the back end was committed. Routed runs give the whole sign-off's figures,
+with extracted parasitics and propagated clocks at SS, TT and FF, and their
+hold column is the worst corner and mode.
 
 =====  =======  ===============  ========  ========  ========  =========  =====  ==========  ======
 Run    Commit   Stage reached    WNS (ps)  TNS (ps)  Hold      Overflow   DRC    Area (um2)  Cells
 =====  =======  ===============  ========  ========  ========  =========  =====  ==========  ======
 001    none     placement        +26.4     0         +30.3     not run    n/a    11,037      33,599
 002    1747564  placement        +28.7     0         +25.8     not run    n/a    11,249      33,954
+003    none     sign-off         +40.3     0         -13.3     0          0      12,796      33,954
+004    c247d32  sign-off         +43.9     0         +10.8     0          0      12,887      33,987
 =====  =======  ===============  ========  ========  ========  =========  =====  ==========  ======
 
 Records
@@ -25,3 +30,4 @@ Records
 - ``001-first-placement.rst``: first full synthesis and placement
 - ``002-placement.rst``: placement at the frozen outline
 - ``003-first-signoff.rst``: first routed layout and whole sign-off
+- ``004-signoff.rst``: whole sign-off from a clean checkout, SIGNOFF PASS
