@@ -291,14 +291,15 @@ front:
 # figures to runs/signoff.csv.
 SIGNOFF_ARGS     ?=
 
-signoff: $(BUILD)/final.gds $(BUILD)/final.def
+signoff: $(BUILD)/final.gds $(BUILD)/final.def $(VIEWS)/$(DESIGN)_SS.spef $(VIEWS)/$(DESIGN)_FF.spef
 	@status=0; \
 	signoff run $(SIGNOFF) -j $(THREADS) --out build/signoff/full $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
 OWN_STEPS        := own-scan own-scan-case own-reset-rtl own-reset own-reset-case \
-                    own-latency own-latency-case own-cell-mix own-cell-mix-case
+                    own-latency own-latency-case own-cell-mix own-cell-mix-case \
+                    own-clock own-clock-case
 
 own-checks:
 	@passed=0; failed=0; \
@@ -374,7 +375,7 @@ OWN_DIR          := $(BUILD)/own
 OWN_RUN           = $(OWN_DIR)/$(basename $(notdir $(OWN_NETLIST)))
 
 .PHONY: own-scan own-scan-case own-reset-rtl own-reset own-reset-case own-latency \
-        own-latency-case own-cell-mix own-cell-mix-case
+        own-latency-case own-cell-mix own-cell-mix-case own-clock own-clock-case
 
 own_need_netlist = test -n "$(OWN_NETLIST)" -a -f "$(OWN_NETLIST)" || \
   { echo "OWN FAIL no layout netlist ('$(OWN_NETLIST)'), run make place or give OWN_NETLIST"; exit 1; }
@@ -507,6 +508,42 @@ own-cell-mix:
 	{ $(call cell_mix,$(OWN_DEF),latest,0); } || status=1; \
 	exit $$status
 
+# Clock insertion delay, skew and balance in both modes at every corner, one
+# session each. The kit has one set of RC rules, so the SS parasitics serve
+# TT too.
+OWN_CLOCK_MODES  ?= func scan_shift
+OWN_CLOCK_CORNERS ?= SS TT FF
+OWN_CLOCK_SPEF_SS ?= $(VIEWS)/$(DESIGN)_SS.spef
+OWN_CLOCK_SPEF_TT ?= $(OWN_CLOCK_SPEF_SS)
+OWN_CLOCK_SPEF_FF ?= $(VIEWS)/$(DESIGN)_FF.spef
+OWN_CLOCK_LIMIT  ?= 30
+OWN_CLOCK_JOBS   ?= 3
+
+own_clock_sdc_func       := $(FUNC_SDC)
+own_clock_sdc_scan_shift := constraints/precoder_engine_scan.sdc
+own_clock_runs    = $(foreach mode,$(OWN_CLOCK_MODES),$(foreach corner,$(OWN_CLOCK_CORNERS),$(mode)_$(corner)))
+
+own-clock:
+	@mkdir -p $(OWN_DIR)/clock
+	@echo "OWN clock_layout $(basename $(notdir $(OWN_DEF)))"
+	@rm -f $(addprefix $(OWN_DIR)/clock/,$(addsuffix .log,$(own_clock_runs)) \
+	  $(addsuffix .status,$(own_clock_runs)))
+	@printf '%s\n' $(foreach mode,$(OWN_CLOCK_MODES),$(foreach corner,$(OWN_CLOCK_CORNERS), \
+	    "$(mode) $(corner) $(or $(own_clock_sdc_$(mode)),none) $(or $(OWN_CLOCK_SPEF_$(corner)),none)")) | \
+	  xargs -P $(OWN_CLOCK_JOBS) -L 1 sh -c 'CLOCK_MODE=$$0 CLOCK_CORNER=$$1 CLOCK_SDC=$$2 \
+	    CLOCK_SPEF=$$3 CLOCK_DEF=$(OWN_DEF) CLOCK_DIR=$(OWN_DIR)/clock CLOCK_BALANCE_LIMIT=$(OWN_CLOCK_LIMIT) \
+	    openroad -no_init -exit scripts/clock_report.tcl > $(OWN_DIR)/clock/$$0_$$1.log 2>&1; \
+	    echo $$? > $(OWN_DIR)/clock/$$0_$$1.status'
+	@status=0; \
+	for run in $(own_clock_runs); do \
+	  log=$(OWN_DIR)/clock/$$run.log; \
+	  grep '^OWN ' $$log || tail -20 $$log; \
+	  if test "$$(cat $(OWN_DIR)/clock/$$run.status)" != 0 || ! grep -qx "OWN clock_$$run PASS" $$log; then \
+	    echo "OWN FAIL clock_$$run the session did not pass, see $$log"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
 # Each bad input must fail its check
 own-scan-case: $(OWN_CELLS)
 	@$(own_need_netlist)
@@ -548,6 +585,17 @@ own-cell-mix-case:
 	    > $(OWN_DIR)/cases/util_limit.log 2>&1
 	grep -q '^OWN FAIL first util_pct ' $(OWN_DIR)/cases/util_limit.log
 	@echo "OWN case_cell_mix_limits failed as they must"
+
+# A balance limit of 1 ps must fail on the mean arrivals alone. One session
+# is enough for that.
+own-clock-case:
+	@mkdir -p $(OWN_DIR)/cases
+	! $(MAKE) --no-print-directory own-clock OWN_CLOCK_LIMIT=1 OWN_CLOCK_MODES=func \
+	    OWN_CLOCK_CORNERS=SS OWN_DIR=$(OWN_DIR)/cases > $(OWN_DIR)/cases/clock_limit.log 2>&1
+	grep '^OWN FAIL clock_func_SS mean arrivals ' $(OWN_DIR)/cases/clock_limit.log
+	! grep '^OWN FAIL ' $(OWN_DIR)/cases/clock_limit.log | \
+	  grep -v -e '^OWN FAIL clock_func_SS mean arrivals ' -e '^OWN FAIL clock_func_SS the session '
+	@echo "OWN case_clock_limit failed as it must"
 
 # ------------------------------------------------------------------------------
 # Build with four MAC lanes
