@@ -22,6 +22,7 @@ Run    Commit   Stage reached    WNS (ps)  TNS (ps)  Hold      Overflow   DRC   
 002    1747564  placement        +28.7     0         +25.8     not run    n/a    11,249      33,954
 003    none     sign-off         +40.3     0         -13.3     0          0      12,796      33,954
 004    c247d32  sign-off         +43.9     0         +10.8     0          0      12,887      33,987
+005    daeac83  sign-off         +43.9     0         +10.8     0          0      12,887      33,987
 =====  =======  ===============  ========  ========  ========  =========  =====  ==========  ======
 
 Records
@@ -31,3 +32,4 @@ Records
 - ``002-placement.rst``: placement at the frozen outline
 - ``003-first-signoff.rst``: first routed layout and whole sign-off
 - ``004-signoff.rst``: whole sign-off from a clean checkout, SIGNOFF PASS
+- ``005-repeat.rst``: repeat from a clean checkout with the record check, and the clock report
