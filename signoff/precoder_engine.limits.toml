@@ -88,3 +88,13 @@ load_ff = 5
 [[goal]]
 figure = "bench_report_cycles"
 max    = 9728
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# Die of 163.62 um square, frozen at RTL freeze (Precoder Engine
+# Specification, section 8)
+[[goal]]
+figure = "die_area_um2"
+max    = 26772
