@@ -49,8 +49,8 @@ EQ_BUDGET        ?= 1800
 include tools/tools.mk
 
 .PHONY: all synth floorplan global-place stitch place cts global-route route eco final \
-        gds views picture route-picture check-floorplan check-floorplan-cases equivalence \
-        early front signoff own-checks ci sim versions clean FORCE
+        gds views picture route-picture unit-picture check-floorplan check-floorplan-cases \
+        equivalence early front signoff own-checks ci sim versions clean FORCE
 
 all: place picture check-floorplan
 
@@ -211,6 +211,7 @@ views: $(VIEW_FILES)
 
 picture:       $(REPORTS)/place.png
 route-picture: $(REPORTS)/route.png
+unit-picture:  $(BUILD)/final-units.png
 
 $(REPORTS)/place.png: $(BUILD)/8_place.odb scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/8_place.def PICTURE_PNG=$@ \
@@ -222,6 +223,14 @@ $(REPORTS)/route.png: $(BUILD)/11_route.odb scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/11_route.def PICTURE_PNG=$@ \
 	  openroad -no_init -exit scripts/picture.tcl > $(LOGS)/route_picture.log 2>&1 \
 	  || { tail -20 $(LOGS)/route_picture.log; exit 1; }
+	test -s $@
+
+# The standard cells of the final placement, coloured by unit and counted.
+# The DEF's nets attribute the logic whose names carry no unit.
+$(BUILD)/final-units.png: $(BUILD)/final.odb scripts/unit_picture.py
+	python3 scripts/unit_picture.py --def $(BUILD)/final.def --lef $(LEFS) --png $@ \
+	  > $(LOGS)/unit_picture.log 2>&1 || { tail -20 $(LOGS)/unit_picture.log; exit 1; }
+	@cat $(LOGS)/unit_picture.log
 	test -s $@
 
 # ------------------------------------------------------------------------------
