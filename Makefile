@@ -206,6 +206,59 @@ views: $(VIEW_FILES)
 	@ls -l $(VIEW_FILES)
 
 # ------------------------------------------------------------------------------
+# Read-back of the views
+# ------------------------------------------------------------------------------
+
+# Each view is read once as a top-level flow takes it: the abstract in the
+# router with the kit's technology LEF, each Liberty view alone in a timer
+# session of its own, and the GDS, netlist, parasitics and SDC in KLayout's
+# Python. The three sessions run side by side on one thread each.
+VIEWS_READ_DIR    ?= $(VIEWS)
+VIEWS_READ_WORK   ?= $(BUILD)/views_read
+VIEWS_READ_REPORT ?= $(REPORTS)/views_read.rpt
+PYTHON_EXE        ?= python3
+VIEWS_CASE        := $(BUILD)/views_read_case
+
+.PHONY: views-read views-read-case
+
+views-read:
+	@rm -rf $(VIEWS_READ_WORK) $(VIEWS_READ_REPORT)
+	@mkdir -p $(VIEWS_READ_WORK) $(dir $(VIEWS_READ_REPORT))
+	@export VIEWS_DIR=$(VIEWS_READ_DIR) VIEWS_WORK=$(VIEWS_READ_WORK); \
+	{ VIEWS_PART=abstract openroad -no_init -threads 1 -exit scripts/read_views.tcl \
+	    > $(VIEWS_READ_WORK)/lef.log 2>&1; echo $$? > $(VIEWS_READ_WORK)/lef.status; } & \
+	for corner in $(VIEW_CORNERS); do \
+	  { VIEWS_PART=timing VIEWS_CORNER=$$corner sta -no_init -threads 1 -exit scripts/read_views.tcl \
+	      > $(VIEWS_READ_WORK)/lib_$$corner.log 2>&1; echo $$? > $(VIEWS_READ_WORK)/lib_$$corner.status; } & \
+	done; \
+	wait
+	@$(PYTHON_EXE) scripts/read_views.py --views $(VIEWS_READ_DIR) --work $(VIEWS_READ_WORK) \
+	  --report $(VIEWS_READ_REPORT) --lyt $(PLATFORM)/KLayout/asap7.lyt --design $(DESIGN); \
+	status=$$?; \
+	if test ! -s $(VIEWS_READ_REPORT); then \
+	  echo "VIEWS FAIL read_views.py ended with status $$status before its report" | tee $(VIEWS_READ_REPORT); \
+	  exit 1; \
+	fi; \
+	test $$status -eq 0 && test "$$(tail -1 $(VIEWS_READ_REPORT))" = "VIEWS PASS"
+
+# A pin moved off its edge must fail the read on that pin alone. The copy
+# links every other view of the set.
+views-read-case:
+	@rm -rf $(VIEWS_CASE)
+	@mkdir -p $(VIEWS_CASE)/views
+	@for file in $(filter-out %.lef,$(notdir $(VIEW_FILES))); do \
+	  ln -s $(abspath $(VIEWS_READ_DIR))/$$file $(VIEWS_CASE)/views/$$file; \
+	done
+	sed -f tests/cases/views_pin_off_edge.sed $(VIEWS_READ_DIR)/$(DESIGN).lef > $(VIEWS_CASE)/views/$(DESIGN).lef
+	! cmp -s $(VIEWS_READ_DIR)/$(DESIGN).lef $(VIEWS_CASE)/views/$(DESIGN).lef
+	! $(MAKE) --no-print-directory views-read VIEWS_READ_DIR=$(VIEWS_CASE)/views \
+	    VIEWS_READ_WORK=$(VIEWS_CASE)/work VIEWS_READ_REPORT=$(VIEWS_CASE)/views_read.rpt \
+	    > $(VIEWS_CASE)/views_read.log 2>&1
+	grep '^VIEWS FAIL lef_edge core_clk on M5 ' $(VIEWS_CASE)/views_read.rpt
+	! grep '^VIEWS FAIL ' $(VIEWS_CASE)/views_read.rpt | grep -v -w core_clk | grep -v '^VIEWS FAIL [0-9]* faults$$'
+	@echo "VIEWS case_pin_off_edge failed as it must"
+
+# ------------------------------------------------------------------------------
 # Picture
 # ------------------------------------------------------------------------------
 

@@ -1,0 +1,498 @@
+# ==============================================================================
+# read_views.py  Read-back of the GDS, netlist and parasitics views
+# ==============================================================================
+
+import argparse
+import re
+import sys
+from collections import Counter, defaultdict
+from pathlib import Path
+
+import klayout.db as db
+
+SESSIONS = ("lef", "lib_SS", "lib_FF")
+CORNERS = ("SS", "FF")
+
+# Inputs that the views' constraints hold static, so that no arc of the
+# timing views starts or ends at them
+STATIC_PINS = {"test_mode": "static test pin under case analysis in the SDC view"}
+
+lines = []
+faults = 0
+
+
+def note(check, text):
+    lines.append(f"VIEWS {check} {text}")
+
+
+def fault(check, text):
+    global faults
+    lines.append(f"VIEWS FAIL {check} {text}")
+    faults += 1
+
+
+def names(items, limit=12):
+    items = sorted(items)
+    shown = " ".join(items[:limit])
+    return shown + (f" and {len(items) - limit} more" if len(items) > limit else "")
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+# ------------------------------------------------------------------------------
+# Router and timer sessions
+# ------------------------------------------------------------------------------
+
+def read_sessions(work):
+    global faults
+    for session in SESSIONS:
+        log = work / f"{session}.log"
+        status_file = work / f"{session}.status"
+        if not log.is_file() or not status_file.is_file():
+            fault(session, f"the session left no log or status in {work}")
+            continue
+        status = status_file.read_text().strip()
+        results = [line for line in log.read_text(errors="replace").splitlines()
+                   if line.startswith("VIEWS ")]
+        lines.extend(results)
+        done = [line for line in results if line.startswith(f"VIEWS {session} done, ")]
+        failed = any(line.startswith("VIEWS FAIL ") for line in results)
+        if not done:
+            fault(session, f"the session ended with status {status} before its result, see {log}")
+        elif status != "0" and not failed:
+            fault(session, f"the session ended with status {status} without a fault, see {log}")
+        elif status == "0" and failed:
+            fault(session, f"the session reported faults but ended with status 0, see {log}")
+        if failed:
+            faults += sum(line.startswith("VIEWS FAIL ") for line in results)
+
+
+def read_lef_pins(work):
+    pin_file = work / "lef_pins.txt"
+    if not pin_file.is_file():
+        fault("lef", f"the router session wrote no pin list {pin_file}")
+        return None
+    size = None
+    pins = defaultdict(lambda: {"direction": "", "use": "", "shapes": []})
+    for line in pin_file.read_text().splitlines():
+        fields = line.split()
+        if fields[0] == "size" and len(fields) == 4:
+            size = tuple(int(value) for value in fields[1:])
+        elif fields[0] == "pin" and len(fields) == 9:
+            name, direction, use, layer = fields[1:5]
+            pins[name]["direction"] = direction.lower()
+            pins[name]["use"] = use
+            pins[name]["shapes"].append((layer, *(int(value) for value in fields[5:9])))
+        else:
+            fault("lef", f"unparsed line of {pin_file}: {line}")
+            return None
+    if size is None:
+        fault("lef", f"{pin_file} gives no size")
+        return None
+    return size, dict(pins)
+
+
+# ------------------------------------------------------------------------------
+# Netlist
+# ------------------------------------------------------------------------------
+
+def bits(name, msb, lsb):
+    if msb is None:
+        return [name]
+    low, high = sorted((int(msb), int(lsb)))
+    return [f"{name}[{index}]" for index in range(low, high + 1)]
+
+
+def read_netlist(path, design):
+    text = path.read_text(errors="replace")
+    modules = re.findall(r"^\s*module\s+(\S+?)\s*\(", text, re.M)
+    note("netlist", f"{path.name}: modules {' '.join(modules) or 'none'}")
+    if modules != [design]:
+        fault("netlist", f"{path.name} holds modules {modules or 'none'}, not {design} alone")
+        return None
+    declaration = r"^\s*(input|output|inout|wire)\s*(?:\[(\d+):(\d+)\])?\s*(\S+?)\s*;"
+    ports = {}
+    wires = set()
+    for kind, msb, lsb, name in re.findall(declaration, text, re.M):
+        for bit in bits(plain(name), msb or None, lsb or None):
+            if kind == "wire":
+                wires.add(bit)
+            else:
+                ports[bit] = kind
+    connections = Counter()
+    for net in re.findall(r"\.[A-Za-z_]\w*\s*\(\s*([^()\s,]+)\s*\)", text):
+        connections[plain(net)] += 1
+    for left, right in re.findall(r"^\s*assign\s+(\S+)\s*=\s*(\S+?)\s*;", text, re.M):
+        connections[plain(left)] += 1
+        connections[plain(right)] += 1
+    for port in ports:
+        connections[port] += 1
+    return ports, wires, connections
+
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+
+def read_spef(path):
+    text = path.read_text(errors="replace")
+    design = re.search(r'^\*DESIGN\s+"([^"]*)"', text, re.M)
+    name_map = {}
+    start = text.find("*NAME_MAP")
+    end = text.find("*PORTS") if "*PORTS" in text else text.find("*D_NET")
+    if start >= 0:
+        name_map = dict(re.findall(r"^\*(\d+)\s+(\S+)\s*$", text[start:end], re.M))
+    ports = set()
+    if "*PORTS" in text:
+        block = text[text.find("*PORTS") + 6:text.find("*D_NET")]
+        ports = {plain(name_map.get(port[1:], port) if port.startswith("*") else port)
+                 for port in re.findall(r"^(\S+)\s+[IOB]\b", block, re.M)}
+    nets = []
+    for net in re.findall(r"^\*D_NET\s+(\S+)", text, re.M):
+        if net.startswith("*"):
+            net = name_map.get(net[1:], net)
+        nets.append(plain(net))
+    return (design.group(1) if design else None), ports, nets
+
+
+# ------------------------------------------------------------------------------
+# Timing views
+# ------------------------------------------------------------------------------
+
+def read_arcs(path):
+    arcs = defaultdict(list)
+    for line in path.read_text().splitlines():
+        fields = line.split()
+        if len(fields) != 6:
+            fault("lib", f"unparsed line of {path}: {line}")
+            return None
+        role, source, target, source_edge, target_edge, value = fields
+        try:
+            arcs[(role, source, target, source_edge, target_edge)].append(float(value))
+        except ValueError:
+            fault("lib", f"no delay in line of {path}: {line}")
+            return None
+    return arcs
+
+
+def interpolate(index, values, point):
+    for position in range(len(index) - 1):
+        if index[position] <= point <= index[position + 1]:
+            span = index[position + 1] - index[position]
+            share = (point - index[position]) / span if span else 0.0
+            return values[position] + share * (values[position + 1] - values[position])
+    return None
+
+
+# The timer gives no figure of a block's clock tree path groups, so the
+# early rising insertion of each clock is read from the view's own text at
+# the clock slew of the setup arcs (an ideal clock, 0 ps)
+def clock_insertion(path, clocks):
+    text = path.read_text(errors="replace")
+    templates = {name: [float(value) for value in index.split(",")]
+                 for name, index in re.findall(
+                     r'lu_table_template\((\w+)\)\s*\{[^}]*?index_1\("([^"]*)"\)', text)}
+    insertion = {}
+    for clock in clocks:
+        start = text.find(f'pin("{clock}")')
+        if start < 0:
+            continue
+        following = text.find("pin(", start + 5)
+        group = re.search(r"timing_type\s*:\s*min_clock_tree_path\s*;\s*cell_rise\((\w+)\)\s*\{"
+                          r'\s*values\("([^"]*)"\)', text[start:following if following > 0 else None])
+        if group and group.group(1) in templates:
+            values = [float(value) for value in group.group(2).split(",")]
+            insertion[clock] = interpolate(templates[group.group(1)], values, 0.0)
+    return insertion
+
+
+def compare_corners(views, work, design, netlist, sdc_static):
+    arcs = {}
+    for corner in CORNERS:
+        path = work / f"arcs_{corner}.txt"
+        if not path.is_file():
+            fault(f"lib_{corner}", f"the timer session wrote no arcs {path}")
+            return
+        arcs[corner] = read_arcs(path)
+        if arcs[corner] is None:
+            return
+    slow, fast = arcs["SS"], arcs["FF"]
+    if set(slow) != set(fast):
+        only = [" ".join(key[:3]) for key in set(slow) ^ set(fast)]
+        fault("lib_corners", f"{len(only)} arcs are in one view alone: {names(only)}")
+    common = sorted(set(slow) & set(fast))
+
+    # Delays and checks, the early and late figure of each arc
+    clocks = sorted({key[1] for key in common if key[0] == "Reg_Clk_to_Q"})
+    insertion = {corner: clock_insertion(views / f"{design}_{corner}.lib", clocks)
+                 for corner in CORNERS}
+    for corner in CORNERS:
+        missing = [clock for clock in clocks if insertion[corner].get(clock) is None]
+        if missing:
+            fault(f"lib_{corner}", f"no early clock tree path of {' '.join(missing)}")
+            return
+        note(f"lib_{corner}", "early clock insertion " + ", ".join(
+            f"{clock} {insertion[corner][clock]:.2f} ps" for clock in clocks))
+
+    for role, label in (("Reg_Clk_to_Q", "clock to output"), ("setup", "setup"), ("hold", "hold"),
+                        ("period", "minimum period"), ("width", "minimum pulse width")):
+        keys = [key for key in common if key[0] == role]
+        larger = [key for key in keys if min(slow[key]) > min(fast[key]) and max(slow[key]) > max(fast[key])]
+        note("lib_corners", f"{label}: {len(larger)} of {len(keys)} arcs larger at SS than at FF")
+        if role == "Reg_Clk_to_Q":
+            smaller = [key for key in keys if key not in larger]
+            if not keys:
+                fault("lib_corners", "no clock to output arc")
+            if smaller:
+                fault("lib_corners", f"{len(smaller)} clock to output arcs not larger at SS, to "
+                      f"{names({key[2] for key in smaller})}")
+        if role == "setup":
+            # A negative setup figure is the input path less the clock
+            # insertion, and the insertion grows more than the path at SS, so
+            # the path part alone is compared
+            path_larger = [key for key in keys
+                           if max(slow[key]) + insertion["SS"][key[1]] > max(fast[key]) + insertion["FF"][key[1]]]
+            note("lib_corners", f"setup plus early clock insertion: {len(path_larger)} of {len(keys)} "
+                 "arcs larger at SS than at FF")
+            smaller = [key for key in keys if key not in path_larger]
+            if not keys:
+                fault("lib_corners", "no setup arc")
+            if smaller:
+                fault("lib_corners", f"{len(smaller)} setup arcs not larger at SS with the clock insertion, "
+                      f"at {names({key[2] for key in smaller})}")
+
+    # A sample arc, the interrupt output
+    sample = [key for key in common if key[0] == "Reg_Clk_to_Q" and key[2] == "irq" and key[4] == "rise"]
+    if sample:
+        key = sample[0]
+        note("lib_corners", f"{key[1]} to {key[2]} rising, early and late: SS {min(slow[key]):.2f} "
+             f"{max(slow[key]):.2f} ps, FF {min(fast[key]):.2f} {max(fast[key]):.2f} ps")
+
+    # Ports without an arc
+    untimed = {}
+    for corner in CORNERS:
+        path = work / f"untimed_{corner}.txt"
+        if not path.is_file():
+            fault(f"lib_{corner}", f"the timer session wrote no port list {path}")
+            return
+        untimed[corner] = set(path.read_text().split())
+    if untimed["SS"] != untimed["FF"]:
+        fault("lib_corners", f"the views leave different ports untimed: "
+              f"{names(untimed['SS'] ^ untimed['FF'])}")
+    if netlist is None:
+        fault("lib_ports", "the untimed ports can't be judged without the netlist")
+        return
+    ports, _, connections = netlist
+    unused, static, unexplained = [], [], []
+    for port in sorted(untimed["SS"] | untimed["FF"]):
+        if port in STATIC_PINS and port in sdc_static:
+            static.append(port)
+        elif port in ports and port not in STATIC_PINS and connections[port] <= 1:
+            unused.append(port)
+        else:
+            unexplained.append(port)
+    for port in static:
+        note("lib_ports", f"{port} has no arc: {STATIC_PINS[port]}")
+    if unused:
+        note("lib_ports", f"{len(unused)} inputs have no arc because they drive no cell in the netlist: "
+             f"{names(unused, 40)}")
+    if unexplained:
+        fault("lib_ports", f"{len(unexplained)} ports without an arc or check, neither static nor unused: "
+              f"{names(unexplained)}")
+
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+
+def read_sdc(path, design):
+    text = path.read_text(errors="replace")
+    current = re.findall(r"^\s*current_design\s+(\S+)", text, re.M)
+    clocks = re.findall(r"^\s*create_clock\s+.*-name\s+(\S+)", text, re.M)
+    static = set()
+    for port in STATIC_PINS:
+        if re.search(r"^\s*set_case_analysis\s+[01]\s+\[get_ports\s+\{?" + re.escape(port) + r"\}?\]",
+                     text, re.M):
+            static.add(port)
+    note("sdc", f"{path.name}: design {' '.join(current) or 'not named'}, clocks {' '.join(clocks) or 'none'}, "
+         f"case analysis on {' '.join(sorted(static)) or 'no static pin'}")
+    if current and current != [design]:
+        fault("sdc", f"{path.name} names the design {' '.join(current)}, not {design}")
+    for clock in ("core_clk", "ctrl_clk"):
+        if clock not in clocks:
+            fault("sdc", f"{path.name} creates no clock {clock}")
+    return static
+
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+
+def layer_map(lyt):
+    layers = {}
+    for found in re.findall(r"<layer-map>layer_map\((.*?)\)</layer-map>", lyt.read_text()):
+        for name, layer, datatype in re.findall(r"'([\w.]+)\s*:\s*(\d+)/(\d+)'", found):
+            layers[name] = (int(layer), int(datatype))
+    return layers
+
+
+def read_gds(path, lyt, design, size, pins):
+    layers = layer_map(lyt)
+    if not layers:
+        fault("gds", f"no layer map in {lyt}")
+        return
+    layout = db.Layout()
+    layout.read(str(path))
+    tops = [cell.name for cell in layout.top_cells()]
+    if tops != [design]:
+        fault("gds", f"top cells {' '.join(tops) or 'none'}, not {design} alone")
+        return
+    top = layout.top_cell()
+    width, height, lef_units = size
+    box = top.dbbox()
+    note("gds", f"{path.name}: top cell {design}, box {box.left:.3f} {box.bottom:.3f} {box.right:.3f} "
+         f"{box.top:.3f} um, LEF {width / lef_units:.3f} x {height / lef_units:.3f} um at 0 0")
+    if (round(box.left * lef_units), round(box.bottom * lef_units),
+            round(box.right * lef_units), round(box.top * lef_units)) != (0, 0, width, height):
+        fault("gds", "the top cell's box differs from the LEF's size and origin")
+
+    # Labels and pin shapes of the top cell by layer
+    labels = defaultdict(list)
+    shapes = defaultdict(list)
+    for metal in sorted({shape[0] for pin in pins.values() for shape in pin["shapes"]}):
+        for purpose, store in ((".LABEL", labels), (".PIN", shapes)):
+            if metal + purpose not in layers:
+                fault("gds", f"the layer map of {lyt.name} has no {metal}{purpose}")
+                continue
+            index = layout.find_layer(*layers[metal + purpose])
+            if index is None:
+                continue
+            for shape in top.shapes(index).each():
+                if purpose == ".LABEL" and shape.is_text():
+                    text = shape.dtext
+                    store[metal].append((text.string, text.x, text.y))
+                elif purpose == ".PIN" and not shape.is_text():
+                    store[metal].append(shape.dbbox())
+
+    found, missing = 0, []
+    for name, pin in sorted(pins.items()):
+        ok = False
+        for layer, x0, y0, x1, y1 in pin["shapes"]:
+            lef_box = db.DBox(x0 / lef_units, y0 / lef_units, x1 / lef_units, y1 / lef_units)
+            for string, x, y in labels[layer]:
+                point = db.DPoint(x, y)
+                if string == name and lef_box.contains(point) and any(
+                        pin_box.contains(point) for pin_box in shapes[layer]):
+                    ok = True
+                    break
+            if ok:
+                break
+        if ok:
+            found += 1
+        else:
+            missing.append(name)
+    note("gds", f"{found} of {len(pins)} LEF pins have a label and a pin shape on their layer "
+         "inside their LEF shape")
+    if missing:
+        fault("gds", f"{len(missing)} LEF pins have no matching label and pin shape: {names(missing)}")
+
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--views", type=Path, required=True)
+    parser.add_argument("--work", type=Path, required=True)
+    parser.add_argument("--report", type=Path, required=True)
+    parser.add_argument("--lyt", type=Path, required=True)
+    parser.add_argument("--design", required=True)
+    options = parser.parse_args()
+    views, design = options.views, options.design
+
+    note("views", str(views))
+    read_sessions(options.work)
+
+    files = {label: views / name for label, name in (
+        ("gds", f"{design}.gds"), ("netlist", f"{design}.v"), ("sdc", f"{design}.sdc"),
+        ("spef_SS", f"{design}_SS.spef"), ("spef_FF", f"{design}_FF.spef"))}
+    present = {}
+    for label, path in files.items():
+        present[label] = path.is_file()
+        if not present[label]:
+            fault(label, f"no file {path}")
+    lef = read_lef_pins(options.work)
+    signals = {}
+    if lef:
+        signals = {name: pin["direction"] for name, pin in lef[1].items()
+                   if pin["use"] not in ("POWER", "GROUND")}
+
+    # Netlist against the LEF
+    netlist = read_netlist(files["netlist"], design) if present["netlist"] else None
+    if netlist and lef:
+        ports = netlist[0]
+        note("netlist", f"{len(ports)} ports, {len(netlist[1])} wires")
+        absent = set(signals) - set(ports)
+        extra = set(ports) - set(signals)
+        turned = [name for name in set(signals) & set(ports) if signals[name] != ports[name]]
+        supplies = sorted(set(lef[1]) - set(signals))
+        if absent:
+            fault("netlist", f"{len(absent)} LEF pins are no port of {design}: {names(absent)}")
+        if extra:
+            fault("netlist", f"{len(extra)} ports of {design} are no LEF pin: {names(extra)}")
+        if turned:
+            fault("netlist", f"{len(turned)} ports differ in direction from the LEF: {names(turned)}")
+        if not (absent or extra or turned):
+            note("netlist", f"the module's ports are the LEF's {len(signals)} signal pins, "
+                 f"with their directions, and the supply pins {' '.join(supplies)} are left out")
+
+    # Parasitics against the netlist
+    counts = {}
+    for corner in CORNERS:
+        label = f"spef_{corner}"
+        if not present[label]:
+            continue
+        name, spef_ports, nets = read_spef(files[label])
+        counts[corner] = set(nets)
+        note(label, f"design {name}, {len(nets)} *D_NET")
+        if name != design:
+            fault(label, f"design name {name}, not {design}")
+        if len(set(nets)) != len(nets):
+            fault(label, f"{len(nets) - len(set(nets))} nets have more than one *D_NET")
+        if signals and spef_ports != set(signals):
+            fault(label, f"*PORTS differ from the LEF's signal pins in {names(spef_ports ^ set(signals))}")
+        if netlist:
+            ports, wires, connections = netlist
+            known = wires | set(ports)
+            strange = set(nets) - known
+            wired = {net for net in known if connections[net] >= 2}
+            bare = wired - set(nets)
+            single = len(known - wired - set(nets))
+            note(label, f"{len(wired)} netlist nets with two or more connections, each with a *D_NET; "
+                 f"{single} nets with one connection have none")
+            if strange:
+                fault(label, f"{len(strange)} *D_NET name no net of the netlist: {names(strange)}")
+            if bare:
+                fault(label, f"{len(bare)} connected nets have no *D_NET: {names(bare)}")
+    if len(counts) == 2 and counts["SS"] != counts["FF"]:
+        fault("spef", f"the SS and FF parasitics hold different nets ({len(counts['SS'])} and "
+              f"{len(counts['FF'])} *D_NET)")
+
+    # Constraints, timing views and GDS
+    sdc_static = read_sdc(files["sdc"], design) if present["sdc"] else set()
+    compare_corners(views, options.work, design, netlist, sdc_static)
+    if lef and present["gds"]:
+        read_gds(files["gds"], options.lyt, design, lef[0], lef[1])
+
+    lines.append(f"VIEWS FAIL {faults} faults" if faults else "VIEWS PASS")
+    options.report.parent.mkdir(parents=True, exist_ok=True)
+    options.report.write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
