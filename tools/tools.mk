@@ -69,6 +69,14 @@ endef
 simulate = poppy sim --timescale 1ns/1ps $(RTL) $(SIM_MODELS) $(BENCH) \
   --top $(BENCH_TOP) --seed $(SEED) $(1)
 
+# Every variable of the engine, memories included, starts at a random value
+# drawn from START_SEED. The testbench stays in four states.
+# $(call simulate_random,PLUSARGS,START_SEED)
+simulate_random = $(call simulate,$(1)) --two-state=random:$(2) --two-state-module $(DESIGN)
+
+# Text of the simulator's report of a failed assertion
+sim_assertion_failed := assertion failed
+
 # ------------------------------------------------------------------------------
 # Versions
 # ------------------------------------------------------------------------------
