@@ -360,6 +360,7 @@ signoff: $(BUILD)/final.gds $(BUILD)/final.def $(VIEWS)/$(DESIGN)_SS.spef $(VIEW
 	exit $$status
 
 OWN_STEPS        := own-scan own-scan-case own-reset-rtl own-reset own-reset-case \
+                    own-reset-random own-reset-random-case \
                     own-latency own-latency-case own-cell-mix own-cell-mix-case \
                     own-clock own-clock-case
 
@@ -409,8 +410,12 @@ ci:
 # Simulation and housekeeping
 # ------------------------------------------------------------------------------
 
+# The simulator exits with 0 on BENCH FAIL, so the script judges the run
+PLUSARGS         ?=
+SIM_LOG          ?= $(BUILD)/sim/$(firstword $(TEST)).log
+
 sim:
-	$(call simulate,+test=$(TEST))
+	scripts/bench_run.sh $(firstword $(TEST)) $(SIM_LOG) $(call simulate,+test=$(TEST) $(PLUSARGS))
 
 versions:
 	@$(tool_versions)
@@ -436,8 +441,9 @@ OWN_UTIL_LIMIT   ?=
 OWN_DIR          := $(BUILD)/own
 OWN_RUN           = $(OWN_DIR)/$(basename $(notdir $(OWN_NETLIST)))
 
-.PHONY: own-scan own-scan-case own-reset-rtl own-reset own-reset-case own-latency \
-        own-latency-case own-cell-mix own-cell-mix-case own-clock own-clock-case
+.PHONY: own-scan own-scan-case own-reset-rtl own-reset own-reset-case own-reset-random \
+        own-reset-random-case own-latency own-latency-case own-cell-mix own-cell-mix-case \
+        own-clock own-clock-case
 
 own_need_netlist = test -n "$(OWN_NETLIST)" -a -f "$(OWN_NETLIST)" || \
   { echo "OWN FAIL no layout netlist ('$(OWN_NETLIST)'), run make place or give OWN_NETLIST"; exit 1; }
@@ -487,6 +493,24 @@ own-reset-rtl:
 	@$(call simulate,+label=reset_rtl) > $(OWN_DIR)/rtl/reset_x.log 2>&1; \
 	  scripts/reset_x.sh reset_rtl $(OWN_DIR)/rtl/reset_x.log $$?
 
+# Reset runs of the sign-off bench on the RTL from random start states, with
+# the engine's assertions on. Without the bench's assertion control both start
+# seeds fire assertions in all four units that hold them.
+OWN_RANDOM_TESTS ?= reset_min reset_core
+OWN_RANDOM_SEEDS ?= 14 16
+
+own-reset-random:
+	@mkdir -p $(OWN_DIR)/random
+	@status=0; \
+	for test in $(OWN_RANDOM_TESTS); do \
+	  for seed in $(OWN_RANDOM_SEEDS); do \
+	    scripts/bench_run.sh -q -t OWN -a '$(sim_assertion_failed)' \
+	      reset_random_$${test}_$$seed $(OWN_DIR)/random/$${test}_$$seed.log \
+	      $(call simulate_random,+test=$$test,$$seed) || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
 own-reset: RTL        = $(OWN_NETLIST)
 own-reset: SIM_MODELS = $(NETLIST_MODELS)
 own-reset: BENCH      = tb/reset_x_tb.sv
@@ -518,6 +542,7 @@ own-latency: $(OWN_CELLS)
 	@$(call simulate,+vectors=$(OWN_LATENCY_VECTORS) +limit=$(OWN_LATENCY_LIMIT)) \
 	  > $(OWN_RUN)/latency.log 2>&1; \
 	awk -v limit=$(OWN_LATENCY_LIMIT) -v status=$$? -v file=$(OWN_RUN)/latency.log ' \
+	  { last = $$0 } \
 	  /^bench: latency -?[0-9]+ cycles: [0-9]+ weights$$/ { \
 	    if (!total || $$3 < low) low = $$3; \
 	    if (!total || $$3 > high) high = $$3; \
@@ -527,10 +552,10 @@ own-latency: $(OWN_CELLS)
 	    if (!late || $$9 > late_max) late_max = $$9; \
 	    if (!late++) late_text = substr($$0, index($$0, "weight")); next } \
 	  /^BENCH ERROR / { if (!other++) other_text = substr($$0, 13); next } \
-	  /^BENCH PASS$$/ { passed = 1 } \
 	  /^bench: [0-9]+ report beats, [0-9]+ load beats, [0-9]+ weights, [0-9]+ cycles$$/ { \
 	    received = $$8 } \
 	  END { \
+	    passed = last == "BENCH PASS"; \
 	    for (latency = low; total && latency <= high; latency++) \
 	      if (latency in count) printf "OWN latency_%d %d\n", latency, count[latency]; \
 	    if (late && (!total || late_max > high)) high = late_max; \
@@ -627,6 +652,23 @@ own-reset-case: $(OWN_CELLS)
 	grep -q '^OWN FAIL reset_netlist s_axil_arready ' $(OWN_DIR)/cases/reset_cut.log
 	@echo "OWN case_reset_cut failed as it must"
 
+# A store that never marks its buffer busy must fire commit_unopened, which
+# the bench alone does not see
+OWN_CASE_STORE   := $(OWN_DIR)/cases/rtl/coefficient_store.sv
+OWN_CASE_SEED    := $(firstword $(OWN_RANDOM_SEEDS))
+
+own-reset-random-case:
+	@mkdir -p $(dir $(OWN_CASE_STORE))
+	sed -f tests/cases/own_random_store_busy.sed rtl/coefficient_store.sv > $(OWN_CASE_STORE)
+	! cmp -s rtl/coefficient_store.sv $(OWN_CASE_STORE)
+	! $(MAKE) --no-print-directory own-reset-random OWN_DIR=$(OWN_DIR)/cases \
+	    RTL="$(patsubst rtl/coefficient_store.sv,$(OWN_CASE_STORE),$(RTL))" \
+	    OWN_RANDOM_TESTS=reset_min OWN_RANDOM_SEEDS=$(OWN_CASE_SEED) > $(OWN_DIR)/cases/store_busy.log 2>&1
+	grep '^OWN FAIL reset_random_reset_min_$(OWN_CASE_SEED) [0-9]* assertions failed' \
+	  $(OWN_DIR)/cases/store_busy.log
+	grep -q 'u_coefficient_store\.commit_unopened' $(OWN_DIR)/cases/random/reset_min_$(OWN_CASE_SEED).log
+	@echo "OWN case_store_busy failed as it must"
+
 # The limit of 8 must fail on the latency alone, since a quarter of the
 # weights take 9 cycles
 own-latency-case: $(OWN_CELLS)
@@ -714,14 +756,15 @@ bench-4lane-latency: BENCH_TOP = latency_tb
 bench-4lane-latency: lanes4-rtl
 	@$(call simulate,+vectors=random +limit=$(LANES4_LIMIT)) > $(LANES4_DIR)/latency.log 2>&1; \
 	awk -v limit=$(LANES4_LIMIT) -v status=$$? -v file=$(LANES4_DIR)/latency.log ' \
+	  { last = $$0 } \
 	  /^bench: latency -?[0-9]+ cycles: [0-9]+ weights$$/ { \
 	    if (!total || $$3 < low) low = $$3; \
 	    if (!total || $$3 > high) high = $$3; \
 	    count[$$3] = $$5; total += $$5; next } \
 	  /^bench: latency / { unparsed = $$0; next } \
 	  /^BENCH ERROR / { if (!errors++) first = substr($$0, 13); next } \
-	  /^BENCH PASS$$/ { passed = 1 } \
 	  END { \
+	    passed = last == "BENCH PASS"; \
 	    for (latency = low; total && latency <= high; latency++) \
 	      if (latency in count) printf "LANES4 latency_%d %d\n", latency, count[latency]; \
 	    if (total) printf "LANES4 latency_max %d\n", high; \
@@ -733,7 +776,8 @@ bench-4lane-latency: lanes4-rtl
 	    if (total && high > limit) { faults++; \
 	      printf "LANES4 FAIL latency_limit up to %d cycles, limit %d\n", high, limit } \
 	    if (unparsed != "") { faults++; print "LANES4 FAIL latency unparsed line: " unparsed } \
-	    if (!passed) { faults++; print "LANES4 FAIL latency the testbench did not pass, see " file } \
+	    if (!passed) { faults++; \
+	      print "LANES4 FAIL latency the last line is not BENCH PASS, see " file } \
 	    if (!errors && !total) { faults++; print "LANES4 FAIL latency no weight was measured" } \
 	    if (!faults) print "LANES4 latency PASS"; \
 	    exit (faults > 0) }' $(LANES4_DIR)/latency.log
@@ -742,18 +786,20 @@ bench-4lane-latency: lanes4-rtl
 # $(call lanes4_bench,RUN,PLUSARGS,REPORT_CYCLES)
 lanes4_bench = $(call simulate,$(2)) > $(LANES4_DIR)/$(1).log 2>&1; \
   awk -v run=$(1) -v cycles=$(3) -v status=$$? -v file=$(LANES4_DIR)/$(1).log ' \
+    { last = $$0 } \
     /^FIGURE report_cycles [0-9]+$$/ { figure = $$3; figures++; next } \
     /^FIGURE / { unparsed = $$0; next } \
     /^BENCH ERROR / { if (!errors++) first = substr($$0, 13); next } \
-    /^BENCH PASS$$/ { passed = 1 } \
     END { \
+      passed = last == "BENCH PASS"; \
       if (figures) printf "LANES4 report_cycles %d\n", figure; \
       if (status) { faults++; \
         print "LANES4 FAIL " run " the simulation exited with " status ", see " file } \
       if (errors) { faults++; \
         printf "LANES4 FAIL %s %d errors, the first: %s\n", run, errors, first } \
       if (unparsed != "") { faults++; print "LANES4 FAIL " run " unparsed line: " unparsed } \
-      if (!passed) { faults++; print "LANES4 FAIL " run " the testbench did not pass, see " file } \
+      if (!passed) { faults++; \
+        print "LANES4 FAIL " run " the last line is not BENCH PASS, see " file } \
       if (cycles != "" && figures != 1) { faults++; \
         printf "LANES4 FAIL %s %d report_cycles figures, expected one\n", run, figures } \
       else if (cycles != "" && figure != cycles) { faults++; \
@@ -775,7 +821,7 @@ bench-4lane-corrupt: RTL = $(LANES4_RTL)
 bench-4lane-corrupt: lanes4-rtl
 	@$(call simulate,+test=random +seed=1 +corrupt=0) > $(LANES4_DIR)/corrupt.log 2>&1; \
 	if grep -q '^BENCH ERROR in cycle [0-9]*: weight 0 (.*): got ' $(LANES4_DIR)/corrupt.log && \
-	   grep -qx 'BENCH FAIL after 1 errors' $(LANES4_DIR)/corrupt.log; then \
+	   tail -n 1 $(LANES4_DIR)/corrupt.log | grep -qx 'BENCH FAIL after 1 errors'; then \
 	  echo "LANES4 corrupt weight 0 failed the weight check alone, as it must"; \
 	else \
 	  echo "LANES4 FAIL corrupt weight 0 flipped on purpose did not fail alone, see $(LANES4_DIR)/corrupt.log"; \

@@ -95,6 +95,8 @@ module precoder_tb;
   // second (E0), and readies and valids clear at the third (E1).
   int core_low_edges = 0;
   int ctrl_low_edges = 0;
+  bit core_reset_done = 1'b0;
+  bit ctrl_reset_done = 1'b0;
 
   always @(posedge bus.core_clk) begin
     if (!bus.core_rst_n) begin
@@ -106,7 +108,8 @@ module precoder_tb;
         if (bus.m_axis_wgt_tvalid !== 1'b0)
           fail("m_axis_wgt_tvalid not low in core reset");
       end
-      core_low_edges <= core_low_edges + 1;
+      core_low_edges  <= core_low_edges + 1;
+      core_reset_done <= core_reset_done || core_low_edges >= 3;
     end else begin
       core_low_edges <= 0;
     end
@@ -122,10 +125,26 @@ module precoder_tb;
       end
       if (ctrl_low_edges >= 4 && bus.irq !== 1'b0)
         fail("irq not low in control reset");
-      ctrl_low_edges <= ctrl_low_edges + 1;
+      ctrl_low_edges  <= ctrl_low_edges + 1;
+      ctrl_reset_done <= ctrl_reset_done || ctrl_low_edges >= 3;
     end else begin
       ctrl_low_edges <= 0;
     end
+  end
+
+  // ===========================================================================
+  // Assertion control
+  // ===========================================================================
+
+  // From a random start state the synchronized resets can start high, and
+  // the engine's assertions would judge registers that were never reset. They
+  // stay off until both domains reach E2, and the domain resets then disable
+  // them until release. The bench names nothing inside the engine, so the
+  // engine is switched as a whole.
+  initial begin
+    $assertoff(0, dut);
+    wait (core_reset_done && ctrl_reset_done);
+    $asserton(0, dut);
   end
 
   // ===========================================================================
