@@ -77,6 +77,10 @@ simulate_random = $(call simulate,$(1)) --two-state=random:$(2) --two-state-modu
 # Text of the simulator's report of a failed assertion
 sim_assertion_failed := assertion failed
 
+# Start of the simulator's own notes, which can follow the testbench's last
+# line in a netlist run
+sim_note_prefix      := poppy:
+
 # ------------------------------------------------------------------------------
 # Versions
 # ------------------------------------------------------------------------------
