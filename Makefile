@@ -541,8 +541,9 @@ own-latency: $(OWN_CELLS)
 	@echo "OWN latency_vectors $(OWN_LATENCY_VECTORS)"
 	@$(call simulate,+vectors=$(OWN_LATENCY_VECTORS) +limit=$(OWN_LATENCY_LIMIT)) \
 	  > $(OWN_RUN)/latency.log 2>&1; \
-	awk -v limit=$(OWN_LATENCY_LIMIT) -v status=$$? -v file=$(OWN_RUN)/latency.log ' \
-	  { last = $$0 } \
+	awk -v limit=$(OWN_LATENCY_LIMIT) -v status=$$? -v file=$(OWN_RUN)/latency.log \
+	  -v note='$(sim_note_prefix)' ' \
+	  index($$0, note) != 1 { last = $$0 } \
 	  /^bench: latency -?[0-9]+ cycles: [0-9]+ weights$$/ { \
 	    if (!total || $$3 < low) low = $$3; \
 	    if (!total || $$3 > high) high = $$3; \
@@ -755,8 +756,9 @@ bench-4lane-latency: BENCH     = tb/precoder_if.sv tb/bench_pkg.sv tb/bench_agen
 bench-4lane-latency: BENCH_TOP = latency_tb
 bench-4lane-latency: lanes4-rtl
 	@$(call simulate,+vectors=random +limit=$(LANES4_LIMIT)) > $(LANES4_DIR)/latency.log 2>&1; \
-	awk -v limit=$(LANES4_LIMIT) -v status=$$? -v file=$(LANES4_DIR)/latency.log ' \
-	  { last = $$0 } \
+	awk -v limit=$(LANES4_LIMIT) -v status=$$? -v file=$(LANES4_DIR)/latency.log \
+	  -v note='$(sim_note_prefix)' ' \
+	  index($$0, note) != 1 { last = $$0 } \
 	  /^bench: latency -?[0-9]+ cycles: [0-9]+ weights$$/ { \
 	    if (!total || $$3 < low) low = $$3; \
 	    if (!total || $$3 > high) high = $$3; \
