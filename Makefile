@@ -164,7 +164,9 @@ $(BUILD)/final.gds: $(BUILD)/gds.hash | $(BUILD)/final.odb
 # ------------------------------------------------------------------------------
 
 # Each timing view is written in a session of its own corner, from the
-# functional SDC without its input drivers, which would count into every arc
+# functional SDC without its input drivers, which would count into every arc.
+# The views keep the functional mode as sign-off times it, without the
+# flow's release of scan_en and of the resets' hold checks.
 VIEWS            := $(BUILD)/views
 VIEW_CORNERS     := SS FF
 VIEW_SDC         := $(VIEWS)/$(DESIGN)_views.sdc
@@ -179,7 +181,7 @@ $(BUILD)/views.hash: $(BUILD)/final.hash FORCE
 $(VIEWS)/$(DESIGN).lef: $(BUILD)/views.hash | $(BUILD)/final.odb
 	@mkdir -p $(VIEWS)
 	@echo "views: abstract, netlist and SDC"
-	@$(call layout,$(BUILD)/final.odb,$(VIEWS)/$(DESIGN),flow/views_abstract.tcl)
+	@FLOW_VIEW=1 $(call layout,$(BUILD)/final.odb,$(VIEWS)/$(DESIGN),flow/views_abstract.tcl)
 
 $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).sdc: $(VIEWS)/$(DESIGN).lef
 
@@ -191,7 +193,7 @@ $(VIEW_SDC): $(FUNC_SDC)
 define view_corner
 $(VIEWS)/$(DESIGN)_$(1).lib: $(BUILD)/views.hash $(VIEW_SDC) | $(BUILD)/final.odb
 	@echo "views: timing at $(1)"
-	@FLOW_CORNERS=$(1) FLOW_SDC=$(VIEW_SDC) \
+	@FLOW_VIEW=1 FLOW_CORNERS=$(1) FLOW_SDC=$(VIEW_SDC) \
 	  $$(call layout,$(BUILD)/final.odb,$(VIEWS)/$(DESIGN)_$(1),flow/views_timing.tcl)
 
 $(VIEWS)/$(DESIGN)_$(1).spef: $(VIEWS)/$(DESIGN)_$(1).lib
@@ -422,6 +424,21 @@ versions:
 
 clean:
 	rm -rf $(BUILD)
+
+# ------------------------------------------------------------------------------
+# Hold by class
+# ------------------------------------------------------------------------------
+
+# Hold buffers and worst hold slack by class on one saved stage, for the run
+# records. The stage is not rebuilt.
+HOLD_STAGE       ?= 12_eco
+HOLD_TREE         = $(if $(filter 6_% 7_% 8_%,$(HOLD_STAGE)),0,1)
+
+.PHONY: hold-classes
+hold-classes:
+	@test -f $(BUILD)/$(HOLD_STAGE).odb || { echo "no stage $(HOLD_STAGE) in $(BUILD)"; exit 1; }
+	@HOLD_TREE=$(HOLD_TREE) $(call layout,$(BUILD)/$(HOLD_STAGE).odb,$(REPORTS)/hold_classes_$(HOLD_STAGE),scripts/hold_classes.tcl)
+	@cat $(REPORTS)/hold_classes_$(HOLD_STAGE).rpt
 
 # ------------------------------------------------------------------------------
 # Own checks on a layout

@@ -91,6 +91,8 @@ set clock_max_skew     30
 set clock_sink_slew    60
 set clock_delay_cell   BUFx4_ASAP7_75t_L
 set sram_clock_pin     clk
+# Buffer levels by which each bank's clock leads its nearest register leaf
+set bank_clock_lead    3
 
 # ------------------------------------------------------------------------------
 # Placement and routing

@@ -58,7 +58,7 @@ clock_tree_synthesis \
   -max_sink_slew $clock_sink_slew
 
 # ------------------------------------------------------------------------------
-# Banks on the register tree
+# Banks ahead of their registers
 # ------------------------------------------------------------------------------
 
 proc distance {a b} {
@@ -67,50 +67,223 @@ proc distance {a b} {
   expr {abs($ax - $bx) + abs($ay - $by)}
 }
 
-proc inst_center {iterm} {
-  set box [[$iterm getInst] getBBox]
+proc inst_center {inst} {
+  set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-set bank_leaves {}
-foreach {bank root} $bank_roots {
-  set pin [[$block findInst $bank] findITerm $sram_clock_pin]
-  lassign [$pin getAvgXY] found x y
-  if {!$found} {
-    set xy [inst_center $pin]
-  } else {
-    set xy [list $x $y]
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
   }
+  return ""
+}
+
+# The SRAM needs 50 ps of hold on every input, at every corner, while its
+# read path has over 500 ps to spare. Each bank is therefore clocked from a
+# buffer of its own, fed from the net a few levels above the register leaf
+# nearest to it. The bank's clock then leads the registers that drive its
+# inputs by about that many buffer delays, so that the tree, and not delay
+# cells, gives most of the hold. A leaf behind a clock gate would stop the
+# bank with its registers, so only plain leaves are candidates.
+set bank_clock_master [[ord::get_db] findMaster [lindex $clock_buffers end]]
+set bank_count 0
+foreach {bank root} $bank_roots {
+  set bank_inst [$block findInst $bank]
+  set pin [$bank_inst findITerm $sram_clock_pin]
+  lassign [$pin getAvgXY] found x y
+  set xy [expr {$found ? [list $x $y] : [inst_center $bank_inst]}]
+
   set best ""
   set best_distance 0
   foreach name [dict get $bank_peers $root] {
-    set flop [$block findInst $name]
-    set leaf [[$flop findITerm CLK] getNet]
-    set driver ""
-    foreach iterm [$leaf getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    # A leaf behind a clock gate would stop the bank with its registers
+    set leaf [[[$block findInst $name] findITerm CLK] getNet]
+    set driver [net_driver $leaf]
     if {$driver eq "" || [string match ICG* [[[$driver getInst] getMaster] getName]]} continue
-    if {[$leaf getName] in $bank_leaves} continue
-    set gap [distance $xy [inst_center $driver]]
+    set gap [distance $xy [inst_center [$driver getInst]]]
     if {$best eq "" || $gap < $best_distance} {
       set best $leaf
-      set best_driver [$driver getInst]
       set best_distance $gap
     }
   }
   if {$best eq ""} {
     error "no register leaf of $root found for $bank"
   }
-  $pin connect $best
-  lappend bank_leaves [$best getName]
-  $best_driver swapMaster [[ord::get_db] findMaster [lindex $clock_buffers end]]
-  puts [format "Clock tree: %-26s on %-40s %6.1f um from its driver" $bank [$best getName] \
-          [ord::dbu_to_microns $best_distance]]
+
+  set feed $best
+  set levels 0
+  while {$levels < $bank_clock_lead} {
+    set driver [net_driver $feed]
+    if {$driver eq ""} break
+    set input [lindex [lmap iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set iterm } else continue
+    }] 0]
+    if {$input eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set feed [$input getNet]
+    incr levels
+  }
+
+  set buffer [odb::dbInst_create $block $bank_clock_master clkbuf_bank_$bank_count]
+  set net    [odb::dbNet_create $block clknet_bank_$bank_count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation [lindex $xy 0] [lindex $xy 1]
+  $buffer setPlacementStatus PLACED
+  puts [format "Clock tree: %-26s fed from %-36s %d levels above its leaf" $bank \
+          [$feed getName] $levels]
+  incr bank_count
 }
+
+# ------------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ------------------------------------------------------------------------------
+
+# The chains were stitched by location before the tree existed, so most shift
+# paths ran between registers of different leaves and needed hold delay.
+# Each chain keeps its flops and its ports, and is stitched again one leaf
+# at a time, so that nearly every shift path starts and ends under one leaf
+# buffer. The next leaf is the one nearest to the last flop, and within a
+# leaf the next flop is the nearest one.
+proc nearest {point items} {
+  set best 0
+  set best_distance ""
+  set index 0
+  foreach item $items {
+    set gap [distance $point [lrange $item 0 1]]
+    if {$best_distance eq "" || $gap < $best_distance} {
+      set best $index
+      set best_distance $gap
+    }
+    incr index
+  }
+  return $best
+}
+
+# The net at a scan port, through the port buffer if there is one
+proc scan_port_net {bterm} {
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![string match BUF* [$master getName]]} continue
+    if {[$bterm getIoType] eq "INPUT" && [$iterm isInputSignal]} {
+      return [[[$iterm getInst] findITerm Y] getNet]
+    }
+    if {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal]} {
+      return [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  return $net
+}
+
+set chains {}
+foreach inst [$block getInsts] {
+  set chain [odb::dbIntProperty_find $inst scan_chain]
+  if {$chain ne "NULL"} {
+    dict lappend chains [$chain getValue] $inst
+  }
+}
+if {[dict size $chains] != $scan_chains} {
+  error "[dict size $chains] scan chains found in the database, not $scan_chains"
+}
+
+# The clock of each chain, from the stitching stage's report
+set chain_clocks {}
+set in [open $report_dir/scan_chains.rpt]
+gets $in
+while {[gets $in line] >= 0} {
+  dict set chain_clocks [lindex $line 0] [lindex $line 1]
+}
+close $in
+
+set report [open $report_dir/scan_chains.rpt w]
+puts $report [format "%-6s %-9s %6s  %s" chain clock flops "first / last"]
+set leaf_changes 0
+for {set index 0} {$index < $scan_chains} {incr index} {
+  set flops [dict get $chains $index]
+  set scan_in  [$block findBTerm "$scan_in_port\[$index\]"]
+  set scan_out [$block findBTerm "$scan_out_port\[$index\]"]
+  set source   [scan_port_net $scan_in]
+  set end_net  [scan_port_net $scan_out]
+
+  set leaves {}
+  foreach inst $flops {
+    dict lappend leaves [[$inst findITerm CLK] getNet] [list {*}[inst_center $inst] $inst]
+  }
+  set box  [$scan_in getBBox]
+  set here [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set ordered {}
+  while {[dict size $leaves]} {
+    set closest ""
+    set closest_distance ""
+    dict for {leaf members} $leaves {
+      set gap [distance $here [lrange [lindex $members [nearest $here $members]] 0 1]]
+      if {$closest_distance eq "" || $gap < $closest_distance} {
+        set closest $leaf
+        set closest_distance $gap
+      }
+    }
+    set members [dict get $leaves $closest]
+    dict unset leaves $closest
+    while {[llength $members]} {
+      set next [nearest $here $members]
+      set here [lrange [lindex $members $next] 0 1]
+      lappend ordered [lindex $members $next 2]
+      set members [lreplace $members $next $next]
+    }
+    incr leaf_changes
+  }
+  if {[odb::dbBoolProperty_find [lindex $ordered end] reset_first_stage] ne "NULL"} {
+    set ordered [lreplace $ordered end-1 end [lindex $ordered end] [lindex $ordered end-1]]
+  }
+
+  foreach inst $ordered {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $source
+    set source [[$inst findITerm QN] getNet]
+  }
+
+  # The scan output, or its port buffer, moves to the new last flop
+  foreach iterm [$end_net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI" &&
+        [string match BUF* [[[$iterm getInst] getMaster] getName]] &&
+        [[[$iterm getInst] findITerm Y] getNet] eq [$scan_out getNet]} {
+      $iterm disconnect
+      $iterm connect $source
+    }
+  }
+  if {[$scan_out getNet] eq $end_net} {
+    $scan_out disconnect
+    $scan_out connect $source
+  }
+
+  puts $report [format "%-6d %-9s %6d  %s / %s" $index [dict get $chain_clocks $index] \
+                  [llength $ordered] [[lindex $ordered 0] getName] [[lindex $ordered end] getName]]
+}
+close $report
+puts "Clock tree: chains stitched again over $leaf_changes leaf groups"
+
+# Buffers that only drove a scan input before are left without loads
+set removed 0
+set last -1
+while {$removed != $last} {
+  set last $removed
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [$output getSigType] eq "CLOCK"} continue
+    if {[llength [$output getITerms]] == 1 && ![llength [$output getBTerms]]} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+    }
+  }
+}
+puts "Clock tree: $removed buffers without loads removed"
 
 # ------------------------------------------------------------------------------
 # One insertion delay
@@ -179,6 +352,7 @@ report_clock_skew -digits 1
 
 repair_design
 repair_timing -setup
+report_hold_classes $report_dir/cts_hold_classes_before.rpt
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
@@ -199,5 +373,6 @@ report_checks -path_delay min -scenes SS -group_path_count 5 > $report_dir/cts_h
 report_checks -path_delay min -scenes FF -group_path_count 5 > $report_dir/cts_hold_ff_paths.rpt
 report_design_area
 report_design_area                      > $report_dir/cts_area.rpt
+report_hold_classes $report_dir/cts_hold_classes.rpt
 
 save_stage

@@ -53,8 +53,12 @@ global_route -start_incremental
 
 repair_design
 repair_timing -setup
+report_hold_classes $report_dir/eco_hold_classes_before.rpt
+# Only the ends that miss the margin on the extracted wires are repaired.
+# By default the repair also pads every end that meets hold narrowly, which
+# on this layout added about 1,100 buffers for 24 missing ends.
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 set_dont_use $hold_cells
 
 # Cells that the repair kept as they were stay where they are, so that only
@@ -119,3 +123,4 @@ report_checks -path_delay min -scenes FF -group_path_count 5 > $report_dir/eco_h
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
                                         > $report_dir/eco_limits.rpt
 report_design_area
+report_hold_classes $report_dir/eco_hold_classes.rpt

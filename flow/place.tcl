@@ -25,9 +25,10 @@ detailed_placement
 # Timing repair
 # ------------------------------------------------------------------------------
 
+# Hold waits for the clock tree. With ideal clocks it would pad the bank
+# inputs and the shift paths by guesses that the tree then makes wrong.
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 
@@ -49,6 +50,7 @@ report_checks -path_delay min -scenes FF -group_path_count 5 \
                                         > $report_dir/place_hold_ff_paths.rpt
 report_design_area
 report_design_area                      > $report_dir/place_area.rpt
+report_hold_classes $report_dir/place_hold_classes.rpt
 
 # Static drop at SS with the timer's default activity, 4 mW for each bank
 foreach inst [$block getInsts] {

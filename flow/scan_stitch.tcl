@@ -116,6 +116,12 @@ foreach clock [lsort [dict keys $domains]] {
   }
 }
 
+# The clock tree stage orders each chain again by leaf, and must keep to the
+# same rule
+foreach inst $first_stages {
+  odb::dbBoolProperty_create $inst reset_first_stage 1
+}
+
 # ------------------------------------------------------------------------------
 # Stitch
 # ------------------------------------------------------------------------------
@@ -134,6 +140,7 @@ foreach chain $chains {
     $si disconnect
     $si connect $source
     set source [[$inst findITerm QN] getNet]
+    odb::dbIntProperty_create $inst scan_chain $index
   }
 
   # The tie cell that held the scan output low gives way to the chain's end

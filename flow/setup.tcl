@@ -97,9 +97,15 @@ proc read_constraints {} {
     namespace eval :: [list namespace import ::sta::$query]
   }
 
+  # The views hold the functional mode as sign-off times it
+  if {[info exists ::env(FLOW_VIEW)]} {
+    return
+  }
+
+  # Like every other port, scan_en counts from the mean clock arrival
   unset_case_analysis [get_ports $scan_enable_port]
-  set_input_delay -clock core_clk -min 0   [get_ports $scan_enable_port]
-  set_input_delay -clock core_clk -max 300 [get_ports $scan_enable_port]
+  set_input_delay {*}[at_mean_arrival core_clk] -min 0   [get_ports $scan_enable_port]
+  set_input_delay {*}[at_mean_arrival core_clk] -max 300 [get_ports $scan_enable_port]
   unset_path_exceptions -hold -from [get_ports $async_inputs]
 }
 
@@ -205,6 +211,92 @@ proc report_clock_slack {file} {
     }
   }
   close $out
+}
+
+# Hold paths by class: bank inputs (the SRAM's 50 ps hold), scan shift (Q to
+# SI), scan enable, input ports, paths between the clocks and paths within
+# each clock. A path takes the class of its endpoint first, then of its
+# startpoint. Each hold buffer counts in the class of the worst path through
+# it, and each endpoint in the class of its worst path.
+proc hold_class {path_end} {
+  set end [get_property $path_end endpoint]
+  set start [get_property $path_end startpoint]
+  set end_clock [get_property $path_end endpoint_clock]
+  set start_clock [get_property $path_end startpoint_clock]
+
+  # Ports have no instance part in their names
+  set end_name [get_full_name $end]
+  set end_inst [file dirname $end_name]
+  set end_pin  [file tail $end_name]
+  if {$end_inst eq "."} {
+    return output_ports
+  } elseif {[[[[ord::get_db_block] findInst $end_inst] getMaster] isBlock]} {
+    return bank_inputs
+  } elseif {$end_pin eq "SI"} {
+    return scan_shift
+  } elseif {$end_pin eq "SE"} {
+    return scan_enable
+  } elseif {[file dirname [get_full_name $start]] eq "."} {
+    return input_ports
+  } elseif {$start_clock ne "NULL" && $end_clock ne "NULL" &&
+            [get_name $start_clock] ne [get_name $end_clock]} {
+    return between_clocks
+  } elseif {$end_clock ne "NULL"} {
+    return "within_[get_name $end_clock]"
+  }
+  return other
+}
+
+proc report_hold_classes {file} {
+  global hold_margin
+  set block [ord::get_db_block]
+  set classes {bank_inputs scan_shift scan_enable input_ports output_ports between_clocks
+               within_core_clk within_ctrl_clk other}
+  set table {}
+  foreach class $classes {
+    dict set table $class [dict create buffers 0 endpoints 0 below 0 worst_FF "" worst_SS ""]
+  }
+
+  foreach inst [$block getInsts] {
+    if {![string match hold* [$inst getName]]} continue
+    set output [lindex [lmap iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} { set iterm } else continue
+    }] 0]
+    set pin [get_pins [$inst getName]/[[$output getMTerm] getName]]
+    set path_end [lindex [find_timing_paths -through $pin -path_delay min -scenes FF] 0]
+    set class [expr {$path_end eq "" ? "other" : [hold_class $path_end]}]
+    dict set table $class buffers [expr {[dict get $table $class buffers] + 1}]
+  }
+
+  foreach scene {FF SS} {
+    foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000000                         -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      set class [hold_class $path_end]
+      set slack [get_property $path_end slack]
+      set worst [dict get $table $class worst_$scene]
+      if {$worst eq "" || $slack < $worst} {
+        dict set table $class worst_$scene $slack
+      }
+      if {$scene eq "FF"} {
+        dict set table $class endpoints [expr {[dict get $table $class endpoints] + 1}]
+        if {$slack < $hold_margin} {
+          dict set table $class below [expr {[dict get $table $class below] + 1}]
+        }
+      }
+    }
+  }
+
+  set out [open $file w]
+  puts $out [format "%-16s %8s %10s %10s %10s %10s" class buffers endpoints "below"                "FF (ps)" "SS (ps)"]
+  dict for {class row} $table {
+    if {![dict get $row buffers] && ![dict get $row endpoints]} continue
+    set cells [lmap scene {FF SS} {
+      set worst [dict get $row worst_$scene]
+      expr {$worst eq "" ? "none" : [format %.1f $worst]}
+    }]
+    puts $out [format "%-16s %8d %10d %10d %10s %10s" $class [dict get $row buffers]                  [dict get $row endpoints] [dict get $row below] {*}$cells]
+  }
+  close $out
+  puts [read [set in [open $file]]][close $in]
 }
 
 # Router violations and wiring faults of a routed stage. The router's report
