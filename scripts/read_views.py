@@ -15,7 +15,13 @@ CORNERS = ("SS", "FF")
 
 # Inputs that the views' constraints hold static, so that no arc of the
 # timing views starts or ends at them
-STATIC_PINS = {"test_mode": "static test pin under case analysis in the SDC view"}
+STATIC_PINS = {"test_mode": "static test pin under case analysis in the SDC view",
+               "scan_en": "scan enable, held at 0 by case analysis in the SDC view"}
+
+# Reset inputs reach only their synchronizer. The SDC view bounds them with
+# set_max_delay, which a Liberty view cannot carry.
+RESET_PINS = {"core_rst_n": "asynchronous reset, bounded by set_max_delay in the SDC view",
+              "ctrl_rst_n": "asynchronous reset, bounded by set_max_delay in the SDC view"}
 
 lines = []
 faults = 0
@@ -287,14 +293,14 @@ def compare_corners(views, work, design, netlist, sdc_static):
     ports, _, connections = netlist
     unused, static, unexplained = [], [], []
     for port in sorted(untimed["SS"] | untimed["FF"]):
-        if port in STATIC_PINS and port in sdc_static:
+        if port in (STATIC_PINS | RESET_PINS) and port in sdc_static:
             static.append(port)
-        elif port in ports and port not in STATIC_PINS and connections[port] <= 1:
+        elif port in ports and port not in STATIC_PINS and port not in RESET_PINS and connections[port] <= 1:
             unused.append(port)
         else:
             unexplained.append(port)
     for port in static:
-        note("lib_ports", f"{port} has no arc: {STATIC_PINS[port]}")
+        note("lib_ports", f"{port} has no arc: {(STATIC_PINS | RESET_PINS)[port]}")
     if unused:
         note("lib_ports", f"{len(unused)} inputs have no arc because they drive no cell in the netlist: "
              f"{names(unused, 40)}")
@@ -315,6 +321,11 @@ def read_sdc(path, design):
     for port in STATIC_PINS:
         if re.search(r"^\s*set_case_analysis\s+[01]\s+\[get_ports\s+\{?" + re.escape(port) + r"\}?\]",
                      text, re.M):
+            static.add(port)
+    joined = text.replace("\\\n", " ")
+    for port in RESET_PINS:
+        if re.search(r"^\s*set_max_delay\s[^\n]*-from\s+\[get_ports\s+\{?" + re.escape(port) + r"\}?\]",
+                     joined, re.M):
             static.add(port)
     note("sdc", f"{path.name}: design {' '.join(current) or 'not named'}, clocks {' '.join(clocks) or 'none'}, "
          f"case analysis on {' '.join(sorted(static)) or 'no static pin'}")
