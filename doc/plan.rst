@@ -12,9 +12,11 @@ Precoder Engine Specification
 The precoder engine rebuilds the 64-antenna precoder of every layer and
 frequency unit from a Type II port-selection CSI report. One engine serves one
 carrier of a 64-antenna massive-MIMO radio, and the SoC carries four. The
-engine is one flat ASAP7 hard macro, ``precoder_engine``, of about 50,000
-standard cells and eight 256x64 SRAMs, closed at 1105.92 MHz at the slow
-corner (SS, 0.63 V, 100 C).
+engine is one flat ASAP7 hard macro, ``precoder_engine``, with eight 256x64
+SRAMs, closed at 1105.92 MHz at the slow corner (SS, 0.63 V, 100 C). It was
+planned at about 50,000 standard cells, an estimate that trial synthesis
+corrected. Run 005 measured 33,987 synthesized cells and 42,229 placed cells
+after repair.
 
 For each frequency unit t, layer l and antenna a the engine computes
 
@@ -240,12 +242,14 @@ the shipped value.
 5 Clocks and resets
 ===================
 
-``core_clk`` clocks every unit but the register file, and ``ctrl_clk`` clocks
-the AXI4-Lite slave and its registers. Both come from one SoC source, their
-rising edges are aligned at the ports, and every path between them is timed
-as a single-cycle ``core_clk`` path. Both trees are balanced to one insertion
-delay. The reset sequence, its minimum length and the effect of each reset
-alone are given in the Precoder Engine Interface, section 8.
+``ctrl_clk`` clocks the AXI4-Lite slave and the registers of the control
+domain, and ``core_clk`` clocks every other unit, the event flags and
+counters of the register file included (Precoder Engine Interface, section
+7.1). Both come from one SoC source, their rising edges are aligned at the
+ports, and every path between them is timed as a single-cycle ``core_clk``
+path. Both trees are balanced to one insertion delay. The reset sequence,
+its minimum length and the effect of each reset alone are given in the
+Precoder Engine Interface, section 8.
 
 Registers are clock-gated by group: the report buffers, the coefficient
 stages, the weight pipeline when idle, and each register group of the
@@ -253,6 +257,17 @@ register file. Every gate is open while its domain is in reset. In
 ``scan_shift``, ``test_mode`` opens every gate and bypasses both reset
 synchronizers. Every flip-flop is a scan flop, in eight chains, each within
 one clock domain.
+
+The SRAM needs 50 ps of hold on each of its 138 inputs at every corner,
+while its read path to the capture registers has over 500 ps to spare at SS
+(run 005). Each bank is therefore clocked from a buffer of its own, fed three
+buffer levels above the register leaf nearest to it, so that the bank's clock
+leads the registers that drive its inputs and the tree gives most of the
+hold. The chains are stitched by location after global placement, so that
+placement can be checked, and stitched again leaf by leaf once the tree is
+built, so that nearly every shift path starts and ends under one leaf buffer.
+Hold is repaired once the tree is built, and on the routed wires only where
+an end misses the 10 ps margin.
 
 6 Floorplan
 ===========
@@ -276,13 +291,57 @@ north center          table-load ingress and the write bus into the channels
 
 The outline is set by area: (cell area + 5,618 um2 of SRAM) / 0.48, near square
 with an aspect from 1.0 to 1.25, from the cell area at the first placement with
-scan flops. Pins are placed at the edges given in the interface, on M4 and M6
-at the west and east and on M5 at the north and south.
+scan flops. Pins are placed at the edges listed in the Precoder Engine
+Integration Notes, section 3.2, on M4 and M6 at the west and east and on M5
+at the north and south.
 
-The grid has M1 rails, M5 and M6 straps over the logic and the banks, M7
-straps, and an M8 and M9 mesh with the supply pins on M9. The M7 straps are
-needed because M6 and M8 are both horizontal, and their tracks are counted out
-of the M7 signal budget.
+The grid has M1 and M2 rails, M5 and M6 straps over the logic and the banks,
+M7 straps, and an M8 and M9 mesh with the supply pins on M9. The M7 straps
+are needed because M6 and M8 are both horizontal, and their tracks are
+counted out of the M7 signal budget.
+
+The grid is sized by the static drop. The drops of the block and of the SoC's
+grid and bumps add, so the 3% of each rail is shared. The block takes 1.0%
+(6.3 mV at SS) and leaves 2.0% to the SoC. Its drop is computed with the
+workload's power, 4 mW in each of the eight banks and the supply fed at the
+M9 pins, and is held to half of its share, 0.5% (3.15 mV), because the
+figure leaves out glitch power and activity above the workload's and the
+banks' power is an estimate. The block's power on the routed layout of run
+005 is listed in the following table.
+
+======  ======  ==========  ========  ========  ========
+Corner  Supply  Logic (mW)  Banks     Total     Current
+======  ======  ==========  ========  ========  ========
+SS      0.63 V  14.7        32.0 mW   46.7 mW   74.1 mA
+TT      0.70 V  17.8        32.0 mW   49.8 mW   71.2 mA
+FF      0.77 V  23.4        32.0 mW   55.4 mW   71.9 mA
+======  ======  ==========  ========  ========  ========
+
+SS has the highest current and the lowest supply, so the drop is judged
+there. Its largest part (0.8 of 1.8 mV on VDD) lies on the M1 and M2 rails
+between the M5 straps. The worst drop of the run-005 layout with its grid
+rebuilt at other pitches is given in the following table (M7 every 10.8 um
+unless noted).
+
+====================================  ==========  ==========
+M5 and M6 pitch                       VDD         VSS
+====================================  ==========  ==========
+1.62 and 2.16 um (as built)           0.29%       0.26%
+1.62 and 4.32 um                      0.31%       0.30%
+1.62 and 6.48 um                      0.41%       0.45%
+2.16 and 4.32 um                      0.32%       0.40%
+2.70 and 4.32 um                      0.51%       0.48%
+1.62 and 4.32 um, M7 at 21.6 um       0.52%       0.52%
+5.40 and 5.40 um (platform)           0.74%       0.78%
+====================================  ==========  ==========
+
+The M5 straps (0.12 um every 1.62 um) and the M7 straps (every 10.8 um)
+cannot be thinned within the 0.5%. The M6 straps (0.288 um every 2.16 um)
+could be halved at 0.31%, which would free about a fifth of the M6 tracks.
+The grid is kept as built, because routing has no overflow with it and a
+trial placement with the halved M6 straps lost 8 ps of setup at global route.
+Sign-off's own drop check counts each bank at its Liberty power plus the
+4 mW, 7.1 mW in all, at TT, and gave 0.32% on VDD and 0.29% on VSS in run 005.
 
 7 Budgets
 =========

@@ -20,9 +20,12 @@ set_voltage_domain -name CORE -power $power_net -ground $ground_net
 # ------------------------------------------------------------------------------
 
 # M6 and M8 both run horizontally, so vertical M7 straps join them. The M9
-# straps carry the block's supply pins. Most of the static drop lies on the
-# M1 rails and the M5 straps, so M5 and M6 are four and two times as dense as
-# in the platform's grid. That took the drop at SS from 5.3% to about 2.1%.
+# straps carry the block's supply pins. The largest part of the static drop
+# lies on the M1 and M2 rails between the M5 straps, so M5 is three times as
+# dense as in the platform's grid. With the workload's power at SS and 4 mW
+# a bank, the worst drop of run 005 was 0.29% on VDD and 0.26% on VSS. The
+# placement's own estimate further down takes the timer's default activity,
+# about six times the workload's logic power, and reads near 2%.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 #               layer     width         spacing         pitch        offset
