@@ -111,8 +111,25 @@ run that covers it. The covering runs are named by the testbench's plusargs
      - The port reset covers both the second and the third synchronizer stages, so every ready and valid stays low until the domain leaves reset.
      - ``+test=reset_min`` (110 short pulses, 41 of them while the output runs).
 
+   * - C1
+     - The routed layout of run 005 carries 3,766 hold buffers, 9% of its cells. Placement pads 685 bank inputs against the SRAM's 50 ps hold with ideal clocks, the tree leaves 986 shift paths between leaves short, and the routed repair adds 1,424 buffers for 126 ends under the margin.
+     - serious
+     - Each bank is clocked three buffer levels ahead of its nearest register leaf, the chains are stitched again leaf by leaf once the tree is built, hold is repaired only behind the tree, and the routed repair takes only the ends that miss the 10 ps margin.
+     - Run 006 (hold buffers by stage and class, ``make hold-classes``); sign-off ``slack`` at FF in both modes.
+   * - C2
+     - The grid's comment gives a drop of 2.1% at SS, and sign-off 0.32%. The two figures carry different power, so neither sizes the grid.
+     - minor
+     - The drop is computed with the workload's power at SS and 4 mW a bank, fed at the M9 pins, and held to half of the block's 1.0% share. The grid is derived from it in the specification, section 6, and kept as built.
+     - Run 006 record; sign-off ``ir``.
+   * - C3
+     - From a random start state a domain's synchronized reset can start high, and the assertions of the store and the parser fire before the domain was ever reset, so the minimum-length reset runs cannot use them.
+     - minor
+     - The testbench keeps the engine's assertions off until both domains reach E2 of a reset. No property was changed.
+     - ``make own-reset-random`` (``+test=reset_min`` and ``+test=reset_core`` from two random start states) and its bad-input case.
+
 Finding R6 came from a probe of the testbench after the RTL was written, and
-changed the reset sequence of the interface, section 8.2.
+changed the reset sequence of the interface, section 8.2. Findings C1 to C3
+came from reading the routed layout and the own runs of run 005.
 
 2 Budgets that closed
 =====================

@@ -344,13 +344,22 @@ zero between writes.
 9 Integration notes
 ===================
 
-The output's latency from the bank read to the output register is fixed at
-nine ``core_clk`` cycles for every weight read while ``m_axis_wgt_tready`` is
-high and the skid FIFO is empty. The weight applier can schedule against that
-figure. After a stall, reads resume only once the skid FIFO has drained, so
-that later weights again take the direct path.
+The views of the macro, its pins and supplies, the clock insertion delays,
+the port budgets and the test access are given in the Precoder Engine
+Integration Notes. The rules below bind the SoC's logic.
+
+The output's latency from a bank read to the output register is at most nine
+``core_clk`` cycles for every weight read while ``m_axis_wgt_tready`` is high
+and the skid FIFO is empty. One read serves the four antennas of a row, and
+antenna 4r + w reaches the output register at the (6 + w)-th edge after the
+read. The weight applier can schedule against nine cycles (Precoder Engine
+Integration Notes, section 7.2). After a stall, reads resume only once the
+skid FIFO has drained, so that later weights again take the direct path.
 
 The clock ports must be driven from one divider, with the port-to-port skew
-given in 8.1. The streams keep AXI4-Stream rules across a reset of the engine:
-a source that is not reset may hold its beat valid through the engine's
-reset, and the engine resynchronizes on ``tuser``.
+given in 8.1 (Precoder Engine Integration Notes, section 5.1). The streams
+keep AXI4-Stream rules across a reset of the engine. A source that is not
+reset may hold its beat valid through the engine's reset, and the engine
+resynchronizes on ``tuser``. On the weight output, ``m_axis_wgt_tvalid``
+falls at E1 of a core reset without a handshake, and the report in flight
+ends without ``tlast`` (Precoder Engine Integration Notes, section 7.3).

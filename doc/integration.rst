@@ -1,0 +1,526 @@
+..  ===========================================================================
+..  integration.rst  Hand-off of the engine macro to chip integration
+..  ===========================================================================
+
+===================================
+Precoder Engine Integration Notes
+===================================
+
+1 Design
+========
+
+The precoder engine is delivered as one flat ASAP7 hard macro,
+``precoder_engine``, of 163.62 um square. It holds 42,229 placed standard
+cells and eight ``fakeram_256x64`` banks, is closed at 1105.92 MHz on
+``core_clk`` and 552.96 MHz on ``ctrl_clk`` at the slow corner, and takes one
+supply pair on M9. The SoC carries four engines, one for each carrier. The
+engine's function is given in the Precoder Engine Specification, and its
+ports, stream formats and registers in the Precoder Engine Interface.
+
+Every measured figure below is from run 005, the latest whole sign-off of the
+routed layout, and names it. Figures that rest on the banks are estimates,
+for the reason given in section 9.
+
+2 Views
+=======
+
+``make views`` writes the hand-off views into
+``build/precoder_engine/views/`` from the final layout (stage ``final``,
+after the filler cells). The abstract, the netlist and the constraints come
+from one session that reads the SS and FF libraries. Each Liberty view is
+written in a session of its own corner, which extracts the parasitics again
+and writes that corner's SPEF beside it, so that the fast view never takes
+the slow clock-to-output delays. The files are listed in the following table.
+
+==============================  ==================  ===========================
+File                            Corner and mode     Made by
+==============================  ==================  ===========================
+``precoder_engine.gds``         none                KLayout merge of
+                                                    ``final.def`` with the
+                                                    kit's cell layouts
+                                                    (``make gds``)
+``precoder_engine.lef``         none                ``write_abstract_lef
+                                                    -bloat_occupied_layers``
+``precoder_engine_SS.lib``      SS 0.63 V 100 C,    ``write_timing_model`` in
+                                func                the SS session
+``precoder_engine_FF.lib``      FF 0.77 V 0 C,      ``write_timing_model`` in
+                                func                the FF session
+``precoder_engine.v``           none                ``write_verilog``
+``precoder_engine_SS.spef``     SS                  ``extract_parasitics`` in
+                                                    the SS session
+``precoder_engine_FF.spef``     FF                  ``extract_parasitics`` in
+                                                    the FF session
+``precoder_engine.sdc``         func                ``write_sdc``
+``precoder_engine_views.sdc``   func                the functional SDC without
+                                                    its ``set_driving_cell``
+                                                    lines, read by the Liberty
+                                                    sessions
+==============================  ==================  ===========================
+
+Each view leaves out the items below.
+
+- The GDS holds every bank as an empty layout cell named ``fakeram_256x64``.
+  The real memory's layout must replace these eight cells with the same
+  name, size and pins as the kit's LEF of the bank.
+- The LEF is an abstract. It gives the pins, the supply pins and one
+  obstruction over the whole die on every occupied layer (section 3.4), and
+  nothing of the wiring inside.
+- The Liberty views are timing models of the functional mode only. They are
+  written with ``test_mode`` held at 0, so that pin has no arc, and with
+  ``scan_en`` timed as a ``core_clk`` input, so that the scan ports carry
+  setup and hold arcs of that mode. The reset pins carry hold arcs, which
+  the functional constraints of sign-off waive. The shift mode has no
+  Liberty view. The views carry no power, and their bank arcs come from the
+  banks' typical view with its 10% derate.
+- The netlist is the routed netlist with scan, identical to ``final.v``. It
+  holds 470,187 instances, of which 423,354 are filler cells and 4,596 tap
+  cells, and no supply ports.
+- The kit has one set of RC rules, so both SPEF files hold the same
+  extraction and differ only in the rounding of their values.
+- The SDC holds the functional constraints as the layout flow read them
+  (propagated clocks, port delays referred to a register clock pin at the
+  mean arrival, ``scan_en`` timed as a ``core_clk`` input with 300 ps, and
+  hold checks on the resets). The shift mode's constraints are
+  ``constraints/precoder_engine_scan.sdc`` in the repository.
+
+3 Physical
+==========
+
+3.1 Outline
+-----------
+
+The outline of run 005 is listed in the following table. Coordinates are in
+um from the die's lower left corner, which is the origin of the LEF and the
+DEF (``FOREIGN precoder_engine 0 0``).
+
+=======================  ==============================================
+Item                     Value
+=======================  ==============================================
+die                      163.62 x 163.62 um, 26,771.5 um2, origin (0, 0)
+core                     161.46 x 161.46 um, from (1.08, 1.08)
+standard-cell area       7,269 um2 in 42,229 cells
+bank area                5,618 um2 in eight banks
+utilization              49.9%
+=======================  ==============================================
+
+The LEF states no symmetry, so the block is placed in its drawn orientation
+(R0). A mirrored block would move the edges of the pin plan.
+
+3.2 Signal pins
+---------------
+
+Each signal pin is one rectangle at the die edge. Pins on M4 and M5 are
+0.024 um wide and 0.084 um deep, and pins on M6 are 0.032 um wide and 0.069
+um deep. The 308 signal pins of run 005 lie as listed below. The span gives
+the lowest and highest pin center along the edge, as y on the west and east
+edges and as x on the north and south edges, in um.
+
+===========================  ======  ======  =====  ==================
+Pins                         Edge    Layers  Count  Span (um)
+===========================  ======  ======  =====  ==================
+report stream                west    M4 M6   68     65.81 to 81.13
+register file and control    west    M4 M6   77     79.63 to 102.16
+unread register-file inputs  west    M4 M6   32     0.78 to 2.12 and
+                                                    161.94 to 162.32
+table-load stream            north   M5      68     70.86 to 83.63
+weight stream                east    M4 M6   43     81.42 to 98.41
+clock, reset and test        south   M5      20     69.90 to 93.71
+===========================  ======  ======  =====  ==================
+
+The register file and control pins are the AXI4-Lite ports, ``irq``,
+``ctrl_clk`` and ``ctrl_rst_n``. The clock, reset and test pins are
+``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in`` and
+``scan_out``.
+
+The unread inputs are ``s_axil_wdata[31:8]``, ``s_axil_wstrb``,
+``s_axil_awaddr[1:0]`` and ``s_axil_araddr[1:0]``, which the register file
+ignores (Precoder Engine Interface, section 7.1). They connect to no cell, so
+the pin placer put them at the two west corners. The SoC may drive them or
+tie them.
+
+The single pins of the clocks, resets and test controls lie as listed below
+(run 005).
+
+==============  ======  =====  ==========
+Pin             Edge    Layer  Center (um)
+==============  ======  =====  ==========
+``core_clk``    south   M5     x 69.90
+``scan_en``     south   M5     x 70.48
+``test_mode``   south   M5     x 75.56
+``core_rst_n``  south   M5     x 91.21
+``irq``         west    M6     y 94.48
+``ctrl_clk``    west    M6     y 96.02
+``ctrl_rst_n``  west    M4     y 98.32
+==============  ======  =====  ==========
+
+3.3 Supply pins
+---------------
+
+``VDD`` and ``VSS`` are pins on M9 only, as vertical straps over the whole
+core height. The grid of the block (``flow/power.tcl``) draws them 1.6 um
+wide at a pitch of 10.8 um for each net, with 1.6 um between a ``VSS`` strap
+and the next ``VDD`` strap, and an offset of 2.0 um from the core edge to the
+center of the first strap. The straps of run 005 are listed below.
+
+=======  ======  ==========================  =========  ==================
+Net      Straps  First strap, x (um)         Pitch      y extent (um)
+=======  ======  ==========================  =========  ==================
+``VSS``  15      2.28 to 3.88                10.8 um    1.071 to 162.549
+``VDD``  15      5.48 to 7.08                10.8 um    1.071 to 162.549
+=======  ======  ==========================  =========  ==================
+
+The last straps are ``VSS`` at 153.48 to 155.08 and ``VDD`` at 156.68 to
+158.28. Inside the block the M9 straps feed an M8 mesh of the same width and
+pitch, M7 straps, M5 and M6 straps and the M1 and M2 rails. The banks take
+their supply from their M4 stripes where the M5 straps cross them.
+
+3.4 Layers and obstructions
+---------------------------
+
+Signals stay on M1 to M7. The router of the block uses M2 to M7 (277,792 um
+of signal wire in run 005, none on M1, M8 or M9), and M8 and M9 carry power
+only. The abstract obstructs the whole die, 0 to 163.62 um in x and y, on
+every layer that the block occupies: M1 to M9 and the six threshold implant
+layers (``LVTN``, ``LVTP``, ``RVTN``, ``RVTP``, ``SLVTN``, ``SLVTP``).
+
+The SoC may therefore route no signal and no supply across the block on M1
+to M9. The Pad layer, above M9, is not obstructed and is the only layer that
+may pass over the block. The M9 supply pins lie inside the M9 obstruction,
+so the SoC's grid reaches them from the Pad layer through V9.
+
+3.5 Spacing between engines
+---------------------------
+
+The following spacing is a recommendation derived from the pin plan. It was
+not checked by a routing run of the SoC.
+
+The west and east edges hold 220 of the 308 signal pins on the horizontal
+layers M4 and M6, and the north and south edges hold 88 on the vertical
+layer M5. Routes that leave an edge must turn onto the other direction within
+the channel beside it. A pair of layers offers 36.5 tracks per um (M4 or M5
+at 0.048 um pitch, M6 or M7 at 0.064 um), and half of them is taken as
+usable. The derived channels are listed in the following table.
+
+=======================  ==============================  ======  ===========
+Arrangement              Edges that face                 Routes  Channel
+=======================  ==============================  ======  ===========
+column, north to south   south of one, north of the      88      at least
+                         next (M5 pins, turning onto             5 um
+                         M4 and M6)
+row, west to east        east of one, west of the next   220     at least
+                         (M4 and M6 pins, turning onto           13 um
+                         M5 and M7)
+=======================  ==============================  ======  ===========
+
+The column is recommended. It leaves the west edges, with the report and
+register-file pins, facing the report source, and the east edges, with the
+weight pins, facing the weight applier, and it puts the fewest pins into the
+channels between engines. Each ``core_clk`` pin then lies in the channel
+below its engine, and each ``ctrl_clk`` pin on the west side.
+
+4 Power
+=======
+
+4.1 Supply
+----------
+
+The block has one supply domain. Its voltage at each corner is that of the
+kit's Liberty headers (``$FLOW_HOME/platforms/asap7/lib/NLDM``), as listed
+below.
+
+======  ========  ===========  ==========================================
+Corner  Supply    Temperature  Use in sign-off
+======  ========  ===========  ==========================================
+SS      0.63 V    100 C        setup and hold, both modes
+TT      0.70 V    25 C         setup and hold, both modes, power, static
+                               drop, clock slew
+FF      0.77 V    0 C          setup and hold, both modes
+======  ========  ===========  ==========================================
+
+The banks have one typical view, at 0.70 V and 25 C, which serves every
+corner.
+
+4.2 Power
+---------
+
+Sign-off measured the power at TT on its sustained workload (the testbench's
+``+test=workload`` run on the final netlist, with three reports back to back
+at one weight per cycle, in a run of 28,695 ns), with parasitics extracted
+and activity annotated on every pin. The figures of run 005 are listed below.
+
+=====================================  ==========
+Part                                   Power (mW)
+=====================================  ==========
+total                                  74.89
+banks, from their Liberty view         24.98
+banks, 4.0 mW per bank added           32.00
+logic, clock network                   4.14
+logic, registers                       7.73
+logic, combinational                   6.04
+=====================================  ==========
+
+The banks take 56.98 mW and the logic 17.90 mW. Leakage is 1.08 mW of the
+total, 1.03 mW of it in the banks. The 4.0 mW per bank is the figure that
+the specification's targets give for each SRAM. Sign-off adds it to what the
+banks' Liberty view states, so the bank figures are estimates. Glitch power
+is left out, because the activity comes from a run without cell delays.
+
+4.3 Static drop
+---------------
+
+The drop budget is 3% of the supply per rail, from the SoC's source to every
+cell. Sign-off fed each net over its 15 M9 pin shapes as ideal supplies, at
+the power of section 4.2.
+
+.. drop figure
+
+In run 005 the worst static drop inside the block is 2.25 mV (0.32%) on
+``VDD``, at bank 4, and 2.02 mV (0.29%) on ``VSS``, at bank 1, at 0.70 V.
+The block uses about 11% of the per-rail limit, so the SoC's grid, from its
+source to the M9 pins, is held to the rest, 2.68% (18.8 mV) on ``VDD`` and
+2.71% (19.0 mV) on ``VSS``.
+
+5 Clocks
+========
+
+5.1 Sources and skew
+--------------------
+
+``core_clk`` and ``ctrl_clk`` must come from one divider, ``ctrl_clk`` being
+the source of ``core_clk`` divided by two, with their rising edges aligned at
+the ports. Every path between the domains is timed as a single-cycle
+``core_clk`` path and no synchronizer stands between them. The SoC must keep
+the skew between the two clock ports within 10 ps (Precoder Engine Interface,
+section 8.1), which the constraints add to the uncertainty between the
+clocks (40 ps for setup, 18 ps for hold). Note that the two pins lie on
+different edges (section 3.2).
+
+Inside the block both trees are balanced to one mean insertion delay, so
+the skew bound applies at the ports and the SoC balances nothing inside.
+Each clock pin was closed with ``BUFx4_ASAP7_75t_R`` as its driver, and the
+SoC's tree must drive it at least as strongly.
+
+5.2 Insertion delay
+-------------------
+
+The insertion delay is the clock arrival at the register and bank clock
+pins, taken midway between early and late, from the clock port.
+``core_clk`` reaches 10,341 clock pins (10,333 flops and the eight banks) and
+``ctrl_clk`` reaches 97 flops. The figures of ``make own-clock`` on the
+layout of run 005, with its SPEF views, are listed below in ps. They are
+equal in the functional and the shift mode, because both use the same trees.
+TT uses the SS parasitics, since the kit has one set of RC rules.
+
+============================  ======  ======  ======
+Figure                        SS      TT      FF
+============================  ======  ======  ======
+``core_clk``, minimum         207.6   155.9   126.8
+``core_clk``, mean            219.9   164.5   133.8
+``core_clk``, maximum         240.9   181.1   148.1
+bank clock pins, minimum      223.0   167.2   135.9
+bank clock pins, maximum      240.9   181.1   148.1
+``ctrl_clk``, minimum         226.5   167.6   132.5
+``ctrl_clk``, mean            227.7   168.6   133.7
+``ctrl_clk``, maximum         229.9   170.4   135.5
+core minus ctrl, mean         -7.8    -4.1    +0.1
+============================  ======  ======  ======
+
+The latest ``core_clk`` arrival is at the clock pin of bank 3. The Liberty
+views carry the trees' delays as clock-tree-path arcs of each clock pin, so
+that the SoC's tree builder can balance against them.
+
+5.3 Clock pin load
+------------------
+
+The load of each clock pin, from the Liberty views of run 005, is listed
+below.
+
+==============  =========  =========
+Pin             SS         FF
+==============  =========  =========
+``core_clk``    2.51 fF    2.97 fF
+``ctrl_clk``    0.65 fF    0.73 fF
+==============  =========  =========
+
+5.4 Clock gating
+----------------
+
+The block holds 125 integrated clock gates of the kit's ``ICGx`` family in
+run 005, 123 on ``core_clk`` and two on ``ctrl_clk`` (the ``IRQ_ENABLE`` and
+read-data gates of the register file). Each gate is a latch-based gate on the
+rising edge (``latch_posedge_precontrol``) with an enable and a test enable,
+and every test enable is driven from ``test_mode``. Every gate is open while
+its domain is in reset. The cells are listed in the following table.
+
+==================  =====  =====
+Cell                LVT    SLVT
+==================  =====  =====
+``ICGx2``           1      4
+``ICGx3``           5      28
+``ICGx4``           9      5
+``ICGx5``           1      7
+``ICGx5p33DC``      1      0
+``ICGx6p67DC``      3      10
+``ICGx8DC``         12     39
+==================  =====  =====
+
+6 Resets
+========
+
+``core_rst_n`` and ``ctrl_rst_n`` are active low and may be asserted
+asynchronously. Each enters its domain through a two-stage synchronizer,
+and the constraints bound each port to the first stage by one period of its
+clock. The minimum length of each reset is four cycles of its own clock with
+the port low, 3.62 ns for ``core_rst_n`` and 7.23 ns for ``ctrl_rst_n``, and
+both clocks must keep running throughout. The reset sequence is given in the
+Precoder Engine Interface, section 8.2.
+
+A reset of one domain alone leaves the other domain running. A core reset
+clears the report and weight paths, marks every table invalid and clears
+every event flag and counter, while ``IRQ_ENABLE`` keeps its value. A control
+reset clears ``IRQ_ENABLE`` and the AXI4-Lite slave, which drops a
+transaction in flight without a response, while the tables, events and
+traffic of the core domain are unchanged. Both are given in full in the
+Precoder Engine Interface, section 8.2.
+
+7 Port timing
+=============
+
+7.1 Budgets
+-----------
+
+The block was closed against the budgets below, which the functional
+constraints (``constraints/precoder_engine_func.sdc``) set. The external
+delay is the part of the period taken outside the block, and the internal
+budget is the period less that delay and 30 ps of setup uncertainty. The
+minimum delay is 0 at every port, against 8 ps of hold uncertainty.
+
+=============================  ========  ==============  ===============
+Ports                          Clock     External (ps)   Internal (ps)
+=============================  ========  ==============  ===============
+report stream, in and out      core_clk  407             467
+table-load stream, in and out  core_clk  362             512
+weight stream, in and out      core_clk  316             558
+AXI4-Lite and ``irq``          ctrl_clk  904             874
+``scan_in``, ``scan_out``      core_clk  452             422
+=============================  ========  ==============  ===============
+
+The budgets count from the mean clock arrival at the block's registers, not
+from the clock pins, so a register of the SoC whose clock arrives at the
+engine's mean insertion delay (section 5.2) sees the external budget in
+full. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output carries
+5 fF. Cells and nets are derated by 5% either way and the banks by 10%.
+``scan_en`` was timed as a ``core_clk`` input with 300 ps outside the block,
+since the layout flow also repairs the shift paths. The resets carry a
+maximum delay of one period of their clock to the first synchronizer stage.
+
+With these budgets, run 005 closed with +43.9 ps of setup slack at SS and
++10.8 ps of hold slack at FF, and no port register lay more than 16.9 ps
+from the mean arrival.
+
+7.2 Weight latency
+------------------
+
+The latency from a bank read to the output register is at most nine
+``core_clk`` cycles while ``m_axis_wgt_tready`` is high and the skid FIFO is
+empty. One read serves the four antennas of a row, and antenna 4r + w
+reaches the output register at the (6 + w)-th edge after the read. On the
+final netlist of run 005 (``make own-latency``), 4,320 weights each took 6,
+7, 8 and 9 cycles, and none took more. The weight applier can schedule
+against nine cycles.
+
+After a stall the read scheduler issues no read until the skid FIFO has
+drained, so that later weights take the direct path again. With
+``m_axis_wgt_tready`` held high, one weight leaves in every cycle, and a
+report of four layers and 38 units takes 9,728 cycles (run 005).
+
+7.3 Streams across a reset
+--------------------------
+
+The streams keep AXI4-Stream rules across a reset of the engine. The readies
+of a domain fall one edge before it enters reset, so no handshake completes
+while it is in reset. A source that is not reset may hold its beat valid
+through the engine's reset. After a core reset the engine discards report
+and table-load beats quietly until one with ``tuser`` set arrives, so it
+resynchronizes on the next report or load header, and every table must be
+loaded again before a report can use it.
+
+On the weight output, ``m_axis_wgt_tvalid`` falls at the same edge as the
+readies without a handshake, as AXI4-Stream allows in a reset, and the
+weights in flight are cleared, so the report in flight ends without
+``tlast``. The weight applier
+must discard a precoder that a core reset cut short. The edges are given in
+the Precoder Engine Interface, section 8.2.
+
+8 Test
+======
+
+Every flip-flop of the block is a scan flop, in eight chains, each within
+one clock domain. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The
+chains of run 005 (``build/precoder_engine/reports/scan_chains.rpt``) are
+listed below, with the positions of their pins on the south edge.
+
+=====  ==========  =====  ==================  ===================
+Chain  Clock       Flops  ``scan_in`` x (um)  ``scan_out`` x (um)
+=====  ==========  =====  ==================  ===================
+0      core_clk    1,477  70.00               91.88
+1      core_clk    1,477  70.09               91.40
+2      core_clk    1,477  70.19               91.50
+3      core_clk    1,477  70.28               91.98
+4      core_clk    1,477  70.38               91.79
+5      core_clk    1,477  93.52               91.69
+6      core_clk    1,471  93.61               92.08
+7      ctrl_clk    97     93.71               91.31
+=====  ==========  =====  ==================  ===================
+
+Each flop passes its inverted output to the next, and every chain has an odd
+length, so a bit leaves ``scan_out`` as the complement of the bit shifted
+into ``scan_in``. The own scan check shifted every chain of the final
+netlist of run 005 at its full length with that inversion. The banks have no
+built-in self-test and lie in no chain, but their address, data and enable
+registers (``addr_q``, ``wd_q``, ``ce_q`` and ``we_q`` of each bank) and the
+capture registers at the center are scan flops.
+
+The block expects the following of the SoC's test controller.
+
+- In functional operation, ``test_mode`` and ``scan_en`` are held low.
+- For shift, ``test_mode`` and ``scan_en`` are high. ``test_mode`` opens
+  every clock gate and bypasses both reset synchronizers, and ``scan_en``
+  selects the scan input of every flop.
+- Both clocks shift at 100 MHz or slower, from one source with aligned
+  rising edges, within the same 10 ps port-to-port skew as in operation.
+- Every port but the clocks has 3.0 ns outside the block in and out during
+  shift, and ``core_rst_n`` and ``ctrl_rst_n`` are driven as data.
+- The longest chain takes 1,477 shift cycles, 14.77 us at 100 MHz.
+
+In run 005 the shift mode closed with +6.17 ns of setup slack at SS and
++10.8 ps of hold slack at FF. Only the functional and the shift modes are
+constrained. Capture with ``test_mode`` high is timed by neither, and no test
+patterns or fault coverage were produced.
+
+9 Estimates and what was not checked
+====================================
+
+The following items rest on estimates or were not checked by sign-off in
+run 005. The SoC's own sign-off must cover them.
+
+- The banks' Liberty view is typical only and serves every corner with a
+  derate of 10% either way. Every figure that touches a bank is an estimate:
+  the timing to and from the banks, the clock arrival at their pins, their
+  power and the drop around them.
+- The GDS holds the eight banks as empty layout cells. DRC and the layout
+  check took them as their LEF pins, and the real memory's layout must
+  replace them before the SoC's checks.
+- The kit has no antenna rules, so no antenna check ran on the block.
+- The DRC deck ran 258 rules on 58 of the die's 289 windows, which sign-off
+  draws as a sample, and found no violation in them. The check's items were
+  the GDS against the database (wires, vias and pins, and cells) and the
+  deck. A further 80,873 markers lie in 13 rules that the kit's stock blocks
+  break too, and were not judged.
+- The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the
+  cells' pins and extracted no device.
+- The drop analysis is static and feeds each net at its 15 M9 pin shapes as
+  ideal supplies. The SoC's grid up to those pins, dynamic drop and current
+  density are not in the figure.
+- The capture mode of scan is not timed, and no test patterns were made
+  (section 8).
