@@ -10,14 +10,14 @@ Precoder Engine Integration Notes
 ========
 
 The precoder engine is delivered as one flat ASAP7 hard macro,
-``precoder_engine``, of 163.62 um square. It holds 42,229 placed standard
+``precoder_engine``, of 163.62 um square. It holds 38,973 placed standard
 cells and eight ``fakeram_256x64`` banks, is closed at 1105.92 MHz on
 ``core_clk`` and 552.96 MHz on ``ctrl_clk`` at the slow corner, and takes one
 supply pair on M9. The SoC carries four engines, one for each carrier. The
 engine's function is given in the Precoder Engine Specification, and its
 ports, stream formats and registers in the Precoder Engine Interface.
 
-Every measured figure below is from run 005, the latest whole sign-off of the
+Every measured figure below is from run 006, the latest whole sign-off of the
 routed layout, and names it. Figures that rest on the banks are estimates,
 for the reason given in section 9.
 
@@ -65,22 +65,22 @@ Each view leaves out the items below.
 - The LEF is an abstract. It gives the pins, the supply pins and one
   obstruction over the whole die on every occupied layer (section 3.4), and
   nothing of the wiring inside.
-- The Liberty views are timing models of the functional mode only. They are
-  written with ``test_mode`` held at 0, so that pin has no arc, and with
-  ``scan_en`` timed as a ``core_clk`` input, so that the scan ports carry
-  setup and hold arcs of that mode. The reset pins carry hold arcs, which
-  the functional constraints of sign-off waive. The shift mode has no
-  Liberty view. The views carry no power, and their bank arcs come from the
-  banks' typical view with its 10% derate.
-- The netlist is the routed netlist with scan, identical to ``final.v``. It
-  holds 470,187 instances, of which 423,354 are filler cells and 4,596 tap
-  cells, and no supply ports.
+- The Liberty views are timing models of the functional mode only, as
+  sign-off times it. ``test_mode`` and ``scan_en`` are held at 0, so these
+  pins have no arc, and the resets, which the constraints bound only by a
+  maximum delay to their synchronizer, have none either. The shift mode has
+  no Liberty view. The views carry no power, and their bank arcs come from
+  the banks' typical view with its 10% derate.
+- The netlist is the routed netlist with scan, identical to ``final.v``.
+  Beside the 38,973 standard cells and the eight banks it holds 429,723
+  filler cells and 4,596 tap cells (run 006), and no supply ports.
 - The kit has one set of RC rules, so both SPEF files hold the same
   extraction and differ only in the rounding of their values.
-- The SDC holds the functional constraints as the layout flow read them
-  (propagated clocks, port delays referred to a register clock pin at the
-  mean arrival, ``scan_en`` timed as a ``core_clk`` input with 300 ps, and
-  hold checks on the resets). The shift mode's constraints are
+- The SDC holds the functional constraints as sign-off times them, with
+  propagated clocks and the port delays referred to a register clock pin at
+  the mean arrival. The layout flow itself also times ``scan_en`` as a
+  ``core_clk`` input, so that the shift paths get hold repair, but the views
+  keep it at 0. The shift mode's constraints are
   ``constraints/precoder_engine_scan.sdc`` in the repository.
 
 3 Physical
@@ -89,7 +89,7 @@ Each view leaves out the items below.
 3.1 Outline
 -----------
 
-The outline of run 005 is listed in the following table. Coordinates are in
+The outline of run 006 is listed in the following table. Coordinates are in
 um from the die's lower left corner, which is the origin of the LEF and the
 DEF (``FOREIGN precoder_engine 0 0``).
 
@@ -98,9 +98,9 @@ Item                     Value
 =======================  ==============================================
 die                      163.62 x 163.62 um, 26,771.5 um2, origin (0, 0)
 core                     161.46 x 161.46 um, from (1.08, 1.08)
-standard-cell area       7,269 um2 in 42,229 cells
+standard-cell area       7,072 um2 in 38,973 cells
 bank area                5,618 um2 in eight banks
-utilization              49.9%
+utilization              49.2%
 =======================  ==============================================
 
 The LEF states no symmetry, so the block is placed in its drawn orientation
@@ -111,7 +111,7 @@ The LEF states no symmetry, so the block is placed in its drawn orientation
 
 Each signal pin is one rectangle at the die edge. Pins on M4 and M5 are
 0.024 um wide and 0.084 um deep, and pins on M6 are 0.032 um wide and 0.069
-um deep. The 308 signal pins of run 005 lie as listed below. The span gives
+um deep. The 308 signal pins of run 006 lie as listed below. The span gives
 the lowest and highest pin center along the edge, as y on the west and east
 edges and as x on the north and south edges, in um.
 
@@ -139,7 +139,7 @@ the pin placer put them at the two west corners. The SoC may drive them or
 tie them.
 
 The single pins of the clocks, resets and test controls lie as listed below
-(run 005).
+(run 006).
 
 ==============  ======  =====  ==========
 Pin             Edge    Layer  Center (um)
@@ -160,7 +160,7 @@ Pin             Edge    Layer  Center (um)
 core height. The grid of the block (``flow/power.tcl``) draws them 1.6 um
 wide at a pitch of 10.8 um for each net, with 1.6 um between a ``VSS`` strap
 and the next ``VDD`` strap, and an offset of 2.0 um from the core edge to the
-center of the first strap. The straps of run 005 are listed below.
+center of the first strap. The straps of run 006 are listed below.
 
 =======  ======  ==========================  =========  ==================
 Net      Straps  First strap, x (um)         Pitch      y extent (um)
@@ -177,8 +177,8 @@ their supply from their M4 stripes where the M5 straps cross them.
 3.4 Layers and obstructions
 ---------------------------
 
-Signals stay on M1 to M7. The router of the block uses M2 to M7 (277,792 um
-of signal wire in run 005, none on M1, M8 or M9), and M8 and M9 carry power
+Signals stay on M1 to M7. The router of the block uses M2 to M7 (277,152 um
+of signal wire in run 006, none on M1, M8 or M9), and M8 and M9 carry power
 only. The abstract obstructs the whole die, 0 to 163.62 um in x and y, on
 every layer that the block occupies: M1 to M9 and the six threshold implant
 layers (``LVTN``, ``LVTP``, ``RVTN``, ``RVTP``, ``SLVTN``, ``SLVTP``).
@@ -246,20 +246,20 @@ corner.
 Sign-off measured the power at TT on its sustained workload (the testbench's
 ``+test=workload`` run on the final netlist, with three reports back to back
 at one weight per cycle, in a run of 28,695 ns), with parasitics extracted
-and activity annotated on every pin. The figures of run 005 are listed below.
+and activity annotated on every pin. The figures of run 006 are listed below.
 
 =====================================  ==========
 Part                                   Power (mW)
 =====================================  ==========
-total                                  74.89
+total                                  75.28
 banks, from their Liberty view         24.98
 banks, 4.0 mW per bank added           32.00
-logic, clock network                   4.14
-logic, registers                       7.73
-logic, combinational                   6.04
+logic, clock network                   4.58
+logic, registers                       7.75
+logic, combinational                   5.97
 =====================================  ==========
 
-The banks take 56.98 mW and the logic 17.90 mW. Leakage is 1.08 mW of the
+The banks take 56.98 mW and the logic 18.30 mW. Leakage is 1.07 mW of the
 total, 1.03 mW of it in the banks. The 4.0 mW per bank is the figure that
 the specification's targets give for each SRAM. Sign-off adds it to what the
 banks' Liberty view states, so the bank figures are estimates. Glitch power
@@ -269,16 +269,26 @@ is left out, because the activity comes from a run without cell delays.
 ---------------
 
 The drop budget is 3% of the supply per rail, from the SoC's source to every
-cell. Sign-off fed each net over its 15 M9 pin shapes as ideal supplies, at
-the power of section 4.2.
+cell. The block takes 1.0% of it and leaves 2.0% to the SoC's grid and bumps
+up to the M9 pins (Precoder Engine Specification, section 6). The SoC must
+hold its own drop to the M9 pins within 2.0% per rail, 12.6 mV at SS.
+
+The block's drop is computed with each net fed at its 15 M9 pin shapes as
+ideal supplies. The figures are listed in the following table.
+
+=====================================================  =======  =======  ===
+Case                                                   VDD      VSS      Run
+=====================================================  =======  =======  ===
+workload power at SS, 4 mW a bank (the specification)  0.29%    0.26%    005
+sign-off, TT, workload power, banks at their Liberty   0.32%    0.315%   006
+power plus 4 mW
+=====================================================  =======  =======  ===
 
 .. drop figure
 
-In run 005 the worst static drop inside the block is 2.25 mV (0.32%) on
-``VDD``, at bank 4, and 2.02 mV (0.29%) on ``VSS``, at bank 1, at 0.70 V.
-The block uses about 11% of the per-rail limit, so the SoC's grid, from its
-source to the M9 pins, is held to the rest, 2.68% (18.8 mV) on ``VDD`` and
-2.71% (19.0 mV) on ``VSS``.
+In run 006 sign-off's worst point is 2.25 mV at bank 4 on ``VDD`` and 2.21 mV
+at the clock buffer of bank 2 on ``VSS``. Both cases stay within the half of
+the block's share, 0.5%, that the specification holds it to.
 
 5 Clocks
 ========
@@ -307,46 +317,50 @@ The insertion delay is the clock arrival at the register and bank clock
 pins, taken midway between early and late, from the clock port.
 ``core_clk`` reaches 10,341 clock pins (10,333 flops and the eight banks) and
 ``ctrl_clk`` reaches 97 flops. The figures of ``make own-clock`` on the
-layout of run 005, with its SPEF views, are listed below in ps. They are
+layout of run 006, with its SPEF views, are listed below in ps. They are
 equal in the functional and the shift mode, because both use the same trees.
 TT uses the SS parasitics, since the kit has one set of RC rules.
 
 ============================  ======  ======  ======
 Figure                        SS      TT      FF
 ============================  ======  ======  ======
-``core_clk``, minimum         207.6   155.9   126.8
-``core_clk``, mean            219.9   164.5   133.8
-``core_clk``, maximum         240.9   181.1   148.1
-bank clock pins, minimum      223.0   167.2   135.9
-bank clock pins, maximum      240.9   181.1   148.1
-``ctrl_clk``, minimum         226.5   167.6   132.5
-``ctrl_clk``, mean            227.7   168.6   133.7
-``ctrl_clk``, maximum         229.9   170.4   135.5
-core minus ctrl, mean         -7.8    -4.1    +0.1
+``core_clk``, minimum         163.0   122.5   100.5
+``core_clk``, mean            221.7   164.8   133.5
+``core_clk``, maximum         235.2   175.2   142.6
+bank clock pins, minimum      163.0   122.5   100.5
+bank clock pins, mean         185.3   138.4   112.8
+bank clock pins, maximum      196.2   146.6   119.4
+``ctrl_clk``, minimum         226.1   166.8   131.6
+``ctrl_clk``, mean            227.4   168.3   133.4
+``ctrl_clk``, maximum         229.6   170.1   135.1
+core minus ctrl, mean         -5.7    -3.5    +0.2
 ============================  ======  ======  ======
 
-The latest ``core_clk`` arrival is at the clock pin of bank 3. The Liberty
-views carry the trees' delays as clock-tree-path arcs of each clock pin, so
-that the SoC's tree builder can balance against them.
+The banks lead the registers on purpose. Each bank is clocked from a buffer
+of its own, three levels above its nearest register leaf, which gives most
+of the SRAM's 50 ps input hold (Precoder Engine Specification, section 5).
+The earliest ``core_clk`` pin is therefore that of bank 5. The Liberty views
+carry the trees' delays as clock-tree-path arcs of each clock pin, so that
+the SoC's tree builder can balance against them.
 
 5.3 Clock pin load
 ------------------
 
-The load of each clock pin, from the Liberty views of run 005, is listed
+The load of each clock pin, from the Liberty views of run 006, is listed
 below.
 
 ==============  =========  =========
 Pin             SS         FF
 ==============  =========  =========
-``core_clk``    2.51 fF    2.97 fF
-``ctrl_clk``    0.65 fF    0.73 fF
+``core_clk``    2.96 fF    3.42 fF
+``ctrl_clk``    0.65 fF    0.72 fF
 ==============  =========  =========
 
 5.4 Clock gating
 ----------------
 
 The block holds 125 integrated clock gates of the kit's ``ICGx`` family in
-run 005, 123 on ``core_clk`` and two on ``ctrl_clk`` (the ``IRQ_ENABLE`` and
+run 006, 123 on ``core_clk`` and two on ``ctrl_clk`` (the ``IRQ_ENABLE`` and
 read-data gates of the register file). Each gate is a latch-based gate on the
 rising edge (``latch_posedge_precontrol``) with an enable and a test enable,
 and every test enable is driven from ``test_mode``. Every gate is open while
@@ -355,13 +369,14 @@ its domain is in reset. The cells are listed in the following table.
 ==================  =====  =====
 Cell                LVT    SLVT
 ==================  =====  =====
-``ICGx2``           1      4
-``ICGx3``           5      28
-``ICGx4``           9      5
-``ICGx5``           1      7
-``ICGx5p33DC``      1      0
-``ICGx6p67DC``      3      10
-``ICGx8DC``         12     39
+``ICGx2``           1      0
+``ICGx3``           4      16
+``ICGx4``           6      25
+``ICGx4DC``         1      0
+``ICGx5``           0      8
+``ICGx5p33DC``      2      0
+``ICGx6p67DC``      7      2
+``ICGx8DC``         26     27
 ==================  =====  =====
 
 6 Resets
@@ -410,12 +425,13 @@ from the clock pins, so a register of the SoC whose clock arrives at the
 engine's mean insertion delay (section 5.2) sees the external budget in
 full. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output carries
 5 fF. Cells and nets are derated by 5% either way and the banks by 10%.
-``scan_en`` was timed as a ``core_clk`` input with 300 ps outside the block,
-since the layout flow also repairs the shift paths. The resets carry a
+``scan_en`` is held at 0 in this mode. The layout flow also timed it as a
+``core_clk`` input with 300 ps outside the block, so that the shift paths got
+hold repair. The resets carry a
 maximum delay of one period of their clock to the first synchronizer stage.
 
-With these budgets, run 005 closed with +43.9 ps of setup slack at SS and
-+10.8 ps of hold slack at FF, and no port register lay more than 16.9 ps
+With these budgets, run 006 closed with +43.4 ps of setup slack at SS and
++9.7 ps of hold slack at FF, and no port register lay more than 11.0 ps
 from the mean arrival.
 
 7.2 Weight latency
@@ -425,14 +441,14 @@ The latency from a bank read to the output register is at most nine
 ``core_clk`` cycles while ``m_axis_wgt_tready`` is high and the skid FIFO is
 empty. One read serves the four antennas of a row, and antenna 4r + w
 reaches the output register at the (6 + w)-th edge after the read. On the
-final netlist of run 005 (``make own-latency``), 4,320 weights each took 6,
+final netlist of run 006 (``make own-latency``), 4,320 weights each took 6,
 7, 8 and 9 cycles, and none took more. The weight applier can schedule
 against nine cycles.
 
 After a stall the read scheduler issues no read until the skid FIFO has
 drained, so that later weights take the direct path again. With
 ``m_axis_wgt_tready`` held high, one weight leaves in every cycle, and a
-report of four layers and 38 units takes 9,728 cycles (run 005).
+report of four layers and 38 units takes 9,728 cycles (run 006).
 
 7.3 Streams across a reset
 --------------------------
@@ -457,7 +473,7 @@ the Precoder Engine Interface, section 8.2.
 
 Every flip-flop of the block is a scan flop, in eight chains, each within
 one clock domain. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The
-chains of run 005 (``build/precoder_engine/reports/scan_chains.rpt``) are
+chains of run 006 (``build/precoder_engine/reports/scan_chains.rpt``) are
 listed below, with the positions of their pins on the south edge.
 
 =====  ==========  =====  ==================  ===================
@@ -476,7 +492,7 @@ Chain  Clock       Flops  ``scan_in`` x (um)  ``scan_out`` x (um)
 Each flop passes its inverted output to the next, and every chain has an odd
 length, so a bit leaves ``scan_out`` as the complement of the bit shifted
 into ``scan_in``. The own scan check shifted every chain of the final
-netlist of run 005 at its full length with that inversion. The banks have no
+netlist of run 006 at its full length with that inversion. The banks have no
 built-in self-test and lie in no chain, but their address, data and enable
 registers (``addr_q``, ``wd_q``, ``ce_q`` and ``we_q`` of each bank) and the
 capture registers at the center are scan flops.
@@ -493,8 +509,8 @@ The block expects the following of the SoC's test controller.
   shift, and ``core_rst_n`` and ``ctrl_rst_n`` are driven as data.
 - The longest chain takes 1,477 shift cycles, 14.77 us at 100 MHz.
 
-In run 005 the shift mode closed with +6.17 ns of setup slack at SS and
-+10.8 ps of hold slack at FF. Only the functional and the shift modes are
+In run 006 the shift mode closed with +6.17 ns of setup slack at SS and
++9.7 ps of hold slack at FF. Only the functional and the shift modes are
 constrained. Capture with ``test_mode`` high is timed by neither, and no test
 patterns or fault coverage were produced.
 
@@ -502,7 +518,7 @@ patterns or fault coverage were produced.
 ====================================
 
 The following items rest on estimates or were not checked by sign-off in
-run 005. The SoC's own sign-off must cover them.
+run 006. The SoC's own sign-off must cover them.
 
 - The banks' Liberty view is typical only and serves every corner with a
   derate of 10% either way. Every figure that touches a bank is an estimate:
@@ -515,7 +531,7 @@ run 005. The SoC's own sign-off must cover them.
 - The DRC deck ran 258 rules on 58 of the die's 289 windows, which sign-off
   draws as a sample, and found no violation in them. The check's items were
   the GDS against the database (wires, vias and pins, and cells) and the
-  deck. A further 80,873 markers lie in 13 rules that the kit's stock blocks
+  deck. A further 80,116 markers lie in 13 rules that the kit's stock blocks
   break too, and were not judged.
 - The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the
   cells' pins and extracted no device.

@@ -291,9 +291,21 @@ north center          table-load ingress and the write bus into the channels
 
 The outline is set by area: (cell area + 5,618 um2 of SRAM) / 0.48, near square
 with an aspect from 1.0 to 1.25, from the cell area at the first placement with
-scan flops. Pins are placed at the edges listed in the Precoder Engine
-Integration Notes, section 3.2, on M4 and M6 at the west and east and on M5
-at the north and south.
+scan flops. Pins are placed by interface at the edges listed in the
+following table, on M4 and M6 at the west and east and on M5 at the north and
+south. Their measured positions are given in the Precoder Engine Integration
+Notes, section 3.2.
+
+=====  ==========================================================  =====
+Edge   Interfaces                                                  Pins
+=====  ==========================================================  =====
+west   reports in, AXI4-Lite, ``irq``, ``ctrl_clk`` and             177
+       ``ctrl_rst_n``
+north  table loads in                                              68
+east   weights out                                                 43
+south  ``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``,    20
+       ``scan_in`` and ``scan_out``
+=====  ==========================================================  =====
 
 The grid has M1 and M2 rails, M5 and M6 straps over the logic and the banks,
 M7 straps, and an M8 and M9 mesh with the supply pins on M9. The M7 straps

@@ -23,6 +23,7 @@ Run    Commit   Stage reached    WNS (ps)  TNS (ps)  Hold      Overflow   DRC   
 003    none     sign-off         +40.3     0         -13.3     0          0      12,796      33,954
 004    c247d32  sign-off         +43.9     0         +10.8     0          0      12,887      33,987
 005    daeac83  sign-off         +43.9     0         +10.8     0          0      12,887      33,987
+006    1aa7ef0  sign-off         +43.4     0         +9.7      0          0      12,690      33,987
 =====  =======  ===============  ========  ========  ========  =========  =====  ==========  ======
 
 Records
@@ -33,3 +34,5 @@ Records
 - ``003-first-signoff.rst``: first routed layout and whole sign-off
 - ``004-signoff.rst``: whole sign-off from a clean checkout, SIGNOFF PASS
 - ``005-repeat.rst``: repeat from a clean checkout with the record check, and the clock report
+- ``006-closure.rst``: hold repaired by cause, the drop figures reconciled, and a whole
+  sign-off with every own check, SIGNOFF PASS
