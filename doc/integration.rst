@@ -472,7 +472,7 @@ the Precoder Engine Interface, section 8.2.
 ======
 
 Every flip-flop of the block is a scan flop, in eight chains, each within
-one clock domain. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The
+one clock domain, ordered by clock leaf once the tree is built. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The
 chains of run 006 (``build/precoder_engine/reports/scan_chains.rpt``) are
 listed below, with the positions of their pins on the south edge.
 
@@ -532,7 +532,10 @@ run 006. The SoC's own sign-off must cover them.
   draws as a sample, and found no violation in them. The check's items were
   the GDS against the database (wires, vias and pins, and cells) and the
   deck. A further 80,116 markers lie in 13 rules that the kit's stock blocks
-  break too, and were not judged.
+  break too, and were not judged. Three further draws on the same GDS
+  (``--seed`` 2, 3 and 4) found no violation either, and the four together
+  covered 132 of the 289 windows. The other 157, mostly over the banks and
+  at the die's edges, were not checked.
 - The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the
   cells' pins and extracted no device.
 - The drop analysis is static and feeds each net at its 15 M9 pin shapes as
