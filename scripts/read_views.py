@@ -322,13 +322,16 @@ def read_sdc(path, design):
         if re.search(r"^\s*set_case_analysis\s+[01]\s+\[get_ports\s+\{?" + re.escape(port) + r"\}?\]",
                      text, re.M):
             static.add(port)
+    bounded = set()
     joined = text.replace("\\\n", " ")
     for port in RESET_PINS:
         if re.search(r"^\s*set_max_delay\s[^\n]*-from\s+\[get_ports\s+\{?" + re.escape(port) + r"\}?\]",
                      joined, re.M):
-            static.add(port)
+            bounded.add(port)
     note("sdc", f"{path.name}: design {' '.join(current) or 'not named'}, clocks {' '.join(clocks) or 'none'}, "
-         f"case analysis on {' '.join(sorted(static)) or 'no static pin'}")
+         f"case analysis on {' '.join(sorted(static)) or 'no static pin'}, "
+         f"max delay from {' '.join(sorted(bounded)) or 'no reset'}")
+    static |= bounded
     if current and current != [design]:
         fault("sdc", f"{path.name} names the design {' '.join(current)}, not {design}")
     for clock in ("core_clk", "ctrl_clk"):
