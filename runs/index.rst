@@ -24,6 +24,7 @@ Run    Commit   Stage reached    WNS (ps)  TNS (ps)  Hold      Overflow   DRC   
 004    c247d32  sign-off         +43.9     0         +10.8     0          0      12,887      33,987
 005    daeac83  sign-off         +43.9     0         +10.8     0          0      12,887      33,987
 006    1aa7ef0  sign-off         +43.4     0         +9.7      0          0      12,690      33,987
+007    dc1dbd3  sign-off         +43.4     0         +9.7      0          0      12,690      33,987
 =====  =======  ===============  ========  ========  ========  =========  =====  ==========  ======
 
 Records
@@ -36,3 +37,5 @@ Records
 - ``005-repeat.rst``: repeat from a clean checkout with the record check, and the clock report
 - ``006-closure.rst``: hold repaired by cause, the drop figures reconciled, and a whole
   sign-off with every own check, SIGNOFF PASS
+- ``007-release.rst``: release 1.0, sign-off with the release bars, the views built and
+  read back, SIGNOFF PASS

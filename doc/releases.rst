@@ -1,0 +1,45 @@
+..  ===========================================================================
+..  releases.rst  Releases of the engine macro
+..  ===========================================================================
+
+=================================
+Precoder Engine Releases
+=================================
+
+A release is a commit of the repository from which ``make signoff`` with
+sign-off's release bars passed in a clean checkout with an empty build
+folder, and from which ``make views`` builds the hand-off views. Its figures
+come from that run. Sign-off writes no record in a release run, so its
+figures are compared with the record that the run before it wrote. The
+views are not kept in the repository, since ``make views`` rebuilds them
+from the release commit.
+
+1 Release 1.0
+=============
+
+Release 1.0 is commit dc1dbd3, signed off by run 007. The figures that
+define it are listed in the following table.
+
+=================================  ==========================================
+Figure                             Release 1.0
+=================================  ==========================================
+commit                             dc1dbd3
+sign-off run                       007, ``make signoff`` with ``--release``,
+                                   SIGNOFF PASS, figures within the record
+                                   of run 006
+core clock                         1105.92 MHz (904.225 ps)
+setup slack, SS, ``func``          +43.4 ps
+hold slack, FF, both modes         +9.7 ps
+die                                163.62 um square, 26,771.5 um2
+cells                              33,987 synthesized, 38,973 placed
+utilization                        47.9% first placement, 49.2% final
+power, TT, workload                75.3 mW
+throughput                         9,728 cycles for 4 layers and 38 units
+latency, bank read to output       6 to 9 cycles, at most 9
+register
+static drop                        0.32% on ``VDD``, 0.315% on ``VSS``
+=================================  ==========================================
+
+Every figure that touches a bank rests on the SRAM's typical view and is an
+estimate. What the release leaves open or estimated is listed in the
+Precoder Engine Integration Notes, section 9.
