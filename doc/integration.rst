@@ -17,8 +17,9 @@ supply pair on M9. The SoC carries four engines, one for each carrier. The
 engine's function is given in the Precoder Engine Specification, and its
 ports, stream formats and registers in the Precoder Engine Interface.
 
-Every measured figure below is from run 006, the latest whole sign-off of the
-routed layout, and names it. Figures that rest on the banks are estimates,
+Every measured figure below is from run 006, the whole sign-off that wrote
+the record, and names it. Release 1.0 (commit dc1dbd3) was signed off by run
+007 with the same figures. Figures that rest on the banks are estimates,
 for the reason given in section 9.
 
 2 Views
@@ -56,6 +57,12 @@ File                            Corner and mode     Made by
                                                     lines, read by the Liberty
                                                     sessions
 ==============================  ==================  ===========================
+
+``make views-read`` reads each view back as a top-level flow takes it. On
+the views of run 007 every signal pin lay on its edge, layer and track, the
+GDS matched the LEF's outline and its 310 pins, and every port but the
+clocks, the two static test pins, the two resets and the 32 unread inputs
+had an arc or a check in both Liberty views.
 
 Each view leaves out the items below.
 
