@@ -2,11 +2,20 @@
 # Makefile  Synthesis, layout to GDS, views, checks and sign-off
 # ==============================================================================
 
+# Both levels are the one top module, laid out in outlines of their own.
+# LEVEL picks the outline, its build folder and its sign-off configuration.
 DESIGN           := precoder_engine
+LEVELS           := precoder_engine precoder_engine_compact
+LEVEL            ?= precoder_engine
 THREADS          ?= 4
 export FLOW_HOME ?= /opt/orfs/flow
+export FLOW_LEVEL := $(LEVEL)
 
-BUILD            := build/$(DESIGN)
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL '$(LEVEL)' is none of $(LEVELS))
+endif
+
+BUILD            := build/$(LEVEL)
 LOGS             := $(BUILD)/logs
 REPORTS          := $(BUILD)/reports
 
@@ -21,7 +30,7 @@ comma            := ,
 PACKAGES         := $(wildcard rtl/precoder_pkg.sv rtl/precoder_tables_pkg.sv)
 RTL              ?= $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC         := constraints/precoder_engine_func.sdc
-SIGNOFF          := signoff/precoder_engine.toml
+SIGNOFF          := signoff/$(LEVEL).toml
 SRAM_CELL        := fakeram_256x64
 
 PLATFORM         := $(FLOW_HOME)/platforms/asap7
@@ -65,7 +74,7 @@ stamp = mkdir -p $(LOGS) $(REPORTS) && \
   sha256sum $(1) | sha256sum > $@.new && \
   if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-FLOW_COMMON      := flow/config.tcl flow/setup.tcl $(FUNC_SDC) tools/tools.mk
+FLOW_COMMON      := flow/config.tcl flow/levels/$(LEVEL).tcl flow/setup.tcl $(FUNC_SDC) tools/tools.mk
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -357,7 +366,7 @@ SIGNOFF_ARGS     ?=
 
 signoff: $(BUILD)/final.gds $(BUILD)/final.def $(VIEWS)/$(DESIGN)_SS.spef $(VIEWS)/$(DESIGN)_FF.spef
 	@status=0; \
-	signoff run $(SIGNOFF) -j $(THREADS) --out build/signoff/full $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(SIGNOFF) -j $(THREADS) --out build/signoff/$(LEVEL)-full $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

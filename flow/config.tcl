@@ -33,15 +33,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR* DHL* DLL*}
 
 set site_name          asap7sc7p5t
 set core_margin        1.08
-set target_utilization 0.48
 set sram_area          5618
-set aspect_ratio       1.0
-
-# Frozen core in um (width height), from the first placement with scan
-# flops: (6,897 um2 of cells + 5,618 um2 of SRAM) / 0.48 = 26,072 um2, taken
-# as 161.46 um square (2,990 sites by 598 rows). Empty derives the core from
-# the netlist instead (floorplan.tcl).
-set core_size          {161.46 161.46}
 
 set tap_cell           TAPCELL_ASAP7_75t_R
 set tap_distance       25
@@ -51,8 +43,6 @@ set tap_distance       25
 # ------------------------------------------------------------------------------
 
 set bank_halo          1.08
-set bank_channel       16.0
-set bank_center_gap    24.0
 
 # ------------------------------------------------------------------------------
 # Pins
@@ -98,7 +88,6 @@ set bank_clock_lead    3
 # Placement and routing
 # ------------------------------------------------------------------------------
 
-set place_density      0.60
 set route_layers       {M2 M7}
 set clock_route_layers {M4 M7}
 # Share of each routing layer that global routing keeps free, as the
@@ -113,3 +102,16 @@ set hold_cells         {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75
 set slvt_limit         0.28
 # Each threshold flavor has fillers of its own implant
 set fill_cells         {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# ------------------------------------------------------------------------------
+# Level
+# ------------------------------------------------------------------------------
+
+# Each level is one outline of the same netlist, and its own settings file
+# holds the outline, the bank rows and the placement density
+if {![info exists ::env(FLOW_LEVEL)] ||
+    ![file exists [file join [file dirname [info script]] levels $::env(FLOW_LEVEL).tcl]]} {
+  error "FLOW_LEVEL names no level of flow/levels"
+}
+set level_name $::env(FLOW_LEVEL)
+source [file join [file dirname [info script]] levels $level_name.tcl]

@@ -13,7 +13,7 @@ proc limit {name setting} {
   expr {$::env($name) ne "" ? double($::env($name)) : 100.0 * $setting}
 }
 set slvt_limit_pct [limit CELL_MIX_SLVT_LIMIT $slvt_limit]
-set util_limit_pct [limit CELL_MIX_UTIL_LIMIT $target_utilization]
+set util_limit_pct [limit CELL_MIX_UTIL_LIMIT [lindex $utilization_band 1]]
 
 if {$def_file eq "" || ![file exists $def_file]} {
   puts "OWN FAIL $stage no layout found ('$def_file'), run make place"

@@ -29,9 +29,6 @@ proc um {value} {
   ord::dbu_to_microns $value
 }
 
-# Utilization within 2 points of the target at the first placement
-set tolerance 0.02
-
 # ------------------------------------------------------------------------------
 # Utilization
 # ------------------------------------------------------------------------------
@@ -50,10 +47,11 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
-result utilization [expr {abs($utilization - $target_utilization) <= $tolerance}] \
-  [format "%.1f%% (cells %.1f um2, SRAM %.1f um2) of a %.3f x %.3f um core, target %.0f%% +- %.0f" \
+lassign $utilization_band low high
+result utilization [expr {$utilization >= $low && $utilization <= $high}] \
+  [format "%.1f%% (cells %.1f um2, SRAM %.1f um2) of a %.3f x %.3f um core, %s band %.0f%% to %.0f%%" \
      [expr {100 * $utilization}] $cell_area $macro_area [um [$core dx]] [um [$core dy]] \
-     [expr {100 * $target_utilization}] [expr {100 * $tolerance}]]
+     $level_name [expr {100 * $low}] [expr {100 * $high}]]
 
 set aspect [expr {double([$core dy]) / [$core dx]}]
 result aspect [expr {$aspect >= 0.999 && $aspect <= 1.25}] [format "%.3f, 1.0 to 1.25" $aspect]

@@ -1,0 +1,34 @@
+# ==============================================================================
+# precoder_engine.tcl  Outline and settings of release 1.0
+# ==============================================================================
+
+set view_name          precoder_engine
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Utilization at the first placement with scan flops, and the band that the
+# floorplan check allows around it
+set target_utilization 0.48
+set utilization_band   {0.46 0.48}
+set aspect_ratio       1.0
+
+# Frozen core in um (width height), from the first placement with scan
+# flops: (6,897 um2 of cells + 5,618 um2 of SRAM) / 0.48 = 26,072 um2, taken
+# as 161.46 um square (2,990 sites by 598 rows). Empty derives the core from
+# the netlist instead (floorplan.tcl).
+set core_size          {161.46 161.46}
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+set bank_channel       16.0
+set bank_center_gap    24.0
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+set place_density      0.60

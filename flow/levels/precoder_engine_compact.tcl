@@ -1,0 +1,34 @@
+# ==============================================================================
+# precoder_engine_compact.tcl  Outline and settings of the compact derivative
+# ==============================================================================
+
+set view_name          precoder_engine_compact
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+set target_utilization 0.645
+set utilization_band   {0.64 0.66}
+set aspect_ratio       1.0
+
+# Core of 139.05 um square (2,575 sites by 515 rows) in a die of 141.21 um
+# square, 19,940 um2. The first placement's 6,869 um2 of cells and 5,618 um2
+# of SRAM fill 64.6% of it.
+set core_size          {139.05 139.05}
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+# Each pin channel is 5 um of rows between the two keep-outs, and the gap
+# between the pairs holds the table-load pins on the north edge and the
+# clock and test pins on the south edge
+set bank_channel       7.2
+set bank_center_gap    14.0
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+set place_density      0.65
