@@ -2,7 +2,10 @@
 # precoder_engine.tcl  Outline and settings of release 1.0
 # ==============================================================================
 
+# Name of the macro in the views, and the row of the specification's outline
+# table that gives its die
 set view_name          precoder_engine
+set plan_die_row       {die}
 
 # ------------------------------------------------------------------------------
 # Floorplan

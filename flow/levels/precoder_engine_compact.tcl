@@ -2,7 +2,10 @@
 # precoder_engine_compact.tcl  Outline and settings of the compact derivative
 # ==============================================================================
 
+# Name of the macro in the views, and the row of the specification's outline
+# table that gives its die
 set view_name          precoder_engine_compact
+set plan_die_row       {compact die}
 
 # ------------------------------------------------------------------------------
 # Floorplan
