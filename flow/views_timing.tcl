@@ -16,5 +16,23 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $stage_out.spef
 read_spef -corner $corner $stage_out.spef
 
+# The parasitics take the view name once the timer has read them. The
+# design name is the second line of a SPEF header.
+file rename -force $stage_out.spef $stage_out.spef.written
+set in  [open $stage_out.spef.written]
+set out [open $stage_out.spef w]
+gets $in header
+gets $in design
+if {$design ne "*DESIGN \"$design_name\""} {
+  error "$stage_out.spef.written gives '$design' in place of the design name"
+}
+puts $out $header
+puts $out "*DESIGN \"$view_name\""
+fcopy $in $out
+close $in
+close $out
+file delete $stage_out.spef.written
+
 check_constraints
-write_timing_model -corner $corner -library_name [file tail $stage_out] $stage_out.lib
+write_timing_model -corner $corner -library_name [file tail $stage_out] -cell_name $view_name \
+  $stage_out.lib

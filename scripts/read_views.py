@@ -114,10 +114,12 @@ def bits(name, msb, lsb):
 def read_netlist(path, design):
     text = path.read_text(errors="replace")
     modules = re.findall(r"^\s*module\s+(\S+?)\s*\(", text, re.M)
-    note("netlist", f"{path.name}: modules {' '.join(modules) or 'none'}")
-    if modules != [design]:
-        fault("netlist", f"{path.name} holds modules {modules or 'none'}, not {design} alone")
+    if len(modules) != 1:
+        fault("netlist", f"{path.name} holds modules {' '.join(modules) or 'none'}, not one")
         return None
+    note("name", f"netlist module {modules[0]}")
+    if modules != [design]:
+        fault("name", f"netlist module {modules[0]}, not {design}")
     declaration = r"^\s*(input|output|inout|wire)\s*(?:\[(\d+):(\d+)\])?\s*(\S+?)\s*;"
     ports = {}
     wires = set()
@@ -352,21 +354,22 @@ def layer_map(lyt):
     return layers
 
 
-def read_gds(path, lyt, design, size, pins):
+def read_gds(path, layout, lyt, design, size, pins):
     layers = layer_map(lyt)
     if not layers:
         fault("gds", f"no layer map in {lyt}")
         return
-    layout = db.Layout()
-    layout.read(str(path))
     tops = [cell.name for cell in layout.top_cells()]
-    if tops != [design]:
-        fault("gds", f"top cells {' '.join(tops) or 'none'}, not {design} alone")
+    if len(tops) != 1:
+        fault("gds", f"top cells {' '.join(tops) or 'none'}, not one")
         return
+    note("name", f"gds top cell {tops[0]}")
+    if tops != [design]:
+        fault("name", f"gds top cell {tops[0]}, not {design}")
     top = layout.top_cell()
     width, height, lef_units = size
     box = top.dbbox()
-    note("gds", f"{path.name}: top cell {design}, box {box.left:.3f} {box.bottom:.3f} {box.right:.3f} "
+    note("gds", f"{path.name}: top cell {top.name}, box {box.left:.3f} {box.bottom:.3f} {box.right:.3f} "
          f"{box.top:.3f} um, LEF {width / lef_units:.3f} x {height / lef_units:.3f} um at 0 0")
     if (round(box.left * lef_units), round(box.bottom * lef_units),
             round(box.right * lef_units), round(box.top * lef_units)) != (0, 0, width, height):
@@ -414,6 +417,54 @@ def read_gds(path, lyt, design, size, pins):
 
 
 # ------------------------------------------------------------------------------
+# Macro names of the other levels
+# ------------------------------------------------------------------------------
+
+LEVELS = Path(__file__).resolve().parent.parent / "flow" / "levels"
+
+
+def whole_name(name):
+    return re.compile(rb"(?<![A-Za-z0-9_$])" + re.escape(name.encode()) + rb"(?![A-Za-z0-9_$])")
+
+
+# One level's macro name is a prefix of another's, so only whole identifiers
+# count. The GDS is judged by its cell names.
+def check_other_names(level, design, texts, layout):
+    view_names = {}
+    for path in sorted(LEVELS.glob("*.tcl")):
+        found = re.findall(r"^\s*set\s+view_name\s+(\S+)\s*$", path.read_text(), re.M)
+        if len(found) != 1:
+            fault("other_names", f"{path.name} sets view_name {len(found)} times, not once")
+        else:
+            view_names[path.stem] = found[0]
+    if view_names.get(level) != design:
+        fault("other_names", f"level {level} names its views "
+              f"{view_names.get(level, 'nothing')}, not {design}")
+    others = {other: name for other, name in sorted(view_names.items()) if other != level}
+    patterns = {other: whole_name(name) for other, name in others.items()}
+    named = set()
+    for label, path in texts.items():
+        data = path.read_bytes()
+        for other, pattern in patterns.items():
+            found = list(pattern.finditer(data))
+            if found:
+                named.add(other)
+                line = data.count(b"\n", 0, found[0].start()) + 1
+                fault("other_names", f"{label} names {others[other]}, the macro of level {other}, "
+                      f"first in line {line}, {len(found)} in all")
+    cells = [cell.name for cell in layout.each_cell()] if layout else []
+    for other, pattern in patterns.items():
+        found = [cell for cell in cells if pattern.search(cell.encode())]
+        if found:
+            named.add(other)
+            fault("other_names", f"gds has cells named after {others[other]}, the macro of level "
+                  f"{other}: {names(found)}")
+        if other not in named:
+            note("other_names", f"{others[other]} of level {other} is named in none of the "
+                 f"{len(texts) + bool(layout)} views read")
+
+
+# ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 
@@ -424,6 +475,7 @@ def main():
     parser.add_argument("--report", type=Path, required=True)
     parser.add_argument("--lyt", type=Path, required=True)
     parser.add_argument("--design", required=True)
+    parser.add_argument("--level", required=True)
     options = parser.parse_args()
     views, design = options.views, options.design
 
@@ -471,9 +523,10 @@ def main():
             continue
         name, spef_ports, nets = read_spef(files[label])
         counts[corner] = set(nets)
-        note(label, f"design {name}, {len(nets)} *D_NET")
+        note("name", f"{label} *DESIGN {name}")
+        note(label, f"{len(nets)} *D_NET")
         if name != design:
-            fault(label, f"design name {name}, not {design}")
+            fault("name", f"{label} *DESIGN {name}, not {design}")
         if len(set(nets)) != len(nets):
             fault(label, f"{len(nets) - len(set(nets))} nets have more than one *D_NET")
         if signals and spef_ports != set(signals):
@@ -498,8 +551,19 @@ def main():
     # Constraints, timing views and GDS
     sdc_static = read_sdc(files["sdc"], design) if present["sdc"] else set()
     compare_corners(views, options.work, design, netlist, sdc_static)
-    if lef and present["gds"]:
-        read_gds(files["gds"], options.lyt, design, lef[0], lef[1])
+    layout = None
+    if present["gds"]:
+        layout = db.Layout()
+        layout.read(str(files["gds"]))
+    if lef and layout:
+        read_gds(files["gds"], layout, options.lyt, design, lef[0], lef[1])
+
+    # Each missing view is already a fault
+    texts = {label: path for label, path in files.items() if label != "gds" and present[label]}
+    texts.update({label: views / name for label, name in (
+        ("lef", f"{design}.lef"), ("lib_SS", f"{design}_SS.lib"), ("lib_FF", f"{design}_FF.lib"))
+        if (views / name).is_file()})
+    check_other_names(options.level, design, texts, layout)
 
     lines.append(f"VIEWS FAIL {faults} faults" if faults else "VIEWS PASS")
     options.report.parent.mkdir(parents=True, exist_ok=True)

@@ -42,36 +42,52 @@ file mkdir $work_dir
 # ==============================================================================
 
 proc read_abstract {} {
-  global views_dir work_dir design_name tech_lef platform_dir
+  global views_dir work_dir view_name plan_die_row tech_lef platform_dir
 
-  set block_lef $views_dir/$design_name.lef
+  set block_lef $views_dir/$view_name.lef
   need_file lef_read $tech_lef
   need_file lef_read $block_lef
 
-  # Die outline from the outline table of the RTL freeze section of the
-  # Precoder Engine Specification
+  # Die outline of the level from the outline table of the RTL freeze
+  # section of the Precoder Engine Specification. A missing row is a fault,
+  # and the other checks of the abstract still run.
   set plan_file doc/plan.rst
   need_file lef_size $plan_file
   set in [open $plan_file]
   set plan [read $in]
   close $in
-  if {![regexp -line {^die\s+([0-9.]+) x ([0-9.]+)\s} $plan -> plan_width plan_height]} {
-    fault lef_size "$plan_file gives no die outline"
-    finish
+  set row [string map {" " {\s+}} $plan_die_row]
+  if {[regexp -line "^$row\\s+(\[0-9.\]+) x (\[0-9.\]+)\\s" $plan -> plan_width plan_height]} {
+    set plan_die "plan die $plan_width x $plan_height um"
+  } else {
+    fault lef_size "$plan_file has no outline row '$plan_die_row'"
+    set plan_die "no plan die"
   }
 
+  # The technology LEF holds no macro
   read_lef $tech_lef
   read_lef $block_lef
   set db   [ord::get_db]
   set tech [ord::get_db_tech]
-  set master [$db findMaster $design_name]
-  if {$master eq "NULL"} {
-    fault lef_read "$block_lef holds no macro $design_name"
+  set macros {}
+  foreach lib [$db getLibs] {
+    foreach master [$lib getMasters] {
+      lappend macros [$master getName]
+    }
+  }
+  if {[llength $macros] != 1} {
+    fault lef_read "$block_lef holds [llength $macros] macros, not one: $macros"
     finish
+  }
+  set macro [lindex $macros 0]
+  set master [$db findMaster $macro]
+  note name "lef MACRO $macro"
+  if {$macro ne $view_name} {
+    fault name "lef MACRO $macro, not $view_name"
   }
   note lef_class [$master getType]
   if {[$master getType] ne "BLOCK"} {
-    fault lef_class "$design_name is of class [$master getType], not BLOCK"
+    fault lef_class "$macro is of class [$master getType], not BLOCK"
   }
 
   # ----------------------------------------------------------------------------
@@ -82,10 +98,11 @@ proc read_abstract {} {
   set width  [$master getWidth]
   set height [$master getHeight]
   lassign [$master getOrigin] origin_x origin_y
-  note lef_size [format "%.3f x %.3f um, origin %.3f %.3f, plan die %s x %s um" \
+  note lef_size [format "%.3f x %.3f um, origin %.3f %.3f, %s" \
     [expr {$width / double($dbu)}] [expr {$height / double($dbu)}] \
-    [expr {$origin_x / double($dbu)}] [expr {$origin_y / double($dbu)}] $plan_width $plan_height]
-  if {$width != round($plan_width * $dbu) || $height != round($plan_height * $dbu)} {
+    [expr {$origin_x / double($dbu)}] [expr {$origin_y / double($dbu)}] $plan_die]
+  if {[info exists plan_width] &&
+      ($width != round($plan_width * $dbu) || $height != round($plan_height * $dbu))} {
     fault lef_size [format "%.3f x %.3f um differs from the plan's die of %s x %s um" \
       [expr {$width / double($dbu)}] [expr {$height / double($dbu)}] $plan_width $plan_height]
   }
@@ -102,7 +119,7 @@ proc read_abstract {} {
   set margin [expr {round(5.76 * $dbu)}]
   set top_file $work_dir/views_top.v
   set out [open $top_file w]
-  puts $out "module views_top ();\n  $design_name u_block ();\nendmodule"
+  puts $out "module views_top ();\n  $macro u_block ();\nendmodule"
   close $out
   read_verilog $top_file
   link_design views_top
@@ -342,24 +359,31 @@ proc covered_area {rects width height} {
 # ==============================================================================
 
 proc read_timing {} {
-  global views_dir work_dir design_name corner
+  global views_dir work_dir view_name corner
 
   if {$corner ni {SS FF}} {
     fault lib_$corner "no corner SS or FF given ('$corner')"
     finish
   }
   set check lib_$corner
-  set lib_file $views_dir/${design_name}_$corner.lib
+  set lib_file $views_dir/${view_name}_$corner.lib
   need_file $check $lib_file
   read_liberty $lib_file
 
-  set cells [get_lib_cells -quiet */$design_name]
+  set cells [get_lib_cells -quiet */*]
   if {[llength $cells] != 1} {
-    fault $check "$lib_file holds [llength $cells] cells named $design_name"
+    fault $check "$lib_file holds [llength $cells] cells, not one"
     finish
   }
+  set cell    [get_name $cells]
   set library [get_name [get_property $cells library]]
-  note $check "library $library, cell $design_name"
+  note name "$check cell $cell, library $library"
+  if {$cell ne $view_name} {
+    fault name "$check cell $cell, not $view_name"
+  }
+  if {$library ne "${view_name}_$corner"} {
+    fault name "$check library $library, not ${view_name}_$corner"
+  }
 
   # ----------------------------------------------------------------------------
   # One-instance top
@@ -369,7 +393,7 @@ proc read_timing {} {
   set declarations {}
   set connections  {}
   set ports        {}
-  foreach port [get_lib_pins */$design_name/*] {
+  foreach port [get_lib_pins */$cell/*] {
     if {[$port is_pwr_gnd] || [$port is_bus_bit]} continue
     set name      [get_name $port]
     set direction [get_property $port direction]
@@ -392,14 +416,14 @@ proc read_timing {} {
   }
   set top_file $work_dir/views_top_$corner.v
   set out [open $top_file w]
-  puts $out "module views_top (\n[join $declarations ",\n"]\n);\n  $design_name u_block (\n[join $connections ",\n"]\n  );\nendmodule"
+  puts $out "module views_top (\n[join $declarations ",\n"]\n);\n  $cell u_block (\n[join $connections ",\n"]\n  );\nendmodule"
   close $out
   read_verilog $top_file
   link_design views_top
 
   # Arcs are read at one input slew and one load, the load that the view's
   # own constraints put on every output
-  set clocks [lmap port [get_lib_pins */$design_name/*] {
+  set clocks [lmap port [get_lib_pins */$cell/*] {
     if {[get_property $port is_clock]} { get_name $port } else continue
   }]
   foreach clock $clocks {
