@@ -263,8 +263,7 @@ def draw(args, design, macros, sites, cells, units, counts):
 
     # Title
     text_height = 4.0
-    add_text(layout, top, ink_layer, "precoder_engine  final placement by unit",
-             x0 / dbu, y1 / dbu + 4.0, text_height)
+    add_text(layout, top, ink_layer, args.title, x0 / dbu, y1 / dbu + 4.0, text_height)
 
     # Legend in two columns, centred under the die
     pitch = 7.0
@@ -308,6 +307,63 @@ def draw(args, design, macros, sites, cells, units, counts):
 
 
 # ------------------------------------------------------------------------------
+# Densities
+# ------------------------------------------------------------------------------
+
+# Cell area over row area, in square bins and in the channels of the bank
+# rows. A bin belongs to the unit that holds most of its cell area, and a
+# cell counts in the bin or channel that holds its centre.
+BIN = 5.0
+
+
+def densities(design, macros, sites, cells, units):
+    dbu = design["dbu"]
+    rows = db.Region()
+    for site, x, y, count, step in design["rows"]:
+        rows.insert(db.Box(x, y, x + count * step, y + round(sites[site][1] * dbu)))
+    rows.merge()
+
+    boxes = {name: placed_box(macros, master, *design["components"][name][1:], dbu)
+             for name, master in cells.items()}
+    size = round(BIN * dbu)
+    bins = collections.defaultdict(lambda: collections.Counter())
+    for name, box in boxes.items():
+        centre = box.center()
+        bins[(centre.x // size, centre.y // size)][units[name]] += box.area()
+
+    print(f"\n{'unit':<26} {'area um2':>9} {'bins':>5} {'mean':>6} {'max':>6}")
+    by_unit = collections.defaultdict(list)
+    for (column, row), areas in bins.items():
+        window = db.Box(column * size, row * size, (column + 1) * size, (row + 1) * size)
+        free = (rows & db.Region(window)).area()
+        if free > 0.25 * size * size:
+            unit = areas.most_common(1)[0][0]
+            by_unit[unit].append(sum(areas.values()) / free)
+    for index, (label, _, _) in enumerate(UNITS):
+        area = sum(box.area() for name, box in boxes.items() if units[name] == index) / dbu ** 2
+        values = by_unit.get(index, [])
+        mean = sum(values) / len(values) if values else 0.0
+        print(f"{label:<26} {area:>9.1f} {len(values):>5} {mean:>6.2f} "
+              f"{max(values, default=0.0):>6.2f}")
+
+    # Channels between neighbouring banks of each row, west to east
+    banks = sorted((placed_box(macros, master, x, y, orient, dbu)
+                    for master, x, y, orient in design["components"].values()
+                    if macros[master]["class"] == "BLOCK"),
+                   key=lambda box: (box.bottom, box.left))
+    print(f"\n{'channel':<22} {'width um':>8} {'area um2':>9} {'density':>8}")
+    for left, right in zip(banks, banks[1:]):
+        if left.bottom != right.bottom:
+            continue
+        channel = db.Box(left.right, left.bottom, right.left, left.top)
+        free = (rows & db.Region(channel)).area()
+        area = sum(box.area() for box in boxes.values() if channel.contains(box.center()))
+        label = f"x {left.right / dbu:.1f}, y {left.bottom / dbu:.1f}"
+        density = area / free if free else 0.0
+        print(f"{label:<22} {channel.width() / dbu:>8.2f} {area / dbu ** 2:>9.1f} {density:>8.2f}")
+
+
+# ------------------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------------------
 
@@ -317,6 +373,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--png", required=True)
     parser.add_argument("--size", type=int, default=1200)
+    parser.add_argument("--title", default="precoder_engine  final placement by unit")
     args = parser.parse_args()
 
     macros, sites = read_lef(args.lef)
@@ -343,6 +400,7 @@ def main():
         print(f"{label:<26} {counts[index]:>7} {by_name[index]:>8} "
               f"{counts[index] - by_name[index]:>10}")
     print(f"{'total':<26} {len(cells):>7}")
+    densities(design, macros, sites, cells, units)
 
     draw(args, design, macros, sites, cells, units, counts)
 
