@@ -59,7 +59,7 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan global-place stitch place cts global-route route eco final \
         gds views picture route-picture unit-picture check-floorplan check-floorplan-cases \
-        equivalence early front signoff own-checks ci sim versions clean FORCE
+        equivalence early front signoff own-checks ci sim versions clean drop drop-case FORCE
 
 all: place picture check-floorplan
 
@@ -178,21 +178,34 @@ $(BUILD)/final.gds: $(BUILD)/gds.hash | $(BUILD)/final.odb
 # flow's release of scan_en and of the resets' hold checks.
 VIEWS            := $(BUILD)/views
 VIEW_CORNERS     := SS FF
-VIEW_SDC         := $(VIEWS)/$(DESIGN)_views.sdc
-VIEW_FILES       := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v \
-                    $(VIEWS)/$(DESIGN).sdc \
-                    $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib \
-                                                     $(VIEWS)/$(DESIGN)_$(corner).spef)
+PYTHON_EXE       ?= python3
+
+# $(call view_name_of,LEVEL)
+view_name_of      = $(shell sed -n 's/^set  *view_name  *\([A-Za-z_][A-Za-z0-9_]*\) *$$/\1/p' \
+                      flow/levels/$(1).tcl)
+
+# The top module keeps its name through the layout, and the views alone
+# carry the level's macro name, as its settings file gives it
+VIEW_NAME        := $(call view_name_of,$(LEVEL))
+ifneq ($(words $(VIEW_NAME)),1)
+$(error flow/levels/$(LEVEL).tcl sets no single view_name)
+endif
+
+VIEW_SDC         := $(VIEWS)/$(VIEW_NAME)_views.sdc
+VIEW_FILES       := $(VIEWS)/$(VIEW_NAME).gds $(VIEWS)/$(VIEW_NAME).lef $(VIEWS)/$(VIEW_NAME).v \
+                    $(VIEWS)/$(VIEW_NAME).sdc \
+                    $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(VIEW_NAME)_$(corner).lib \
+                                                     $(VIEWS)/$(VIEW_NAME)_$(corner).spef)
 
 $(BUILD)/views.hash: $(BUILD)/final.hash FORCE
 	@$(call stamp,$(BUILD)/final.hash flow/views_timing.tcl flow/views_abstract.tcl $(FLOW_COMMON))
 
-$(VIEWS)/$(DESIGN).lef: $(BUILD)/views.hash | $(BUILD)/final.odb
+$(VIEWS)/$(VIEW_NAME).lef: $(BUILD)/views.hash | $(BUILD)/final.odb
 	@mkdir -p $(VIEWS)
 	@echo "views: abstract, netlist and SDC"
-	@FLOW_VIEW=1 $(call layout,$(BUILD)/final.odb,$(VIEWS)/$(DESIGN),flow/views_abstract.tcl)
+	@FLOW_VIEW=1 $(call layout,$(BUILD)/final.odb,$(VIEWS)/$(VIEW_NAME),flow/views_abstract.tcl)
 
-$(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).sdc: $(VIEWS)/$(DESIGN).lef
+$(VIEWS)/$(VIEW_NAME).v $(VIEWS)/$(VIEW_NAME).sdc: $(VIEWS)/$(VIEW_NAME).lef
 
 $(VIEW_SDC): $(FUNC_SDC)
 	@mkdir -p $(VIEWS)
@@ -200,18 +213,28 @@ $(VIEW_SDC): $(FUNC_SDC)
 
 # $(call view_corner,CORNER)
 define view_corner
-$(VIEWS)/$(DESIGN)_$(1).lib: $(BUILD)/views.hash $(VIEW_SDC) | $(BUILD)/final.odb
+$(VIEWS)/$(VIEW_NAME)_$(1).lib: $(BUILD)/views.hash $(VIEW_SDC) | $(BUILD)/final.odb
 	@echo "views: timing at $(1)"
 	@FLOW_VIEW=1 FLOW_CORNERS=$(1) FLOW_SDC=$(VIEW_SDC) \
-	  $$(call layout,$(BUILD)/final.odb,$(VIEWS)/$(DESIGN)_$(1),flow/views_timing.tcl)
+	  $$(call layout,$(BUILD)/final.odb,$(VIEWS)/$(VIEW_NAME)_$(1),flow/views_timing.tcl)
 
-$(VIEWS)/$(DESIGN)_$(1).spef: $(VIEWS)/$(DESIGN)_$(1).lib
+$(VIEWS)/$(VIEW_NAME)_$(1).spef: $(VIEWS)/$(VIEW_NAME)_$(1).lib
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(corner))))
 
-$(VIEWS)/$(DESIGN).gds: $(BUILD)/final.gds
+# KLayout writes the cells of a layout in an order of its own, so the GDS is
+# copied as it is where the top cell keeps its name
+$(VIEWS)/$(VIEW_NAME).gds: $(BUILD)/final.gds
 	@mkdir -p $(VIEWS)
+ifeq ($(VIEW_NAME),$(DESIGN))
 	cp $< $@
+else
+	$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  [top] = layout.top_cells(); assert top.name == sys.argv[3] and not layout.has_cell(sys.argv[4]); \
+	  top.name = sys.argv[4]; options = db.SaveLayoutOptions(); options.format = "GDS2"; \
+	  layout.write(sys.argv[2], options)' $< $@.new $(DESIGN) $(VIEW_NAME)
+	mv $@.new $@
+endif
 
 views: $(VIEW_FILES)
 	@ls -l $(VIEW_FILES)
@@ -227,10 +250,9 @@ views: $(VIEW_FILES)
 VIEWS_READ_DIR    ?= $(VIEWS)
 VIEWS_READ_WORK   ?= $(BUILD)/views_read
 VIEWS_READ_REPORT ?= $(REPORTS)/views_read.rpt
-PYTHON_EXE        ?= python3
 VIEWS_CASE        := $(BUILD)/views_read_case
 
-.PHONY: views-read views-read-case
+.PHONY: views-read views-read-case views-read-name-case
 
 views-read:
 	@rm -rf $(VIEWS_READ_WORK) $(VIEWS_READ_REPORT)
@@ -244,7 +266,8 @@ views-read:
 	done; \
 	wait
 	@$(PYTHON_EXE) scripts/read_views.py --views $(VIEWS_READ_DIR) --work $(VIEWS_READ_WORK) \
-	  --report $(VIEWS_READ_REPORT) --lyt $(PLATFORM)/KLayout/asap7.lyt --design $(DESIGN); \
+	  --report $(VIEWS_READ_REPORT) --lyt $(PLATFORM)/KLayout/asap7.lyt \
+	  --design $(VIEW_NAME) --level $(LEVEL); \
 	status=$$?; \
 	if test ! -s $(VIEWS_READ_REPORT); then \
 	  echo "VIEWS FAIL read_views.py ended with status $$status before its report" | tee $(VIEWS_READ_REPORT); \
@@ -252,22 +275,44 @@ views-read:
 	fi; \
 	test $$status -eq 0 && test "$$(tail -1 $(VIEWS_READ_REPORT))" = "VIEWS PASS"
 
-# A pin moved off its edge must fail the read on that pin alone. The copy
-# links every other view of the set.
+# Each case links the views but one into a folder of its own, writes that
+# one changed, and reads the set back, which must fail
+# $(call views_case_links,DIR,CHANGED_FILE)
+views_case_links = rm -rf $(1) && mkdir -p $(1)/views && \
+  for file in $(filter-out $(2),$(notdir $(VIEW_FILES))); do \
+    ln -s $(abspath $(VIEWS_READ_DIR))/$$file $(1)/views/$$file || exit 1; \
+  done
+# $(call views_case_read,DIR)
+views_case_read = ! $(MAKE) --no-print-directory views-read VIEWS_READ_DIR=$(1)/views \
+  VIEWS_READ_WORK=$(1)/work VIEWS_READ_REPORT=$(1)/views_read.rpt > $(1)/views_read.log 2>&1
+
+# A pin moved off its edge must fail the read on that pin alone
 views-read-case:
-	@rm -rf $(VIEWS_CASE)
-	@mkdir -p $(VIEWS_CASE)/views
-	@for file in $(filter-out %.lef,$(notdir $(VIEW_FILES))); do \
-	  ln -s $(abspath $(VIEWS_READ_DIR))/$$file $(VIEWS_CASE)/views/$$file; \
-	done
-	sed -f tests/cases/views_pin_off_edge.sed $(VIEWS_READ_DIR)/$(DESIGN).lef > $(VIEWS_CASE)/views/$(DESIGN).lef
-	! cmp -s $(VIEWS_READ_DIR)/$(DESIGN).lef $(VIEWS_CASE)/views/$(DESIGN).lef
-	! $(MAKE) --no-print-directory views-read VIEWS_READ_DIR=$(VIEWS_CASE)/views \
-	    VIEWS_READ_WORK=$(VIEWS_CASE)/work VIEWS_READ_REPORT=$(VIEWS_CASE)/views_read.rpt \
-	    > $(VIEWS_CASE)/views_read.log 2>&1
+	@$(call views_case_links,$(VIEWS_CASE),$(VIEW_NAME).lef)
+	sed -f tests/cases/views_pin_off_edge.sed $(VIEWS_READ_DIR)/$(VIEW_NAME).lef > $(VIEWS_CASE)/views/$(VIEW_NAME).lef
+	! cmp -s $(VIEWS_READ_DIR)/$(VIEW_NAME).lef $(VIEWS_CASE)/views/$(VIEW_NAME).lef
+	$(call views_case_read,$(VIEWS_CASE))
 	grep '^VIEWS FAIL lef_edge core_clk on M5 ' $(VIEWS_CASE)/views_read.rpt
 	! grep '^VIEWS FAIL ' $(VIEWS_CASE)/views_read.rpt | grep -v -w core_clk | grep -v '^VIEWS FAIL [0-9]* faults$$'
 	@echo "VIEWS case_pin_off_edge failed as it must"
+
+# The SS timing view's cell under another level's macro name must fail the
+# name check and the search for other levels' names, on that view alone
+VIEWS_NAME_CASE  := $(BUILD)/views_read_name_case
+VIEWS_OTHER_NAME := $(call view_name_of,$(firstword $(filter-out $(LEVEL),$(LEVELS))))
+
+views-read-name-case:
+	@test -n "$(VIEWS_OTHER_NAME)" || { echo "VIEWS FAIL no other level gives a view name"; exit 1; }
+	@$(call views_case_links,$(VIEWS_NAME_CASE),$(VIEW_NAME)_SS.lib)
+	sed 's/^  cell ("$(VIEW_NAME)") {$$/  cell ("$(VIEWS_OTHER_NAME)") {/' $(VIEWS_READ_DIR)/$(VIEW_NAME)_SS.lib \
+	  > $(VIEWS_NAME_CASE)/views/$(VIEW_NAME)_SS.lib
+	! cmp -s $(VIEWS_READ_DIR)/$(VIEW_NAME)_SS.lib $(VIEWS_NAME_CASE)/views/$(VIEW_NAME)_SS.lib
+	$(call views_case_read,$(VIEWS_NAME_CASE))
+	grep '^VIEWS FAIL name lib_SS cell $(VIEWS_OTHER_NAME), ' $(VIEWS_NAME_CASE)/views_read.rpt
+	grep '^VIEWS FAIL other_names lib_SS names $(VIEWS_OTHER_NAME), ' $(VIEWS_NAME_CASE)/views_read.rpt
+	! grep '^VIEWS FAIL ' $(VIEWS_NAME_CASE)/views_read.rpt | \
+	  grep -v -e '^VIEWS FAIL name lib_SS ' -e '^VIEWS FAIL other_names lib_SS ' -e '^VIEWS FAIL [0-9]* faults$$'
+	@echo "VIEWS case_lib_other_name failed as it must"
 
 # ------------------------------------------------------------------------------
 # Picture
@@ -293,6 +338,7 @@ $(REPORTS)/route.png: $(BUILD)/11_route.odb scripts/picture.tcl
 # The DEF's nets attribute the logic whose names carry no unit.
 $(BUILD)/final-units.png: $(BUILD)/final.odb scripts/unit_picture.py
 	python3 scripts/unit_picture.py --def $(BUILD)/final.def --lef $(LEFS) --png $@ \
+	  --title "$(LEVEL)  final placement by unit" \
 	  > $(LOGS)/unit_picture.log 2>&1 || { tail -20 $(LOGS)/unit_picture.log; exit 1; }
 	@cat $(LOGS)/unit_picture.log
 	test -s $@
@@ -308,7 +354,10 @@ check-floorplan: $(BUILD)/7_stitch.odb
 	CHECK_DEF=$(CHECK_DEF) CHECK_CONFIG=$(CHECK_CONFIG) \
 	  openroad -no_init -exit scripts/check_floorplan.tcl
 
-# Each bad input must fail the check
+# Each bad input must fail the check. The first placement of the other level
+# is one of them, since its utilization lies outside this level's band.
+OTHER_LEVEL      := $(firstword $(filter-out $(LEVEL),$(LEVELS)))
+
 check-floorplan-cases: $(BUILD)/7_stitch.odb
 	sed -f tests/cases/floorplan_turned_bank.sed $(BUILD)/7_stitch.def > $(BUILD)/turned_bank.def
 	! $(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(BUILD)/turned_bank.def \
@@ -317,7 +366,11 @@ check-floorplan-cases: $(BUILD)/7_stitch.odb
 	! $(MAKE) --no-print-directory check-floorplan CHECK_CONFIG=tests/cases/floorplan_top_layer.tcl \
 	    > $(LOGS)/case_top_layer.log 2>&1
 	grep -q 'FAIL  routing_layers' $(LOGS)/case_top_layer.log
-	@echo "check-floorplan-cases: both bad inputs fail"
+	$(MAKE) --no-print-directory stitch LEVEL=$(OTHER_LEVEL)
+	! $(MAKE) --no-print-directory check-floorplan CHECK_DEF=build/$(OTHER_LEVEL)/7_stitch.def \
+	    > $(LOGS)/case_other_level.log 2>&1
+	grep 'FAIL  utilization' $(LOGS)/case_other_level.log
+	@echo "check-floorplan-cases: the three bad inputs fail"
 
 # ------------------------------------------------------------------------------
 # Equivalence of a layout netlist with the RTL
@@ -364,7 +417,7 @@ front:
 # figures to runs/signoff.csv.
 SIGNOFF_ARGS     ?=
 
-signoff: $(BUILD)/final.gds $(BUILD)/final.def $(VIEWS)/$(DESIGN)_SS.spef $(VIEWS)/$(DESIGN)_FF.spef
+signoff: $(BUILD)/final.gds $(BUILD)/final.def $(VIEWS)/$(VIEW_NAME)_SS.spef $(VIEWS)/$(VIEW_NAME)_FF.spef
 	@status=0; \
 	signoff run $(SIGNOFF) -j $(THREADS) --out build/signoff/$(LEVEL)-full $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -392,16 +445,17 @@ own-checks:
 # CI
 # ------------------------------------------------------------------------------
 
-# The sources and bench, the flow through the stitched first placement, the
-# stitched netlist against the RTL, the constraints on that layout in both
-# modes, and the floorplan and scan targets. Every step runs, and any failure
-# fails the whole.
+# The sources and bench once, then for each level the flow through the
+# stitched first placement, the stitched netlist against the RTL, the
+# constraints on that layout in both modes, and the floorplan and scan
+# targets. Every step runs, and any failure fails the whole.
 CI_STEPS := "front" \
-            "stitch" \
-            "equivalence EQ_NETLIST=$(BUILD)/7_stitch.v" \
-            "early EARLY_DEF=$(BUILD)/7_stitch.def" \
-            "check-floorplan" \
-            "check-floorplan-cases"
+            $(foreach level,$(LEVELS), \
+              "stitch LEVEL=$(level)" \
+              "equivalence LEVEL=$(level) EQ_NETLIST=build/$(level)/7_stitch.v" \
+              "early LEVEL=$(level) EARLY_DEF=build/$(level)/7_stitch.def" \
+              "check-floorplan LEVEL=$(level)" \
+              "check-floorplan-cases LEVEL=$(level)")
 
 ci:
 	@$(tool_versions)
@@ -448,6 +502,45 @@ hold-classes:
 	@test -f $(BUILD)/$(HOLD_STAGE).odb || { echo "no stage $(HOLD_STAGE) in $(BUILD)"; exit 1; }
 	@HOLD_TREE=$(HOLD_TREE) $(call layout,$(BUILD)/$(HOLD_STAGE).odb,$(REPORTS)/hold_classes_$(HOLD_STAGE),scripts/hold_classes.tcl)
 	@cat $(REPORTS)/hold_classes_$(HOLD_STAGE).rpt
+
+# ------------------------------------------------------------------------------
+# Static IR drop
+# ------------------------------------------------------------------------------
+
+# The specification's case on the final layout, with the workload's activity
+# that sign-off wrote for the level. Nothing is rebuilt, and a missing input
+# fails the check.
+DROP_ODB         ?= $(BUILD)/final.odb
+DROP_SPEF        ?= $(VIEWS)/$(VIEW_NAME)_SS.spef
+DROP_ACTIVITY    ?= build/signoff/$(LEVEL)-full/activity/activity.tcl
+DROP_OUT         ?= $(REPORTS)/drop
+DROP_WORK        ?= $(BUILD)/drop
+DROP_CASE        := $(BUILD)/drop_case
+
+drop:
+	@mkdir -p $(LOGS) $(dir $(DROP_OUT))
+	@rm -f $(DROP_OUT).rpt
+	@for file in $(DROP_ODB) $(DROP_SPEF) $(DROP_ACTIVITY); do \
+	  test -f $$file || { echo "DROP FAIL no input $$file" | tee $(DROP_OUT).rpt; exit 1; }; \
+	done
+	@FLOW_CORNERS=SS DROP_SPEF=$(DROP_SPEF) DROP_ACTIVITY=$(DROP_ACTIVITY) DROP_WORK=$(DROP_WORK) \
+	  $(call layout,$(DROP_ODB),$(DROP_OUT),scripts/ir_drop.tcl)
+	@cat $(DROP_OUT).rpt
+	@test "$$(tail -1 $(DROP_OUT).rpt)" = "DROP PASS"
+
+# VDD keeps one M7 strap of fifteen, so its grid stays connected and must
+# fail on the drop, while VSS passes
+drop-case:
+	@test -f $(DROP_ODB) || { echo "DROP FAIL no layout $(DROP_ODB)"; exit 1; }
+	@mkdir -p $(DROP_CASE)
+	@$(call layout,$(DROP_ODB),$(DROP_CASE)/drop_m7_straps,tests/cases/drop_m7_straps.tcl)
+	! $(MAKE) --no-print-directory drop DROP_ODB=$(DROP_CASE)/drop_m7_straps.odb \
+	    DROP_OUT=$(DROP_CASE)/drop_case DROP_WORK=$(DROP_CASE) > $(DROP_CASE)/drop_case.log 2>&1
+	grep '^DROP FAIL VDD [0-9.]*% over the limit ' $(DROP_CASE)/drop_case.rpt
+	grep '^VSS PASS ' $(DROP_CASE)/drop_case.rpt
+	! grep '^DROP FAIL ' $(DROP_CASE)/drop_case.rpt | \
+	  grep -v -e '^DROP FAIL VDD [0-9.]*% over the limit ' -e '^DROP FAIL 1 fault$$'
+	@echo "DROP case_m7_straps failed as it must"
 
 # ------------------------------------------------------------------------------
 # Own checks on a layout
@@ -627,9 +720,9 @@ own-cell-mix:
 # TT too.
 OWN_CLOCK_MODES  ?= func scan_shift
 OWN_CLOCK_CORNERS ?= SS TT FF
-OWN_CLOCK_SPEF_SS ?= $(VIEWS)/$(DESIGN)_SS.spef
+OWN_CLOCK_SPEF_SS ?= $(VIEWS)/$(VIEW_NAME)_SS.spef
 OWN_CLOCK_SPEF_TT ?= $(OWN_CLOCK_SPEF_SS)
-OWN_CLOCK_SPEF_FF ?= $(VIEWS)/$(DESIGN)_FF.spef
+OWN_CLOCK_SPEF_FF ?= $(VIEWS)/$(VIEW_NAME)_FF.spef
 OWN_CLOCK_LIMIT  ?= 30
 OWN_CLOCK_JOBS   ?= 3
 
