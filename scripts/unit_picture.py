@@ -36,7 +36,7 @@ UNIT_OF_INSTANCE = {instance: index for index, (_, _, instances) in enumerate(UN
 # Synthesized logic and repair buffers carry no unit in their names, so each
 # is given the unit of the cells that it drives, or failing that of its
 # drivers. Clock, port and reset cells stay grey.
-ATTRIBUTED = re.compile(r"^(_\d+_|hold\d+|rebuffer\d+|load_slew\d+)$")
+ATTRIBUTED = re.compile(r"^(_\d+_|hold\d+|rebuffer\d+|remap\d+|load_slew\d+)$")
 
 # Fillers, taps and end caps
 SKIPPED_CLASSES = ("CORE SPACER", "CORE WELLTAP", "ENDCAP")

@@ -36,5 +36,6 @@ set bank_center_gap    14.0
 
 # The first placement holds 6,510 um2 of movable cells in 12,680 um2 of rows,
 # 0.51 on average, so the target leaves 0.09 of headroom. At 0.65 the MAC
-# lanes packed to 0.78 and global routing kept one M2 edge over capacity.
+# lanes packed to 0.81 in their densest bins and global routing kept one M2
+# edge over capacity.
 set place_density      0.60
