@@ -127,9 +127,32 @@ run that covers it. The covering runs are named by the testbench's plusargs
      - The testbench keeps the engine's assertions off until both domains reach E2 of a reset. No property was changed.
      - ``make own-reset-random`` (``+test=reset_min`` and ``+test=reset_core`` from two random start states) and its bad-input case.
 
+   * - D1
+     - The derivative cannot start at 48% utilization. At 48% the 6,870 um2 of cells and 5,618 um2 of SRAM need a core of 26,017 um2, which is release 1.0's die again, and a floorplan check held to 48% fails a die of 20,000 um2 (64.4%).
+     - serious
+     - The 48% belongs to ``precoder_engine``. The derivative's band is 64% to 66% at the first placement, set by its die, and its density target is derived from the average density with the headroom stated (specification, section 9.3).
+     - ``make check-floorplan`` of each level in CI with its own band, and ``make check-floorplan-cases``, in which the other level's first placement fails the band.
+   * - D2
+     - With the top module unchanged, both levels' LEF macro, GDS top cell, Liberty cell and netlist module are ``precoder_engine``, at 163.62 um and 141.21 um with every pin moved. An SoC that merges one level's LEF with the other's GDS misplaces every pin, and the build paths of the two levels collide.
+     - serious
+     - Each level has its own build folder and sign-off configuration, and the derivative's views name the macro ``precoder_engine_compact``, renamed when the views are written.
+     - ``make views-read`` of each level, which checks the name in every view and that no view names the other level's macro, and ``make views-read-name-case``.
+   * - D3
+     - A bank row of 75 to 85 um leaves 8 to 18 um for two pin channels and the pin gap, which must hold 74 input registers a bank, their muxes, the SRAM-input hold buffers and the 88 pins on M5.
+     - serious
+     - The row is derived from its contents: channels of 7.2 um with 5.04 um of rows, and a pin gap of 14 um, 95.28 um in all (specification, section 9.2).
+     - The first placement of the derivative with its picture by unit, the channel densities and the hold buffers of the bank-input class (run 009).
+   * - D4
+     - The capture clock of release 1.0's worst setup path arrives 39.2 ps early, but clock pessimism removal returns 23.2 ps, so balancing the clock gates' subtrees gains at most about 16 ps, taken from the next stage and from the shift paths that hold at +9.7 ps.
+     - minor
+     - The lever is stated at that size. The derivative keeps the tree's structure and does not balance the gates' subtrees.
+     - Setup at SS and hold at FF in both modes of the derivative's sign-off (run 009).
+
 Finding R6 came from a probe of the testbench after the RTL was written, and
 changed the reset sequence of the interface, section 8.2. Findings C1 to C3
-came from reading the routed layout and the own runs of run 005.
+came from reading the routed layout and the own runs of run 005. Findings D1
+to D4 came from a review of the derivative's plan against its budgets after
+release 1.0.
 
 2 Budgets that closed
 =====================

@@ -403,3 +403,143 @@ die            163.62 x 163.62   26,771 um2
 
 The die adds a margin of 1.08 um on each side between the core rows and
 the pins. The aspect is 1.0.
+
+9 Compact derivative
+====================
+
+The SoC carries four engines and its die is priced by area, so the engine is
+also laid out in a smaller outline as a derivative level of its own,
+``precoder_engine_compact``. The RTL, the ports and their edges, the clocks,
+the modes, the constraints and every limit but the die area are those of
+``precoder_engine``. The outline, the bank rows, the placement density and
+the layout stages' settings differ, and the level's settings file holds
+them. Both levels are built from one repository, each in its own build folder
+(``make LEVEL=precoder_engine_compact``).
+
+9.1 Outline
+-----------
+
+The outline is sized from the first placement of release 1.0, which held
+6,869 um2 of cells with scan flops beside the 5,618 um2 of the eight banks.
+The die may take at most 20,000 um2. With the 1.08 um margin on each side, a
+square die of 141.21 um leaves a core of 139.05 um, 2,575 sites by 515 rows:
+
+.. code-block:: text
+
+    die   141.21 x 141.21 = 19,940 um2
+    core  139.05 x 139.05 = 19,335 um2
+    utilization  (6,869 + 5,618) / 19,335 = 64.6%
+
+The derivative's own utilization band at the first placement is 64% to 66%,
+in place of release 1.0's 48%. The outline is listed in the following table.
+
+=============  ================  ===============
+Outline        Width x height    Area
+=============  ================  ===============
+compact core   139.05 x 139.05   19,335 um2
+compact die    141.21 x 141.21   19,940 um2
+=============  ================  ===============
+
+9.2 Bank rows
+-------------
+
+The banks keep the rows, pairs and orientations of section 6. A row's width
+follows from what it must hold, as listed in the following table.
+
+=====================  ==========  ==============================================
+Part                   Width (um)  Content
+=====================  ==========  ==============================================
+four banks             66.88       16.72 um each
+two pin channels       2 x 7.20    a keep-out of 1.08 um at each bank and 5.04 um
+                                   of rows for the input registers of both banks
+                                   (74 scan flops a bank), their muxes and the
+                                   SRAM-input hold buffers
+pin gap                14.00       the 68 table-load pins on the north edge and
+                                   the 20 clock and test pins on the south edge,
+                                   on M5, which span 13.9 um of it
+row                    95.28       of the core's 139.05 um
+=====================  ==========  ==============================================
+
+The row leaves 21.8 um of rows beside each end of it, and the middle band
+between the rows is 52.9 um high (139.05 less two banks of 42 um and two
+keep-outs). In release 1.0 the channels were 16 um and the gap 24 um, and the
+input registers of a channel filled about 6 um of them.
+
+9.3 Regions and density
+-----------------------
+
+Placement is not fenced. The data flow of section 6 decides where each unit
+lands, and the trials placed the units as listed in the following table.
+
+=======================  =======================================================
+Region                   Content
+=======================  =======================================================
+west, north of the band  coefficient store, beside bank 0
+west band                report parser and register file at the west pins,
+                         basis expansion
+west, south of the band  basis expansion, beside bank 4
+center band              capture registers, crossbar, read scheduler,
+                         normalizer
+north pin gap            table loader, below the table-load pins
+south pin gap            normalizer
+east band and southeast  MAC lanes and adder tree, beside bank 7
+northeast                output stage, beside bank 3 and near the east pins
+pin channels             bank input registers and their hold buffers
+=======================  =======================================================
+
+The first global placement holds 6,510 um2 of movable cells in 12,680 um2 of
+rows, an average density of 0.51. The density target is 0.60, which leaves
+0.09 of headroom for the timing repair and the hold buffers that placement,
+the tree and routing add. At a target of 0.65 the MAC lanes packed to 0.63
+on average and 0.81 in their densest 5 um bins, the crossbar to 0.84, and one
+M2 edge of global routing stayed over capacity. At 0.60 the MAC lanes pack to
+0.58 and 0.78, the crossbar to 0.69, and global routing has no overflow.
+
+9.4 Pins
+--------
+
+Each interface keeps the edge and layers of section 6. The report pins take
+the west edge of the middle band, the weight pins the east edge of the band,
+and the AXI4-Lite pins the whole west edge. The pin counts per edge are those
+of release 1.0. Their measured positions are given in the Precoder Engine
+Integration Notes.
+
+9.5 Power grid
+--------------
+
+The grid keeps the layers, widths and pitches of section 6. The smaller die
+has shorter straps to the M9 pins, so the drop is computed again on the final
+layout with ``make drop`` (the specification's case: the workload's power at
+SS, 4 mW in each bank, fed at the M9 pins), and sign-off's case (each bank at
+its Liberty power plus 4 mW, at TT) is read from the whole sign-off. Both
+cases for each level are listed in the following table.
+
+=========================  =====================  =====================
+Case                       ``precoder_engine``    ``precoder_engine_compact``
+=========================  =====================  =====================
+specification's, VDD       0.23% (1.48 mV)         0.46% (2.89 mV)
+specification's, VSS       0.34% (2.15 mV)         0.39% (2.44 mV)
+sign-off's, VDD            0.32% (2.25 mV)           0.43% (2.98 mV)
+sign-off's, VSS            0.315% (2.21 mV)           0.38% (2.66 mV)
+=========================  =====================  =====================
+
+The specification's case was computed by ``make drop`` on the final layouts
+of runs 008 (release 1.0) and 009 (the derivative), and sign-off's case by
+the whole sign-offs of runs 006 and 009. The derivative's die carries 13 M9
+straps of each rail against 15, and its banks and clock buffers sit closer
+together, so its worst drop rises to 2.89 mV on VDD at a leaf clock buffer
+beside bank 3. That stays within the block's share of 0.5% (3.15 mV) with
+0.26 mV of margin, and within the 3% limit with 16 mV, so the grid of
+section 6 is kept for both levels. The largest part of the drop lies on the
+rails between the M5 straps (section 6), so a denser M5 is the first change
+to make if the banks' power proves higher than the 4 mW estimate.
+
+9.6 Macro name
+--------------
+
+The top module keeps the name ``precoder_engine`` through synthesis, layout
+and sign-off. The derivative's hand-off views name the macro
+``precoder_engine_compact`` (LEF macro, GDS top cell, Liberty cell and
+library, netlist module, SPEF design and the SDC's current design), renamed
+when the views are written, so that an SoC cannot merge the views of the two
+outlines. Release 1.0's views keep the name ``precoder_engine``.
