@@ -550,3 +550,147 @@ run 006. The SoC's own sign-off must cover them.
   density are not in the figure.
 - The capture mode of scan is not timed, and no test patterns were made
   (section 8).
+
+10 Compact derivative
+=====================
+
+``precoder_engine_compact`` is the same engine laid out in a smaller die
+(Precoder Engine Specification, section 9). Its function, ports, port
+budgets, clocks, resets and test are those of ``precoder_engine``, and
+sections 4.1, 5.1, 5.4, 6, 7 and 8 apply to it unchanged. Its views are
+written by ``make views LEVEL=precoder_engine_compact`` into
+``build/precoder_engine_compact/views/``, under the names of section 2 with
+``precoder_engine_compact`` in place of ``precoder_engine``. The figures of
+this section are from run 009, the derivative's whole sign-off, unless
+another run is named.
+
+10.1 Macro name
+---------------
+
+Every view names the macro ``precoder_engine_compact``: the LEF macro and its
+``FOREIGN`` line, the GDS top cell, the Liberty cell (in the libraries
+``precoder_engine_compact_SS`` and ``precoder_engine_compact_FF``), the
+netlist module, the SPEF design and the SDC's current design. No view of
+either level names the other's macro, which ``make views-read`` checks. The
+two outlines must never be mixed: each engine instance takes all of its
+views from one level.
+
+10.2 Outline and pins
+---------------------
+
+The outline is listed in the following table.
+
+=======================  ==============================================
+Item                     Value
+=======================  ==============================================
+die                      141.21 x 141.21 um, 19,940.3 um2, origin (0, 0)
+core                     139.05 x 139.05 um, from (1.08, 1.08)
+standard-cell area       6,980 um2 in 38,642 cells
+bank area                5,618 um2 in eight banks
+utilization              65.8%
+=======================  ==============================================
+
+The pins keep the edges and layers of section 3.2, with the same shapes. The
+308 signal pins lie as listed below, with spans in um as in section 3.2.
+
+===========================  ======  ======  =====  ==================
+Pins                         Edge    Layers  Count  Span (um)
+===========================  ======  ======  =====  ==================
+report stream                west    M4 M6   68     56.27 to 72.21
+register file and control    west    M4 M6   77     37.07 to 55.06
+unread register-file inputs  west    M4 M6   32     at the two west
+                                                    corners
+table-load stream            north   M5      68     64.72 to 74.51
+weight stream                east    M4 M6   43     88.72 to 97.04
+clock, reset and test        south   M5      20     63.66 to 77.58
+===========================  ======  ======  =====  ==================
+
+The single pins lie as listed below.
+
+==============  ======  =====  ==========
+Pin             Edge    Layer  Center (um)
+==============  ======  =====  ==========
+``core_clk``    south   M5     x 63.76
+``core_rst_n``  south   M5     x 63.66
+``scan_en``     south   M5     x 64.24
+``test_mode``   south   M5     x 65.87
+``ctrl_rst_n``  west    M4     y 50.22
+``irq``         west    M4     y 51.08
+``ctrl_clk``    west    M4     y 51.28
+==============  ======  =====  ==========
+
+10.3 Supply pins
+----------------
+
+``VDD`` and ``VSS`` are M9 straps over the whole core height, drawn by the
+grid of section 3.3 with the same width, pitch and offset. The smaller die
+holds 13 straps of each net, as listed below.
+
+=======  ======  ==================  =================  ==================
+Net      Straps  First strap, x      Last strap, x      y extent (um)
+=======  ======  ==================  =================  ==================
+``VSS``  13      2.28 to 3.88        131.88 to 133.48   1.071 to 140.139
+``VDD``  13      5.48 to 7.08        135.08 to 136.68   1.071 to 140.139
+=======  ======  ==================  =================  ==================
+
+The abstract obstructs the whole die on M1 to M9, as in section 3.4. The
+router used 263,627 um of signal wire on M2 to M7.
+
+10.4 Power and drop
+-------------------
+
+Sign-off measured 74.12 mW at TT on the workload: 56.98 mW in the banks
+(their Liberty power and 4.0 mW each), 3.81 mW in the clock network, 7.59
+mW in the registers and 5.74 mW in the combinational logic. Leakage is 1.06
+mW. The drop of both cases, each fed at the 13 M9 pin shapes of its net, is
+listed below.
+
+=====================================================  =======  =======  ===
+Case                                                   VDD      VSS      Run
+=====================================================  =======  =======  ===
+workload power at SS, 4 mW a bank (the specification)  0.46%    0.39%    009
+sign-off, TT, workload power, banks at their Liberty   0.43%    0.38%    009
+power plus 4 mW
+=====================================================  =======  =======  ===
+
+The specification's case was computed by ``make drop``. Its worst point is
+2.89 mV at a leaf clock buffer beside bank 3 on ``VDD``, 0.26 mV inside the
+half of the block's share (0.5%) that the specification holds it to. The
+SoC's budget to the M9 pins stays 2.0% per rail, as in section 4.3.
+
+10.5 Clocks
+-----------
+
+The insertion delays of ``make own-clock`` on the derivative's final layout
+are listed below in ps. They are equal in both modes.
+
+============================  ======  ======  ======
+Figure                        SS      TT      FF
+============================  ======  ======  ======
+``core_clk``, minimum         150.9   111.6   89.0
+``core_clk``, mean            211.1   153.5   122.2
+``core_clk``, maximum         226.1   166.6   134.7
+bank clock pins, mean         156.7   115.0   92.7
+``ctrl_clk``, mean            224.2   165.7   131.4
+core minus ctrl, mean         -13.0   -12.2   -9.3
+============================  ======  ======  ======
+
+The clock pin loads of the Liberty views are listed below. The ``core_clk``
+pin carries 8 fF more than release 1.0's, because the tree builder put the
+root buffer 59 um inside the block, at the middle band, where release 1.0's
+stands at the pin.
+
+==============  =========  =========
+Pin             SS         FF
+==============  =========  =========
+``core_clk``    10.84 fF   11.29 fF
+``ctrl_clk``    0.75 fF    0.83 fF
+==============  =========  =========
+
+10.6 Timing
+-----------
+
+The derivative meets the same budgets as release 1.0. Setup at SS is +23.5
+ps in ``func`` (the normalizer's multiplier) and +6.18 ns in ``scan_shift``,
+and hold at FF is +9.8 ps in both modes. The items of section 9 apply to
+the derivative as well, with its own DRC draws listed in run 009's record.

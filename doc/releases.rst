@@ -43,3 +43,45 @@ static drop                        0.32% on ``VDD``, 0.315% on ``VSS``
 Every figure that touches a bank rests on the SRAM's typical view and is an
 estimate. What the release leaves open or estimated is listed in the
 Precoder Engine Integration Notes, section 9.
+
+2 Release 1.1
+=============
+
+Release 1.1 is commit aa83507. It adds the compact derivative,
+``precoder_engine_compact``, beside ``precoder_engine``, whose release 1.0
+figures stay as listed above. Run 008 rebuilt ``precoder_engine`` from the
+layout scripts of the two-level repository and gave SIGNOFF PASS within the
+record of run 006. The derivative was signed off by run 010, and
+its figures are listed in the following table beside release 1.0's.
+
+=================================  =====================  =====================
+Figure                             Release 1.0            Release 1.1
+=================================  =====================  =====================
+level and macro                    ``precoder_engine``    ``precoder_engine_compact``
+commit                             dc1dbd3                aa83507
+sign-off run                       007, with              010, with
+                                   ``--release``          ``--release``, within
+                                                          the record of run 009
+setup slack, SS, ``func``          +43.4 ps               +23.5 ps
+hold slack, FF, both modes         +9.7 ps                +9.8 ps
+die                                163.62 um square,      141.21 um square,
+                                   26,771.5 um2           19,940.3 um2
+cells                              33,987 synthesized,    33,987 synthesized,
+                                   38,973 placed          38,642 placed
+utilization                        47.9% first            64.5% first
+                                   placement, 49.2%       placement, 65.8%
+                                   final                  final
+power, TT, workload                75.3 mW                74.1 mW
+throughput                         9,728 cycles for 4     9,728 cycles for 4
+                                   layers and 38 units    layers and 38 units
+latency, bank read to output       6 to 9 cycles, at      6 to 9 cycles, at
+register                           most 9                 most 9
+static drop, sign-off's case       0.32% ``VDD``,         0.43% ``VDD``, 0.38% ``VSS``
+                                   0.315% ``VSS``
+static drop, specification's case  0.23% ``VDD``,         0.46% ``VDD``,
+                                   0.34% ``VSS`` (run     0.39% ``VSS`` (run
+                                   008)                   009)
+=================================  =====================  =====================
+
+The two levels' views carry different macro names and must never be mixed
+in one engine instance (Precoder Engine Integration Notes, section 10).

@@ -25,6 +25,9 @@ Run    Commit   Stage reached    WNS (ps)  TNS (ps)  Hold      Overflow   DRC   
 005    daeac83  sign-off         +43.9     0         +10.8     0          0      12,887      33,987
 006    1aa7ef0  sign-off         +43.4     0         +9.7      0          0      12,690      33,987
 007    dc1dbd3  sign-off         +43.4     0         +9.7      0          0      12,690      33,987
+008    da70c07  sign-off         +43.4     0         +9.7      0          0      12,690      33,987
+009    da70c07  sign-off         +23.5     0         +9.8      0          0      12,598      33,987
+010    aa83507  sign-off         +23.5     0         +9.8      0          0      12,598      33,987
 =====  =======  ===============  ========  ========  ========  =========  =====  ==========  ======
 
 Records
@@ -39,3 +42,8 @@ Records
   sign-off with every own check, SIGNOFF PASS
 - ``007-release.rst``: release 1.0, sign-off with the release bars, the views built and
   read back, SIGNOFF PASS
+- ``008-rebuild.rst``: release 1.0 rebuilt from the two-level scripts, SIGNOFF PASS with
+  the record of run 006
+- ``009-compact.rst``: floorplan trials and whole sign-off of the compact derivative
+- ``010-release.rst``: release 1.1, the derivative signed off with the release bars and
+  its views read back
