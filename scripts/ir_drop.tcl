@@ -50,22 +50,21 @@ set_case_analysis 0 [get_ports $scan_enable_port]
 # ------------------------------------------------------------------------------
 
 # Sign-off writes the activity into the array ::so::activity and hands each
-# entry to the timer's own setters, in transitions per second. laypnr lacks
-# those setters, so they are defined here on set_power_activity, whose
-# density counts per time unit, and every call is counted.
+# entry to the timer's setters set_power_pin_activity and
+# set_power_input_port_activity, in transitions per second. The hook in tools/
+# defines them where the layout tool lacks them, and a trace counts every call.
+source [file join [file dirname [file normalize [info script]]] .. tools activity.tcl]
+
 set annotated_pins  0
 set annotated_ports 0
-namespace eval ::sta {
-  proc set_power_pin_activity {pin density duty} {
-    incr ::annotated_pins
-    set_power_activity -pins $pin -density [expr {$density * [time_ui_sta 1.0]}] -duty $duty
-  }
-  proc set_power_input_port_activity {port density duty} {
-    incr ::annotated_ports
-    set_power_activity -input_ports $port -density [expr {$density * [time_ui_sta 1.0]}] \
-      -duty $duty
-  }
+
+proc count_call {counter args} {
+  incr ::$counter
 }
+
+trace add execution ::sta::set_power_pin_activity        enter {count_call annotated_pins}
+trace add execution ::sta::set_power_input_port_activity enter {count_call annotated_ports}
+
 namespace eval ::so {}
 
 set activity_file $::env(DROP_ACTIVITY)
