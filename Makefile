@@ -6,14 +6,25 @@
 # LEVEL picks the outline, its build folder and its sign-off configuration.
 DESIGN           := precoder_engine
 LEVELS           := precoder_engine precoder_engine_compact
+ECO_LEVELS       := $(addsuffix _eco1,$(LEVELS))
 LEVEL            ?= precoder_engine
 THREADS          ?= 4
 export FLOW_HOME ?= /opt/orfs/flow
-export FLOW_LEVEL := $(LEVEL)
 
-ifeq ($(filter $(LEVEL),$(LEVELS)),)
-$(error LEVEL '$(LEVEL)' is none of $(LEVELS))
+ifeq ($(filter $(LEVEL),$(LEVELS) $(ECO_LEVELS)),)
+$(error LEVEL '$(LEVEL)' is none of $(LEVELS) $(ECO_LEVELS))
 endif
+
+# An ECO level is its released level's final layout changed by ECO 1, on the
+# released level's settings, and its RTL and testbench are patched copies
+ifneq ($(filter $(LEVEL),$(ECO_LEVELS)),)
+ECO              := eco1
+BASE_LEVEL       := $(LEVEL:_eco1=)
+else
+ECO              :=
+BASE_LEVEL       := $(LEVEL)
+endif
+export FLOW_LEVEL := $(BASE_LEVEL)
 
 BUILD            := build/$(LEVEL)
 LOGS             := $(BUILD)/logs
@@ -28,7 +39,17 @@ comma            := ,
 # ------------------------------------------------------------------------------
 
 PACKAGES         := $(wildcard rtl/precoder_pkg.sv rtl/precoder_tables_pkg.sv)
-RTL              ?= $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/*.sv)))
+RELEASED_RTL     := $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/*.sv)))
+ECO1_DIR         := build/eco1
+ifeq ($(ECO),eco1)
+RTL              ?= $(addprefix $(ECO1_DIR)/,$(RELEASED_RTL))
+TB_DIR           := $(ECO1_DIR)/tb
+DESIGN_JSON      := eco/eco1/design.json
+else
+RTL              ?= $(RELEASED_RTL)
+TB_DIR           := tb
+DESIGN_JSON      := design.json
+endif
 FUNC_SDC         := constraints/precoder_engine_func.sdc
 SIGNOFF          := signoff/$(LEVEL).toml
 SRAM_CELL        := fakeram_256x64
@@ -46,9 +67,9 @@ LEFS             := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 # Testbench as design.json gives it, with the kit's model of the clock gate
 # and the bench's own model of the SRAM. The kit's SRAM model ORs each write
 # into the stored word, so it is used in none of the project's simulations.
-BENCH            := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
-BENCH_TOP        := $(shell python3 -c "import json; print(json.load(open('design.json'))['bench']['top'])")
-SRAM_MODEL       := tb/models/fakeram_256x64.sv
+BENCH            := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['bench']['files']))")
+BENCH_TOP        := $(shell python3 -c "import json; print(json.load(open('$(DESIGN_JSON)'))['bench']['top'])")
+SRAM_MODEL       := $(TB_DIR)/models/fakeram_256x64.sv
 SIM_MODELS       := $(PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(SRAM_MODEL)
 SEED             ?= 1
 TEST             ?= workload
@@ -74,13 +95,13 @@ stamp = mkdir -p $(LOGS) $(REPORTS) && \
   sha256sum $(1) | sha256sum > $@.new && \
   if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-FLOW_COMMON      := flow/config.tcl flow/levels/$(LEVEL).tcl flow/setup.tcl $(FUNC_SDC) tools/tools.mk
+FLOW_COMMON      := flow/config.tcl flow/levels/$(BASE_LEVEL).tcl flow/setup.tcl $(FUNC_SDC) tools/tools.mk
 
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
 
-$(BUILD)/1_synth.hash: FORCE
+$(BUILD)/1_synth.hash: $(if $(ECO),$(ECO)-sources) FORCE
 	@$(call stamp,$(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk)
 
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.hash
@@ -95,6 +116,8 @@ synth: $(BUILD)/1_synth.v
 # ------------------------------------------------------------------------------
 # Layout stages
 # ------------------------------------------------------------------------------
+
+ifeq ($(ECO),)
 
 # The floorplan follows the content of the netlist itself
 $(BUILD)/2_floorplan.hash: $(BUILD)/1_synth.v FORCE
@@ -142,6 +165,33 @@ eco:          $(BUILD)/12_eco.odb
 final:        $(BUILD)/final.odb
 gds:          $(BUILD)/final.gds
 
+else
+
+# The released layout is rebuilt by its own level's rules, and ECO 1 works
+# on its final database with the routed parasitics and chains of the release
+ECO_BASE         := build/$(BASE_LEVEL)
+
+.PHONY: eco-base
+eco-base:
+	@$(MAKE) --no-print-directory final LEVEL=$(BASE_LEVEL)
+
+$(ECO_BASE)/final.def $(ECO_BASE)/6_global_place.def: eco-base
+
+$(BUILD)/final.hash: eco-base FORCE
+	@$(call stamp,$(ECO_BASE)/final.hash flow/eco1.tcl $(FLOW_COMMON))
+
+$(BUILD)/final.odb: $(BUILD)/final.hash
+	@echo "layout: ECO 1 on the final layout of $(BASE_LEVEL)"
+	@ECO_SPEF=$(ECO_BASE)/12_eco.spef ECO_SCAN_REPORT=$(ECO_BASE)/reports/scan_chains.rpt \
+	  $(call layout,$(ECO_BASE)/final.odb,$(BUILD)/final,flow/eco1.tcl)
+	@cat $(REPORTS)/eco1_faults.rpt $(REPORTS)/eco1_clock_slack.rpt
+	@sed -n '1,8p' $(REPORTS)/eco1_cells.rpt
+
+final: $(BUILD)/final.odb
+gds:   $(BUILD)/final.gds
+
+endif
+
 # ------------------------------------------------------------------------------
 # GDS
 # ------------------------------------------------------------------------------
@@ -186,9 +236,9 @@ view_name_of      = $(shell sed -n 's/^set  *view_name  *\([A-Za-z_][A-Za-z0-9_]
 
 # The top module keeps its name through the layout, and the views alone
 # carry the level's macro name, as its settings file gives it
-VIEW_NAME        := $(call view_name_of,$(LEVEL))
+VIEW_NAME        := $(call view_name_of,$(BASE_LEVEL))
 ifneq ($(words $(VIEW_NAME)),1)
-$(error flow/levels/$(LEVEL).tcl sets no single view_name)
+$(error flow/levels/$(BASE_LEVEL).tcl sets no single view_name)
 endif
 
 VIEW_SDC         := $(VIEWS)/$(VIEW_NAME)_views.sdc
@@ -267,7 +317,7 @@ views-read:
 	wait
 	@$(PYTHON_EXE) scripts/read_views.py --views $(VIEWS_READ_DIR) --work $(VIEWS_READ_WORK) \
 	  --report $(VIEWS_READ_REPORT) --lyt $(PLATFORM)/KLayout/asap7.lyt \
-	  --design $(VIEW_NAME) --level $(LEVEL); \
+	  --design $(VIEW_NAME) --level $(BASE_LEVEL); \
 	status=$$?; \
 	if test ! -s $(VIEWS_READ_REPORT); then \
 	  echo "VIEWS FAIL read_views.py ended with status $$status before its report" | tee $(VIEWS_READ_REPORT); \
@@ -299,7 +349,7 @@ views-read-case:
 # The SS timing view's cell under another level's macro name must fail the
 # name check and the search for other levels' names, on that view alone
 VIEWS_NAME_CASE  := $(BUILD)/views_read_name_case
-VIEWS_OTHER_NAME := $(call view_name_of,$(firstword $(filter-out $(LEVEL),$(LEVELS))))
+VIEWS_OTHER_NAME := $(call view_name_of,$(firstword $(filter-out $(BASE_LEVEL),$(LEVELS))))
 
 views-read-name-case:
 	@test -n "$(VIEWS_OTHER_NAME)" || { echo "VIEWS FAIL no other level gives a view name"; exit 1; }
@@ -335,10 +385,12 @@ $(REPORTS)/route.png: $(BUILD)/11_route.odb scripts/picture.tcl
 	test -s $@
 
 # The standard cells of the final placement, coloured by unit and counted.
-# The DEF's nets attribute the logic whose names carry no unit.
+# The DEF's nets attribute the logic whose names carry no unit. On an ECO
+# level the cells that the ECO added are drawn framed in black.
 $(BUILD)/final-units.png: $(BUILD)/final.odb scripts/unit_picture.py
 	python3 scripts/unit_picture.py --def $(BUILD)/final.def --lef $(LEFS) --png $@ \
 	  --title "$(LEVEL)  final placement by unit" \
+	  $(if $(ECO),--mark $(REPORTS)/eco1_cells.lst --mark-label "ECO 1 cells") \
 	  > $(LOGS)/unit_picture.log 2>&1 || { tail -20 $(LOGS)/unit_picture.log; exit 1; }
 	@cat $(LOGS)/unit_picture.log
 	test -s $@
@@ -391,6 +443,39 @@ equivalence: $(EQ_NETLIST) $(BUILD)/1_synth.v
 $(BUILD)/8_place.v: $(BUILD)/8_place.odb
 $(BUILD)/7_stitch.v: $(BUILD)/7_stitch.odb
 
+# An ECO level's netlist keeps the released synthesis' structure, which the
+# proof hints of the patched RTL's synthesis do not describe, and the direct
+# proof was left undecided after 14 minutes. The netlist is therefore proved
+# equal to the patched synthesis, with that netlist in the reference's place
+# and no hints, and the patched synthesis equal to the patched RTL.
+ECO_EQ_DIR       := $(BUILD)/eco_equivalence
+ECO_EQ_NETLIST   ?= $(BUILD)/final.v
+
+.PHONY: eco-equivalence eco-equivalence-case
+eco-equivalence: $(BUILD)/final.v $(BUILD)/1_synth.v
+	@test -n "$(ECO)" || { echo "equivalence: $(LEVEL) is no ECO level"; exit 1; }
+	@$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(BUILD)/1_synth.v
+	@echo "equivalence: $(ECO_EQ_NETLIST) against $(BUILD)/1_synth.v"
+	@rm -rf $(ECO_EQ_DIR)
+	@mkdir -p $(ECO_EQ_DIR)/in/stages
+	@python3 scripts/drop_ports.py scan_out < $(BUILD)/1_synth.v > $(ECO_EQ_DIR)/in/ref.v
+	@cp $(EQ_DIR)/in/ref.v.boxes $(ECO_EQ_DIR)/in/
+	@python3 scripts/drop_ports.py scan_out < $(ECO_EQ_NETLIST) > $(ECO_EQ_DIR)/in/net.v
+	@$(call equivalence,$(ECO_EQ_DIR))
+
+# The first OR gate of the ECO turned into an AND must fail the second proof
+ECO_EQ_CASE      := $(BUILD)/eco_equivalence_case
+
+eco-equivalence-case: $(BUILD)/final.v
+	@mkdir -p $(ECO_EQ_CASE)
+	awk '!done && /^ OR2x2_ASAP7_75t_R eco1_cell_/ { sub(/OR2x2/, "AND2x2"); done = 1 } { print }' \
+	  $(BUILD)/final.v > $(ECO_EQ_CASE)/final.v
+	! cmp -s $(BUILD)/final.v $(ECO_EQ_CASE)/final.v
+	! $(MAKE) --no-print-directory eco-equivalence ECO_EQ_NETLIST=$(ECO_EQ_CASE)/final.v \
+	    ECO_EQ_DIR=$(ECO_EQ_CASE)/work > $(ECO_EQ_CASE)/eco_equivalence.log 2>&1
+	grep -q 'Verdict: [A-Z ]* (exit [12]): .*differ' $(ECO_EQ_CASE)/eco_equivalence.log
+	@echo "equivalence case_or_to_and failed as it must"
+
 # ------------------------------------------------------------------------------
 # Sign-off before routing
 # ------------------------------------------------------------------------------
@@ -417,7 +502,8 @@ front:
 # figures to runs/signoff.csv.
 SIGNOFF_ARGS     ?=
 
-signoff: $(BUILD)/final.gds $(BUILD)/final.def $(VIEWS)/$(VIEW_NAME)_SS.spef $(VIEWS)/$(VIEW_NAME)_FF.spef
+signoff: $(BUILD)/final.gds $(BUILD)/final.def $(VIEWS)/$(VIEW_NAME)_SS.spef $(VIEWS)/$(VIEW_NAME)_FF.spef \
+         $(if $(ECO),$(BUILD)/1_synth.v)
 	@status=0; \
 	signoff run $(SIGNOFF) -j $(THREADS) --out build/signoff/$(LEVEL)-full $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -445,11 +531,12 @@ own-checks:
 # CI
 # ------------------------------------------------------------------------------
 
-# The sources and bench once, then for each level the flow through the
-# stitched first placement, the stitched netlist against the RTL, the
-# constraints on that layout in both modes, and the floorplan and scan
-# targets. Every step runs, and any failure fails the whole.
+# The sources and bench once, released and with ECO 1, then for each level
+# the flow through the stitched first placement, the stitched netlist against
+# the RTL, the constraints on that layout in both modes, and the floorplan and
+# scan targets. Every step runs, and any failure fails the whole.
 CI_STEPS := "front" \
+            "front-eco1" \
             $(foreach level,$(LEVELS), \
               "stitch LEVEL=$(level)" \
               "equivalence LEVEL=$(level) EQ_NETLIST=build/$(level)/7_stitch.v" \
@@ -552,7 +639,7 @@ own_latest       = $(lastword $(wildcard $(addprefix $(BUILD)/,7_stitch.$(1) 8_p
                      9_*.$(1) 1[0-9]_*.$(1) final.$(1))))
 OWN_NETLIST      ?= $(call own_latest,v)
 OWN_DEF          ?= $(call own_latest,def)
-OWN_FIRST_DEF    ?= $(BUILD)/6_global_place.def
+OWN_FIRST_DEF    ?= build/$(BASE_LEVEL)/6_global_place.def
 OWN_SCAN_REPORT  ?= $(REPORTS)/scan_chains.rpt
 OWN_SLVT_LIMIT   ?=
 OWN_UTIL_LIMIT   ?=
@@ -593,7 +680,7 @@ $(OWN_CELLS): $(CELL_MODELS)
 # Scan shift through every chain of a netlist
 own-scan: RTL        = $(OWN_NETLIST)
 own-scan: SIM_MODELS = $(NETLIST_MODELS)
-own-scan: BENCH      = tb/scan_shift_tb.sv
+own-scan: BENCH      = $(TB_DIR)/scan_shift_tb.sv
 own-scan: BENCH_TOP  = scan_shift_tb
 own-scan: $(OWN_CELLS)
 	@$(own_need_netlist)
@@ -605,7 +692,7 @@ own-scan: $(OWN_CELLS)
 	    --log $(OWN_RUN)/scan_shift.log --status $$?
 
 # Control outputs after a minimum reset from X
-own-reset-rtl: BENCH     = tb/reset_x_tb.sv
+own-reset-rtl: BENCH     = $(TB_DIR)/reset_x_tb.sv
 own-reset-rtl: BENCH_TOP = reset_x_tb
 own-reset-rtl:
 	@mkdir -p $(OWN_DIR)/rtl
@@ -632,7 +719,7 @@ own-reset-random:
 
 own-reset: RTL        = $(OWN_NETLIST)
 own-reset: SIM_MODELS = $(NETLIST_MODELS)
-own-reset: BENCH      = tb/reset_x_tb.sv
+own-reset: BENCH      = $(TB_DIR)/reset_x_tb.sv
 own-reset: BENCH_TOP  = reset_x_tb
 own-reset: $(OWN_CELLS)
 	@$(own_need_netlist)
@@ -649,8 +736,8 @@ OWN_LATENCY_LIMIT   ?= 9
 # stops at the bench's error limit prints no distribution.
 own-latency: RTL        = $(OWN_NETLIST)
 own-latency: SIM_MODELS = $(NETLIST_MODELS)
-own-latency: BENCH      = tb/precoder_if.sv tb/bench_pkg.sv tb/bench_agents_pkg.sv \
-                          tb/bench_runs_pkg.sv $(OWN_RUN)/netlist.svh tb/latency_tb.sv
+own-latency: BENCH      = $(addprefix $(TB_DIR)/,precoder_if.sv bench_pkg.sv bench_agents_pkg.sv \
+                          bench_runs_pkg.sv) $(OWN_RUN)/netlist.svh $(TB_DIR)/latency_tb.sv
 own-latency: BENCH_TOP  = latency_tb
 own-latency: $(OWN_CELLS)
 	@$(own_need_netlist)
@@ -774,15 +861,16 @@ own-reset-case: $(OWN_CELLS)
 
 # A store that never marks its buffer busy must fire commit_unopened, which
 # the bench alone does not see
+OWN_STORE_RTL    := $(filter %/coefficient_store.sv,$(RTL))
 OWN_CASE_STORE   := $(OWN_DIR)/cases/rtl/coefficient_store.sv
 OWN_CASE_SEED    := $(firstword $(OWN_RANDOM_SEEDS))
 
 own-reset-random-case:
 	@mkdir -p $(dir $(OWN_CASE_STORE))
-	sed -f tests/cases/own_random_store_busy.sed rtl/coefficient_store.sv > $(OWN_CASE_STORE)
-	! cmp -s rtl/coefficient_store.sv $(OWN_CASE_STORE)
+	sed -f tests/cases/own_random_store_busy.sed $(OWN_STORE_RTL) > $(OWN_CASE_STORE)
+	! cmp -s $(OWN_STORE_RTL) $(OWN_CASE_STORE)
 	! $(MAKE) --no-print-directory own-reset-random OWN_DIR=$(OWN_DIR)/cases \
-	    RTL="$(patsubst rtl/coefficient_store.sv,$(OWN_CASE_STORE),$(RTL))" \
+	    RTL="$(patsubst $(OWN_STORE_RTL),$(OWN_CASE_STORE),$(RTL))" \
 	    OWN_RANDOM_TESTS=reset_min OWN_RANDOM_SEEDS=$(OWN_CASE_SEED) > $(OWN_DIR)/cases/store_busy.log 2>&1
 	grep '^OWN FAIL reset_random_reset_min_$(OWN_CASE_SEED) [0-9]* assertions failed' \
 	  $(OWN_DIR)/cases/store_busy.log
@@ -948,3 +1036,66 @@ bench-4lane-corrupt: lanes4-rtl
 	  echo "LANES4 FAIL corrupt weight 0 flipped on purpose did not fail alone, see $(LANES4_DIR)/corrupt.log"; \
 	  exit 1; \
 	fi
+
+# ------------------------------------------------------------------------------
+# ECO 1 sources
+# ------------------------------------------------------------------------------
+
+# rtl/ and tb/ stay as released, and ECO 1 changes them only through the
+# patches in eco/eco1, applied to copies in build/eco1. The copies are made
+# again when the content of rtl/, tb/ or a patch changes. A patch that needs
+# an offset or fuzz fails, since every patch is made against the released
+# files.
+ECO1_DESIGN      := eco/eco1/design.json
+ECO1_PATCHES     := eco/eco1/rtl.patch eco/eco1/tb.patch
+ECO1_INPUTS       = $(sort $(shell find rtl tb -type f)) $(ECO1_PATCHES)
+ECO1_RTL          = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO1_DESIGN)'))['files']))")
+ECO1_BENCH        = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO1_DESIGN)'))['bench']['files']))")
+ECO1_RUNS        := python3 -c "import json; print('\n'.join(json.load(open('$(ECO1_DESIGN)'))['bench']['plusargs']))"
+
+.PHONY: eco1-sources eco1-bench front-eco1
+
+$(ECO1_DIR)/sources.hash: FORCE
+	@mkdir -p $(@D)
+	@$(call stamp,$(ECO1_INPUTS))
+
+$(ECO1_DIR)/patched: $(ECO1_DIR)/sources.hash
+	@rm -rf $@ $(ECO1_DIR)/rtl $(ECO1_DIR)/tb
+	@cp -r rtl tb $(ECO1_DIR)/
+	@for patch in $(ECO1_PATCHES); do \
+	  ( cd $(ECO1_DIR) && patch -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch \
+	      --reject-file=- ) < $$patch > $(ECO1_DIR)/$$(basename $$patch .patch).log 2>&1; \
+	  status=$$?; \
+	  if test $$status -ne 0 || grep -q '^Hunk ' $(ECO1_DIR)/$$(basename $$patch .patch).log; then \
+	    echo "ECO1 FAIL $$patch does not apply cleanly:"; \
+	    cat $(ECO1_DIR)/$$(basename $$patch .patch).log; exit 1; \
+	  fi; \
+	  echo "ECO1 applied $$patch"; \
+	done
+	@touch $@
+
+eco1-sources: $(ECO1_DIR)/patched
+
+# Every run of the ECO's design file on the patched RTL and bench
+eco1-bench: RTL   = $(ECO1_RTL)
+eco1-bench: BENCH = $(ECO1_BENCH)
+eco1-bench: eco1-sources
+	@$(ECO1_RUNS) > $(ECO1_DIR)/runs.txt || { echo "ECO1 FAIL cannot read $(ECO1_DESIGN)"; exit 1; }
+	@test -s $(ECO1_DIR)/runs.txt || { echo "ECO1 FAIL no runs in $(ECO1_DESIGN)"; exit 1; }
+	@passed=0; failed=0; \
+	while read -r plusargs; do \
+	  label=$$(echo "$$plusargs" | sed -e 's/^+test=//' -e 's/ +/_/g' -e 's/=//g'); \
+	  start=$$(date +%s); \
+	  if scripts/bench_run.sh -q -t ECO1 $$label $(ECO1_DIR)/sim/$$label.log \
+	       $(call simulate,$$plusargs) < /dev/null; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	  echo "ECO1 $$label $$(( $$(date +%s) - start )) s"; \
+	done < $(ECO1_DIR)/runs.txt; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0 -a $$passed -gt 0
+
+front-eco1: eco1-sources
+	signoff run signoff/precoder_engine_eco1.toml -j $(THREADS) --out build/signoff/front-eco1 --only lock,design,bench,mutants,coverage

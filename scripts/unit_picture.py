@@ -43,6 +43,7 @@ SKIPPED_CLASSES = ("CORE SPACER", "CORE WELLTAP", "ENDCAP")
 
 INK      = 0x202020
 CORE_INK = 0x707070
+MARK_INK = 0x000000
 
 
 def unit_of(name):
@@ -237,11 +238,21 @@ def draw(args, design, macros, sites, cells, units, counts):
     core_layer = layout.layer(101, 0)
     bank_layer = layout.layer(102, 0)
     die_layer = layout.layer(103, 0)
+    mark_layer = layout.layer(104, 0)
 
     # Standard cells
     for name, master in cells.items():
         _, x, y, orient = design["components"][name]
         top.shapes(unit_layers[units[name]]).insert(placed_box(macros, master, x, y, orient, dbu))
+
+    # Cells of an ECO, each in a frame that shows at the picture's scale
+    for name in args.marked:
+        master = cells[name]
+        _, x, y, orient = design["components"][name]
+        box = placed_box(macros, master, x, y, orient, dbu)
+        top.shapes(mark_layer).insert(box)
+        frame = db.Region(box.enlarged(round(2.0 * dbu))) - db.Region(box.enlarged(round(1.4 * dbu)))
+        top.shapes(mark_layer).insert(frame)
 
     # Outlines of the die, the core and the banks
     x0, y0, x1, y1 = design["die"]
@@ -269,8 +280,10 @@ def draw(args, design, macros, sites, cells, units, counts):
     pitch = 7.0
     swatch = 9.0
     gap = 8.0
-    rows = -(-len(UNITS) // 2)
     entries = [f"{label}  {counts[index]:,}" for index, (label, _, _) in enumerate(UNITS)]
+    if args.marked:
+        entries.append(f"{args.mark_label}  {len(args.marked):,}")
+    rows = -(-len(entries) // 2)
     widths = [swatch + max(text_region(layout, entry, text_height).bbox().width() * layout.dbu
                            for entry in entries[column * rows:(column + 1) * rows])
               for column in range(2)]
@@ -279,8 +292,9 @@ def draw(args, design, macros, sites, cells, units, counts):
         column, row = divmod(index, rows)
         x = left + column * (widths[0] + gap)
         y = y0 / dbu - 9.0 - row * pitch
-        top.shapes(unit_layers[index]).insert(db.DBox(x, y, x + 6.0, y + text_height)
-                                              .to_itype(layout.dbu))
+        swatch_layer = unit_layers[index] if index < len(UNITS) else mark_layer
+        top.shapes(swatch_layer).insert(db.DBox(x, y, x + 6.0, y + text_height)
+                                        .to_itype(layout.dbu))
         add_text(layout, top, ink_layer, entry, x + swatch, y, text_height)
     note = "cells without a unit in their name take the unit of their loads, else of their drivers"
     add_text(layout, top, ink_layer, note, left, y0 / dbu - 9.0 - rows * pitch, 2.8)
@@ -297,6 +311,7 @@ def draw(args, design, macros, sites, cells, units, counts):
     show_layer(view, 101, CORE_INK, filled=False, width=1)
     show_layer(view, 102, INK, filled=False, width=2)
     show_layer(view, 103, INK, filled=False, width=2)
+    show_layer(view, 104, MARK_INK)
     show_layer(view, 100, INK)
 
     world = top.dbbox().enlarged(4.0)
@@ -374,6 +389,8 @@ def main():
     parser.add_argument("--png", required=True)
     parser.add_argument("--size", type=int, default=1200)
     parser.add_argument("--title", default="precoder_engine  final placement by unit")
+    parser.add_argument("--mark", default="", help="file of cell names to draw framed")
+    parser.add_argument("--mark-label", default="marked cells")
     args = parser.parse_args()
 
     macros, sites = read_lef(args.lef)
@@ -390,6 +407,14 @@ def main():
     cells = {name: master for name, (master, _, _, _) in design["components"].items()
              if macros[master]["class"] != "BLOCK"
              and not macros[master]["class"].startswith(SKIPPED_CLASSES)}
+    args.marked = []
+    if args.mark:
+        with open(args.mark) as file:
+            args.marked = [line.strip() for line in file if line.strip()]
+        unknown = [name for name in args.marked if name not in cells]
+        if unknown or not args.marked:
+            sys.exit(f"unit_picture: {len(unknown)} marked cells are not in the DEF, "
+                     f"the first {unknown[:1]}, or none is marked")
     named = {name: unit_of(name) for name in cells}
     units = attribute(design, macros, cells)
 
