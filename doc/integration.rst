@@ -20,7 +20,8 @@ ports, stream formats and registers in the Precoder Engine Interface.
 Every measured figure below is from run 006, the whole sign-off that wrote
 the record, and names it. Release 1.0 (commit dc1dbd3) was signed off by run
 007 with the same figures. Figures that rest on the banks are estimates,
-for the reason given in section 9.
+for the reason given in section 9. Release 1.2 adds one register to both
+levels by ECO and keeps their pins and outlines (section 11).
 
 2 Views
 =======
@@ -455,7 +456,10 @@ against nine cycles.
 After a stall the read scheduler issues no read until the skid FIFO has
 drained, so that later weights take the direct path again. With
 ``m_axis_wgt_tready`` held high, one weight leaves in every cycle, and a
-report of four layers and 38 units takes 9,728 cycles (run 006).
+report of four layers and 38 units takes 9,728 cycles (run 006). From
+release 1.2, ``STALL_COUNT`` counts the stalled cycles, so that the SoC's
+software can see afterwards whether weights left later than the schedule
+(Precoder Engine Interface, section 7.1).
 
 7.3 Streams across a reset
 --------------------------
@@ -496,9 +500,10 @@ Chain  Clock       Flops  ``scan_in`` x (um)  ``scan_out`` x (um)
 7      ctrl_clk    97     93.71               91.31
 =====  ==========  =====  ==================  ===================
 
-Each flop passes its inverted output to the next, and every chain has an odd
-length, so a bit leaves ``scan_out`` as the complement of the bit shifted
-into ``scan_in``. The own scan check shifted every chain of the final
+Each flop passes its inverted output to the next, and in releases 1.0 and
+1.1 every chain has an odd length, so a bit leaves ``scan_out`` as the
+complement of the bit shifted into ``scan_in``. Release 1.2 changes the
+lengths and the inversion of some chains (section 11.3). The own scan check shifted every chain of the final
 netlist of run 006 at its full length with that inversion. The banks have no
 built-in self-test and lie in no chain, but their address, data and enable
 registers (``addr_q``, ``wd_q``, ``ce_q`` and ``we_q`` of each bank) and the
@@ -694,3 +699,115 @@ The derivative meets the same budgets as release 1.0. Setup at SS is +23.5
 ps in ``func`` (the normalizer's multiplier) and +6.18 ns in ``scan_shift``,
 and hold at FF is +9.8 ps in both modes. The items of section 9 apply to
 the derivative as well, with its own DRC draws listed in run 009's record.
+
+11 Release 1.2
+==============
+
+Release 1.2 is ECO 1 on both levels. It adds the ``STALL_COUNT`` register
+and changes nothing at the ports. The ECO levels and the macros they
+deliver are listed in the following table.
+
+================================  ===========================  ====================
+ECO level                         Macro                        Replaces
+================================  ===========================  ====================
+``precoder_engine_eco1``          ``precoder_engine``          release 1.0
+``precoder_engine_compact_eco1``  ``precoder_engine_compact``  release 1.1
+================================  ===========================  ====================
+
+The items of section 9 apply to release 1.2 as well.
+
+11.1 Layout change
+------------------
+
+The released layouts of 1.0 and 1.1 contain no spare cells. A change to
+their function therefore places new cells in the rows and changes every
+layer, as ECO 1 does, and cannot be made in the metal layers alone. The new
+cells take free sites where fillers stood, every released cell stays in
+place, and only the touched nets are routed again (Precoder Engine
+Specification, section 10.5). The ECO adds one integrated clock gate on
+``core_clk``, that of the new counter, whose test enable is driven from
+``test_mode`` as for the others (section 5.4).
+
+11.2 Registers
+--------------
+
+``STALL_COUNT`` at 0x028 counts the ``core_clk`` cycles in which
+``m_axis_wgt_tvalid`` is high and ``m_axis_wgt_tready`` is low, and bit 5 of
+``COUNT_CLEAR`` clears it. Its rules, its resets and the answers of every
+release at 0x028 are given in the Precoder Engine Interface, sections 7.1
+and 8.2. ``ID`` is the same in every release, so the SoC's software tells
+release 1.2 from 1.0 and 1.1 by a read of 0x028, which is answered with
+``OKAY`` from release 1.2 on and with ``SLVERR`` before. ``EVENTS`` keeps its
+eight bits, and no interrupt is added. The unread inputs of section 3.2 stay
+unread, so the SoC may still tie them.
+
+11.3 Scan chains
+----------------
+
+The ECO adds 17 scan flops on ``core_clk`` and one on ``ctrl_clk``. The stall
+register and the sixteen bits of the new counter join chains 0 to 6 by
+location, and bit 5 of the counter clear mask joins chain 7. Each flop passes
+only its inverted output, so each added flop flips the inversion of its
+chain. Chain 7 grows from 97 to 98 flops and passes the bit shifted into
+``scan_in[7]`` to ``scan_out[7]`` uninverted. A ``core_clk`` chain that takes
+an odd number of new flops is uninverted as well. The chains of the released
+levels (``reports/scan_chains.rpt`` of each level's build) are listed in the
+following table.
+
+=====  ==========  ===========  ===========
+Chain  Clock       Release 1.0  Release 1.1
+=====  ==========  ===========  ===========
+0      core_clk    1,477        1,477
+1      core_clk    1,477        1,477
+2      core_clk    1,477        1,477
+3      core_clk    1,477        1,477
+4      core_clk    1,477        1,477
+5      core_clk    1,477        1,477
+6      core_clk    1,471        1,471
+7      ctrl_clk    97           97
+=====  ==========  ===========  ===========
+
+.. ECO figures: chain table
+
+The scan pins keep their positions (sections 8 and 10.2), and the test
+controller's requirements of section 8 are unchanged except for the
+lengths and inversions above.
+
+11.4 Views
+----------
+
+``make views LEVEL=precoder_engine_eco1`` and ``make views
+LEVEL=precoder_engine_compact_eco1`` write the views of release 1.2 into
+each ECO level's ``views/`` folder, from the ECO's final layout and under the
+released macro names, and ``make views-read`` reads them back. The views
+are compared with those of releases 1.0 and 1.1 in the following table.
+
+=====================  ===================================================
+View                   Release 1.2 against 1.0 and 1.1
+=====================  ===================================================
+GDS                    new, with the new cells, the new fillers and the
+                       rerouted wires
+LEF                    the same macro name, outline, pins and supply pins
+Liberty, SS and FF     new, timed on the ECO's layout
+netlist                new, with the new cells and the changed chains
+SPEF, SS and FF        new, extracted from the ECO's layout
+SDC                    the same functional constraints
+=====================  ===================================================
+
+Release 1.2 keeps the macro names of 1.0 and 1.1, so the names alone do not
+tell its views from the released ones. Every view of one engine instance
+must be taken from one release of one level.
+
+11.5 Taking release 1.2
+-----------------------
+
+An SoC built with release 1.0 or 1.1 takes release 1.2 as follows.
+
+- Nothing changes at the ports. The pins, their order, the outline, the
+  supply pins, the port budgets, the clocks and the resets are those of its
+  level.
+- Every view of each engine instance is replaced by the view of release 1.2
+  of the same level, all together.
+- The tester takes the new chain lengths and inversions of section 11.3.
+- Software that uses ``STALL_COUNT`` first reads 0x028 and takes an
+  ``SLVERR`` as a release without it.

@@ -209,7 +209,8 @@ two writes, or two reads                         taken one at a time; each respo
                                                  falls on the edge at which a control reset clears the
                                                  readies changes nothing
 clear of an event bit and a new event            the event wins, so the bit stays set
-clear of a counter and a new count               the counter restarts at one
+clear of a counter and a new count (a stalled     the counter restarts at one
+cycle for ``STALL_COUNT``)
 core reset during a report or load transfer      see section 8
 control reset during a register access           see section 8
 ===============================================  =======================================================
@@ -243,13 +244,46 @@ Offset   Name                  Access  Domain    Content
 0x018    ``FLOOR_COUNT``       RO      core      15:0 sets below the power floor
 0x01C    ``LOAD_COUNT``        RO      core      15:0 loads completed
 0x020    ``LOAD_ERROR_COUNT``  RO      core      15:0 loads failed
-0x024    ``COUNT_CLEAR``       WO      control   bit n clears counter n, in the order above
-                                                 (bit 0 ``REPORT_COUNT`` to bit 4
-                                                 ``LOAD_ERROR_COUNT``); reads as 0
+0x024    ``COUNT_CLEAR``       WO      control   bit n clears counter n (bit 0
+                                                 ``REPORT_COUNT`` to bit 4 ``LOAD_ERROR_COUNT``
+                                                 in the order above, bit 5 ``STALL_COUNT``);
+                                                 reads as 0
+0x028    ``STALL_COUNT``       RO      core      15:0 stalled output cycles
 =======  ====================  ======  ========  =============================================
+
+The map is that of release 1.2. ``STALL_COUNT`` and bit 5 of ``COUNT_CLEAR``
+were added by ECO 1 in release 1.2. In releases 1.0 and 1.1, 0x028 is an
+unlisted address and bit 5 of ``COUNT_CLEAR`` is ignored. Accesses to 0x028
+are answered as listed in the following table.
+
+=================================  =========================  ==========================
+Access                             Releases 1.0 and 1.1       Release 1.2
+=================================  =========================  ==========================
+read of 0x028                      ``SLVERR``, read data 0    ``OKAY``, ``STALL_COUNT``
+                                                              in bits 15:0
+write to 0x028                     ``SLVERR``, changes        ``OKAY``, ignored
+                                   nothing
+write of 1 to ``COUNT_CLEAR``      ignored                    clears ``STALL_COUNT``
+bit 5
+=================================  =========================  ==========================
+
+``ID`` is the same in every release, so software tells release 1.2 from
+1.0 and 1.1 by the response to a read of 0x028. ``OKAY`` means that
+``STALL_COUNT`` is present.
 
 Counters saturate at 0xFFFF. Every register and field resets to 0 except
 ``ID``.
+
+``STALL_COUNT`` counts the ``core_clk`` cycles in which ``m_axis_wgt_tvalid``
+is high and ``m_axis_wgt_tready`` is low. The stall condition is registered
+in the output stage before it reaches the counter, so the count lags the
+ports by one ``core_clk`` cycle. At 1105.92 MHz the counter saturates after
+59.3 us of stalled output since its last clear or core reset. A stalled
+cycle that meets a clear restarts the counter at one, as for the other
+counters (section 6). ``s_axil_wdata[31:8]``, ``s_axil_wstrb`` and the low
+two address bits stay unread in release 1.2, because bit 5 of
+``COUNT_CLEAR`` lies in the eight data bits that the register file already
+reads.
 
 7.2 Events
 ----------
@@ -309,7 +343,8 @@ edges in reset. A shorter pulse may or may not be seen.
 
 A core reset alone does the following: it clears the report parser, both
 report buffers, the coefficient pipeline, the weight pipeline and the skid
-FIFO, marks every table invalid, and clears every event flag and counter. The
+FIFO, marks every table invalid, and clears every event flag and counter,
+``STALL_COUNT`` and its registered stall condition included. The
 SRAM contents are kept but can only be used after a new load. The control
 domain keeps running, ``IRQ_ENABLE`` keeps its value, and reads return the
 cleared values. ``irq`` falls because the event bits are clear.
@@ -317,7 +352,8 @@ cleared values. ``irq`` falls because the event bits are clear.
 A control reset alone clears ``IRQ_ENABLE``, any pending counter clear and
 the AXI4-Lite slave, which drops a transaction in flight without a response.
 ``irq`` falls. The core domain keeps running, with its events, counters,
-tables and traffic unchanged.
+tables and traffic unchanged. ``STALL_COUNT`` keeps its value and goes on
+counting stalled cycles through a control reset.
 
 8.3 Crossing signals
 --------------------
@@ -332,7 +368,8 @@ table state, busy                                  value at the ``ctrl_clk`` edg
 event clear mask            control to core        held for exactly one ``ctrl_clk`` cycle;
                                                    acted on once, at its first ``core_clk``
                                                    edge
-counter clear mask          control to core        the same as the event clear mask
+counter clear mask (six     control to core        the same as the event clear mask
+bits from release 1.2)
 ==========================  =====================  ===========================================
 
 A clear lasts one ``ctrl_clk`` cycle, which is two ``core_clk`` cycles, and the
@@ -355,6 +392,11 @@ antenna 4r + w reaches the output register at the (6 + w)-th edge after the
 read. The weight applier can schedule against nine cycles (Precoder Engine
 Integration Notes, section 7.2). After a stall, reads resume only once the
 skid FIFO has drained, so that later weights again take the direct path.
+The weights that waited in the skid FIFO leave late, which the applier's
+schedule does not allow for. From release 1.2, ``STALL_COUNT`` counts the
+stalled cycles, so that software can see afterwards that the schedule was
+broken. A count below 0xFFFF that is unchanged between two reads means
+that no weight waited between them, allowing for the lag of one cycle.
 
 The clock ports must be driven from one divider, with the port-to-port skew
 given in 8.1 (Precoder Engine Integration Notes, section 5.1). The streams

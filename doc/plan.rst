@@ -543,3 +543,159 @@ and sign-off. The derivative's hand-off views name the macro
 library, netlist module, SPEF design and the SDC's current design), renamed
 when the views are written, so that an SoC cannot merge the views of the two
 outlines. Release 1.0's views keep the name ``precoder_engine``.
+
+10 ECO 1
+========
+
+From release 1.1 on, both released levels change only by ECO on their final
+layouts. ECO 1 adds a count of the output's stalled cycles, ``STALL_COUNT``
+(Precoder Engine Interface, section 7.1), to both, and its two levels are
+released together as release 1.2. They are listed in the following table.
+
+================================  =============================  ===========================
+ECO level                         Start                          Macro name
+================================  =============================  ===========================
+``precoder_engine_eco1``          final layout of release 1.0    ``precoder_engine``
+``precoder_engine_compact_eco1``  final layout of release 1.1    ``precoder_engine_compact``
+================================  =============================  ===========================
+
+Each ECO level has its own build folder and sign-off configuration, and its
+views keep the released level's macro name (section 9.6). The RTL and the
+testbench stay as released. The change to them is a patch in ``eco/eco1/``,
+which the build applies to a copy under ``build/eco1/``.
+
+10.1 Change
+-----------
+
+The weight applier schedules its writes against the latency of nine cycles,
+which holds only while ``m_axis_wgt_tready`` stays high (section 4.3). After
+a stall the weights wait in the skid FIFO and leave late, and in releases
+1.0 and 1.1 the SoC's software cannot see afterwards that the schedule was
+broken. ECO 1 counts the stalled cycles. It adds no port and reads no new
+input bit, as listed in the following table.
+
+===================  ===========================================================
+Module               Change
+===================  ===========================================================
+``output_stage``     a register ``stall`` of ``m_axis_tvalid & ~m_axis_tready``,
+                     reset by the core domain reset
+``control_regs``     counter 5 of the counter array, with its own clock gate and
+                     the saturating count and clear rules of counters 0 to 4
+``control_regs``     ``COUNT_CLEAR`` six bits wide, bit 5 clearing counter 5, and
+                     ``count_clear_seen`` taken over the six mask bits
+``control_regs``     0x028 read as counter 5 in bits 15:0 with ``OKAY``, and
+                     written with ``OKAY`` and no effect
+``precoder_engine``  ``stall`` joined from the output stage to the register file
+===================  ===========================================================
+
+Bit 5 of ``COUNT_CLEAR`` comes from the write-data register, which already
+holds bits 7:0, so ``s_axil_wdata[31:8]`` stay unread.
+
+10.2 Path and budget
+--------------------
+
+The stall register sits in the output stage at the east edge and counter 5
+in the register file at the west edge. The stall condition is registered at
+the output stage, so the path across the die starts at a flop and holds
+only the wire, its buffers and the counter's enable and increment. It is a
+one-cycle ``core_clk`` path, with the budget of section 7. The wire lengths
+in the following table are estimates from the released placements of the
+output register and the register file's counters.
+
+================================  ================  ==============================
+Level                             Wire (estimate)   Budget
+================================  ================  ==============================
+``precoder_engine_eco1``          about 150 um      874 ps (904 - 30 uncertainty)
+``precoder_engine_compact_eco1``  about 200 um      874 ps (904 - 30 uncertainty)
+================================  ================  ==============================
+
+.. ECO figures: path slack
+
+The count reaches the control domain as the other counters do. The read
+multiplexer samples it at the ``ctrl_clk`` edge that takes the read, and bit
+5 of the clear mask reaches counter 5 as bits 0 to 4 reach theirs. Both
+paths stay inside the register file.
+
+10.3 Cells
+----------
+
+The new logic comes to 18 flops (section 10.4), one clock gate and, as an
+estimate, a few tens of gates for the counter's increment, saturation and
+clear and for the wider read multiplexer. The ECO run gives the figure.
+
+.. ECO figures: cells added
+
+10.4 New flops and chains
+-------------------------
+
+Every new flop is a scan flop and is joined by location into a chain of its
+own clock domain. The new flops are listed in the following table.
+
+=====================  ==========  =====  ==============================
+Flop                   Clock       Count  Chain
+=====================  ==========  =====  ==============================
+``stall``              core_clk    1      one of chains 0 to 6
+counter 5, bits 15:0   core_clk    16     chains 0 to 6
+``COUNT_CLEAR`` bit 5  ctrl_clk    1      chain 7
+=====================  ==========  =====  ==============================
+
+Every scan flop of the block has only an inverting output, so each added
+flop flips the inversion parity of its chain. Chain 7 grows from 97 to 98
+flops and becomes non-inverting. The lengths of chains 0 to 6 depend on
+where the new flops are placed and come from the ECO run. They are given in
+the Precoder Engine Integration Notes, section 11.3.
+
+10.5 ECO stage
+--------------
+
+The released layouts contain no spare cells, so ECO 1 changes every layer
+and is not a metal-only change. The final databases are filled, with about
+12,300 um2 of fillers in release 1.0 and 5,700 um2 in the derivative, so
+every new cell displaces fillers. The ECO is a scripted stage on each
+level's final database, which takes the steps below in order.
+
+1. The new cells are added by query, the flops as scan flops.
+2. Each new cell is placed in free sites near its loads. Only the fillers
+   under it are removed, and every released cell stays in place.
+3. The new flops are joined into the chain of their clock domain by
+   location.
+4. The touched nets are routed again incrementally.
+5. Setup and hold are repaired only at the ECO's own endpoints.
+6. The rows are filled again.
+7. The GDS, DEF, netlist and parasitics at SS and FF are written, and the
+   hand-off views are written and read back under the level's macro name.
+
+Step 5 is limited to the ECO's endpoints because hold repair at the flow's
+10 ps margin would pad released endpoints at +9.7 ps (release 1.0) and
++9.8 ps (release 1.1) that the ECO never touches.
+
+10.6 Frozen layout
+------------------
+
+Sign-off's frozen check compares each ECO level's final layout with its
+released final DEF and keeps the items in the following table.
+
+===========  ==============================================
+Item         Kept
+===========  ==============================================
+ports        the top module's ports
+pins         every pin shape
+pin order    the edge and order of the pins
+outline      the die and the core
+placement    every released cell in its place, none removed
+===========  ==============================================
+
+Two kinds of cell are excepted, with the reason given in the sign-off
+configuration. The fillers are removed under the new cells, and the new
+flops are new sinks of the clock trees. The ECO's own targets are listed in
+the following table. The bounds are set from a trial round of the ECO.
+
+=====================  ===============================
+Figure                 Target
+=====================  ===============================
+released cells moved   none
+cells added            at most the trial round's bound
+nets rerouted          at most the trial round's bound
+=====================  ===============================
+
+.. ECO figures: bounds
