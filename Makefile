@@ -512,7 +512,8 @@ signoff: $(BUILD)/final.gds $(BUILD)/final.def $(VIEWS)/$(VIEW_NAME)_SS.spef $(V
 OWN_STEPS        := own-scan own-scan-case own-reset-rtl own-reset own-reset-case \
                     own-reset-random own-reset-random-case \
                     own-latency own-latency-case own-cell-mix own-cell-mix-case \
-                    own-clock own-clock-case
+                    own-clock own-clock-case \
+                    $(if $(ECO),eco-equivalence eco-equivalence-case)
 
 own-checks:
 	@passed=0; failed=0; \
