@@ -28,6 +28,9 @@ Run    Commit   Stage reached    WNS (ps)  TNS (ps)  Hold      Overflow   DRC   
 008    da70c07  sign-off         +43.4     0         +9.7      0          0      12,690      33,987
 009    da70c07  sign-off         +23.5     0         +9.8      0          0      12,598      33,987
 010    aa83507  sign-off         +23.5     0         +9.8      0          0      12,598      33,987
+011    7ac3c20  ECO trial, flow  +18.3     0         +10.0     n/a        0      12,615      34,031
+012    8519bc9  ECO sign-off     +43.4     0         +9.7      0          0      12,707      34,031
+                                 +23.5     0         +8.5      0          0      12,615      34,031
 =====  =======  ===============  ========  ========  ========  =========  =====  ==========  ======
 
 Records
@@ -47,3 +50,7 @@ Records
 - ``009-compact.rst``: floorplan trials and whole sign-off of the compact derivative
 - ``010-release.rst``: release 1.1, the derivative signed off with the release bars and
   its views read back
+- ``011-eco1-trials.rst``: trial rounds of ECO 1 on both released layouts, which set the
+  chain entry, the proof in two steps and the ECO's bounds
+- ``012-eco1-record.rst``: whole sign-off of both ECO 1 levels with the record, SIGNOFF
+  PASS with the frozen table (engine, then derivative)

@@ -27,3 +27,31 @@ precoder_engine_compact,setup_slack_ns,0.023474
 precoder_engine_compact,synth_cells,33987
 precoder_engine_compact,timed_endpoints,42842
 precoder_engine_compact,wire_length_um,263627
+precoder_engine_compact_eco1,bench_report_cycles,9728
+precoder_engine_compact_eco1,cell_area_um2,6997.09
+precoder_engine_compact_eco1,core_area_um2,19334.9
+precoder_engine_compact_eco1,die_area_um2,19940.3
+precoder_engine_compact_eco1,excepted_endpoints,8
+precoder_engine_compact_eco1,exceptions,8
+precoder_engine_compact_eco1,hold_slack_ns,0.008472
+precoder_engine_compact_eco1,max_delays_ns,2.71267
+precoder_engine_compact_eco1,period_ns,0.904225
+precoder_engine_compact_eco1,power_mw,74.131
+precoder_engine_compact_eco1,setup_slack_ns,0.023475
+precoder_engine_compact_eco1,synth_cells,34031
+precoder_engine_compact_eco1,timed_endpoints,42916
+precoder_engine_compact_eco1,wire_length_um,264548
+precoder_engine_eco1,bench_report_cycles,9728
+precoder_engine_eco1,cell_area_um2,7088.81
+precoder_engine_eco1,core_area_um2,26069.3
+precoder_engine_eco1,die_area_um2,26771.5
+precoder_engine_eco1,excepted_endpoints,8
+precoder_engine_eco1,exceptions,8
+precoder_engine_eco1,hold_slack_ns,0.009683
+precoder_engine_eco1,max_delays_ns,2.71267
+precoder_engine_eco1,period_ns,0.904225
+precoder_engine_eco1,power_mw,75.2917
+precoder_engine_eco1,setup_slack_ns,0.043401
+precoder_engine_eco1,synth_cells,34031
+precoder_engine_eco1,timed_endpoints,42916
+precoder_engine_eco1,wire_length_um,278019
