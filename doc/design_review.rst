@@ -152,17 +152,17 @@ run that covers it. The covering runs are named by the testbench's plusargs
      - The first planned ECO, a saturation event in ``EVENTS`` bit 8, cannot fire on a real table. Normalization keeps every \|c\| at or below 1025 with the set's power near 1.0, so the eight lanes sum to at most about 2,902 LSB of \|c\|. Phase-only beams then peak near 23,300 of 32,767, and only eight ports all at -128-128j with aligned coefficient phases clamp, by at most about 65 LSB.
      - serious
      - ECO 1 counts the output's stalled cycles instead, in ``STALL_COUNT`` at 0x028 (interface, section 7.1).
-     - The bench run of ECO 1 with one-cycle and long stalls, checked against the bench's own count of stalled cycles, and its saturation at 0xFFFF.
+     - The bench run ``+test=stall_count`` of ECO 1, with one-cycle and long stalls checked against the bench's own count of stalled cycles, and its saturation at 0xFFFF.
    * - E2
      - Bit 8 would depend on write-data pins that the SoC may tie. ``s_axil_wdata[31:8]`` are unread in releases 1.0 and 1.1 and lie at the west corners, and the integration notes (section 3.2) allow them to be tied.
      - serious
      - The ECO reads no new input bit. The counter is read at a new address and cleared by ``COUNT_CLEAR`` bit 5, and a read of 0x028 answered with ``OKAY`` instead of ``SLVERR`` tells software that the ECO is present.
-     - Sign-off ``structure`` of each ECO level with the unread inputs unchanged, and a bench read of 0x028.
+     - Sign-off ``structure`` of each ECO level with the unread inputs unchanged, and the reads of 0x028 in the bench runs ``+test=regs`` and ``+test=stall_count``.
    * - E3
      - The frozen-layout targets fail as planned. The final databases are filled (12,300 um2 of fillers in release 1.0 and 5,700 um2 in the derivative), so every new cell displaces fillers, which the placement rule counts as removed cells. Each new flop is a new clock-tree sink, the router also moves neighbouring nets, and hold repair at the flow's margin pads released endpoints at +9.7 and +9.8 ps that the ECO never touches.
      - serious
-     - The ``[frozen]`` table keeps ports, pins, pin order, outline and placement, with the fillers and the new flops excepted and the reason given. Fillers are removed only under new cells, the bound on rerouted nets is set from a trial round, and setup and hold are repaired only at the ECO's own endpoints (specification, section 10).
-     - Sign-off ``frozen`` of each ECO level, and ``make hold-classes`` of each ECO level against its release.
+     - The ``[frozen]`` table keeps ports, pins, pin order, outline and placement. Fillers are removed only under new cells, the bounds on added cells and rerouted nets are set from a trial round, and setup and hold are repaired only at the ECO's own endpoints (specification, section 10). The fillers and the new flops were to be excepted, but sign-off's placement rule passes over fillers and counts a new flop as added, and it fails an exception that matches no change, so the table lists none (run 011).
+     - Sign-off ``frozen`` and ``goals`` of each ECO level, and the hold buffers by class of each ECO stage (``reports/eco1_hold_classes.rpt``) against its release, in runs 012 and 013.
    * - E4
      - The ECO planned only GDS, DEF, netlist and parasitics, while the views were written from the released database, so the Liberty arcs of the changed paths would stay those of releases 1.0 and 1.1.
      - minor

@@ -751,23 +751,28 @@ only its inverted output, so each added flop flips the inversion of its
 chain. Chain 7 grows from 97 to 98 flops and passes the bit shifted into
 ``scan_in[7]`` to ``scan_out[7]`` uninverted. A ``core_clk`` chain that takes
 an odd number of new flops is uninverted as well. The chains of the released
-levels (``reports/scan_chains.rpt`` of each level's build) are listed in the
-following table.
+levels and of release 1.2 (``reports/scan_chains.rpt`` of each level's
+build, and ``reports/eco1_chains.rpt`` of each ECO level's) are listed in the
+following table, with the inversion from ``scan_in`` to ``scan_out`` in
+release 1.2.
 
-=====  ==========  ===========  ===========
-Chain  Clock       Release 1.0  Release 1.1
-=====  ==========  ===========  ===========
-0      core_clk    1,477        1,477
-1      core_clk    1,477        1,477
-2      core_clk    1,477        1,477
-3      core_clk    1,477        1,477
-4      core_clk    1,477        1,477
-5      core_clk    1,477        1,477
-6      core_clk    1,471        1,471
-7      ctrl_clk    97           97
-=====  ==========  ===========  ===========
+=====  ==========  =======  =======  =========  ==========  ===============
+Chain  Clock       1.0      1.1      1.2,       1.2,        Inverted in 1.2
+                                     engine     derivative  (engine, deriv.)
+=====  ==========  =======  =======  =========  ==========  ===============
+0      core_clk    1,477    1,477    1,493      1,493       yes, yes
+1      core_clk    1,477    1,477    1,477      1,477       yes, yes
+2      core_clk    1,477    1,477    1,477      1,477       yes, yes
+3      core_clk    1,477    1,477    1,477      1,477       yes, yes
+4      core_clk    1,477    1,477    1,477      1,477       yes, yes
+5      core_clk    1,477    1,477    1,477      1,478       yes, no
+6      core_clk    1,471    1,471    1,472      1,471       no, yes
+7      ctrl_clk    97       97       98         98          no, no
+=====  ==========  =======  =======  =========  ==========  ===============
 
-.. ECO figures: chain table
+Counter 5 enters chain 0 in both levels. The stall register joins chain 6 of
+the engine and chain 5 of the derivative, after the nearest released flop of
+the output stage.
 
 The scan pins keep their positions (sections 8 and 10.2), and the test
 controller's requirements of section 8 are unchanged except for the

@@ -609,7 +609,10 @@ Level                             Wire (estimate)   Budget
 ``precoder_engine_compact_eco1``  about 200 um      874 ps (904 - 30 uncertainty)
 ================================  ================  ==============================
 
-.. ECO figures: path slack
+In run 012 the path from the stall register to counter 5 met setup at SS
+by 39.8 ps in the engine and by 139.6 ps in the derivative, on the ECO
+stage's extracted wires. The engine's worst path passes through the copy of
+counter 0's increment, a ripple of AND gates, to bit 94.
 
 The count reaches the control domain as the other counters do. The read
 multiplexer samples it at the ``ctrl_clk`` edge that takes the read, and bit
@@ -623,7 +626,10 @@ The new logic comes to 18 flops (section 10.4), one clock gate and, as an
 estimate, a few tens of gates for the counter's increment, saturation and
 clear and for the wider read multiplexer. The ECO run gives the figure.
 
-.. ECO figures: cells added
+Run 012 added 136 cells to the engine and 139 to the derivative, of which
+18 are flops, one is the clock gate, and one and three are hold buffers.
+The rest are gates, 116 in the engine and 117 in the derivative (the
+record of run 011 lists them by part).
 
 10.4 New flops and chains
 -------------------------
@@ -631,19 +637,21 @@ clear and for the wider read multiplexer. The ECO run gives the figure.
 Every new flop is a scan flop and is joined by location into a chain of its
 own clock domain. The new flops are listed in the following table.
 
-=====================  ==========  =====  ==============================
-Flop                   Clock       Count  Chain
-=====================  ==========  =====  ==============================
-``stall``              core_clk    1      one of chains 0 to 6
-counter 5, bits 15:0   core_clk    16     chains 0 to 6
-``COUNT_CLEAR`` bit 5  ctrl_clk    1      chain 7
-=====================  ==========  =====  ==============================
+=====================  ==========  =====  ====================  ====================
+Flop                   Clock       Count  Chain, engine         Chain, derivative
+=====================  ==========  =====  ====================  ====================
+``stall``              core_clk    1      6                     5
+counter 5, bits 15:0   core_clk    16     0                     0
+``COUNT_CLEAR`` bit 5  ctrl_clk    1      7                     7
+=====================  ==========  =====  ====================  ====================
 
-Every scan flop of the block has only an inverting output, so each added
-flop flips the inversion parity of its chain. Chain 7 grows from 97 to 98
-flops and becomes non-inverting. The lengths of chains 0 to 6 depend on
-where the new flops are placed and come from the ECO run. They are given in
-the Precoder Engine Integration Notes, section 11.3.
+A new flop follows the nearest new flop of its clock within 10 um, else the
+nearest released flop of its clock, so the sixteen counter bits enter chain
+0 at one place. Every scan flop of the block has only an inverting output,
+so each added flop flips the inversion parity of its chain. Chain 0 keeps
+its parity with sixteen more flops, and the stall register's chain and chain
+7 lose their inversion. The lengths are given in the Precoder Engine
+Integration Notes, section 11.3.
 
 10.5 ECO stage
 --------------
@@ -685,17 +693,23 @@ outline      the die and the core
 placement    every released cell in its place, none removed
 ===========  ==============================================
 
-Two kinds of cell are excepted, with the reason given in the sign-off
-configuration. The fillers are removed under the new cells, and the new
-flops are new sinks of the clock trees. The ECO's own targets are listed in
-the following table. The bounds are set from a trial round of the ECO.
+The fillers removed under the new cells and the new flops, which are new
+sinks of the clock trees, were to be excepted from the placement rule. That
+rule passes over fillers and counts a new flop as an added cell, so neither
+is a change, and the table lists no exception, since sign-off fails one that
+matches nothing. The ECO's own targets are listed in the following table,
+with bounds about a tenth above the trial round's figures of both levels.
 
-=====================  ===============================
-Figure                 Target
-=====================  ===============================
-released cells moved   none
-cells added            at most the trial round's bound
-nets rerouted          at most the trial round's bound
-=====================  ===============================
+===============================  ===========  =====================
+Figure                           Target       Trial round
+===============================  ===========  =====================
+released cells moved             none         none
+released cells resized           none         none
+released cells removed           none         none
+cells added                      at most 150  136 and 139
+nets routed again                at most 240  209 and 213
+===============================  ===========  =====================
 
-.. ECO figures: bounds
+The trial figures are those of ``precoder_engine_eco1`` and
+``precoder_engine_compact_eco1`` in run 011, as sign-off counts them. Every
+new net counts as routed again.
