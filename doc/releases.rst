@@ -85,3 +85,41 @@ static drop, specification's case  0.23% ``VDD``,         0.46% ``VDD``,
 
 The two levels' views carry different macro names and must never be mixed
 in one engine instance (Precoder Engine Integration Notes, section 10).
+
+3 Release 1.2
+=============
+
+Release 1.2 is commit 859f267. It is ECO 1 on the final layouts of
+releases 1.0 and 1.1, which adds the ``STALL_COUNT`` register at 0x028 and
+bit 5 of ``COUNT_CLEAR`` (Precoder Engine Interface, section 7.1), and it
+keeps both levels' macro names, pins and outlines. The ECO levels were
+written to the record by run 012 and signed off with the release bars from
+a clean checkout by run 013, which also rebuilt the released databases of
+1.0 and 1.1 from their unchanged scripts. The figures are listed in the
+following table.
+
+=================================  ==========================  ==========================
+Figure                             ``precoder_engine_eco1``    ``precoder_engine_compact_eco1``
+=================================  ==========================  ==========================
+macro                              ``precoder_engine``         ``precoder_engine_compact``
+replaces                           release 1.0                 release 1.1
+sign-off run                       013, with ``--release``,    013, with ``--release``,
+                                   within the record of run    within the record of run
+                                   012                         012
+setup slack, SS, ``func``          +43.4 ps                    +23.5 ps
+hold slack, FF, both modes         +9.7 ps                     +8.5 ps
+cells                              34,031 synthesized,         34,031 synthesized,
+                                   39,109 placed               38,781 placed
+cells added by the ECO             136 (18 flops)              139 (18 flops)
+nets routed again                  209                         213
+released cells moved               none                        none
+utilization, final                 49.3%                       65.9%
+power, TT, workload                75.3 mW                     74.1 mW
+static drop, sign-off's case       0.32% ``VDD``               0.43% ``VDD``
+scan chains                        0: 1,493, 6: 1,472,         0: 1,493, 5: 1,478,
+                                   7: 98, the rest as 1.0      7: 98, the rest as 1.1
+=================================  ==========================  ==========================
+
+An SoC takes release 1.2 by replacing every view of each engine instance
+with release 1.2's views of the same level (Precoder Engine Integration
+Notes, section 11).

@@ -80,10 +80,10 @@ with three hold buffers.
 =============
 
 ``make equivalence`` of the derivative's ECO netlist against the patched RTL
-was left undecided twice, after 14 minutes each (exit 2, no relation found
-between the registers), with the proof hints of the patched synthesis and
-then with those of the released synthesis. The ECO netlist keeps the released
-synthesis' structure, which the patched RTL's hints do not describe. The
+was left undecided twice, after 14 minutes each, with the proof hints of the
+patched synthesis and then with those of the released synthesis. The ECO
+netlist keeps the released synthesis' structure, which the patched RTL's
+hints do not describe. The
 same tool proved the released netlist against the released RTL in under a
 minute. ``make eco-equivalence`` therefore proves the patched synthesis
 equal to the patched RTL (30 s) and the ECO netlist equal to the patched
