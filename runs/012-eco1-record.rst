@@ -159,16 +159,27 @@ and its bad input failed.
 =====
 
 The whole run's DRC draw passed with no violation in both levels. Further
-draws with ``signoff run ... --only drc --seed N``, each with its own output
-folder, are listed in the following table.
+draws with ``signoff run signoff/L.toml --only drc --seed N``, each with its
+own output folder and 2 threads, ran on the same GDS. Each draw's windows,
+violations and the markers in the rules that stock blocks break too (not
+judged) are listed in the following table.
 
-=====================  ==========================  ==========================
-Draw                   Engine                      Derivative
-=====================  ==========================  ==========================
-whole run              PASS, 0 violations          PASS, 0 violations
-``--seed 2``           PASS, 0 violations          see run 013
-``--seed 3``           see run 013                 see run 013
-=====================  ==========================  ==========================
+==============================  =======  ==========  ===========  ======
+Draw                            Windows  Violations  Stock rules  Result
+==============================  =======  ==========  ===========  ======
+engine, whole run               58       0           80,158       PASS
+engine, ``--seed 2``            58       0           80,403       PASS
+engine, ``--seed 3``            58       0           79,826       PASS
+derivative, whole run           45       0           56,316       PASS
+derivative, ``--seed 2``        45       0           58,622       PASS
+derivative, ``--seed 3``        44       0           57,866       PASS
+==============================  =======  ==========  ===========  ======
+
+The engine's three draws covered 114 of its 289 windows, among them every
+window that holds a cell of the ECO (136 of 136 cells). The derivative's
+draws covered 99 of its 225 windows and 138 of the 139 cells of the ECO.
+The union was counted by a short script outside the repository, from the
+position of each window's GDS file and the cell list of the ECO stage.
 
 6 What was not checked
 ======================
