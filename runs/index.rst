@@ -31,6 +31,8 @@ Run    Commit   Stage reached    WNS (ps)  TNS (ps)  Hold      Overflow   DRC   
 011    7ac3c20  ECO trial, flow  +18.3     0         +10.0     n/a        0      12,615      34,031
 012    8519bc9  ECO sign-off     +43.4     0         +9.7      0          0      12,707      34,031
                                  +23.5     0         +8.5      0          0      12,615      34,031
+013    859f267  release 1.2      +43.4     0         +9.7      0          0      12,707      34,031
+                                 +23.5     0         +8.5      0          0      12,615      34,031
 =====  =======  ===============  ========  ========  ========  =========  =====  ==========  ======
 
 Records
@@ -54,3 +56,5 @@ Records
   chain entry, the proof in two steps and the ECO's bounds
 - ``012-eco1-record.rst``: whole sign-off of both ECO 1 levels with the record, SIGNOFF
   PASS with the frozen table (engine, then derivative)
+- ``013-release.rst``: release 1.2, both ECO levels signed off with the release bars from a
+  clean checkout, their views read back, the released databases rebuilt byte for byte
