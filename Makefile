@@ -7,22 +7,34 @@
 DESIGN           := precoder_engine
 LEVELS           := precoder_engine precoder_engine_compact
 ECO_LEVELS       := $(addsuffix _eco1,$(LEVELS))
+REV2_LEVELS      := $(addsuffix _rev2,$(LEVELS))
 LEVEL            ?= precoder_engine
 THREADS          ?= 4
 export FLOW_HOME ?= /opt/orfs/flow
 
-ifeq ($(filter $(LEVEL),$(LEVELS) $(ECO_LEVELS)),)
-$(error LEVEL '$(LEVEL)' is none of $(LEVELS) $(ECO_LEVELS))
+ifeq ($(filter $(LEVEL),$(LEVELS) $(ECO_LEVELS) $(REV2_LEVELS)),)
+$(error LEVEL '$(LEVEL)' is none of $(LEVELS) $(ECO_LEVELS) $(REV2_LEVELS))
 endif
 
 # An ECO level is its released level's final layout changed by ECO 1, on the
-# released level's settings, and its RTL and testbench are patched copies
+# released level's settings, and its RTL and testbench are patched copies.
+# A second revision is a new layout of the patched RTL with spare cells, in
+# the released level's die and pins.
+ECO              :=
+REVISION         :=
+SOURCES          :=
+BASE_LEVEL       := $(LEVEL)
+RELEASED_LEVEL   := $(LEVEL)
 ifneq ($(filter $(LEVEL),$(ECO_LEVELS)),)
 ECO              := eco1
+SOURCES          := eco1
 BASE_LEVEL       := $(LEVEL:_eco1=)
-else
-ECO              :=
-BASE_LEVEL       := $(LEVEL)
+RELEASED_LEVEL   := $(BASE_LEVEL)
+endif
+ifneq ($(filter $(LEVEL),$(REV2_LEVELS)),)
+REVISION         := rev2
+SOURCES          := eco1
+RELEASED_LEVEL   := $(LEVEL:_rev2=)
 endif
 export FLOW_LEVEL := $(BASE_LEVEL)
 
@@ -41,7 +53,7 @@ comma            := ,
 PACKAGES         := $(wildcard rtl/precoder_pkg.sv rtl/precoder_tables_pkg.sv)
 RELEASED_RTL     := $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/*.sv)))
 ECO1_DIR         := build/eco1
-ifeq ($(ECO),eco1)
+ifeq ($(SOURCES),eco1)
 RTL              ?= $(addprefix $(ECO1_DIR)/,$(RELEASED_RTL))
 TB_DIR           := $(ECO1_DIR)/tb
 DESIGN_JSON      := eco/eco1/design.json
@@ -95,13 +107,14 @@ stamp = mkdir -p $(LOGS) $(REPORTS) && \
   sha256sum $(1) | sha256sum > $@.new && \
   if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-FLOW_COMMON      := flow/config.tcl flow/levels/$(BASE_LEVEL).tcl flow/setup.tcl $(FUNC_SDC) tools/tools.mk
+FLOW_COMMON      := flow/config.tcl flow/levels/$(BASE_LEVEL).tcl flow/setup.tcl $(FUNC_SDC) tools/tools.mk \
+                    $(if $(REVISION),flow/levels/$(RELEASED_LEVEL).tcl)
 
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
 
-$(BUILD)/1_synth.hash: $(if $(ECO),$(ECO)-sources) FORCE
+$(BUILD)/1_synth.hash: $(if $(SOURCES),$(SOURCES)-sources) FORCE
 	@$(call stamp,$(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk)
 
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.hash
@@ -137,9 +150,32 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).hash | $(BUILD)/$(2).odb
 	@$$(call layout,$(BUILD)/$(2).odb,$(BUILD)/$(1),$(3))
 endef
 
+ifeq ($(REVISION),)
 $(eval $(call layout_stage,3_pins,2_floorplan,flow/pins.tcl))
 $(eval $(call layout_stage,4_power,3_pins,flow/power.tcl))
 $(eval $(call layout_stage,5_scan,4_power,flow/scan_swap.tcl))
+else
+# The pins are those of the released level's layout, built by its own rules
+RELEASED_DIR     := build/$(RELEASED_LEVEL)
+
+.PHONY: released-pins
+released-pins:
+	@$(MAKE) --no-print-directory $(RELEASED_DIR)/3_pins.odb LEVEL=$(RELEASED_LEVEL)
+
+$(RELEASED_DIR)/3_pins.def: released-pins
+
+$(BUILD)/3_pins.hash: $(BUILD)/2_floorplan.hash $(RELEASED_DIR)/3_pins.def FORCE
+	@$(call stamp,$(BUILD)/2_floorplan.hash $(RELEASED_DIR)/3_pins.def flow/pins_released.tcl $(FLOW_COMMON))
+
+$(BUILD)/3_pins.odb: $(BUILD)/3_pins.hash | $(BUILD)/2_floorplan.odb
+	@echo "layout: 3_pins from $(RELEASED_DIR)/3_pins.def"
+	@FLOW_PINS_DEF=$(RELEASED_DIR)/3_pins.def \
+	  $(call layout,$(BUILD)/2_floorplan.odb,$(BUILD)/3_pins,flow/pins_released.tcl)
+
+$(eval $(call layout_stage,4_power,3_pins,flow/power.tcl))
+$(eval $(call layout_stage,4_spares,4_power,flow/spares.tcl))
+$(eval $(call layout_stage,5_scan,4_spares,flow/scan_swap.tcl))
+endif
 $(eval $(call layout_stage,6_global_place,5_scan,flow/global_place.tcl))
 $(eval $(call layout_stage,7_stitch,6_global_place,flow/scan_stitch.tcl))
 $(eval $(call layout_stage,8_place,7_stitch,flow/place.tcl))

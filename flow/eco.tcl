@@ -61,6 +61,14 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 set_dont_use $hold_cells
 
+# Spare flops stayed open to the chains, the clock tree and hold repair, and
+# are kept from change from here on like the other spare cells
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # Cells that the repair kept as they were stay where they are, so that only
 # new and resized cells move
 set locked {}

@@ -1,0 +1,37 @@
+# ==============================================================================
+# precoder_engine_compact_rev2.tcl  Settings of the derivative's second revision
+# ==============================================================================
+
+# The revision drops into the place of release 1.1, so it keeps that level's
+# die, core, bank rows, pins, grid and density, and its views carry the
+# released macro name
+source [file join [file dirname [info script]] precoder_engine_compact.tcl]
+
+set view_name          precoder_engine_compact
+set released_level     precoder_engine_compact
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# The die is fixed, so the first placement holds the logic of release 1.2
+# and the spare groups in the core of release 1.1, which placed at 64.6%.
+set utilization_band   {0.645 0.665}
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+set spare_pitch        25.0
+
+# Control units in the final placement of release 1.1 (run 010), the box of
+# the 5th to 95th percentile of each unit's cells in um, rounded outward
+#                          x0     y0     x1     y1
+set spare_control_regions {
+  register_file         {  1.0   35.0   11.0   53.0 }
+  report_parser         {  2.0   55.0   49.0   80.0 }
+  table_loader          { 43.0   69.0   75.0  139.0 }
+  output_stage          {120.0  104.0  139.0  131.0 }
+}
+
+set spare_ctrl_region  register_file

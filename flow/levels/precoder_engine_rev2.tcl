@@ -1,0 +1,41 @@
+# ==============================================================================
+# precoder_engine_rev2.tcl  Settings of the engine's second revision
+# ==============================================================================
+
+# The revision drops into the place of release 1.0, so it keeps that level's
+# die, core, bank rows, pins, grid and density, and its views carry the
+# released macro name
+source [file join [file dirname [info script]] precoder_engine.tcl]
+
+set view_name          precoder_engine
+set released_level     precoder_engine
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# The die is fixed, so the first placement holds the logic of release 1.2
+# and the spare groups in the core of release 1.0. Release 1.0 placed at
+# 47.90%, and the 1.2 logic and the spares add nearly a point.
+set utilization_band   {0.48 0.495}
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# Grid pitch of about 25 um, rounded so that whole grid cells span the core
+set spare_pitch        25.0
+
+# Control units in the final placement of release 1.0 (run 008), the box of
+# the 5th to 95th percentile of each unit's cells in um, rounded outward.
+# Their groups stand on a second grid at half the pitch.
+#                          x0     y0     x1     y1
+set spare_control_regions {
+  register_file         {  1.0   81.0   12.0  111.0 }
+  report_parser         {  2.0   76.0   53.0   99.0 }
+  table_loader          { 33.0  107.0   85.0  162.0 }
+  output_stage          {148.0   75.0  162.0  112.0 }
+}
+
+# Groups in the register file take ctrl_clk flops
+set spare_ctrl_region  register_file
