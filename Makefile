@@ -104,8 +104,8 @@ all: place picture check-floorplan
 # only when that hash changes, so a stage is redone when the content of its
 # inputs changes and never for a date alone.
 stamp = mkdir -p $(LOGS) $(REPORTS) && \
-  sha256sum $(1) | sha256sum > $@.new && \
-  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+  sha256sum $(1) | sha256sum > $@.new$$$$ && \
+  if cmp -s $@.new$$$$ $@; then rm $@.new$$$$; else mv $@.new$$$$ $@; fi
 
 FLOW_COMMON      := flow/config.tcl flow/levels/$(BASE_LEVEL).tcl flow/setup.tcl $(FUNC_SDC) tools/tools.mk \
                     $(if $(REVISION),flow/levels/$(RELEASED_LEVEL).tcl)
@@ -155,12 +155,16 @@ $(eval $(call layout_stage,3_pins,2_floorplan,flow/pins.tcl))
 $(eval $(call layout_stage,4_power,3_pins,flow/power.tcl))
 $(eval $(call layout_stage,5_scan,4_power,flow/scan_swap.tcl))
 else
-# The pins are those of the released level's layout, built by its own rules
+# The pins are those of the released level's layout, built by its own rules.
+# Sign-off holds the outline and pins to that level's final layout.
 RELEASED_DIR     := build/$(RELEASED_LEVEL)
 
-.PHONY: released-pins
+.PHONY: released-pins released-final
 released-pins:
 	@$(MAKE) --no-print-directory $(RELEASED_DIR)/3_pins.odb LEVEL=$(RELEASED_LEVEL)
+
+released-final:
+	@$(MAKE) --no-print-directory final LEVEL=$(RELEASED_LEVEL)
 
 $(RELEASED_DIR)/3_pins.def: released-pins
 
@@ -422,11 +426,14 @@ $(REPORTS)/route.png: $(BUILD)/11_route.odb scripts/picture.tcl
 
 # The standard cells of the final placement, coloured by unit and counted.
 # The DEF's nets attribute the logic whose names carry no unit. On an ECO
-# level the cells that the ECO added are drawn framed in black.
+# level the cells that the ECO added are drawn framed in black, and on a
+# revision the spare cells.
 $(BUILD)/final-units.png: $(BUILD)/final.odb scripts/unit_picture.py
+	$(if $(REVISION),awk 'NR > 1 { print $$1 }' $(REPORTS)/spares.rpt > $(REPORTS)/spares.lst)
 	python3 scripts/unit_picture.py --def $(BUILD)/final.def --lef $(LEFS) --png $@ \
 	  --title "$(LEVEL)  final placement by unit" \
 	  $(if $(ECO),--mark $(REPORTS)/eco1_cells.lst --mark-label "ECO 1 cells") \
+	  $(if $(REVISION),--mark $(REPORTS)/spares.lst --mark-label "spare cells") \
 	  > $(LOGS)/unit_picture.log 2>&1 || { tail -20 $(LOGS)/unit_picture.log; exit 1; }
 	@cat $(LOGS)/unit_picture.log
 	test -s $@
@@ -539,7 +546,7 @@ front:
 SIGNOFF_ARGS     ?=
 
 signoff: $(BUILD)/final.gds $(BUILD)/final.def $(VIEWS)/$(VIEW_NAME)_SS.spef $(VIEWS)/$(VIEW_NAME)_FF.spef \
-         $(if $(ECO),$(BUILD)/1_synth.v)
+         $(if $(ECO),$(BUILD)/1_synth.v) $(if $(REVISION),released-final)
 	@status=0; \
 	signoff run $(SIGNOFF) -j $(THREADS) --out build/signoff/$(LEVEL)-full $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -549,7 +556,9 @@ OWN_STEPS        := own-scan own-scan-case own-reset-rtl own-reset own-reset-cas
                     own-reset-random own-reset-random-case \
                     own-latency own-latency-case own-cell-mix own-cell-mix-case \
                     own-clock own-clock-case \
-                    $(if $(ECO),eco-equivalence eco-equivalence-case)
+                    $(if $(ECO),eco-equivalence eco-equivalence-case) \
+                    $(if $(REVISION),own-spares own-spares-case own-clock-dropin own-clock-dropin-case \
+                                     drop drop-case)
 
 own-checks:
 	@passed=0; failed=0; \
@@ -568,32 +577,64 @@ own-checks:
 # CI
 # ------------------------------------------------------------------------------
 
-# The sources and bench once, released and with ECO 1, then for each level
-# the flow through the stitched first placement, the stitched netlist against
-# the RTL, the constraints on that layout in both modes, and the floorplan and
-# scan targets. Every step runs, and any failure fails the whole.
-CI_STEPS := "front" \
-            "front-eco1" \
-            $(foreach level,$(LEVELS), \
-              "stitch LEVEL=$(level)" \
-              "equivalence LEVEL=$(level) EQ_NETLIST=build/$(level)/7_stitch.v" \
-              "early LEVEL=$(level) EARLY_DEF=build/$(level)/7_stitch.def" \
-              "check-floorplan LEVEL=$(level)" \
-              "check-floorplan-cases LEVEL=$(level)")
+# CI runs in two rounds of lanes side by side, each lane a list of steps in a
+# log of its own. The first round runs the sources and bench, released and
+# with ECO 1, beside one lane that builds every level's stitched first
+# placement. The second round checks each level in a lane of its own: the
+# stitched netlist against the RTL, the constraints on that layout in both
+# modes, the floorplan and scan targets, and a revision's spare cells. Every
+# step runs, and any failure fails the whole.
+CI_DIR           := build/ci
+CI_LEVELS        := $(LEVELS) $(REV2_LEVELS)
+CI_LAYOUT_STEPS  := $(foreach level,$(CI_LEVELS),"stitch LEVEL=$(level)")
+
+# $(call ci_level_steps,LEVEL)
+ci_level_steps    = "equivalence LEVEL=$(1) EQ_NETLIST=build/$(1)/7_stitch.v" \
+                    "early LEVEL=$(1) EARLY_DEF=build/$(1)/7_stitch.def" \
+                    "check-floorplan LEVEL=$(1)" \
+                    "check-floorplan-cases LEVEL=$(1)" \
+                    $(if $(filter $(1),$(REV2_LEVELS)),"own-spares LEVEL=$(1)" "own-spares-case LEVEL=$(1)")
+
+# $(call ci_lane,NAME,STEPS)
+ci_lane = { passed=0; failed=0; \
+  for step in $(2); do \
+    echo "ci: make $$step"; \
+    if $(MAKE) --no-print-directory $$step < /dev/null; then \
+      passed=$$((passed + 1)); \
+    else \
+      failed=$$((failed + 1)); echo "ci: $$step FAILED"; \
+    fi; \
+  done; \
+  echo "$$passed passed, $$failed failed"; } > $(CI_DIR)/$(1).log 2>&1
+
+CI_LANES         := front front-eco1 layouts $(CI_LEVELS)
 
 ci:
 	@$(tool_versions)
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "ci: make $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); \
-	  else \
-	    failed=$$((failed + 1)); echo "ci: $$step FAILED"; \
-	  fi; \
+	@rm -rf $(CI_DIR)
+	@mkdir -p $(CI_DIR)
+	@$(MAKE) --no-print-directory eco1-sources
+	@echo "ci: round 1, lanes front, front-eco1 and layouts"
+	@$(call ci_lane,front,"front") & \
+	$(call ci_lane,front-eco1,"front-eco1") & \
+	$(call ci_lane,layouts,$(CI_LAYOUT_STEPS)) & \
+	wait
+	@echo "ci: round 2, lanes $(CI_LEVELS)"
+	@$(foreach level,$(CI_LEVELS),$(call ci_lane,$(level),$(call ci_level_steps,$(level))) &) wait
+	@passed=0; failed=0; status=0; \
+	for lane in $(CI_LANES); do \
+	  echo "ci: lane $$lane"; \
+	  cat $(CI_DIR)/$$lane.log; \
+	  line=$$(tail -n 1 $(CI_DIR)/$$lane.log); \
+	  case "$$line" in \
+	    *" passed, "*" failed") \
+	      passed=$$((passed + $${line%% passed*})); \
+	      count=$${line#* passed, }; failed=$$((failed + $${count%% failed})) ;; \
+	    *) echo "ci: lane $$lane ended without its count"; status=1 ;; \
+	  esac; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	test $$failed -eq 0 -a $$status -eq 0
 
 # ------------------------------------------------------------------------------
 # Simulation and housekeeping
@@ -640,6 +681,9 @@ DROP_ACTIVITY    ?= build/signoff/$(LEVEL)-full/activity/activity.tcl
 DROP_OUT         ?= $(REPORTS)/drop
 DROP_WORK        ?= $(BUILD)/drop
 DROP_CASE        := $(BUILD)/drop_case
+# A revision must stay within the block's share of the drop, as its released
+# level did, and every other level within the specification's limit
+DROP_LIMIT       ?= $(if $(REVISION),0.5,3.0)
 
 drop:
 	@mkdir -p $(LOGS) $(dir $(DROP_OUT))
@@ -648,6 +692,7 @@ drop:
 	  test -f $$file || { echo "DROP FAIL no input $$file" | tee $(DROP_OUT).rpt; exit 1; }; \
 	done
 	@FLOW_CORNERS=SS DROP_SPEF=$(DROP_SPEF) DROP_ACTIVITY=$(DROP_ACTIVITY) DROP_WORK=$(DROP_WORK) \
+	  DROP_LIMIT=$(DROP_LIMIT) \
 	  $(call layout,$(DROP_ODB),$(DROP_OUT),scripts/ir_drop.tcl)
 	@cat $(DROP_OUT).rpt
 	@test "$$(tail -1 $(DROP_OUT).rpt)" = "DROP PASS"

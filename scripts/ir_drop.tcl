@@ -5,11 +5,12 @@
 set ::clock_tree_built 1
 source flow/setup.tcl
 
-# Supply in V, bank power in W, limit and block share in % of the supply
+# Supply in V, bank power in W, limit and block share in % of the supply.
+# The limit that the run must meet comes from make.
 set scene          SS
 set supply         0.63
 set bank_power     4e-3
-set drop_limit     3.0
+set drop_limit     $::env(DROP_LIMIT)
 set block_share    0.5
 set pin_layer      M9
 
@@ -203,9 +204,9 @@ foreach rail [list $power_net $ground_net] {
   note [format "%s margin  %.2f mV to the block's share of %.1f%% (%.2f mV)" $rail \
           [expr {($share - $drop) * 1e3}] $block_share [expr {$share * 1e3}]]
   if {$percent <= $drop_limit} {
-    note [format "%s PASS    %.2f%% within %.0f%%" $rail $percent $drop_limit]
+    note [format "%s PASS    %.2f%% within %.1f%%" $rail $percent $drop_limit]
   } else {
-    fault [format "%s %.2f%% over the limit of %.0f%%" $rail $percent $drop_limit]
+    fault [format "%s %.2f%% over the limit of %.1f%%" $rail $percent $drop_limit]
   }
 }
 

@@ -25,10 +25,12 @@ set utilization_band   {0.645 0.665}
 set spare_pitch        25.0
 
 # Control units in the final placement of release 1.1 (run 010), the box of
-# the 5th to 95th percentile of each unit's cells in um, rounded outward
+# the 5th to 95th percentile of each unit's cells in um, rounded outward. The
+# register file takes the box of all its cells, because its groups alone
+# carry ctrl_clk flops.
 #                          x0     y0     x1     y1
 set spare_control_regions {
-  register_file         {  1.0   35.0   11.0   53.0 }
+  register_file         {  1.0   33.0   13.0   55.0 }
   report_parser         {  2.0   55.0   49.0   80.0 }
   table_loader          { 43.0   69.0   75.0  139.0 }
   output_stage          {120.0  104.0  139.0  131.0 }

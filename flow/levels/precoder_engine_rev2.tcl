@@ -28,10 +28,12 @@ set spare_pitch        25.0
 
 # Control units in the final placement of release 1.0 (run 008), the box of
 # the 5th to 95th percentile of each unit's cells in um, rounded outward.
-# Their groups stand on a second grid at half the pitch.
+# Their groups stand on a second grid at half the pitch. The register file
+# takes the box of all its cells, because its groups alone carry ctrl_clk
+# flops.
 #                          x0     y0     x1     y1
 set spare_control_regions {
-  register_file         {  1.0   81.0   12.0  111.0 }
+  register_file         {  1.0   79.0   14.0  112.0 }
   report_parser         {  2.0   76.0   53.0   99.0 }
   table_loader          { 33.0  107.0   85.0  162.0 }
   output_stage          {148.0   75.0  162.0  112.0 }
