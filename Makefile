@@ -731,7 +731,7 @@ OWN_RUN           = $(OWN_DIR)/$(basename $(notdir $(OWN_NETLIST)))
 
 .PHONY: own-scan own-scan-case own-reset-rtl own-reset own-reset-case own-reset-random \
         own-reset-random-case own-latency own-latency-case own-cell-mix own-cell-mix-case \
-        own-clock own-clock-case
+        own-clock own-clock-case own-spares own-spares-case
 
 own_need_netlist = test -n "$(OWN_NETLIST)" -a -f "$(OWN_NETLIST)" || \
   { echo "OWN FAIL no layout netlist ('$(OWN_NETLIST)'), run make place or give OWN_NETLIST"; exit 1; }
@@ -920,6 +920,18 @@ own-clock:
 	done; \
 	exit $$status
 
+# Spare groups of a second revision against the floorplan's list, their ties,
+# clocks and chains in the netlist, and their reach over the logic cells,
+# whose distance to the main grid is limited in um. Clock and hold buffers
+# count as logic cells.
+OWN_SPARES_LIST     ?= $(REPORTS)/spares.rpt
+OWN_SPARES_DISTANCE ?= 18
+
+own-spares:
+	@python3 scripts/spare_check.py --list "$(OWN_SPARES_LIST)" --def "$(OWN_DEF)" \
+	  --netlist "$(OWN_NETLIST)" --scan-report "$(OWN_SCAN_REPORT)" \
+	  --distance $(OWN_SPARES_DISTANCE) --lef $(LEFS)
+
 # Each bad input must fail its check
 own-scan-case: $(OWN_CELLS)
 	@$(own_need_netlist)
@@ -990,6 +1002,30 @@ own-clock-case:
 	! grep '^OWN FAIL ' $(OWN_DIR)/cases/clock_limit.log | \
 	  grep -v -e '^OWN FAIL clock_func_SS mean arrivals ' -e '^OWN FAIL clock_func_SS the session '
 	@echo "OWN case_clock_limit failed as it must"
+
+# A spare NAND2 driving the interrupt output, and a spare moved by one site
+# (54 dbu), must each fail on that alone
+OWN_SPARES_CASES := $(OWN_DIR)/cases/spares
+
+own-spares-case:
+	@$(own_need_netlist)
+	@test -n "$(OWN_DEF)" -a -f "$(OWN_DEF)" || { echo "OWN FAIL no layout DEF ('$(OWN_DEF)')"; exit 1; }
+	@mkdir -p $(OWN_SPARES_CASES)
+	sed -f tests/cases/own_spares_nand_output.sed $(OWN_NETLIST) > $(OWN_SPARES_CASES)/nand_output.v
+	! cmp -s $(OWN_NETLIST) $(OWN_SPARES_CASES)/nand_output.v
+	! $(MAKE) --no-print-directory own-spares OWN_NETLIST=$(OWN_SPARES_CASES)/nand_output.v \
+	    > $(OWN_SPARES_CASES)/nand_output.log 2>&1
+	grep '^OWN FAIL spares_gate_output spare_g00_nand0 Y ' $(OWN_SPARES_CASES)/nand_output.log
+	! grep '^OWN FAIL ' $(OWN_SPARES_CASES)/nand_output.log | \
+	  grep -v '^OWN FAIL spares_gate_output spare_g00_nand0 Y '
+	awk '$$1 == "-" && $$2 == "spare_g00_nand0" && $$4 == "+" { $$7 += 54 } { print }' \
+	  $(OWN_DEF) > $(OWN_SPARES_CASES)/moved.def
+	! cmp -s $(OWN_DEF) $(OWN_SPARES_CASES)/moved.def
+	! $(MAKE) --no-print-directory own-spares OWN_DEF=$(OWN_SPARES_CASES)/moved.def \
+	    > $(OWN_SPARES_CASES)/moved.log 2>&1
+	grep '^OWN FAIL spares_moved spare_g00_nand0 ' $(OWN_SPARES_CASES)/moved.log
+	! grep '^OWN FAIL ' $(OWN_SPARES_CASES)/moved.log | grep -v '^OWN FAIL spares_moved spare_g00_nand0 '
+	@echo "OWN case_spares_nand_output and case_spares_moved failed as they must"
 
 # ------------------------------------------------------------------------------
 # Build with four MAC lanes
