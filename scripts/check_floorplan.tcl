@@ -49,7 +49,7 @@ foreach inst [$block getInsts] {
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
 lassign $utilization_band low high
 result utilization [expr {$utilization >= $low && $utilization <= $high}] \
-  [format "%.1f%% (cells %.1f um2, SRAM %.1f um2) of a %.3f x %.3f um core, %s band %.0f%% to %.0f%%" \
+  [format "%.1f%% (cells %.1f um2, SRAM %.1f um2) of a %.3f x %.3f um core, %s band %.1f%% to %.1f%%" \
      [expr {100 * $utilization}] $cell_area $macro_area [um [$core dx]] [um [$core dy]] \
      $level_name [expr {100 * $low}] [expr {100 * $high}]]
 
