@@ -342,22 +342,40 @@ VIEWS_READ_WORK   ?= $(BUILD)/views_read
 VIEWS_READ_REPORT ?= $(REPORTS)/views_read.rpt
 VIEWS_CASE        := $(BUILD)/views_read_case
 
-.PHONY: views-read views-read-case views-read-name-case
+# A revision's views are compared with those of the level that it replaces,
+# which its released level's rules build. The released abstract and Liberty
+# views are read in sessions of their own after the revision's.
+VIEWS_RELEASED_DIR ?= build/$(RELEASED_LEVEL)/views
+VIEWS_RELEASED_WORK = $(VIEWS_READ_WORK)/released
 
-views-read:
+.PHONY: views-read views-read-case views-read-name-case views-read-released-case released-views
+
+# $(call views_sessions,VIEWS_DIR,WORK,LEVEL)
+views_sessions = export VIEWS_DIR=$(1) VIEWS_WORK=$(2) FLOW_LEVEL=$(3); \
+  { VIEWS_PART=abstract openroad -no_init -threads 1 -exit scripts/read_views.tcl \
+      > $(2)/lef.log 2>&1; echo $$? > $(2)/lef.status; } & \
+  for corner in $(VIEW_CORNERS); do \
+    { VIEWS_PART=timing VIEWS_CORNER=$$corner sta -no_init -threads 1 -exit scripts/read_views.tcl \
+        > $(2)/lib_$$corner.log 2>&1; echo $$? > $(2)/lib_$$corner.status; } & \
+  done; \
+  wait
+
+released-views:
+	@$(MAKE) --no-print-directory views LEVEL=$(RELEASED_LEVEL)
+
+views-read: $(if $(REVISION),$(if $(filter build/$(RELEASED_LEVEL)/views,$(VIEWS_RELEASED_DIR)),released-views))
 	@rm -rf $(VIEWS_READ_WORK) $(VIEWS_READ_REPORT)
 	@mkdir -p $(VIEWS_READ_WORK) $(dir $(VIEWS_READ_REPORT))
-	@export VIEWS_DIR=$(VIEWS_READ_DIR) VIEWS_WORK=$(VIEWS_READ_WORK); \
-	{ VIEWS_PART=abstract openroad -no_init -threads 1 -exit scripts/read_views.tcl \
-	    > $(VIEWS_READ_WORK)/lef.log 2>&1; echo $$? > $(VIEWS_READ_WORK)/lef.status; } & \
-	for corner in $(VIEW_CORNERS); do \
-	  { VIEWS_PART=timing VIEWS_CORNER=$$corner sta -no_init -threads 1 -exit scripts/read_views.tcl \
-	      > $(VIEWS_READ_WORK)/lib_$$corner.log 2>&1; echo $$? > $(VIEWS_READ_WORK)/lib_$$corner.status; } & \
-	done; \
-	wait
+	@$(call views_sessions,$(VIEWS_READ_DIR),$(VIEWS_READ_WORK),$(BASE_LEVEL))
+ifneq ($(REVISION),)
+	@mkdir -p $(VIEWS_RELEASED_WORK)
+	@$(call views_sessions,$(VIEWS_RELEASED_DIR),$(VIEWS_RELEASED_WORK),$(RELEASED_LEVEL))
+endif
 	@$(PYTHON_EXE) scripts/read_views.py --views $(VIEWS_READ_DIR) --work $(VIEWS_READ_WORK) \
 	  --report $(VIEWS_READ_REPORT) --lyt $(PLATFORM)/KLayout/asap7.lyt \
-	  --design $(VIEW_NAME) --level $(BASE_LEVEL); \
+	  --design $(VIEW_NAME) --level $(BASE_LEVEL) \
+	  $(if $(REVISION),--released-views $(VIEWS_RELEASED_DIR) --released-work $(VIEWS_RELEASED_WORK) \
+	                   --released-level $(RELEASED_LEVEL)); \
 	status=$$?; \
 	if test ! -s $(VIEWS_READ_REPORT); then \
 	  echo "VIEWS FAIL read_views.py ended with status $$status before its report" | tee $(VIEWS_READ_REPORT); \
@@ -387,9 +405,11 @@ views-read-case:
 	@echo "VIEWS case_pin_off_edge failed as it must"
 
 # The SS timing view's cell under another level's macro name must fail the
-# name check and the search for other levels' names, on that view alone
+# name check and the search for other levels' names, on that view alone. A
+# revision shares its released level's name, so the other name is that of
+# another released level.
 VIEWS_NAME_CASE  := $(BUILD)/views_read_name_case
-VIEWS_OTHER_NAME := $(call view_name_of,$(firstword $(filter-out $(BASE_LEVEL),$(LEVELS))))
+VIEWS_OTHER_NAME := $(call view_name_of,$(firstword $(filter-out $(RELEASED_LEVEL),$(LEVELS))))
 
 views-read-name-case:
 	@test -n "$(VIEWS_OTHER_NAME)" || { echo "VIEWS FAIL no other level gives a view name"; exit 1; }
@@ -403,6 +423,24 @@ views-read-name-case:
 	! grep '^VIEWS FAIL ' $(VIEWS_NAME_CASE)/views_read.rpt | \
 	  grep -v -e '^VIEWS FAIL name lib_SS ' -e '^VIEWS FAIL other_names lib_SS ' -e '^VIEWS FAIL [0-9]* faults$$'
 	@echo "VIEWS case_lib_other_name failed as it must"
+
+# A revision's core_clk pin made 0.048 um longer into the block keeps its
+# edge, track and label, so the read must fail on the released comparison
+# of that pin alone
+VIEWS_RELEASED_CASE := $(BUILD)/views_read_released_case
+
+views-read-released-case:
+	@test -n "$(REVISION)" || \
+	  { echo "VIEWS FAIL $(LEVEL) is no second revision, so it has no released views"; exit 1; }
+	@$(call views_case_links,$(VIEWS_RELEASED_CASE),$(VIEW_NAME).lef)
+	sed -f tests/cases/views_pin_longer.sed $(VIEWS_READ_DIR)/$(VIEW_NAME).lef \
+	  > $(VIEWS_RELEASED_CASE)/views/$(VIEW_NAME).lef
+	! cmp -s $(VIEWS_READ_DIR)/$(VIEW_NAME).lef $(VIEWS_RELEASED_CASE)/views/$(VIEW_NAME).lef
+	$(call views_case_read,$(VIEWS_RELEASED_CASE))
+	grep '^VIEWS FAIL released_pins core_clk M5 ' $(VIEWS_RELEASED_CASE)/views_read.rpt
+	! grep '^VIEWS FAIL ' $(VIEWS_RELEASED_CASE)/views_read.rpt | \
+	  grep -v -e '^VIEWS FAIL released_pins core_clk M5 ' -e '^VIEWS FAIL [0-9]* faults$$'
+	@echo "VIEWS case_pin_longer failed as it must"
 
 # ------------------------------------------------------------------------------
 # Picture
@@ -731,7 +769,7 @@ OWN_RUN           = $(OWN_DIR)/$(basename $(notdir $(OWN_NETLIST)))
 
 .PHONY: own-scan own-scan-case own-reset-rtl own-reset own-reset-case own-reset-random \
         own-reset-random-case own-latency own-latency-case own-cell-mix own-cell-mix-case \
-        own-clock own-clock-case own-spares own-spares-case
+        own-clock own-clock-case own-clock-dropin own-clock-dropin-case own-spares own-spares-case
 
 own_need_netlist = test -n "$(OWN_NETLIST)" -a -f "$(OWN_NETLIST)" || \
   { echo "OWN FAIL no layout netlist ('$(OWN_NETLIST)'), run make place or give OWN_NETLIST"; exit 1; }
@@ -932,6 +970,36 @@ own-spares:
 	  --netlist "$(OWN_NETLIST)" --scan-report "$(OWN_SCAN_REPORT)" \
 	  --distance $(OWN_SPARES_DISTANCE) --lef $(LEFS)
 
+# A second revision against the clock figures of its released level, in the
+# functional mode at every corner, with the level file's released figures.
+# The limit in ps bounds each mean insertion delay's difference.
+OWN_CLOCK_DROPIN_LIMIT   ?= 10
+OWN_CLOCK_DROPIN_CORNERS ?= SS TT FF
+own_dropin_runs           = $(addprefix $(OWN_DIR)/clock_dropin/func_,$(OWN_CLOCK_DROPIN_CORNERS))
+
+own-clock-dropin:
+	@test -n "$(REVISION)" || \
+	  { echo "OWN FAIL clock_dropin $(LEVEL) is no second revision, so it has no released clock figures"; exit 1; }
+	@mkdir -p $(OWN_DIR)/clock_dropin
+	@echo "OWN clock_dropin_layout $(basename $(notdir $(OWN_DEF)))"
+	@echo "OWN clock_dropin_released $(RELEASED_LEVEL)"
+	@rm -f $(addsuffix .log,$(own_dropin_runs)) $(addsuffix .status,$(own_dropin_runs))
+	@printf '%s\n' $(foreach corner,$(OWN_CLOCK_DROPIN_CORNERS),"$(corner) $(or $(OWN_CLOCK_SPEF_$(corner)),none)") | \
+	  xargs -P $(OWN_CLOCK_JOBS) -L 1 sh -c 'CLOCK_MODE=func CLOCK_CORNER=$$0 CLOCK_SDC=$(own_clock_sdc_func) \
+	    CLOCK_SPEF=$$1 CLOCK_DEF=$(OWN_DEF) CLOCK_DIR=$(OWN_DIR)/clock_dropin CLOCK_BALANCE_LIMIT=$(OWN_CLOCK_LIMIT) \
+	    CLOCK_DROPIN_LIMIT=$(OWN_CLOCK_DROPIN_LIMIT) openroad -no_init -threads 1 -exit scripts/clock_report.tcl \
+	    > $(OWN_DIR)/clock_dropin/func_$$0.log 2>&1; echo $$? > $(OWN_DIR)/clock_dropin/func_$$0.status'
+	@status=0; \
+	for corner in $(OWN_CLOCK_DROPIN_CORNERS); do \
+	  log=$(OWN_DIR)/clock_dropin/func_$$corner.log; \
+	  grep '^OWN ' $$log || tail -20 $$log; \
+	  if test "$$(cat $(OWN_DIR)/clock_dropin/func_$$corner.status)" != 0 || \
+	     ! grep -qx "OWN clock_dropin_$$corner PASS" $$log; then \
+	    echo "OWN FAIL clock_dropin_$$corner the session did not pass, see $$log"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
 # Each bad input must fail its check
 own-scan-case: $(OWN_CELLS)
 	@$(own_need_netlist)
@@ -1026,6 +1094,19 @@ own-spares-case:
 	grep '^OWN FAIL spares_moved spare_g00_nand0 ' $(OWN_SPARES_CASES)/moved.log
 	! grep '^OWN FAIL ' $(OWN_SPARES_CASES)/moved.log | grep -v '^OWN FAIL spares_moved spare_g00_nand0 '
 	@echo "OWN case_spares_nand_output and case_spares_moved failed as they must"
+
+# A drop-in limit of 0.01 ps must fail on the insertion delays alone, in the
+# SS session
+own-clock-dropin-case:
+	@mkdir -p $(OWN_DIR)/cases
+	! $(MAKE) --no-print-directory own-clock-dropin OWN_CLOCK_DROPIN_LIMIT=0.01 OWN_CLOCK_DROPIN_CORNERS=SS \
+	    OWN_DIR=$(OWN_DIR)/cases > $(OWN_DIR)/cases/clock_dropin_limit.log 2>&1
+	grep '^OWN FAIL clock_dropin_[a-z_]*_clk_SS [0-9.]* ps differs from the released ' \
+	  $(OWN_DIR)/cases/clock_dropin_limit.log
+	! grep '^OWN FAIL ' $(OWN_DIR)/cases/clock_dropin_limit.log | \
+	  grep -v -e '^OWN FAIL clock_dropin_[a-z_]*_clk_SS [0-9.]* ps differs from the released ' \
+	    -e '^OWN FAIL clock_dropin_SS the session '
+	@echo "OWN case_clock_dropin_limit failed as it must"
 
 # ------------------------------------------------------------------------------
 # Build with four MAC lanes

@@ -11,7 +11,13 @@ set mode          $::env(CLOCK_MODE)
 set corner        $::env(CLOCK_CORNER)
 set balance_limit $::env(CLOCK_BALANCE_LIMIT)
 set report_dir    $::env(CLOCK_DIR)
-set run           clock_${mode}_${corner}
+
+# A limit for the drop-in figures turns the session into the comparison of a
+# revision with its released level. That session leaves the skew, balance and
+# slew to the sessions of the mode.
+set dropin_limit  [expr {[info exists ::env(CLOCK_DROPIN_LIMIT)] ? $::env(CLOCK_DROPIN_LIMIT) : ""}]
+set dropin        [expr {$dropin_limit ne ""}]
+set run           [expr {$dropin ? "clock_dropin_${corner}" : "clock_${mode}_${corner}"}]
 
 set faults 0
 
@@ -42,6 +48,17 @@ foreach {label file} [list DEF $def_file SPEF $spef_file SDC $sdc_file] {
 }
 if {![string is double -strict $balance_limit]} {
   fault "the balance limit '$balance_limit' is no number"
+}
+if {$dropin} {
+  if {![string is double -strict $dropin_limit]} {
+    fault "the drop-in limit '$dropin_limit' is no number"
+  }
+  if {$mode ne "func"} {
+    fault "the drop-in figures are those of the functional mode, not of $mode"
+  }
+  if {![info exists released_clock_insertion] || ![info exists released_clock_load]} {
+    fault "level $level_name has no released clock figures (released_clock_insertion, released_clock_load)"
+  }
 }
 if {$faults} {
   finish
@@ -164,6 +181,70 @@ foreach clock $clocks {
     lassign $sram name arrival
     figure ${clock}_sram_[string trim [regsub -all {[^A-Za-z0-9]+} $name _] _] $arrival
   }
+}
+
+# ------------------------------------------------------------------------------
+# Drop-in figures
+# ------------------------------------------------------------------------------
+
+# The top balances its tree against the released insertion delays, so each
+# mean must stay within the limit of the released one. The clock pin load is
+# the port net's capacitance as the Liberty view gives it (input pins plus
+# wire), rounded as the view writes it, and it may not exceed the released
+# load. The released views hold no TT load.
+proc compare {name value released unit digits limit} {
+  global faults
+  set difference [expr {$value - $released}]
+  set shown      [expr {round($difference * 10 ** $digits) / double(10 ** $digits)}]
+  puts [format "OWN %s %.*f released %.*f difference %.*f" \
+          $name $digits $value $digits $released $digits $shown]
+  if {$limit eq ""} {
+    set over [expr {round($value * 10 ** $digits) > round($released * 10 ** $digits)}]
+    set text [format "%.*f %s is larger than the released %.*f %s" $digits $value $unit $digits $released $unit]
+  } else {
+    set over [expr {abs($difference) > $limit}]
+    set text [format "%.*f %s differs from the released %.*f %s by %.*f %s, over %s %s" \
+                $digits $value $unit $digits $released $unit $digits $shown $unit $limit $unit]
+  }
+  if {$over} {
+    puts "OWN FAIL $name $text"
+    incr faults
+  }
+}
+
+if {$dropin} {
+  foreach clock [lsort -unique [concat $clocks [dict keys $released_clock_insertion] \
+                                               [dict keys $released_clock_load]]] {
+    if {$clock ni $clocks} {
+      fault "$clock has released figures but $sdc_file defines no such clock"
+      continue
+    }
+    if {![dict exists $released_clock_insertion $clock $corner]} {
+      fault "no released insertion delay of $clock at $corner"
+    } elseif {[info exists insertion($clock)]} {
+      compare clock_dropin_${clock}_$corner $insertion($clock) \
+        [dict get $released_clock_insertion $clock $corner] ps 2 $dropin_limit
+    }
+
+    set net [get_nets -quiet $clock]
+    if {$net eq ""} {
+      fault "no net $clock at the clock port"
+      continue
+    }
+    set scene [sta::parse_scene_or_default {}]
+    set load  [expr {[$net capacitance $scene max] * 1e15}]
+    set pins  [expr {[$net pin_capacitance $scene max] * 1e15}]
+    set wire  [expr {[$net wire_capacitance $scene max] * 1e15}]
+    puts [format "OWN clock_dropin_load_%s_%s_pins %.4f" $clock $corner $pins]
+    puts [format "OWN clock_dropin_load_%s_%s_wire %.4f" $clock $corner $wire]
+    if {[dict exists $released_clock_load $clock $corner]} {
+      compare clock_dropin_load_${clock}_$corner $load \
+        [dict get $released_clock_load $clock $corner] fF 4 ""
+    } else {
+      puts [format "OWN clock_dropin_load_%s_%s %.4f released none" $clock $corner $load]
+    }
+  }
+  finish
 }
 
 # ------------------------------------------------------------------------------

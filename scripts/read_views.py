@@ -75,10 +75,10 @@ def read_sessions(work):
             faults += sum(line.startswith("VIEWS FAIL ") for line in results)
 
 
-def read_lef_pins(work):
+def read_lef_pins(work, check="lef"):
     pin_file = work / "lef_pins.txt"
     if not pin_file.is_file():
-        fault("lef", f"the router session wrote no pin list {pin_file}")
+        fault(check, f"the router session wrote no pin list {pin_file}")
         return None
     size = None
     pins = defaultdict(lambda: {"direction": "", "use": "", "shapes": []})
@@ -92,10 +92,10 @@ def read_lef_pins(work):
             pins[name]["use"] = use
             pins[name]["shapes"].append((layer, *(int(value) for value in fields[5:9])))
         else:
-            fault("lef", f"unparsed line of {pin_file}: {line}")
+            fault(check, f"unparsed line of {pin_file}: {line}")
             return None
     if size is None:
-        fault("lef", f"{pin_file} gives no size")
+        fault(check, f"{pin_file} gives no size")
         return None
     return size, dict(pins)
 
@@ -427,41 +427,204 @@ def whole_name(name):
     return re.compile(rb"(?<![A-Za-z0-9_$])" + re.escape(name.encode()) + rb"(?![A-Za-z0-9_$])")
 
 
-# One level's macro name is a prefix of another's, so only whole identifiers
-# count. The GDS is judged by its cell names.
-def check_other_names(level, design, texts, layout):
-    view_names = {}
+def level_list(levels):
+    levels = sorted(levels)
+    if len(levels) == 1:
+        return f"level {levels[0]}"
+    return f"levels {', '.join(levels[:-1])} and {levels[-1]}"
+
+
+def level_settings(name):
+    settings = {}
     for path in sorted(LEVELS.glob("*.tcl")):
-        found = re.findall(r"^\s*set\s+view_name\s+(\S+)\s*$", path.read_text(), re.M)
-        if len(found) != 1:
-            fault("other_names", f"{path.name} sets view_name {len(found)} times, not once")
-        else:
-            view_names[path.stem] = found[0]
+        found = re.findall(r"^\s*set\s+" + name + r"\s+(\S+)\s*$", path.read_text(), re.M)
+        if len(found) > 1:
+            fault("other_names", f"{path.name} sets {name} {len(found)} times, not once")
+        elif found:
+            settings[path.stem] = found[0]
+    return settings
+
+
+# One level's macro name is a prefix of another's, so only whole identifiers
+# count. The GDS is judged by its cell names. A revision carries the macro
+# name of the level that it replaces, so the two share it and the names of
+# all other levels are searched for.
+def check_other_names(level, design, texts, layout, released):
+    view_names = level_settings("view_name")
+    for path in sorted(LEVELS.glob("*.tcl")):
+        if path.stem not in view_names:
+            fault("other_names", f"{path.name} sets no view_name")
     if view_names.get(level) != design:
         fault("other_names", f"level {level} names its views "
               f"{view_names.get(level, 'nothing')}, not {design}")
-    others = {other: name for other, name in sorted(view_names.items()) if other != level}
-    patterns = {other: whole_name(name) for other, name in others.items()}
+    for revision, replaced in sorted(released.items()):
+        if replaced not in view_names:
+            fault("other_names", f"level {revision} replaces {replaced}, which is no level with views")
+        elif revision in view_names and view_names[revision] != view_names[replaced]:
+            fault("other_names", f"level {revision} names its views {view_names[revision]}, "
+                  f"not {view_names[replaced]} as the level {replaced} that it replaces")
+    family = released.get(level, level)
+    note("other_names", f"{design} is the macro of " + level_list(
+        other for other in view_names if released.get(other, other) == family))
+    others = defaultdict(list)
+    for other, name in sorted(view_names.items()):
+        if released.get(other, other) == family:
+            continue
+        if name == design:
+            fault("other_names", f"level {other} names its views {name} too, and neither level replaces "
+                  "the other")
+        else:
+            others[name].append(other)
+    patterns = {name: whole_name(name) for name in others}
     named = set()
     for label, path in texts.items():
         data = path.read_bytes()
-        for other, pattern in patterns.items():
+        for name, pattern in patterns.items():
             found = list(pattern.finditer(data))
             if found:
-                named.add(other)
+                named.add(name)
                 line = data.count(b"\n", 0, found[0].start()) + 1
-                fault("other_names", f"{label} names {others[other]}, the macro of level {other}, "
+                fault("other_names", f"{label} names {name}, the macro of {level_list(others[name])}, "
                       f"first in line {line}, {len(found)} in all")
     cells = [cell.name for cell in layout.each_cell()] if layout else []
-    for other, pattern in patterns.items():
+    for name, pattern in patterns.items():
         found = [cell for cell in cells if pattern.search(cell.encode())]
         if found:
-            named.add(other)
-            fault("other_names", f"gds has cells named after {others[other]}, the macro of level "
-                  f"{other}: {names(found)}")
-        if other not in named:
-            note("other_names", f"{others[other]} of level {other} is named in none of the "
+            named.add(name)
+            fault("other_names", f"gds has cells named after {name}, the macro of "
+                  f"{level_list(others[name])}: {names(found)}")
+        if name not in named:
+            note("other_names", f"{name} of {level_list(others[name])} is named in none of the "
                  f"{len(texts) + bool(layout)} views read")
+
+
+# ------------------------------------------------------------------------------
+# Released views of a revision
+# ------------------------------------------------------------------------------
+
+def released_sessions(work):
+    for session in SESSIONS:
+        log = work / f"{session}.log"
+        status_file = work / f"{session}.status"
+        if not log.is_file() or not status_file.is_file():
+            fault(f"released_{session}", f"the session left no log or status in {work}")
+            continue
+        done = [line for line in log.read_text(errors="replace").splitlines()
+                if line.startswith(f"VIEWS {session} done, ")]
+        if not done:
+            fault(f"released_{session}", f"the session ended with status "
+                  f"{status_file.read_text().strip()} before its result, see {log}")
+        elif done[-1] != f"VIEWS {session} done, 0 faults":
+            note(f"released_{session}", f"the read of the released view found faults of its own "
+                 f"({done[-1].split(', ')[-1]}), see {log}")
+
+
+def shape_text(shapes, units, limit=4):
+    shapes = sorted(shapes)
+    shown = ", ".join(f"{layer} " + " ".join(f"{value / units:.3f}" for value in box)
+                      for layer, *box in shapes[:limit])
+    return (shown or "no shape") + (f" and {len(shapes) - limit} more" if len(shapes) > limit else "")
+
+
+def read_lib_pins(path, check):
+    if not path.is_file():
+        fault(check, f"the timer session wrote no pin list {path}")
+        return None
+    pins = {}
+    for line in path.read_text().splitlines():
+        fields = line.split()
+        if len(fields) == 3 and fields[0] == "pin":
+            pins[fields[1]] = (fields[0], fields[2])
+        elif len(fields) == 6 and fields[0] == "bus" and all(value.isdigit() for value in fields[3:]):
+            pins[fields[1]] = ("bus", fields[2], *(int(value) for value in fields[3:]))
+        else:
+            fault(check, f"unparsed line of {path}: {line}")
+            return None
+    if not pins:
+        fault(check, f"{path} lists no pin")
+        return None
+    return pins
+
+
+def pin_text(pin):
+    kind, direction, *bus = pin
+    if kind == "bus":
+        return f"{direction} bus [{bus[0]}:{bus[1]}] of {bus[2]} bits"
+    return f"{direction} pin"
+
+
+# The revision drops into its released macro's place, so its abstract must
+# give the released outline, pins, layers and rectangles, supplies included,
+# and each Liberty view the released pins, directions and bus ranges
+def compare_released(work, released_work, released_views, released_level, revised):
+    note("released_views", f"{released_views} of level {released_level}")
+    released_sessions(released_work)
+    released = read_lef_pins(released_work, "released_lef")
+    if revised is None:
+        fault("released_lef", "the revision's pin list can't be compared, it was not read")
+    elif released is not None:
+        (width, height, units), pins = revised
+        (old_width, old_height, old_units), old_pins = released
+        if (width, height, units) == (old_width, old_height, old_units):
+            note("released_size", f"{width / units:.3f} x {height / units:.3f} um, as the released LEF")
+        else:
+            fault("released_size", f"{width / units:.3f} x {height / units:.3f} um, the released LEF "
+                  f"{old_width / old_units:.3f} x {old_height / old_units:.3f} um")
+        for check, supply in (("released_pins", False), ("released_supplies", True)):
+            new = {name: pin for name, pin in pins.items() if (pin["use"] in ("POWER", "GROUND")) == supply}
+            old = {name: pin for name, pin in old_pins.items()
+                   if (pin["use"] in ("POWER", "GROUND")) == supply}
+            if set(new) - set(old):
+                fault(check, f"{len(set(new) - set(old))} pins are not in the released LEF: "
+                      f"{names(set(new) - set(old))}")
+            if set(old) - set(new):
+                fault(check, f"{len(set(old) - set(new))} pins of the released LEF are missing: "
+                      f"{names(set(old) - set(new))}")
+            differing = 0
+            for name in sorted(set(new) & set(old)):
+                if (new[name]["direction"], new[name]["use"]) != (old[name]["direction"], old[name]["use"]):
+                    differing += 1
+                    fault(check, f"{name} {new[name]['direction']} {new[name]['use']}, the released LEF "
+                          f"{old[name]['direction']} {old[name]['use']}")
+                elif sorted(new[name]["shapes"]) != sorted(old[name]["shapes"]):
+                    # Only the shapes that differ are shown
+                    differing += 1
+                    added = [shape for shape in new[name]["shapes"] if shape not in old[name]["shapes"]]
+                    removed = [shape for shape in old[name]["shapes"] if shape not in new[name]["shapes"]]
+                    fault(check, f"{name} {shape_text(added, units)} um, the released LEF "
+                          f"{shape_text(removed, old_units)} um")
+            common = set(new) & set(old)
+            shapes = sum(len(new[name]["shapes"]) for name in common)
+            if supply:
+                layers = sorted({shape[0] for name in common for shape in new[name]["shapes"]})
+                note(check, ", ".join(f"{name} {len(new[name]['shapes'])} shapes" for name in sorted(common))
+                     + f" on {' '.join(layers) or 'no layer'}, {len(common) - differing} of {len(old)} "
+                     "as the released LEF")
+            else:
+                note(check, f"{len(common) - differing} of {len(old)} signal pins with the released "
+                     f"direction, layer and rectangles ({shapes} shapes)")
+
+    for corner in CORNERS:
+        check = f"released_lib_{corner}"
+        new = read_lib_pins(work / f"lib_pins_{corner}.txt", check)
+        old = read_lib_pins(released_work / f"lib_pins_{corner}.txt", check)
+        if new is None or old is None:
+            continue
+        if set(new) - set(old):
+            fault(check, f"{len(set(new) - set(old))} pins are not in the released view: "
+                  f"{names(set(new) - set(old))}")
+        if set(old) - set(new):
+            fault(check, f"{len(set(old) - set(new))} pins of the released view are missing: "
+                  f"{names(set(old) - set(new))}")
+        common = sorted(set(new) & set(old))
+        differing = [name for name in common if new[name] != old[name]]
+        for name in differing:
+            fault(check, f"{name} {pin_text(new[name])}, the released view {pin_text(old[name])}")
+        same = [name for name in common if name not in differing]
+        buses = [name for name in same if new[name][0] == "bus"]
+        note(check, f"{len(same)} of {len(old)} pins as the released view, {len(same) - len(buses)} single "
+             f"and {len(buses)} buses of {sum(new[name][4] for name in buses)} bits, with their directions "
+             "and bus ranges")
 
 
 # ------------------------------------------------------------------------------
@@ -476,6 +639,9 @@ def main():
     parser.add_argument("--lyt", type=Path, required=True)
     parser.add_argument("--design", required=True)
     parser.add_argument("--level", required=True)
+    parser.add_argument("--released-views", type=Path)
+    parser.add_argument("--released-work", type=Path)
+    parser.add_argument("--released-level")
     options = parser.parse_args()
     views, design = options.views, options.design
 
@@ -563,7 +729,22 @@ def main():
     texts.update({label: views / name for label, name in (
         ("lef", f"{design}.lef"), ("lib_SS", f"{design}_SS.lib"), ("lib_FF", f"{design}_FF.lib"))
         if (views / name).is_file()})
-    check_other_names(options.level, design, texts, layout)
+    released = level_settings("released_level")
+    check_other_names(options.level, design, texts, layout, released)
+
+    # A revision is read with the views of the level that it replaces
+    given = (options.released_views, options.released_work, options.released_level)
+    replaced = released.get(options.level)
+    if any(given) and not all(given):
+        fault("released_views", "the released views, their session folder and level are given together")
+    elif replaced and not any(given):
+        fault("released_views", f"level {options.level} replaces {replaced}, whose views were not given")
+    elif all(given):
+        if options.released_level != replaced:
+            fault("released_views", f"level {options.level} replaces {replaced or 'no level'}, "
+                  f"not {options.released_level}")
+        compare_released(options.work, options.released_work, options.released_views,
+                         options.released_level, lef)
 
     lines.append(f"VIEWS FAIL {faults} faults" if faults else "VIEWS PASS")
     options.report.parent.mkdir(parents=True, exist_ok=True)

@@ -389,10 +389,13 @@ proc read_timing {} {
   # One-instance top
   # ----------------------------------------------------------------------------
 
-  # Each bus is declared in the bit order of the view
+  # Each bus is declared in the bit order of the view. The pin list keeps
+  # each pin's kind, direction and bus range for the comparison with a
+  # released view.
   set declarations {}
   set connections  {}
   set ports        {}
+  set pin_list     {}
   foreach port [get_lib_pins */$cell/*] {
     if {[$port is_pwr_gnd] || [$port is_bus_bit]} continue
     set name      [get_name $port]
@@ -408,12 +411,17 @@ proc read_timing {} {
       }
       $iterator finish
       lappend declarations "  $direction \[[lindex $indices 0]:[lindex $indices end]\] $name"
+      lappend pin_list "bus $name $direction [lindex $indices 0] [lindex $indices end] [llength $indices]"
     } else {
       lappend declarations "  $direction $name"
       lappend ports [list $name $direction]
+      lappend pin_list "pin $name $direction"
     }
     lappend connections "    .$name\($name\)"
   }
+  set out [open $work_dir/lib_pins_$corner.txt w]
+  puts $out [join $pin_list "\n"]
+  close $out
   set top_file $work_dir/views_top_$corner.v
   set out [open $top_file w]
   puts $out "module views_top (\n[join $declarations ",\n"]\n);\n  $cell u_block (\n[join $connections ",\n"]\n  );\nendmodule"

@@ -37,3 +37,20 @@ set spare_control_regions {
 }
 
 set spare_ctrl_region  register_file
+
+# ------------------------------------------------------------------------------
+# Released clock figures
+# ------------------------------------------------------------------------------
+
+# The SoC balances its tree against release 1.1 (run 010). Mean insertion
+# delay in ps of the functional mode, as the own clock check measured it on
+# the final layout, and clock pin load in fF, as the Liberty views give it
+# (the input pin that the port drives plus the wire of its net).
+set released_clock_insertion {
+  core_clk              { SS 211.12   TT 153.50   FF 122.19 }
+  ctrl_clk              { SS 224.15   TT 165.68   FF 131.44 }
+}
+set released_clock_load {
+  core_clk              { SS 10.8368  FF 11.2939 }
+  ctrl_clk              { SS 0.7477   FF 0.8251 }
+}

@@ -41,3 +41,20 @@ set spare_control_regions {
 
 # Groups in the register file take ctrl_clk flops
 set spare_ctrl_region  register_file
+
+# ------------------------------------------------------------------------------
+# Released clock figures
+# ------------------------------------------------------------------------------
+
+# The SoC balances its tree against release 1.0 (run 008). Mean insertion
+# delay in ps of the functional mode, as the own clock check measured it on
+# the final layout, and clock pin load in fF, as the Liberty views give it
+# (the input pin that the port drives plus the wire of its net).
+set released_clock_insertion {
+  core_clk              { SS 221.65   TT 164.79   FF 133.54 }
+  ctrl_clk              { SS 227.39   TT 168.28   FF 133.36 }
+}
+set released_clock_load {
+  core_clk              { SS 2.9599   FF 3.4169 }
+  ctrl_clk              { SS 0.6467   FF 0.7241 }
+}
