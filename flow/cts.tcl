@@ -320,6 +320,75 @@ while {$gap > $step / 2} {
 puts [format "Clock tree: %d delay buffers on ctrl_clk, %.1f ps apart at SS, %.1f at FF" \
         $delay [insertion_gap SS] [insertion_gap FF]]
 
+# A second revision must load the SoC's clock no more than its release did,
+# so the cell behind each clock port that its settings list is fixed at the
+# site nearest to the pin, clear of taps, end caps and fixed cells, and the
+# repair's detailed placement moves any other cell out of its way
+set pin_cells {}
+if {[info exists clock_cells_at_pins]} {
+  foreach port $clock_cells_at_pins {
+    set bterm [$block findBTerm $port]
+    set loads [[$bterm getNet] getITerms]
+    if {[llength $loads] != 1} {
+      error "clock port $port drives [llength $loads] pins, not one"
+    }
+    set inst   [[lindex $loads 0] getInst]
+    set width  [[$inst getMaster] getWidth]
+    set pin    [$bterm getBBox]
+    set pin_x  [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y  [expr {([$pin yMin] + [$pin yMax]) / 2}]
+
+    # Sites within 5 um of the pin
+    set reach [ord::microns_to_dbu 5.0]
+    set best ""
+    foreach row [$block getRows] {
+      set box  [$row getBBox]
+      set site [[$row getSite] getWidth]
+      if {abs(([$box yMin] + [$box yMax]) / 2 - $pin_y) > $reach} continue
+      set taken {}
+      foreach other [$block getInsts] {
+        if {![$other isFixed] && [[$other getMaster] getType] ni {CORE_WELLTAP ENDCAP}} continue
+        set other_box [$other getBBox]
+        if {[$other_box yMin] == [$box yMin]} {
+          lappend taken [list [$other_box xMin] [$other_box xMax]]
+        }
+      }
+      set first [expr {[$box xMin] + max(0, ($pin_x - $reach - [$box xMin]) / $site) * $site}]
+      for {set x $first} {$x + $width <= min([$box xMax], $pin_x + $reach)} {incr x $site} {
+        set free 1
+        foreach span $taken {
+          if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+            set free 0
+            break
+          }
+        }
+        if {!$free} continue
+        set gap [expr {abs($x + $width / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+        if {$best eq "" || $gap < [lindex $best 0]} {
+          set best [list $gap $x [$box yMin] [$row getOrient]]
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "no free site found for the cell behind $port"
+    }
+    lassign $best gap x y orient
+
+    # The stub from the pin is about a micron long, and the tree's double
+    # width and spacing would only add to the port's load
+    [$bterm getNet] setNonDefaultRule NULL
+    if {[info exists clock_pin_cell]} {
+      $inst swapMaster [[ord::get_db] findMaster $clock_pin_cell]
+    }
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend pin_cells $inst
+    puts [format "Clock tree: %s behind %s fixed at %.3f %.3f um" [$inst getName] $port \
+            [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+}
+
 # ------------------------------------------------------------------------------
 # Constraints behind the tree
 # ------------------------------------------------------------------------------
@@ -358,6 +427,9 @@ repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
 detailed_placement
 check_placement
+foreach inst $pin_cells {
+  $inst setPlacementStatus PLACED
+}
 
 # ------------------------------------------------------------------------------
 # Reports

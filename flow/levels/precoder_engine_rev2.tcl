@@ -43,6 +43,17 @@ set spare_control_regions {
 set spare_ctrl_region  register_file
 
 # ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+
+# The cell behind ctrl_clk stands at the pin, so that the port's wire stays
+# as short as the release's. Its RVT flavour has a 0.014 fF smaller input
+# than the LVT delay buffer, which keeps the pin load below the release's
+# where the stub's coupling differs by a few aF (run 014).
+set clock_cells_at_pins {ctrl_clk}
+set clock_pin_cell      BUFx4_ASAP7_75t_R
+
+# ------------------------------------------------------------------------------
 # Released clock figures
 # ------------------------------------------------------------------------------
 
