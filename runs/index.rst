@@ -58,3 +58,6 @@ Records
   PASS with the frozen table (engine, then derivative)
 - ``013-release.rst``: release 1.2, both ECO levels signed off with the release bars from a
   clean checkout, their views read back, the released databases rebuilt byte for byte
+- ``014-rev2-trials.rst``: trial rounds of both second revisions, which set the spare
+  grids, the drop-in pins and the ``ctrl_clk`` pin cell, and the released levels
+  rebuilt byte for byte
