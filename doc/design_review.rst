@@ -169,13 +169,43 @@ run that covers it. The covering runs are named by the testbench's plusargs
      - Each ECO level writes and reads back its own hand-off views under its level's macro name.
      - ``make views`` and ``make views-read`` of each ECO level in the release run.
 
+   * - S1
+     - The planned spare groups could not carry a change of control logic such as a new flag or counter bit, which needs flops of the unit's clock, a clock gate and XOR gates within reach of the unit.
+     - serious
+     - Each group holds two scan flops, a clock gate and two XOR2 gates, a second grid at half the pitch covers the control units, and the groups in the register file's region carry ``ctrl_clk`` flops (specification, section 11).
+     - ``make own-spares`` (count, mix and distances) in run 015: 83 and 59 groups, every cell to a group within 16.8 um, 12 and 6 ``ctrl_clk`` flops.
+   * - S2
+     - The engine's revision leaves its utilization band. Release 1.0's die with the logic of release 1.2 and the spares places at 48.7%, above release 1.0's band of 46% to 48%.
+     - serious
+     - The group count is derived from the grids and the rows, and each revision states its first-placement utilization and band in its settings file (specification, section 11.5).
+     - ``make check-floorplan`` of each revision and its bad inputs (``make check-floorplan-cases``), in CI.
+   * - S3
+     - Spare flops fixed and dont_touch at the floorplan could not be stitched into the chains, clocked by the tree or repaired for hold.
+     - serious
+     - Gates, clock gates and tie cells are dont_touch from the spare stage, and the flops only after the restitch by clock leaf and the last hold repair. The spare-cell check applies the tie-and-open rule to gates and the clock-and-chain rule to flops.
+     - ``make own-spares``, and ``make own-scan`` at the new chain lengths, in run 015: every spare as listed, every spare flop clocked and in a chain.
+   * - S4
+     - The drop-in rule left the clock timing free. Releases 1.0 and 1.1, two layouts of one RTL, differ by 10.6 ps in mean ``core_clk`` insertion at SS (221.7 against 211.1 ps) and by 3.7 times in ``core_clk`` pin load (2.96 against 10.84 fF at SS).
+     - serious
+     - The mean insertion of each clock stays within 10 ps of the released level's at SS, TT and FF, and no clock pin load is larger than the released level's.
+     - ``make own-clock-dropin`` in run 015: insertion within 5.0 ps, pin loads below the release's (run 014 set the ``ctrl_clk`` pin cell).
+   * - S5
+     - The derivative's drop share was not checked again for its revision, although its specification's case left only 0.26 mV of the 0.5% share.
+     - serious
+     - ``make drop`` runs in each revision's sign-off against the 0.5% share.
+     - ``make drop`` in run 015: 0.38% on VDD and 0.35% on VSS in the derivative's revision.
+
 Finding R6 came from a probe of the testbench after the RTL was written, and
 changed the reset sequence of the interface, section 8.2. Findings C1 to C3
 came from reading the routed layout and the own runs of run 005. Findings D1
 to D4 came from a review of the derivative's plan against its budgets after
 release 1.0. Findings E1 to E4 came from a review of the ECO plan after
 release 1.1. E1 and E2 replaced the plan's first change, a saturation
-event, with ``STALL_COUNT``.
+event, with ``STALL_COUNT``. Findings S1 to S5 came from a review of the
+second revision's plan after release 1.2. That review left open whether
+sign-off's equiv and rtl checks take the spare cells. The equiv check passed
+with the spares in place in run 014, and so did the rtl check, in runs 014
+and 015.
 
 2 Budgets that closed
 =====================

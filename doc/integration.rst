@@ -21,7 +21,9 @@ Every measured figure below is from run 006, the whole sign-off that wrote
 the record, and names it. Release 1.0 (commit dc1dbd3) was signed off by run
 007 with the same figures. Figures that rest on the banks are estimates,
 for the reason given in section 9. Release 1.2 adds one register to both
-levels by ECO and keeps their pins and outlines (section 11).
+levels by ECO and keeps their pins and outlines (section 11). Release 1.3
+lays both levels out again with spare cells in the same pins and outlines
+(section 12).
 
 2 Views
 =======
@@ -816,3 +818,154 @@ An SoC built with release 1.0 or 1.1 takes release 1.2 as follows.
 - The tester takes the new chain lengths and inversions of section 11.3.
 - Software that uses ``STALL_COUNT`` first reads 0x028 and takes an
   ``SLVERR`` as a release without it.
+
+12 Second revision (release 1.3)
+================================
+
+Release 1.3 is a second revision of both levels, laid out again from the RTL
+of release 1.2 with spare cells in the rows, so that a later change can be
+made in the metal layers alone. Its function and registers are those of
+release 1.2 (section 11.2). The revision levels and the macros they deliver
+are listed in the following table.
+
+================================  ===========================  ======================
+Revision level                    Macro                        Replaces
+================================  ===========================  ======================
+``precoder_engine_rev2``          ``precoder_engine``          release 1.0 or 1.2 of
+                                                               the engine
+``precoder_engine_compact_rev2``  ``precoder_engine_compact``  release 1.1 or 1.2 of
+                                                               the derivative
+================================  ===========================  ======================
+
+``make views LEVEL=precoder_engine_rev2`` and ``make views
+LEVEL=precoder_engine_compact_rev2`` write the views into each revision's
+``views/`` folder under the released macro names. The items of section 9
+apply to release 1.3 as well.
+
+12.1 What stays equal
+---------------------
+
+A revision takes the place of its released macro without a change to the
+SoC's floorplan or routing. The items in the following table are kept equal
+to the released level of the same outline, and each is checked on every
+revision.
+
+==============================  ====================================  ==========================
+Item                            Release 1.3                           Check
+==============================  ====================================  ==========================
+outline                         die and core of section 3.1 or 10.2   sign-off ``frozen``
+signal pins                     the same shapes, layers, edges and    sign-off ``frozen``
+                                order as in section 3.2 or 10.2
+M9 supply pins                  those of section 3.3 or 10.3          ``make views-read``
+LEF                             the same size and pins                ``make views-read``
+Liberty pins                    the same pin list                     ``make views-read``
+clock insertion                 mean of each clock within 10 ps of    ``make own-clock-dropin``
+                                section 5.2 or 10.5, at SS, TT and
+                                FF
+clock pin load                  no larger than section 5.3 or 10.5    ``make own-clock-dropin``
+==============================  ====================================  ==========================
+
+The port budgets, clocks and resets of sections 5 to 7 stay those of the
+level, and so does the test of section 8 but for the chains (section
+12.2). The SoC's clock tree, balanced against the released
+views, sees the mean insertion within 10 ps and no larger load, but it must
+be timed again with the Liberty views of release 1.3.
+
+12.2 What changes
+-----------------
+
+Every cell inside the die is placed and routed anew, with the spare groups
+among them. The changes against releases 1.0, 1.1 and 1.2 are listed in the
+following table.
+
+=====================  ===================================================
+Item                   Release 1.3
+=====================  ===================================================
+layout inside          placed and routed anew, with the spare cells
+cell count             new, the spare cells included
+scan chains            new lengths and inversions
+GDS                    new
+LEF                    the same macro name, outline, pins and supply pins
+Liberty, SS and FF     new arcs and timing figures, the same pins
+netlist                new, with the spare cells and the new chains
+SPEF, SS and FF        new parasitics
+SDC                    the same functional constraints
+=====================  ===================================================
+
+The chain lengths and inversions of release 1.3 are listed in the Precoder
+Engine Specification, section 11.7. Each chain still runs from
+``scan_in[n]`` to ``scan_out[n]`` and keeps its clock. The longest chain of
+the engine grows to 1,501 flops, 15.01 us of shift at 100 MHz. From release
+1.0 or 1.1, release 1.3 also brings ``STALL_COUNT`` at 0x028 (section 11.2).
+
+12.3 Spare cells
+----------------
+
+Each macro of release 1.3 carries groups of spare cells spread over the
+core, one in each cell of a grid of about 23 um, and more at half that pitch
+over the register file, the report parser, the table loader and the output
+stage. The engine holds 83 groups and the derivative 59 (run 014). Their
+grids and regions are given in the Precoder Engine Specification, section
+11.3, and each cell's place in ``reports/spares.rpt`` of each revision's
+build.
+
+A group holds 17 LVT cells: two ``INVx1``, two ``BUFx2``, two ``NAND2x1``,
+two ``NOR2x1``, one ``AOI22x1``, one ``OAI22x1``, two ``XOR2x1``, two
+``SDFHx1`` scan flops, one ``ICGx1`` clock gate, one ``TIEHIx1`` and one
+``TIELOx1``. Each instance is named ``spare_gNN_`` and its name within the
+group (``spare_g07_nand1``). Every gate and clock-gate input is tied low by
+the group's tie-low cell, and every output is open, so the spare gates do
+nothing in operation. The spare flops are clocked by ``core_clk``, or by
+``ctrl_clk`` in the register file's region, with D tied low and SE on
+``scan_en``, and they lie in the scan chains.
+
+Later changes to release 1.3 are meant to be metal-only. Such a change
+wires spare cells into the logic and must keep the following.
+
+- Every cell stays in its place with its own master, the spare cells and
+  the fillers included. No cell is added, moved, resized or removed.
+- The base layers stay as released, so only metal and via layers change.
+  The change is signed off with the frozen table keeping ``base_layers``
+  against the final layout of release 1.3.
+- An input taken into use is cut from the tie-low net, and every input left
+  unused stays on it. A constant 1 is taken from the group's tie-high net.
+
+12.4 Measured figures
+---------------------
+
+The clock and drop figures of release 1.3 are taken from run 015, the
+record run, and are listed in the following table. The released figures
+they are held against are those of sections 4.3, 5.2, 5.3, 10.4 and 10.5.
+
+===========================================  ===============  ===============
+Figure, run 015                              Engine           Derivative
+===========================================  ===============  ===============
+``core_clk`` mean insertion, SS              220.9 ps         208.4 ps
+``core_clk`` mean insertion, TT              164.3 ps         153.1 ps
+``core_clk`` mean insertion, FF              133.1 ps         123.0 ps
+``ctrl_clk`` mean insertion, SS              232.4 ps         227.3 ps
+``ctrl_clk`` mean insertion, TT              170.3 ps         166.7 ps
+``ctrl_clk`` mean insertion, FF              134.1 ps         131.5 ps
+``core_clk`` pin load, SS and FF             2.50, 2.96 fF    8.93, 9.39 fF
+``ctrl_clk`` pin load, SS and FF             0.64, 0.71 fF    0.65, 0.72 fF
+static drop, specification's case, VDD       0.23% (1.45 mV)  0.38% (2.37 mV)
+static drop, specification's case, VSS       0.35% (2.23 mV)  0.35% (2.21 mV)
+===========================================  ===============  ===============
+
+The SoC's budget to the M9 pins stays 2.0% per rail, as in section 4.3.
+
+12.5 Taking release 1.3
+-----------------------
+
+An SoC built with release 1.0, 1.1 or 1.2 takes release 1.3 as follows.
+
+- Nothing changes at the ports. The pins, their order, the outline, the
+  supply pins, the port budgets, the clocks and the resets are those of its
+  level.
+- Every view of each engine instance is replaced by the view of release 1.3
+  of the same level, all together. The macro names are those of releases
+  1.0 to 1.2, so the names alone do not tell the releases apart.
+- The SoC's timing is run again with the new Liberty views and parasitics.
+- The tester takes the chain lengths and inversions of release 1.3.
+- Software written for release 1.2 runs unchanged, and ``STALL_COUNT``
+  answers at 0x028 with ``OKAY``.

@@ -713,3 +713,294 @@ nets routed again                at most 240  209 and 213
 The trial figures are those of ``precoder_engine_eco1`` and
 ``precoder_engine_compact_eco1`` in run 011, as sign-off counts them. Every
 new net counts as routed again.
+
+11 Second revision
+==================
+
+The second revision builds each released level again from the patched RTL
+of release 1.2, in the released level's die, pins and power grid, with spare
+cells placed in the rows at the floorplan, so that a later change of control
+logic can be made in the metal layers alone. The two revision levels are
+released together as release 1.3 and are listed in the following table.
+
+================================  ===========  ===========================
+Revision level                    Replaces     Macro name
+================================  ===========  ===========================
+``precoder_engine_rev2``          release 1.0  ``precoder_engine``
+``precoder_engine_compact_rev2``  release 1.1  ``precoder_engine_compact``
+================================  ===========  ===========================
+
+The RTL and the testbench are the patched copies of ECO 1 under
+``build/eco1/``, so the function and the registers are those of release 1.2
+(section 10.1). Each revision's settings file sources the settings of the
+level it replaces and names that level, so the outline, the bank rows, the
+power grid and the density target are the released ones. Synthesis,
+placement and routing are run anew, and no placement or wire of the released
+layout is kept. The flow differs from the released one in two stages. The
+pins are copied from the released level's pin stage, and a spare stage
+follows the power grid.
+
+11.1 Drop-in rules
+------------------
+
+A revision must take the place of its released macro in the SoC without a
+change to the SoC's floorplan, routing or clock tree. The rules kept against
+the released level are listed in the following table.
+
+===================================  ===========================  ==========================
+Item                                 Rule                         Check
+===================================  ===========================  ==========================
+die and core                         as released                  sign-off ``frozen``
+                                                                  (outline)
+ports                                as released                  sign-off ``frozen`` (ports)
+pin shapes and layers                as released                  sign-off ``frozen`` (pins)
+pin order                            as released                  sign-off ``frozen``
+                                                                  (pin_order)
+M9 supply pins                       equal to the released LEF    ``make views-read``
+LEF size and pins                    equal to the released LEF    ``make views-read``
+Liberty pin list                     equal to the released        ``make views-read``
+                                     Liberty views
+mean insertion of ``core_clk`` and   within 10 ps of the          ``make own-clock-dropin``
+``ctrl_clk`` at SS, TT and FF        released level's
+clock pin load                       no larger than the           ``make own-clock-dropin``
+                                     released level's
+static drop, specification's case    within 0.5% on each rail     ``make drop``
+power grid, bank rows, density       the released settings        the settings file
+===================================  ===========================  ==========================
+
+Sign-off's frozen table is taken against the released level's final DEF and
+keeps ports, pins, pin order and outline. Placement is not kept, because
+every cell inside the die is placed anew. The pins are copied from the
+released layout (``flow/pins_released.tcl``) rather than placed again,
+because the pin placer takes the netlist's connections into account and
+would move them for the new netlist. For a revision, ``make views-read``
+compares each view with the released level's view as well as reading it
+back. The clock rules keep the SoC's clock tree valid, since it was
+balanced against the released insertion delays and pin loads. In the
+engine's revision the stub from the ``ctrl_clk`` pin to the first delay
+buffer loaded the port 0.005 fF more than in release 1.0, although the
+buffer stood next to the pin, so in both revisions that buffer is fixed at
+the site nearest the pin at the clock tree stage, its stub is routed without
+the tree's wide-wire rule, and it is the RVT flavour of the buffer, whose
+input is 0.014 fF smaller (run 014). ``make drop``
+runs within ``make signoff`` of each revision and holds the drop to the
+block's share of section 6 rather than to the 3% limit.
+
+11.2 Spare groups
+-----------------
+
+Spare cells are placed in groups of 17 LVT cells in three rows, fixed at the
+spare stage. The content of a group is listed in the following table.
+
+=============  =====  ============  ============================================
+Cell           Count  Names         Connection
+=============  =====  ============  ============================================
+``INVx1``      2      inv0, inv1    input tied low, output open
+``BUFx2``      2      buf0, buf1    input tied low, output open
+``NAND2x1``    2      nand0, nand1  inputs tied low, output open
+``NOR2x1``     2      nor0, nor1    inputs tied low, output open
+``AOI22x1``    1      aoi           inputs tied low, output open
+``OAI22x1``    1      oai           inputs tied low, output open
+``XOR2x1``     2      xor0, xor1    inputs tied low, output open
+``SDFHx1``     2      flop0, flop1  CLK on a clock tree, D tied low, SE on
+                                    ``scan_en``, SI and QN in a scan chain
+``ICGx1``      1      icg           CLK, ENA and SE tied low, output open
+``TIEHIx1``    1      tiehi         drives the tie-high net, which has no load
+``TIELOx1``    1      tielo         drives the tie-low net
+=============  =====  ============  ============================================
+
+Every cell name ends in ``_ASAP7_75t_L``. Each instance is named
+``spare_gNN_`` and its name in the table, NN being the group's number in two
+digits from 00 (``spare_g07_nand1``), and the group's tie nets are
+``spare_gNN_lo`` and ``spare_gNN_hi``. A group takes 8.53 um of row and
+2.30 um2, in a footprint 3.24 um wide and three rows high, with the flops in
+the lowest row, the clock gate, XOR gates and tie cells in the second and
+the other gates in the third. The tie-high cell serves a change that needs a
+constant 1.
+
+A spare flop is clocked by ``core_clk``, or by ``ctrl_clk`` where its group
+lies inside the register file's region (section 11.3). It is stitched into a
+chain of its clock by location like every other flop, and ordered again by
+clock leaf once the tree is built (section 5).
+
+The groups are sized for a metal-only change of control logic. Such a change
+may take a few gates anywhere in the core, and up to about 20 gates, 4 flops
+of one clock and one clock gate within 40 um in a control unit. ECO 1, with
+136 cells and 16 flops behind one clock gate (section 10.3), is larger than
+that and would remain a change of every layer.
+
+11.3 Grids
+----------
+
+Groups stand on two grids. The main grid divides the core into whole cells
+of about 25 um, so the number of cells on each side follows from the core's
+width:
+
+.. code-block:: text
+
+    engine       ceil(161.46 / 25) = 7    161.46 / 7 = 23.07 um    7 x 7 cells
+    derivative   ceil(139.05 / 25) = 6    139.05 / 6 = 23.18 um    6 x 6 cells
+
+A group is placed in each cell, at the free footprint nearest the cell's
+centre and within the cell. The rows are cut around the banks and their
+1.08 um keep-outs, so a centre that falls on a bank moves into the bank's
+pin channel or the
+centre gap. Groups stay 2 um inside the core edge, clear of the port buffers
+beside the pins. Where every cell has its group near its centre, a logic
+cell lies at most about half a cell's diagonal from the nearest group of the
+main grid, 16.3 um in the engine and 16.4 um in the derivative.
+
+The second grid has half the pitch (11.53 um in the engine and 11.59 um in
+the derivative) and takes a group only in the cells whose centres lie in one
+of four control-unit regions. The regions were taken from the final
+placement of the released level (run 008 for the engine and run 010 for the
+derivative) as the box of the 5th to 95th percentile of each unit's cells,
+rounded outward. The register file takes the box of all its cells instead,
+because its groups alone carry ``ctrl_clk`` flops. The regions are listed in
+the following table in um.
+
+===============  ==========  ==========  ==========  ==========
+Region           Engine x    Engine y    Deriv. x    Deriv. y
+===============  ==========  ==========  ==========  ==========
+register file    1 to 14     79 to 112   1 to 13     33 to 55
+report parser    2 to 53     76 to 99    2 to 49     55 to 80
+table loader     33 to 85    107 to 162  43 to 75    69 to 139
+output stage     148 to 162  75 to 112   120 to 139  104 to 131
+===============  ==========  ==========  ==========  ==========
+
+A group whose footprint lies in the register file's region takes
+``ctrl_clk`` flops, whichever grid placed it. A cell of either grid without a
+free footprint gets no group, which leaves three cells of the table loader's
+region over bank 1 empty in each level.
+
+11.4 Counts
+-----------
+
+The groups of run 014 are listed in the following table.
+
+==========================  ==========  ===========
+Figure                      Engine      Derivative
+==========================  ==========  ===========
+groups, main grid           49          36
+groups, table loader        17          9
+groups, report parser       10          8
+groups, output stage        4           4
+groups, register file       3           2
+groups in all               83          59
+spare cells                 1,411       1,003
+spare cell area             191.2 um2   135.9 um2
+spare flops                 166         118
+spare flops on ctrl_clk     12          6
+==========================  ==========  ===========
+
+The ``ctrl_clk`` flops belong to the six groups of the engine and three of
+the derivative that lie in the register file's region, counting those placed
+there by the main grid and the report parser's grid.
+
+11.5 Utilization
+----------------
+
+The die is fixed, so the logic of release 1.2 and the spares raise the
+utilization at the first placement (cells and SRAM over the core). Each
+revision states its own band in its settings file, and ``make
+check-floorplan`` holds the first placement to it. The figures of run 014
+are listed in the following table.
+
+================================  =======  ==============  ====================
+Level                             Run 014  Band            Released level
+================================  =======  ==============  ====================
+``precoder_engine_rev2``          48.7%    48.0% to 49.5%  47.90%, band 46% to
+                                                           48%
+``precoder_engine_compact_rev2``  65.4%    64.5% to 66.5%  64.6%, band 64% to
+                                                           66%
+================================  =======  ==============  ====================
+
+The engine's revision holds 12,709 um2 of cells and SRAM in the core of
+26,069 um2. The logic of release 1.2 and the spares add about 0.85 point to
+release 1.0's figure, which would leave release 1.0's band, so the band is
+moved up. The derivative's band is moved up by half a point for the same
+reason.
+
+11.6 Keeping the spares
+-----------------------
+
+Every spare cell is placed fixed at the spare stage, after the power grid
+and before the scan swap and the first global placement. The gates, the
+clock gate, the tie cells and the tie nets are set dont_touch at the same
+stage. The flops stay open to connection, because the chains are stitched
+by location after the first placement and again by clock leaf at the clock
+tree stage, and hold repair may buffer their paths. They are set dont_touch
+after the last hold repair, in the routed ECO stage.
+
+No stage moves, resizes or removes a spare cell. The spare stage writes the
+floorplan's list of spare cells (``reports/spares.rpt`` of the level's
+build), one line per cell with its instance, cell, placement origin in um,
+orientation, clock and grid. The project's spare-cell check (``make
+own-spares``) compares the cell and position of every spare in the final DEF
+with that list. It reports the count, the mix, the area and the largest
+distance from a logic cell to the nearest group, and checks that every gate
+and clock gate has its inputs on the tie-low net and its outputs open, and
+that every flop has its clock and lies in a chain. Its bad input (``make
+own-spares-case``) must fail.
+
+11.7 Scan chains
+----------------
+
+Each revision keeps eight chains, chain n running from ``scan_in[n]`` to
+``scan_out[n]``. The spare flops add 154 flops to the ``core_clk`` chains
+and 12 to chain 7 in the engine, and 112 and 6 in the derivative. Each flop
+passes only its inverted output, so a chain of odd length inverts. The
+chains of run 014 (``reports/scan_chains.rpt`` of each revision's build)
+are listed in the following table.
+
+=====  ==========  ======  ==========  ==========================
+Chain  Clock       Engine  Derivative  Inverted (engine, deriv.)
+=====  ==========  ======  ==========  ==========================
+0      core_clk    1,501   1,495       yes, yes
+1      core_clk    1,501   1,495       yes, yes
+2      core_clk    1,501   1,495       yes, yes
+3      core_clk    1,501   1,495       yes, yes
+4      core_clk    1,501   1,495       yes, yes
+5      core_clk    1,501   1,495       yes, yes
+6      core_clk    1,498   1,492       no, no
+7      ctrl_clk    110     104         no, no
+=====  ==========  ======  ==========  ==========================
+
+11.8 Sign-off
+-------------
+
+Sign-off of a revision compares the final netlist with the patched RTL and
+holds the frozen table of section 11.1. The spare gates' constant outputs
+were to be listed as allowed by the ``spare_`` prefix. Every spare output is
+open, so no spare drives a net, and the structure check found no constant
+output among them in run 014. An entry that matches nothing fails that
+check, so none is listed. In runs 014 and 015 sign-off's equiv check proved
+the revision's netlist equal to its synthesis with the spares in place, its
+rtl check matched the netlist to the patched RTL, and the flow's
+equivalence step proved the stitched netlist equal to the patched RTL. Both
+revisions gave SIGNOFF PASS in run 015.
+
+11.9 Measured figures
+---------------------
+
+The timing, clock and drop figures of both revisions are taken from run 015,
+the record run, and are listed in the following table. The released figures
+they are held against are given in the Precoder Engine Integration Notes,
+sections 5.2, 5.3 and 10.5, and in section 9.5.
+
+===========================================  ===============  ===============
+Figure, run 015                              Engine           Derivative
+===========================================  ===============  ===============
+``core_clk`` mean insertion, SS              220.9 ps         208.4 ps
+``core_clk`` mean insertion, TT              164.3 ps         153.1 ps
+``core_clk`` mean insertion, FF              133.1 ps         123.0 ps
+``ctrl_clk`` mean insertion, SS              232.4 ps         227.3 ps
+``ctrl_clk`` mean insertion, TT              170.3 ps         166.7 ps
+``ctrl_clk`` mean insertion, FF              134.1 ps         131.5 ps
+``core_clk`` pin load, SS and FF             2.50, 2.96 fF    8.93, 9.39 fF
+``ctrl_clk`` pin load, SS and FF             0.64, 0.71 fF    0.65, 0.72 fF
+static drop, specification's case, VDD       0.23% (1.45 mV)  0.38% (2.37 mV)
+static drop, specification's case, VSS       0.35% (2.23 mV)  0.35% (2.21 mV)
+setup slack at SS, ``func``                  +29.5 ps         +25.8 ps
+hold slack at FF                             +7.0 ps          +5.9 ps
+===========================================  ===============  ===============

@@ -61,3 +61,5 @@ Records
 - ``014-rev2-trials.rst``: trial rounds of both second revisions, which set the spare
   grids, the drop-in pins and the ``ctrl_clk`` pin cell, and the released levels
   rebuilt byte for byte
+- ``015-rev2-record.rst``: whole sign-off of both second revisions with the record,
+  SIGNOFF PASS with the drop-in frozen table, every own check, DRC draws and windows
