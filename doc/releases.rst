@@ -123,3 +123,45 @@ scan chains                        0: 1,493, 6: 1,472,         0: 1,493, 5: 1,47
 An SoC takes release 1.2 by replacing every view of each engine instance
 with release 1.2's views of the same level (Precoder Engine Integration
 Notes, section 11).
+
+4 Release 1.3
+=============
+
+Release 1.3 is commit a481de7. It is a second revision of both levels,
+laid out again from the RTL of release 1.2 with spare cells designed in,
+so that later changes can be made in the metal layers alone (Precoder
+Engine Specification, section 11). Each revision keeps its released level's
+outline, pins, supply pins, LEF size, Liberty pins, clock insertion within
+10 ps and clock pin load, and its views carry the released macro name. The
+revisions were written to the record by run 015 and signed off with the
+release bars from a clean checkout by run 016. The figures are listed in
+the following table.
+
+=================================  ==========================  ==========================
+Figure                             ``precoder_engine_rev2``    ``precoder_engine_compact_rev2``
+=================================  ==========================  ==========================
+macro                              ``precoder_engine``         ``precoder_engine_compact``
+replaces                           release 1.0 or 1.2          release 1.1 or 1.2
+sign-off run                       016, with ``--release``,    016, with ``--release``,
+                                   within the record of run    within the record of run
+                                   015                         015
+setup slack, SS, ``func``          +29.5 ps                    +25.8 ps
+hold slack, FF, both modes         +7.0 ps                     +5.9 ps
+cells                              34,031 synthesized,         34,031 synthesized,
+                                   40,506 placed               40,060 placed
+spare groups, cells, area          83, 1,411, 191.2 um2        59, 1,003, 135.9 um2
+utilization                        48.7% first placement,      65.4% first placement,
+                                   49.9% final                 66.8% final
+power, TT, workload                75.3 mW                     74.9 mW
+static drop, sign-off's case       0.34% ``VDD``               0.37% ``VDD``
+static drop, specification's case  0.23% ``VDD``,              0.38% ``VDD``,
+                                   0.35% ``VSS``               0.35% ``VSS``
+mean clock insertion, SS           ``core_clk`` 220.9 ps,      ``core_clk`` 208.4 ps,
+                                   ``ctrl_clk`` 232.4 ps       ``ctrl_clk`` 227.3 ps
+scan chains                        0 to 5: 1,501, 6: 1,498,    0 to 5: 1,495, 6: 1,492,
+                                   7: 110                      7: 104
+=================================  ==========================  ==========================
+
+An SoC takes release 1.3 by replacing every view of each engine instance
+with release 1.3's views of the same level and timing the SoC again
+(Precoder Engine Integration Notes, section 12).

@@ -63,3 +63,5 @@ Records
   rebuilt byte for byte
 - ``015-rev2-record.rst``: whole sign-off of both second revisions with the record,
   SIGNOFF PASS with the drop-in frozen table, every own check, DRC draws and windows
+- ``016-release.rst``: release 1.3, both second revisions signed off with the release
+  bars from a clean checkout, their views read back against the released views
