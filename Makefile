@@ -8,18 +8,21 @@ DESIGN           := precoder_engine
 LEVELS           := precoder_engine precoder_engine_compact
 ECO_LEVELS       := $(addsuffix _eco1,$(LEVELS))
 REV2_LEVELS      := $(addsuffix _rev2,$(LEVELS))
+ECO2_LEVELS      := $(addsuffix _eco2,$(REV2_LEVELS))
 LEVEL            ?= precoder_engine
 THREADS          ?= 4
 export FLOW_HOME ?= /opt/orfs/flow
 
-ifeq ($(filter $(LEVEL),$(LEVELS) $(ECO_LEVELS) $(REV2_LEVELS)),)
-$(error LEVEL '$(LEVEL)' is none of $(LEVELS) $(ECO_LEVELS) $(REV2_LEVELS))
+ALL_LEVELS       := $(LEVELS) $(ECO_LEVELS) $(REV2_LEVELS) $(ECO2_LEVELS)
+ifeq ($(filter $(LEVEL),$(ALL_LEVELS)),)
+$(error LEVEL '$(LEVEL)' is none of $(ALL_LEVELS))
 endif
 
 # An ECO level is its released level's final layout changed by ECO 1, on the
 # released level's settings, and its RTL and testbench are patched copies.
 # A second revision is a new layout of the patched RTL with spare cells, in
-# the released level's die and pins.
+# the released level's die and pins. An ECO 2 level is a revision's final
+# layout changed in metal alone, with RTL and testbench patched again.
 ECO              :=
 REVISION         :=
 SOURCES          :=
@@ -35,6 +38,13 @@ ifneq ($(filter $(LEVEL),$(REV2_LEVELS)),)
 REVISION         := rev2
 SOURCES          := eco1
 RELEASED_LEVEL   := $(LEVEL:_rev2=)
+endif
+ifneq ($(filter $(LEVEL),$(ECO2_LEVELS)),)
+ECO              := eco2
+REVISION         := rev2
+SOURCES          := eco2
+BASE_LEVEL       := $(LEVEL:_eco2=)
+RELEASED_LEVEL   := $(BASE_LEVEL:_rev2=)
 endif
 export FLOW_LEVEL := $(BASE_LEVEL)
 
@@ -53,7 +63,12 @@ comma            := ,
 PACKAGES         := $(wildcard rtl/precoder_pkg.sv rtl/precoder_tables_pkg.sv)
 RELEASED_RTL     := $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/*.sv)))
 ECO1_DIR         := build/eco1
-ifeq ($(SOURCES),eco1)
+ECO2_DIR         := build/eco2
+ifeq ($(SOURCES),eco2)
+RTL              ?= $(addprefix $(ECO2_DIR)/,$(RELEASED_RTL))
+TB_DIR           := $(ECO2_DIR)/tb
+DESIGN_JSON      := eco/eco2/design.json
+else ifeq ($(SOURCES),eco1)
 RTL              ?= $(addprefix $(ECO1_DIR)/,$(RELEASED_RTL))
 TB_DIR           := $(ECO1_DIR)/tb
 DESIGN_JSON      := eco/eco1/design.json

@@ -1,0 +1,44 @@
+# ==============================================================================
+# precoder_engine_rev2_eco2.toml  Sign-off of the engine's metal-only ECO 2
+# ==============================================================================
+
+include = ["signoff/precoder_engine_rev2_eco2.limits.toml", "signoff/levels.toml"]
+design  = "eco/eco2/design.json"
+
+[files]
+synth = "build/precoder_engine_rev2_eco2/1_synth.v"
+def   = "build/precoder_engine_rev2_eco2/final.def"
+gds   = "build/precoder_engine_rev2_eco2/final.gds"
+
+# ------------------------------------------------------------------------------
+# Frozen base layers of release 1.3
+# ------------------------------------------------------------------------------
+
+[frozen]
+start  = "build/precoder_engine_rev2/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "base_layers"]
+layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
+
+# ------------------------------------------------------------------------------
+# ECO targets
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 40
