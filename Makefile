@@ -220,7 +220,7 @@ eco:          $(BUILD)/12_eco.odb
 final:        $(BUILD)/final.odb
 gds:          $(BUILD)/final.gds
 
-else
+else ifeq ($(ECO),eco1)
 
 # The released layout is rebuilt by its own level's rules, and ECO 1 works
 # on its final database with the routed parasitics and chains of the release
@@ -241,6 +241,53 @@ $(BUILD)/final.odb: $(BUILD)/final.hash
 	  $(call layout,$(ECO_BASE)/final.odb,$(BUILD)/final,flow/eco1.tcl)
 	@cat $(REPORTS)/eco1_faults.rpt $(REPORTS)/eco1_clock_slack.rpt
 	@sed -n '1,8p' $(REPORTS)/eco1_cells.rpt
+
+final: $(BUILD)/final.odb
+gds:   $(BUILD)/final.gds
+
+else
+
+# ECO 2 changes the revision's final layout in metal alone. The spare gates
+# are wired by query, the changed nets are routed in a session where every
+# other net is held as special wiring, and their wires are spliced into the
+# revision's DEF, whose other lines stay as they are.
+ECO_BASE         := build/$(BASE_LEVEL)
+ECO2_SPARES      := eco/eco2/$(LEVEL).spares
+ECO2_SCRIPTS     := flow/eco2.tcl flow/eco2_route.tcl flow/eco2_load.tcl flow/eco2_final.tcl \
+                    scripts/def_hold.py
+
+.PHONY: eco-base eco2-spares
+eco-base:
+	@$(MAKE) --no-print-directory final LEVEL=$(BASE_LEVEL)
+
+$(ECO_BASE)/final.def: eco-base
+
+$(BUILD)/final.hash: eco-base FORCE
+	@$(call stamp,$(ECO_BASE)/final.hash $(ECO2_SCRIPTS) $(FLOW_COMMON))
+
+$(BUILD)/final.odb: $(BUILD)/final.hash
+	@echo "layout: ECO 2 on the final layout of $(BASE_LEVEL)"
+	@ECO_SPEF=$(ECO_BASE)/12_eco.spef ECO_LEVEL=$(LEVEL) ECO_SPARES_LIST=$(ECO_BASE)/reports/spares.rpt \
+	  $(call layout,$(ECO_BASE)/final.odb,$(BUILD)/eco2_edit,flow/eco2.tcl)
+	python3 scripts/def_hold.py hold --def $(BUILD)/eco2_edit.def --changed $(REPORTS)/eco2_nets.lst \
+	  --lef $(word 1,$(LEFS)) --out $(BUILD)/eco2_held.def
+	@$(call layout,$(BUILD)/eco2_held.def,$(BUILD)/eco2_routed,flow/eco2_route.tcl)
+	python3 scripts/def_hold.py splice --base $(ECO_BASE)/final.def --routed $(BUILD)/eco2_routed.def \
+	  --changed $(REPORTS)/eco2_nets.lst --out $(BUILD)/final.def
+	@$(call layout,$(BUILD)/final.def,$(BUILD)/eco2_load,flow/eco2_load.tcl)
+	@$(call layout,$(BUILD)/eco2_load.odb,$(BUILD)/final,flow/eco2_final.tcl)
+	@rm -f $(BUILD)/eco2_held.def $(BUILD)/eco2_load.odb
+	cp $(ECO_BASE)/reports/scan_chains.rpt $(REPORTS)/scan_chains.rpt
+	@cat $(REPORTS)/eco2_clock_slack.rpt $(REPORTS)/eco2_touched_after.rpt
+	@cmp -s $(ECO2_SPARES) $(REPORTS)/eco2_spares.rpt || \
+	  echo "layout: the used spares differ from $(ECO2_SPARES), which make eco2-spares writes"
+
+$(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
+
+# The list of used spares is written by the ECO stage and committed, and
+# the spare-cell check compares the layout with the committed list
+eco2-spares: $(BUILD)/final.odb
+	cp $(REPORTS)/eco2_spares.rpt $(ECO2_SPARES)
 
 final: $(BUILD)/final.odb
 gds:   $(BUILD)/final.gds
@@ -559,13 +606,20 @@ eco-equivalence: $(BUILD)/final.v $(BUILD)/1_synth.v
 	@python3 scripts/drop_ports.py scan_out < $(ECO_EQ_NETLIST) > $(ECO_EQ_DIR)/in/net.v
 	@$(call equivalence,$(ECO_EQ_DIR))
 
-# The first OR gate of the ECO turned into an AND must fail the second proof
+# The first OR gate of ECO 1, or the first used NAND2 spare of ECO 2, turned
+# into another gate must fail the second proof
 ECO_EQ_CASE      := $(BUILD)/eco_equivalence_case
 
 eco-equivalence-case: $(BUILD)/final.v
 	@mkdir -p $(ECO_EQ_CASE)
+ifeq ($(ECO),eco2)
+	awk -v gate=$$(awk '$$2 ~ /^NAND2/ { print $$1; exit }' $(ECO2_SPARES)) \
+	  '!done && $$1 == "NAND2x1_ASAP7_75t_L" && $$2 == gate { sub(/NAND2x1/, "NOR2x1"); done = 1 } { print }' \
+	  $(BUILD)/final.v > $(ECO_EQ_CASE)/final.v
+else
 	awk '!done && /^ OR2x2_ASAP7_75t_R eco1_cell_/ { sub(/OR2x2/, "AND2x2"); done = 1 } { print }' \
 	  $(BUILD)/final.v > $(ECO_EQ_CASE)/final.v
+endif
 	! cmp -s $(BUILD)/final.v $(ECO_EQ_CASE)/final.v
 	! $(MAKE) --no-print-directory eco-equivalence ECO_EQ_NETLIST=$(ECO_EQ_CASE)/final.v \
 	    ECO_EQ_DIR=$(ECO_EQ_CASE)/work > $(ECO_EQ_CASE)/eco_equivalence.log 2>&1
