@@ -1367,3 +1367,134 @@ eco1-bench: eco1-sources
 
 front-eco1: eco1-sources
 	signoff run signoff/precoder_engine_eco1.toml -j $(THREADS) --out build/signoff/front-eco1 --only lock,design,bench,mutants,coverage
+
+# ------------------------------------------------------------------------------
+# ECO 2 sources
+# ------------------------------------------------------------------------------
+
+# ECO 2 changes the copies of ECO 1 and the interface only through the
+# patches in eco/eco2, applied to copies in build/eco2. The copies are made
+# again when the content of ECO 1's copies, of doc/interface.rst or of a
+# patch changes. A patch that needs an offset or fuzz fails.
+ECO2_DESIGN      := eco/eco2/design.json
+ECO2_PATCHES     := eco/eco2/rtl.patch eco/eco2/tb.patch eco/eco2/doc.patch
+ECO2_INPUTS       = $(sort $(shell find $(ECO1_DIR)/rtl $(ECO1_DIR)/tb -type f)) doc/interface.rst \
+                    $(ECO2_PATCHES)
+ECO2_RTL          = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO2_DESIGN)'))['files']))")
+ECO2_BENCH        = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO2_DESIGN)'))['bench']['files']))")
+ECO2_RUNS        := python3 -c "import json; print('\n'.join(json.load(open('$(ECO2_DESIGN)'))['bench']['plusargs']))"
+
+# ECO2_TESTS limits the runs to the tests that it names, and ECO2_SIM_DIR
+# holds their logs
+ECO2_TESTS       ?=
+ECO2_SIM_DIR     ?= $(ECO2_DIR)/sim
+
+.PHONY: eco2-sources eco2-bench eco2-bench-netlist eco2-bench-cases front-eco2
+
+$(ECO2_DIR)/sources.hash: eco1-sources FORCE
+	@mkdir -p $(@D)
+	@$(call stamp,$(ECO2_INPUTS))
+
+$(ECO2_DIR)/patched: $(ECO2_DIR)/sources.hash
+	@rm -rf $@ $(ECO2_DIR)/rtl $(ECO2_DIR)/tb $(ECO2_DIR)/doc
+	@mkdir -p $(ECO2_DIR)/doc
+	@cp -r $(ECO1_DIR)/rtl $(ECO1_DIR)/tb $(ECO2_DIR)/
+	@cp doc/interface.rst $(ECO2_DIR)/doc/
+	@for patch in $(ECO2_PATCHES); do \
+	  ( cd $(ECO2_DIR) && patch -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch \
+	      --reject-file=- ) < $$patch > $(ECO2_DIR)/$$(basename $$patch .patch).log 2>&1; \
+	  status=$$?; \
+	  if test $$status -ne 0 || grep -q '^Hunk ' $(ECO2_DIR)/$$(basename $$patch .patch).log; then \
+	    echo "ECO2 FAIL $$patch does not apply cleanly:"; \
+	    cat $(ECO2_DIR)/$$(basename $$patch .patch).log; exit 1; \
+	  fi; \
+	  echo "ECO2 applied $$patch"; \
+	done
+	@touch $@
+
+eco2-sources: $(ECO2_DIR)/patched
+
+# Each run is judged by its last line, and its time is printed
+# $(call eco2_bench,TAG)
+define eco2_bench
+@mkdir -p $(ECO2_SIM_DIR)
+@$(ECO2_RUNS) > $(ECO2_SIM_DIR)/all_runs.txt || { echo "$(1) FAIL cannot read $(ECO2_DESIGN)"; exit 1; }
+@awk -v tests="$(ECO2_TESTS)" 'BEGIN { count = split(tests, names, " ") } \
+  { for (i = 1; i <= count; i++) if ($$1 == "+test=" names[i]) { print; next } } \
+  !count { print }' $(ECO2_SIM_DIR)/all_runs.txt > $(ECO2_SIM_DIR)/runs.txt
+@test -s $(ECO2_SIM_DIR)/runs.txt || { echo "$(1) FAIL no runs in $(ECO2_DESIGN) for '$(ECO2_TESTS)'"; exit 1; }
+@passed=0; failed=0; \
+while read -r plusargs; do \
+  label=$$(echo "$$plusargs" | sed -e 's/^+test=//' -e 's/ +/_/g' -e 's/=//g'); \
+  start=$$(date +%s); \
+  if scripts/bench_run.sh -q -t $(1) $$label $(ECO2_SIM_DIR)/$$label.log \
+       $(call simulate,$$plusargs) < /dev/null; then \
+    passed=$$((passed + 1)); \
+  else \
+    failed=$$((failed + 1)); \
+  fi; \
+  echo "$(1) $$label $$(( $$(date +%s) - start )) s"; \
+done < $(ECO2_SIM_DIR)/runs.txt; \
+echo "$$passed passed, $$failed failed"; \
+test $$failed -eq 0 -a $$passed -gt 0
+endef
+
+# Every run of the ECO's design file on the patched RTL and bench
+eco2-bench: RTL   = $(ECO2_RTL)
+eco2-bench: BENCH = $(ECO2_BENCH)
+eco2-bench: eco2-sources
+	$(call eco2_bench,ECO2)
+
+# The same runs on a netlist (NETLIST=path), with the kit's cell models and
+# the bench's SRAM model. Sign-off's gatesim check also runs them on the
+# synthesized and the final netlist, from random starts.
+NETLIST          ?=
+ECO2_NETLIST_DIR  = $(ECO2_DIR)/netlist/$(notdir $(abspath $(dir $(NETLIST))))_$(basename $(notdir $(NETLIST)))
+
+eco2-bench-netlist: RTL          = $(NETLIST)
+eco2-bench-netlist: BENCH        = $(ECO2_BENCH)
+eco2-bench-netlist: SIM_MODELS   = $(OWN_CELLS) $(ECO2_DIR)/tb/models/$(SRAM_CELL).sv
+eco2-bench-netlist: ECO2_SIM_DIR = $(ECO2_NETLIST_DIR)
+eco2-bench-netlist: eco2-sources $(OWN_CELLS)
+	@test -n "$(NETLIST)" -a -f "$(NETLIST)" || { echo "ECO2 FAIL no netlist ('$(NETLIST)'), give NETLIST"; exit 1; }
+	@echo "ECO2 netlist $(NETLIST)"
+	$(call eco2_bench,ECO2)
+
+# Each bad input must fail. The RTL of release 1.3 must fail every run that
+# reads or writes REVISION, with REVISION in its first error. A copy that
+# answers 0x030 as mapped must fail the regs run on 0x030, and a copy whose
+# write response follows the address while it waits for bready must fail
+# the check that a response holds until its ready.
+ECO2_CASES       := $(ECO2_DIR)/cases
+ECO2_REVISION_TESTS := regs reset_core reset_ctrl reset_min
+ECO2_REGS_RTL     = $(filter %/control_regs.sv,$(ECO2_RTL))
+
+# $(call eco2_case_rtl,NAME,SED_FILE)
+eco2_case_rtl = mkdir -p $(ECO2_CASES)/$(1) && \
+  sed -f $(2) $(ECO2_REGS_RTL) > $(ECO2_CASES)/$(1)/control_regs.sv && \
+  ! cmp -s $(ECO2_REGS_RTL) $(ECO2_CASES)/$(1)/control_regs.sv
+
+# $(call eco2_case_bench,NAME,RTL,TESTS)
+eco2_case_bench = ! $(MAKE) --no-print-directory eco2-bench RTL="$(2)" ECO2_TESTS="$(3)" \
+  ECO2_SIM_DIR=$(ECO2_CASES)/$(1) > $(ECO2_CASES)/$(1)/bench.log 2>&1
+
+eco2-bench-cases: eco2-sources
+	@mkdir -p $(ECO2_CASES)/release_1_3
+	$(call eco2_case_bench,release_1_3,$(ECO1_RTL),$(ECO2_REVISION_TESTS))
+	@for test in $(ECO2_REVISION_TESTS); do \
+	  grep -q "^ECO2 FAIL $$test " $(ECO2_CASES)/release_1_3/bench.log || \
+	    { echo "ECO2 FAIL case_release_1_3 the $$test run passed on the RTL of release 1.3"; exit 1; }; \
+	  grep -m 1 '^BENCH ERROR ' $(ECO2_CASES)/release_1_3/$$test.log | grep -q REVISION || \
+	    { echo "ECO2 FAIL case_release_1_3 the first error of $$test is not on REVISION"; exit 1; }; \
+	  echo "ECO2 case_release_1_3 $$test: $$(grep -m 1 '^BENCH ERROR ' $(ECO2_CASES)/release_1_3/$$test.log)"; \
+	done
+	@$(call eco2_case_rtl,mapped_030,tests/cases/eco2_mapped_030.sed)
+	$(call eco2_case_bench,mapped_030,$(patsubst $(ECO2_REGS_RTL),$(ECO2_CASES)/mapped_030/control_regs.sv,$(ECO2_RTL)),regs)
+	grep -m 1 '^BENCH ERROR .*0x030' $(ECO2_CASES)/mapped_030/regs.log
+	@$(call eco2_case_rtl,response_unheld,tests/cases/eco2_response_unheld.sed)
+	$(call eco2_case_bench,response_unheld,$(patsubst $(ECO2_REGS_RTL),$(ECO2_CASES)/response_unheld/control_regs.sv,$(ECO2_RTL)),regs)
+	grep -m 1 '^BENCH ERROR .*write response changed before bready' $(ECO2_CASES)/response_unheld/regs.log
+	@echo "ECO2 case_release_1_3, case_mapped_030 and case_response_unheld failed as they must"
+
+front-eco2: eco2-sources
+	signoff run signoff/precoder_engine_rev2_eco2.toml -j $(THREADS) --out build/signoff/front-eco2 --only lock,design,bench,mutants,coverage
