@@ -1496,5 +1496,27 @@ eco2-bench-cases: eco2-sources
 	grep -m 1 '^BENCH ERROR .*write response changed before bready' $(ECO2_CASES)/response_unheld/regs.log
 	@echo "ECO2 case_release_1_3, case_mapped_030 and case_response_unheld failed as they must"
 
+# Every mutant of the new decode, each bit of word 11 in the read and the
+# write decode, the write limit stuck or narrowed, the read answered as
+# unmapped and each bit of the value, must fail the regs run
+ECO2_MUTANTS     := $(ECO2_DIR)/mutants
+
+.PHONY: eco2-mutants
+eco2-mutants: eco2-sources
+	@rm -rf $(ECO2_MUTANTS)
+	@python3 scripts/eco2_mutants.py --rtl $(ECO2_REGS_RTL) --out $(ECO2_MUTANTS) > $(ECO2_MUTANTS).lst
+	@caught=0; survived=0; \
+	for name in $$(cat $(ECO2_MUTANTS).lst); do \
+	  if $(MAKE) --no-print-directory eco2-bench ECO2_TESTS=regs ECO2_SIM_DIR=$(ECO2_MUTANTS)/$$name \
+	       RTL="$(patsubst $(ECO2_REGS_RTL),$(ECO2_MUTANTS)/$$name/control_regs.sv,$(ECO2_RTL))" \
+	       > $(ECO2_MUTANTS)/$$name/bench.log 2>&1; then \
+	    survived=$$((survived + 1)); echo "ECO2 FAIL mutant $$name survived"; \
+	  else \
+	    caught=$$((caught + 1)); \
+	  fi; \
+	done; \
+	echo "ECO2 mutants of the decode: $$caught caught, $$survived survived"; \
+	test $$survived -eq 0 -a $$caught -gt 0
+
 front-eco2: eco2-sources
 	signoff run signoff/precoder_engine_rev2_eco2.toml -j $(THREADS) --out build/signoff/front-eco2 --only lock,design,bench,mutants,coverage
