@@ -665,7 +665,8 @@ OWN_STEPS        := own-scan own-scan-case own-reset-rtl own-reset own-reset-cas
                     own-clock own-clock-case \
                     $(if $(ECO),eco-equivalence eco-equivalence-case) \
                     $(if $(REVISION),own-spares own-spares-case own-clock-dropin own-clock-dropin-case \
-                                     drop drop-case)
+                                     drop drop-case) \
+                    $(if $(filter eco2,$(ECO)),own-spares-used-case own-layers own-layers-case)
 
 own-checks:
 	@passed=0; failed=0; \
@@ -838,7 +839,8 @@ OWN_RUN           = $(OWN_DIR)/$(basename $(notdir $(OWN_NETLIST)))
 
 .PHONY: own-scan own-scan-case own-reset-rtl own-reset own-reset-case own-reset-random \
         own-reset-random-case own-latency own-latency-case own-cell-mix own-cell-mix-case \
-        own-clock own-clock-case own-clock-dropin own-clock-dropin-case own-spares own-spares-case
+        own-clock own-clock-case own-clock-dropin own-clock-dropin-case own-spares own-spares-case \
+        own-spares-used-case own-layers own-layers-case own-windows
 
 own_need_netlist = test -n "$(OWN_NETLIST)" -a -f "$(OWN_NETLIST)" || \
   { echo "OWN FAIL no layout netlist ('$(OWN_NETLIST)'), run make place or give OWN_NETLIST"; exit 1; }
@@ -1030,14 +1032,47 @@ own-clock:
 # Spare groups of a second revision against the floorplan's list, their ties,
 # clocks and chains in the netlist, and their reach over the logic cells,
 # whose distance to the main grid is limited in um. Clock and hold buffers
-# count as logic cells.
-OWN_SPARES_LIST     ?= $(REPORTS)/spares.rpt
+# count as logic cells. An ECO 2 level keeps its revision's floorplan, and
+# its used spares are checked against the ECO's list.
+OWN_SPARES_LIST     ?= $(if $(filter eco2,$(ECO)),build/$(BASE_LEVEL)/reports/spares.rpt,$(REPORTS)/spares.rpt)
+OWN_SPARES_USED     ?= $(if $(filter eco2,$(ECO)),eco/eco2/$(LEVEL).spares)
 OWN_SPARES_DISTANCE ?= 18
 
 own-spares:
 	@python3 scripts/spare_check.py --list "$(OWN_SPARES_LIST)" --def "$(OWN_DEF)" \
 	  --netlist "$(OWN_NETLIST)" --scan-report "$(OWN_SCAN_REPORT)" \
+	  $(if $(OWN_SPARES_USED),--used "$(OWN_SPARES_USED)") \
 	  --distance $(OWN_SPARES_DISTANCE) --lef $(LEFS)
+
+# Wiring of an ECO level against its start layout, layer by layer, with the
+# boxes of every changed shape for the DRC windows. The layers that sign-off
+# holds frozen must not change.
+OWN_LAYERS_START    ?= $(if $(ECO),build/$(BASE_LEVEL)/final.def)
+OWN_LAYERS_FINAL    ?= $(BUILD)/final.def
+OWN_LAYERS_HELD     ?= $(shell python3 -c "import tomllib; \
+                         print(','.join(tomllib.load(open('$(SIGNOFF)', 'rb')).get('frozen', {}).get('layers', [])))")
+OWN_LAYERS_REPORT   ?= $(REPORTS)/layers.rpt
+OWN_LAYERS_BOXES    ?= $(REPORTS)/layers_boxes.txt
+
+own-layers:
+	@test -n "$(OWN_LAYERS_START)" || \
+	  { echo "LAYERS FAIL $(LEVEL) is no ECO level, so it has no start layout"; exit 1; }
+	@test -n "$(OWN_LAYERS_HELD)" -o "$(ECO)" != eco2 || \
+	  { echo "LAYERS FAIL $(SIGNOFF) holds no [frozen] layers"; exit 1; }
+	@mkdir -p $(dir $(OWN_LAYERS_REPORT)) $(dir $(OWN_LAYERS_BOXES))
+	@python3 scripts/def_layers.py --start "$(OWN_LAYERS_START)" --final "$(OWN_LAYERS_FINAL)" \
+	  --lef $(LEFS) --report $(OWN_LAYERS_REPORT) --boxes $(OWN_LAYERS_BOXES) \
+	  $(if $(OWN_LAYERS_HELD),--held $(OWN_LAYERS_HELD))
+
+# The 10 um windows that hold a changed box of own-layers, and which of them
+# the DRC draws cover. The whole run's draw is taken unless OWN_WINDOWS_DRAWS
+# names others, such as seeded runs.
+OWN_WINDOWS_DRAWS   ?= build/signoff/$(LEVEL)-full/drc
+
+own-windows:
+	@test -f "$(OWN_LAYERS_BOXES)" || \
+	  { echo "WINDOWS FAIL no boxes file ('$(OWN_LAYERS_BOXES)'), run make own-layers"; exit 1; }
+	@python3 scripts/drc_windows.py --def "$(OWN_LAYERS_FINAL)" --boxes $(OWN_LAYERS_BOXES) $(OWN_WINDOWS_DRAWS)
 
 # A second revision against the clock figures of its released level, in the
 # functional mode at every corner, with the level file's released figures.
@@ -1163,6 +1198,70 @@ own-spares-case:
 	grep '^OWN FAIL spares_moved spare_g00_nand0 ' $(OWN_SPARES_CASES)/moved.log
 	! grep '^OWN FAIL ' $(OWN_SPARES_CASES)/moved.log | grep -v '^OWN FAIL spares_moved spare_g00_nand0 '
 	@echo "OWN case_spares_nand_output and case_spares_moved failed as they must"
+
+# A spare NAND2 between a logic cell's input and its net, inverting it with B
+# on its group's tie-high, must pass with a list line that states it. Then B
+# left on the tie-low in the netlist, the spare left out of the list, and A
+# left on the tie-low must each fail on that alone. The copies are edited as
+# text, in the DEF and the netlist alike.
+OWN_USED_CASES   := $(OWN_DIR)/cases/spares_used
+OWN_USED_HEADER  := instance cell group pins distance_um
+own_used_edit     = python3 tests/cases/own_spares_used.py --def $(OWN_DEF) --netlist $(OWN_NETLIST) \
+                      --lef $(LEFS) --spare spare_g00_nand0
+own_used_run      = $(MAKE) --no-print-directory own-spares OWN_DEF=$(OWN_USED_CASES)/$(1).def \
+                      OWN_NETLIST=$(OWN_USED_CASES)/$(2).v OWN_SPARES_USED=$(OWN_USED_CASES)/$(3).spares \
+                      > $(OWN_USED_CASES)/$(4).log 2>&1
+
+own-spares-used-case:
+	@$(own_need_netlist)
+	@test -n "$(OWN_DEF)" -a -f "$(OWN_DEF)" || { echo "OWN FAIL no layout DEF ('$(OWN_DEF)')"; exit 1; }
+	@rm -rf $(OWN_USED_CASES)
+	@mkdir -p $(OWN_USED_CASES)
+	$(own_used_edit) --pins A,B,Y --out $(OWN_USED_CASES)/used --line $(OWN_USED_CASES)/used.line
+	! cmp -s $(OWN_DEF) $(OWN_USED_CASES)/used.def
+	! cmp -s $(OWN_NETLIST) $(OWN_USED_CASES)/used.v
+	$(if $(OWN_SPARES_USED),cat $(OWN_SPARES_USED),echo "$(OWN_USED_HEADER)") > $(OWN_USED_CASES)/unlisted.spares
+	cat $(OWN_USED_CASES)/unlisted.spares $(OWN_USED_CASES)/used.line > $(OWN_USED_CASES)/used.spares
+	$(call own_used_run,used,used,used,used) || { grep '^OWN FAIL ' $(OWN_USED_CASES)/used.log; exit 1; }
+	grep -x 'OWN spares PASS' $(OWN_USED_CASES)/used.log
+	sed -f tests/cases/own_spares_used_b_low.sed $(OWN_USED_CASES)/used.v > $(OWN_USED_CASES)/b_low.v
+	! cmp -s $(OWN_USED_CASES)/used.v $(OWN_USED_CASES)/b_low.v
+	! $(call own_used_run,used,b_low,used,b_low)
+	grep -x 'OWN FAIL spares_used_pin spare_g00_nand0 B is on spare_g00_lo in the netlist, not spare_g00_hi as listed' \
+	  $(OWN_USED_CASES)/b_low.log
+	! grep '^OWN FAIL ' $(OWN_USED_CASES)/b_low.log | grep -v '^OWN FAIL spares_used_pin spare_g00_nand0 B '
+	! $(call own_used_run,used,used,unlisted,unlisted)
+	grep '^OWN FAIL spares_gate_input spare_g00_nand0 A ' $(OWN_USED_CASES)/unlisted.log
+	grep '^OWN FAIL spares_gate_input spare_g00_nand0 B is on net spare_g00_hi, ' $(OWN_USED_CASES)/unlisted.log
+	grep '^OWN FAIL spares_gate_output spare_g00_nand0 Y drives net eco2_case_net with 1 load$$' \
+	  $(OWN_USED_CASES)/unlisted.log
+	! grep '^OWN FAIL ' $(OWN_USED_CASES)/unlisted.log | \
+	  grep -v -e '^OWN FAIL spares_gate_input spare_g00_nand0 [AB] ' -e '^OWN FAIL spares_gate_output spare_g00_nand0 Y '
+	$(own_used_edit) --pins B,Y --out $(OWN_USED_CASES)/a_open
+	! cmp -s $(OWN_USED_CASES)/used.def $(OWN_USED_CASES)/a_open.def
+	! cmp -s $(OWN_USED_CASES)/used.v $(OWN_USED_CASES)/a_open.v
+	! $(call own_used_run,a_open,a_open,used,a_open)
+	grep '^OWN FAIL spares_used_pin spare_g00_nand0 A is on spare_g00_lo in the netlist and the DEF, not [^ ]* as listed$$' \
+	  $(OWN_USED_CASES)/a_open.log
+	! grep '^OWN FAIL ' $(OWN_USED_CASES)/a_open.log | grep -v '^OWN FAIL spares_used_pin spare_g00_nand0 A '
+	@echo "OWN case_spares_used_b_low, case_spares_used_unlisted and case_spares_used_a_open failed as they must"
+
+# One M5 wire of a net moved by a track must fail on M5 alone, on a level
+# whose sign-off configuration holds M5
+OWN_LAYERS_CASES := $(OWN_DIR)/cases/layers
+
+own-layers-case:
+	@test -f "$(OWN_LAYERS_FINAL)" || { echo "LAYERS FAIL no final layout ('$(OWN_LAYERS_FINAL)')"; exit 1; }
+	@mkdir -p $(OWN_LAYERS_CASES)
+	awk -f tests/cases/own_layers_m5_wire.awk $(OWN_LAYERS_FINAL) > $(OWN_LAYERS_CASES)/m5_wire.def
+	! cmp -s $(OWN_LAYERS_FINAL) $(OWN_LAYERS_CASES)/m5_wire.def
+	! $(MAKE) --no-print-directory own-layers OWN_LAYERS_START=$(OWN_LAYERS_FINAL) \
+	    OWN_LAYERS_FINAL=$(OWN_LAYERS_CASES)/m5_wire.def OWN_LAYERS_REPORT=$(OWN_LAYERS_CASES)/m5_wire.rpt \
+	    OWN_LAYERS_BOXES=$(OWN_LAYERS_CASES)/m5_wire_boxes.txt > $(OWN_LAYERS_CASES)/m5_wire.log 2>&1
+	grep -x 'LAYERS FAIL M5 changed' $(OWN_LAYERS_CASES)/m5_wire.log
+	! grep '^LAYERS FAIL ' $(OWN_LAYERS_CASES)/m5_wire.log | grep -vx 'LAYERS FAIL M5 changed'
+	grep -Ex 'M5 +yes +1 +1 +1' $(OWN_LAYERS_CASES)/m5_wire.rpt
+	@echo "LAYERS case_m5_wire failed as it must"
 
 # A drop-in limit of 0.01 ps must fail on the insertion delays alone, in the
 # SS session

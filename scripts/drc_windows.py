@@ -61,6 +61,34 @@ def window_of(path, pitch, count):
             min(count[1] - 1, int(clip.center().y // pitch[1])))
 
 
+# Boxes in um of the changed shapes that def_layers.py lists
+def read_boxes(path):
+    lines = Path(path).read_text().splitlines()
+    if not lines or lines[0].split()[-4:] != ["x0_um", "y0_um", "x1_um", "y1_um"]:
+        fail(f"{path} has no header line of boxes")
+    boxes = []
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split()
+        try:
+            x0, y0, x1, y1 = (float(value) for value in fields[-4:])
+        except ValueError:
+            fail(f"unparsed line {number} of {path}: {line}")
+        if len(fields) != 8:
+            fail(f"unparsed line {number} of {path}: {line}")
+        boxes.append((x0, y0, x1, y1))
+    return boxes
+
+
+# Windows that a box overlaps, a box on a window's edge counted in the
+# windows on both sides
+def windows_of(box, pitch, count):
+    def span(low, high, axis):
+        first = min(count[axis] - 1, max(0, int(low // pitch[axis])))
+        last = min(count[axis] - 1, max(first, math.ceil(high / pitch[axis]) - 1))
+        return range(first, last + 1)
+    return [(column, row) for column in span(box[0], box[2], 0) for row in span(box[1], box[3], 1)]
+
+
 # ------------------------------------------------------------------------------
 # Draws
 # ------------------------------------------------------------------------------
@@ -70,6 +98,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--window", type=float, default=10.0, help="window size in um")
     parser.add_argument("--cells", default="", help="file of cell names to count in the windows")
+    parser.add_argument("--boxes", default="", help="file of changed boxes from def_layers.py")
     parser.add_argument("draws", nargs="+", help="drc folders of sign-off runs")
     args = parser.parse_args()
 
@@ -102,6 +131,17 @@ def main():
                      if (min(count[0] - 1, int(x // pitch[0])), min(count[1] - 1, int(y // pitch[1])))
                      in covered)
         print(f"WINDOWS cells {inside} of {len(names)} listed cells lie in a covered window")
+    if args.boxes:
+        changed = {}
+        boxes = read_boxes(args.boxes)
+        for box in boxes:
+            for window in windows_of(box, pitch, count):
+                changed[window] = changed.get(window, 0) + 1
+        for column, row in sorted(set(changed) - covered):
+            print(f"WINDOWS uncovered {column} {row} at {column * pitch[0]:.3f} {row * pitch[1]:.3f} um "
+                  f"with {changed[(column, row)]} changed boxes")
+        print(f"WINDOWS boxes {len(boxes)} changed boxes in {len(changed)} windows, "
+              f"{len(set(changed) & covered)} of them covered")
 
 
 if __name__ == "__main__":

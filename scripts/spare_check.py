@@ -24,6 +24,13 @@ TIES         = ("tiehi", "tielo")
 CLOCKS       = ("core_clk", "ctrl_clk")
 SCAN_ENABLE  = "scan_en"
 SPARE_NAME   = re.compile(r"spare_g(\d{2,})_(\w+)$")
+TIE_NET      = re.compile(r"spare_g(\d{2,})_(hi|lo)$")
+GATES        = ("xor0", "xor1", "inv0", "inv1", "buf0", "buf1",
+                "nand0", "nand1", "nor0", "nor1", "aoi", "oai")
+TIE_DRIVERS  = {"hi": ("tiehi", "H"), "lo": ("tielo", "L")}
+TIE_CELLS    = ("TIEHI", "TIELO")
+USED_HEADER  = ["instance", "cell", "group", "pins", "distance_um"]
+DISTANCE     = re.compile(r"\d+\.\d{2}$")
 
 # Cells that a clock, scan or enable path may pass, with the input followed
 BUFFERS      = (("BUF", "A"), ("HB", "A"))
@@ -85,6 +92,7 @@ class Macro:
         self.height  = 0.0
         self.inputs  = []
         self.outputs = []
+        self.boxes   = {}
 
 
 def read_lefs(paths):
@@ -116,6 +124,15 @@ def read_lefs(paths):
                 pin[1] = words[1]
             elif pin is not None and words[0] == "USE":
                 pin[2] = words[1]
+            elif pin is not None and words[0] in ("RECT", "POLYGON"):
+                values = [float(word) for word in words[1:] if re.fullmatch(r"-?[\d.]+", word)]
+                if words[0] == "RECT":
+                    values = values[-4:]
+                xs, ys = values[0::2], values[1::2]
+                box = macro.boxes.get(pin[0])
+                if box:
+                    xs, ys = xs + [box[0], box[2]], ys + [box[1], box[3]]
+                macro.boxes[pin[0]] = (min(xs), min(ys), max(xs), max(ys))
             elif pin is not None and words[0] == "END" and words[1:2] == [pin[0]]:
                 if pin[2] not in ("POWER", "GROUND"):
                     if pin[1] == "INPUT":
@@ -152,6 +169,55 @@ def read_list(path):
     if not spares:
         fault("list", f"no spare cell in {path}")
     return spares
+
+
+# ------------------------------------------------------------------------------
+# Used spares list
+# ------------------------------------------------------------------------------
+
+# Used spares as name: (cell, group, {pin: net}, distance in um)
+def read_used(path):
+    text = read_text(path, "used spare list")
+    if text is None:
+        return None
+    used = {}
+    header = False
+    for number, line in enumerate(text.splitlines(), 1):
+        fields = line.split()
+        if not fields or line.startswith("#"):
+            continue
+        if not header:
+            if fields != USED_HEADER:
+                fault("used_list", f"line {number} of {path} is not the header '{' '.join(USED_HEADER)}'")
+                return None
+            header = True
+            continue
+        if len(fields) != len(USED_HEADER):
+            fault("used_list", f"unparsed line {number} of {path}: {line}")
+            continue
+        name, cell, group, pin_text, distance = fields
+        pins = {}
+        for item in pin_text.split(","):
+            pin, equals, net = item.partition("=")
+            if not equals or not pin or not net or pin in pins:
+                fault("used_list", f"unparsed pins on line {number} of {path}: {pin_text}")
+                pins = None
+                break
+            pins[pin] = net
+        if pins is None:
+            continue
+        if not DISTANCE.match(distance):
+            fault("used_list", f"distance {distance} of {name} in {path} is no figure in um "
+                               "with 2 decimals")
+            continue
+        if name in used:
+            fault("used_list", f"{name} is listed twice in {path}")
+            continue
+        used[name] = (cell, group, pins, float(distance))
+    if not header:
+        fault("used_list", f"no header line in {path}")
+        return None
+    return used
 
 
 # ------------------------------------------------------------------------------
@@ -215,6 +281,101 @@ def read_def(path, skipped):
     return units, components
 
 
+# Box of a port in dbu, the union of its shapes as placed
+def port_box(words, path):
+    shapes, boxes = [], []
+    index = 0
+    while index < len(words):
+        if words[index:index + 2] == ["+", "LAYER"]:
+            try:
+                x0, y0, x1, y1 = (int(words[index + position]) for position in (4, 5, 8, 9))
+            except (IndexError, ValueError):
+                fault("def", f"unparsed pin shape in {path}: {' '.join(words)}")
+                return None
+            shapes.append((x0, y0, x1, y1))
+            index += 11
+            continue
+        if words[index] == "+" and words[index + 1:index + 2] in (["PLACED"], ["FIXED"], ["COVER"]):
+            try:
+                x, y, orient = int(words[index + 3]), int(words[index + 4]), words[index + 6]
+                turn = PORT_TURNS[orient]
+            except (IndexError, ValueError, KeyError):
+                fault("def", f"unparsed pin placement in {path}: {' '.join(words)}")
+                return None
+            for x0, y0, x1, y1 in shapes:
+                (ax, ay), (bx, by) = turn(x0, y0), turn(x1, y1)
+                boxes.append((x + min(ax, bx), y + min(ay, by), x + max(ax, bx), y + max(ay, by)))
+            shapes = []
+            index += 7
+            continue
+        index += 1
+    if not boxes:
+        return None
+    return (min(box[0] for box in boxes), min(box[1] for box in boxes),
+            max(box[2] for box in boxes), max(box[3] for box in boxes))
+
+
+# Port boxes in dbu, and the pins of each net as (instance, pin), a port
+# being ("PIN", name)
+def read_def_nets(path):
+    ports, nets = {}, {}
+    # An unreadable DEF is already a fault of read_def
+    try:
+        file = open(path)
+    except OSError:
+        return ports, nets
+
+    sections = set()
+    with file:
+        section = None
+        statement = []
+        connecting = False
+        for line in file:
+            if section is None:
+                if line.startswith("PINS ") or line.startswith("NETS "):
+                    section = line.split()[0]
+                continue
+            if line.startswith("END "):
+                sections.add(section)
+                if section == "NETS":
+                    break
+                section = None
+                continue
+            if section == "NETS" and not connecting and not line.lstrip().startswith("- "):
+                continue
+            words = line.split()
+            if section == "PINS":
+                statement += words
+                if words and words[-1] == ";":
+                    if len(statement) < 2 or statement[0] != "-":
+                        fault("def", f"unparsed pin in {path}: {' '.join(statement)[:120]}")
+                    else:
+                        box = port_box(statement, path)
+                        if box:
+                            ports[def_name(statement[1])] = box
+                    statement = []
+                continue
+            if words[:1] == ["-"] and len(words) > 1:
+                net = def_name(words[1])
+                statement = nets.setdefault(net, [])
+                words = words[2:]
+                connecting = True
+            if not connecting:
+                continue
+            index = 0
+            while index < len(words) and words[index] not in ("+", ";"):
+                if words[index] != "(" or index + 3 >= len(words) or words[index + 3] != ")":
+                    fault("def", f"unparsed connection of net {net} in {path}: {' '.join(words)[:120]}")
+                    break
+                statement.append((def_name(words[index + 1]), def_name(words[index + 2])))
+                index += 4
+            if index < len(words):
+                connecting = False
+    if "NETS" not in sections:
+        fault("def", f"no complete NETS section in {path}")
+    return ports, nets
+
+
 # ------------------------------------------------------------------------------
 # Netlist
 # ------------------------------------------------------------------------------
@@ -239,6 +400,7 @@ class Netlist:
         self.loads     = defaultdict(list)
         self.inputs    = set()
         self.outputs   = set()
+        self.shared    = set()
 
 
 def read_netlist(path, macros):
@@ -309,6 +471,8 @@ def read_netlist(path, macros):
         for pin, net in pins.items():
             base = pin.split("[")[0]
             if pin in macro.outputs or base in macro.outputs:
+                if net in netlist.drivers:
+                    netlist.shared.add(net)
                 netlist.drivers[net] = (instance, pin)
             else:
                 netlist.loads[net].append((instance, pin))
@@ -404,6 +568,48 @@ def placed_size(macro, orient):
     if orient in ("W", "E", "FW", "FE"):
         return macro.height, macro.width
     return macro.width, macro.height
+
+
+# A point of a cell as placed, in the cell's lower left corner after the
+# turn, and a point of a port's shape, turned about the port's origin
+CELL_TURNS = {
+    "N":  lambda x, y, width, height: (x, y),
+    "S":  lambda x, y, width, height: (width - x, height - y),
+    "FN": lambda x, y, width, height: (width - x, y),
+    "FS": lambda x, y, width, height: (x, height - y),
+    "W":  lambda x, y, width, height: (height - y, x),
+    "E":  lambda x, y, width, height: (y, width - x),
+    "FW": lambda x, y, width, height: (y, x),
+    "FE": lambda x, y, width, height: (height - y, width - x),
+}
+PORT_TURNS = {
+    "N":  lambda x, y: (x, y),
+    "S":  lambda x, y: (-x, -y),
+    "FN": lambda x, y: (-x, y),
+    "FS": lambda x, y: (x, -y),
+    "W":  lambda x, y: (-y, x),
+    "E":  lambda x, y: (y, -x),
+    "FW": lambda x, y: (y, x),
+    "FE": lambda x, y: (-y, -x),
+}
+
+
+# Centre in um of a cell pin's shapes as placed, or of a port's shapes
+def pin_centre(macros, units, components, ports, instance, pin):
+    if instance == "PIN":
+        box = ports.get(pin)
+        if box is None:
+            return None
+        return (box[0] + box[2]) / 2 / units, (box[1] + box[3]) / 2 / units
+    if instance not in components:
+        return None
+    master, status, x, y, orient = components[instance]
+    macro = macros.get(master)
+    if macro is None or pin not in macro.boxes or orient not in CELL_TURNS or status == "UNPLACED":
+        return None
+    x0, y0, x1, y1 = macro.boxes[pin]
+    ax, ay = CELL_TURNS[orient]((x0 + x1) / 2, (y0 + y1) / 2, macro.width, macro.height)
+    return x / units + ax, y / units + ay
 
 
 def report_grids(spares, groups, macros):
@@ -550,7 +756,7 @@ def check_distance(spares, groups, macros, units, components, limit):
         fault("distance", f"logic cell {name} is not placed")
 
 
-def check_gates(spares, netlist, macros):
+def check_gates(spares, netlist, macros, used):
     tied = 0
     for name in sorted(spares):
         match = SPARE_NAME.match(name)
@@ -565,6 +771,8 @@ def check_gates(spares, netlist, macros):
             fault("netlist", f"{name} is {cell} in the netlist, {spares[name][0]} in the list")
             continue
         macro = macros[cell]
+        if name in used:
+            continue
 
         if kind in TIES:
             for pin in macro.outputs:
@@ -594,6 +802,137 @@ def check_gates(spares, netlist, macros):
                 good = False
         tied += good
     figure("gates_tied", tied)
+
+
+# Where a pin is connected when either layout differs from the list
+def misplaced(listed, in_netlist, in_def):
+    if in_netlist != listed and in_def != listed:
+        if in_def == in_netlist:
+            return f"{in_netlist or 'nothing'} in the netlist and the DEF"
+        return f"{in_netlist or 'nothing'} in the netlist and {in_def or 'nothing'} in the DEF"
+    if in_netlist != listed:
+        return f"{in_netlist or 'nothing'} in the netlist"
+    if in_def != listed:
+        return f"{in_def or 'nothing'} in the DEF"
+    return ""
+
+
+# Largest Manhattan distance in um from an output pin to its loads in the DEF
+def reach_of(macros, units, components, ports, nets, name, pin, net):
+    start = pin_centre(macros, units, components, ports, name, pin)
+    loads = [load for load in nets.get(net, []) if load != (name, pin)]
+    if not loads:
+        fault("used_output", f"{name} {pin} drives {net} with no load in the DEF")
+        return None
+    reach = 0.0
+    for load in loads:
+        end = pin_centre(macros, units, components, ports, *load)
+        if start is None or end is None:
+            fault("used_distance", f"{name} {pin} or its load {' '.join(load)} has no placed pin shape")
+            return None
+        reach = max(reach, abs(end[0] - start[0]) + abs(end[1] - start[1]))
+    return reach
+
+
+# Each used spare against its line of the list, in the netlist and the DEF
+def check_used(used, spares, macros, netlist, units, components, ports, nets):
+    connected = {}
+    for net, pins in nets.items():
+        for instance, pin in pins:
+            if instance.startswith("spare_"):
+                connected[(instance, pin)] = net
+    tie_nets = set()
+    farthest = None
+    mix = Counter()
+
+    for name in sorted(used):
+        cell, group, pins, distance = used[name]
+        match = SPARE_NAME.match(name)
+        if name not in spares or not match:
+            fault("used_list", f"{name} is not in the floorplan's list")
+            continue
+        prefix, kind = f"spare_g{match.group(1)}_", match.group(2)
+        if kind not in GATES:
+            fault("used_list", f"{name} is no spare logic gate, and only those can be used")
+            continue
+        if group != f"g{match.group(1)}":
+            fault("used_list", f"{name} is listed in group {group}, not g{match.group(1)}")
+        if cell != spares[name][0]:
+            fault("used_list", f"{name} is listed as {cell}, the floorplan's list has {spares[name][0]}")
+            continue
+        mix[cell] += 1
+        if name not in netlist.instances or cell not in macros:
+            continue
+        macro = macros[cell]
+        signals = macro.inputs + macro.outputs
+        if sorted(pins) != sorted(signals):
+            fault("used_list", f"{name} lists pins {' '.join(sorted(pins))}, "
+                               f"the cell has {' '.join(sorted(signals))}")
+            continue
+
+        for pin in signals:
+            listed = pins[pin]
+            in_netlist = netlist.instances[name][1].get(pin, "")
+            where = misplaced(listed, in_netlist, connected.get((name, pin), ""))
+            if where:
+                fault("used_pin", f"{name} {pin} is on {where}, not {listed} as listed")
+
+            # Tie nets
+            if TIE_NET.match(listed):
+                if pin in macro.outputs:
+                    fault("used_tie", f"{name} output {pin} is listed on the tie net {listed}")
+                elif not listed.startswith(prefix):
+                    fault("used_tie", f"{name} {pin} is listed on {listed}, "
+                                      f"not on a tie net of its group {prefix}")
+                else:
+                    tie_nets.add(listed)
+                continue
+            if where:
+                continue
+
+            # Functional inputs
+            if pin in macro.inputs:
+                driver = netlist.drivers.get(listed)
+                if listed in netlist.inputs:
+                    continue
+                if driver is None:
+                    fault("used_pin", f"{name} {pin} is on {listed}, which has no driver in the netlist")
+                elif netlist.instances[driver[0]][0].startswith(TIE_CELLS):
+                    fault("used_tie", f"{name} {pin} is on {listed}, which the tie cell {driver[0]} "
+                                      "drives, and not on a tie net of its group as listed")
+                continue
+
+            # Output and its reach
+            if not netlist.loads.get(listed) and listed not in netlist.outputs:
+                fault("used_output", f"{name} {pin} drives {listed} with no load in the netlist")
+            if listed in netlist.shared:
+                fault("used_output", f"{name} {pin} drives {listed}, which another cell drives too")
+            reach = reach_of(macros, units, components, ports, nets, name, pin, listed)
+            if reach is None:
+                continue
+            # The list rounds to 2 decimals, so one step in the last place is
+            # allowed for a different rounding of the same distance
+            if abs(round(reach, 2) - distance) > 0.011:
+                fault("used_distance", f"{name} {pin} reaches {reach:.2f} um in the DEF, "
+                                       f"the list gives {distance:.2f} um")
+            if farthest is None or reach > farthest[0]:
+                farthest = (reach, name)
+
+    for net in sorted(tie_nets):
+        prefix, level = net[:net.rindex("_") + 1], net.rsplit("_", 1)[1]
+        tie, pin = prefix + TIE_DRIVERS[level][0], TIE_DRIVERS[level][1]
+        driver = netlist.drivers.get(net)
+        if driver != (tie, pin) or net in netlist.shared:
+            source = " ".join(driver) if driver else "nothing"
+            fault("used_tie", f"{net} is driven by {source}{' and more' * (net in netlist.shared)} "
+                              f"in the netlist, not {tie} {pin} alone")
+        if (tie, pin) not in nets.get(net, []):
+            fault("used_tie", f"{net} holds no {tie} {pin} in the DEF")
+
+    figure("used", len(used))
+    figure("used_mix", " ".join(f"{cell}={mix[cell]}" for cell in sorted(mix)) or "none")
+    if farthest:
+        figure("used_distance_max_um", f"{farthest[0]:.2f} {farthest[1]}")
 
 
 def read_scan_report(path):
@@ -702,6 +1041,7 @@ def main():
     parser.add_argument("--netlist", default="")
     parser.add_argument("--scan-report", default="")
     parser.add_argument("--distance", type=float, required=True)
+    parser.add_argument("--used", default="")
     parser.add_argument("--lef", nargs="+", required=True)
     arguments = parser.parse_args()
 
@@ -727,7 +1067,14 @@ def main():
         if name.startswith("spare_") and name not in spares:
             fault("extra", f"{name} ({netlist.instances[name][0]}) is in the netlist "
                            "but not in the list")
-    check_gates(spares, netlist, macros)
+    used = {}
+    if arguments.used:
+        figure("used_list", os.path.basename(arguments.used))
+        used = read_used(arguments.used) or {}
+    check_gates(spares, netlist, macros, used)
+    if arguments.used and units and components:
+        ports, nets = read_def_nets(arguments.def_file)
+        check_used(used, spares, macros, netlist, units, components, ports, nets)
     chains = read_scan_report(arguments.scan_report)
     check_flops(spares, netlist, chains)
     finish()
