@@ -681,6 +681,16 @@ own-checks:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# A further draw of sign-off's sampled DRC windows, in a folder of its own,
+# for windows that the whole run did not draw
+DRC_SEED         ?=
+
+.PHONY: drc-draw
+drc-draw: $(BUILD)/final.gds
+	@test -n "$(DRC_SEED)" || { echo "drc-draw: give DRC_SEED"; exit 1; }
+	signoff run $(SIGNOFF) -j $(THREADS) --only drc --seed $(DRC_SEED) \
+	  --out build/signoff/$(LEVEL)-drc-seed$(DRC_SEED)
+
 # ------------------------------------------------------------------------------
 # CI
 # ------------------------------------------------------------------------------
@@ -701,7 +711,13 @@ ci_level_steps    = "equivalence LEVEL=$(1) EQ_NETLIST=build/$(1)/7_stitch.v" \
                     "early LEVEL=$(1) EARLY_DEF=build/$(1)/7_stitch.def" \
                     "check-floorplan LEVEL=$(1)" \
                     "check-floorplan-cases LEVEL=$(1)" \
-                    $(if $(filter $(1),$(REV2_LEVELS)),"own-spares LEVEL=$(1)" "own-spares-case LEVEL=$(1)")
+                    $(if $(filter $(1),$(REV2_LEVELS)),"own-spares LEVEL=$(1)" "own-spares-case LEVEL=$(1)" \
+                                                       "own-spares-used-case LEVEL=$(1)")
+
+# The front of ECO 2: the patched bench with its bad inputs and mutants, the
+# patched synthesis and sign-off's checks of the sources
+CI_ECO2_STEPS    := "eco2-bench" "eco2-bench-cases" "eco2-mutants" \
+                    "synth LEVEL=$(firstword $(ECO2_LEVELS))" "front-eco2"
 
 # $(call ci_lane,NAME,STEPS)
 ci_lane = { passed=0; failed=0; \
@@ -715,16 +731,17 @@ ci_lane = { passed=0; failed=0; \
   done; \
   echo "$$passed passed, $$failed failed"; } > $(CI_DIR)/$(1).log 2>&1
 
-CI_LANES         := front front-eco1 layouts $(CI_LEVELS)
+CI_LANES         := front front-eco1 front-eco2 layouts $(CI_LEVELS)
 
 ci:
 	@$(tool_versions)
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
-	@$(MAKE) --no-print-directory eco1-sources
-	@echo "ci: round 1, lanes front, front-eco1 and layouts"
+	@$(MAKE) --no-print-directory eco2-sources
+	@echo "ci: round 1, lanes front, front-eco1, front-eco2 and layouts"
 	@$(call ci_lane,front,"front") & \
 	$(call ci_lane,front-eco1,"front-eco1") & \
+	$(call ci_lane,front-eco2,$(CI_ECO2_STEPS)) & \
 	$(call ci_lane,layouts,$(CI_LAYOUT_STEPS)) & \
 	wait
 	@echo "ci: round 2, lanes $(CI_LEVELS)"

@@ -14,6 +14,8 @@ gds   = "build/precoder_engine_rev2_eco2/final.gds"
 # Frozen base layers of release 1.3
 # ------------------------------------------------------------------------------
 
+# Base wafers of release 1.3 are finished as 1.4, so every cell, fill
+# included, stays as placed, and M5 to M9 with V4 to V8 stay as drawn
 [frozen]
 start  = "build/precoder_engine_rev2/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "base_layers"]
@@ -39,6 +41,9 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
+# The trial routed 26 nets in the engine and 25 in the derivative (10 new
+# nets, 13 whose pins changed and the tie nets of the three or two groups
+# used), so the bound leaves room for one more gate's nets and no more
 [[goal]]
 figure = "nets_rerouted"
-max    = 40
+max    = 30
