@@ -653,7 +653,7 @@ front:
 SIGNOFF_ARGS     ?=
 
 signoff: $(BUILD)/final.gds $(BUILD)/final.def $(VIEWS)/$(VIEW_NAME)_SS.spef $(VIEWS)/$(VIEW_NAME)_FF.spef \
-         $(if $(ECO),$(BUILD)/1_synth.v) $(if $(REVISION),released-final)
+         $(if $(ECO),$(BUILD)/1_synth.v) $(if $(REVISION),$(if $(filter eco2,$(ECO)),eco-base,released-final))
 	@status=0; \
 	signoff run $(SIGNOFF) -j $(THREADS) --out build/signoff/$(LEVEL)-full $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
