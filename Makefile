@@ -528,15 +528,29 @@ $(REPORTS)/route.png: $(BUILD)/11_route.odb scripts/picture.tcl
 # The DEF's nets attribute the logic whose names carry no unit. On an ECO
 # level the cells that the ECO added are drawn framed in black, and on a
 # revision the spare cells.
+ifeq ($(ECO),eco2)
+UNIT_MARKS       := --mark $(REPORTS)/eco2_spares.lst --mark-label "spares used by ECO 2"
+else ifneq ($(REVISION),)
+UNIT_MARKS       := --mark $(REPORTS)/spares.lst --mark-label "spare cells"
+else ifneq ($(ECO),)
+UNIT_MARKS       := --mark $(REPORTS)/eco1_cells.lst --mark-label "ECO 1 cells"
+endif
+
 $(BUILD)/final-units.png: $(BUILD)/final.odb scripts/unit_picture.py
-	$(if $(REVISION),awk 'NR > 1 { print $$1 }' $(REPORTS)/spares.rpt > $(REPORTS)/spares.lst)
+	$(if $(filter rev2,$(REVISION)),$(if $(ECO),,awk 'NR > 1 { print $$1 }' $(REPORTS)/spares.rpt > $(REPORTS)/spares.lst))
+	$(if $(filter eco2,$(ECO)),awk '!/^#/ && $$1 != "instance" { print $$1 }' $(ECO2_SPARES) > $(REPORTS)/eco2_spares.lst)
 	python3 scripts/unit_picture.py --def $(BUILD)/final.def --lef $(LEFS) --png $@ \
-	  --title "$(LEVEL)  final placement by unit" \
-	  $(if $(ECO),--mark $(REPORTS)/eco1_cells.lst --mark-label "ECO 1 cells") \
-	  $(if $(REVISION),--mark $(REPORTS)/spares.lst --mark-label "spare cells") \
+	  --title "$(LEVEL)  final placement by unit" $(UNIT_MARKS) \
 	  > $(LOGS)/unit_picture.log 2>&1 || { tail -20 $(LOGS)/unit_picture.log; exit 1; }
 	@cat $(LOGS)/unit_picture.log
 	test -s $@
+
+# A close view of the register file with the spares that ECO 2 used
+eco2-picture: $(BUILD)/final-units.png
+	python3 scripts/unit_picture.py --def $(BUILD)/final.def --lef $(LEFS) --png $(BUILD)/final-regs.png \
+	  --title "$(LEVEL)  register file" $(UNIT_MARKS) --around-marked 12 --size 900 \
+	  > $(LOGS)/unit_picture_regs.log 2>&1 || { tail -20 $(LOGS)/unit_picture_regs.log; exit 1; }
+	test -s $(BUILD)/final-regs.png
 
 # ------------------------------------------------------------------------------
 # Floorplan and scan targets

@@ -250,8 +250,10 @@ def draw(args, design, macros, sites, cells, units, counts):
         master = cells[name]
         _, x, y, orient = design["components"][name]
         box = placed_box(macros, master, x, y, orient, dbu)
-        top.shapes(mark_layer).insert(box)
-        frame = db.Region(box.enlarged(round(2.0 * dbu))) - db.Region(box.enlarged(round(1.4 * dbu)))
+        if args.around_marked <= 0:
+            top.shapes(mark_layer).insert(box)
+        inner, outer = (0.1, 0.25) if args.around_marked > 0 else (1.4, 2.0)
+        frame = db.Region(box.enlarged(round(outer * dbu))) - db.Region(box.enlarged(round(inner * dbu)))
         top.shapes(mark_layer).insert(frame)
 
     # Outlines of the die, the core and the banks
@@ -315,6 +317,12 @@ def draw(args, design, macros, sites, cells, units, counts):
     show_layer(view, 100, INK)
 
     world = top.dbbox().enlarged(4.0)
+    if args.around_marked > 0:
+        world = db.DBox()
+        for name in args.marked:
+            _, x, y, orient = design["components"][name]
+            world += placed_box(macros, cells[name], x, y, orient, dbu).to_dtype(layout.dbu)
+        world = world.enlarged(args.around_marked)
     side = max(world.width(), world.height())
     view.zoom_box(db.DBox(world.center().x - side / 2, world.center().y - side / 2,
                           world.center().x + side / 2, world.center().y + side / 2))
@@ -391,6 +399,8 @@ def main():
     parser.add_argument("--title", default="precoder_engine  final placement by unit")
     parser.add_argument("--mark", default="", help="file of cell names to draw framed")
     parser.add_argument("--mark-label", default="marked cells")
+    parser.add_argument("--around-marked", type=float, default=0.0,
+                        help="draw only the marked cells' box, widened by this margin in um")
     args = parser.parse_args()
 
     macros, sites = read_lef(args.lef)
