@@ -527,6 +527,7 @@ class Changes:
         self.connections     = Counter()
         self.connection_nets = set()
         self.boxes           = []
+        self.lengths         = {}
 
 
 def compare_net(name, start_chunk, final_chunk, special, start, final, changes):
@@ -535,6 +536,25 @@ def compare_net(name, start_chunk, final_chunk, special, start, final, changes):
     for label, layout, chunk in (("start", start, start_chunk), ("final", final, final_chunk)):
         parsed[label] = parse_net(name, chunk, special, layout.path) if chunk else ([], [], None)
     before, after = Counter(parsed["start"][1]), Counter(parsed["final"][1])
+
+    # Wire length on the centre lines, and vias, before and after
+    figures = []
+    for label, layout in (("start", start), ("final", final)):
+        length = 0
+        vias = 0
+        for words in parsed[label][1]:
+            try:
+                shapes = statement_shapes(words, special, layout, tech, parsed[label][2])
+            except (KeyError, ValueError, IndexError):
+                continue
+            for kind, _, box in shapes:
+                if kind == "via":
+                    vias += 1
+                elif kind == "wire" and words[0] not in NET_SHAPES and "RECT" not in words:
+                    width = min(box[2] - box[0], box[3] - box[1])
+                    length += max(box[2] - box[0], box[3] - box[1]) - width
+        figures += [length / layout.units, vias]
+    changes.lengths[name] = figures
     for change, layout, words_set, rule in (("removed", start, before - after, parsed["start"][2]),
                                             ("added", final, after - before, parsed["final"][2])):
         for words, count in words_set.items():
@@ -617,6 +637,12 @@ def main():
     lines.append(f"LAYERS connections added {changes.connections['added']} removed {changes.connections['removed']} "
                  f"on {len(changes.connection_nets)} nets")
     lines.append(f"LAYERS changed {' '.join(changed) or 'none'}")
+    lines.append("")
+    lines.append(f"{'net':<32} {'start um':>9} {'final um':>9} {'start vias':>10} {'final vias':>10}")
+    for name in sorted(changes.rewired):
+        start_length, start_vias, final_length, final_vias = changes.lengths.get(name, (0, 0, 0, 0))
+        lines.append(f"{name:<32} {start_length:>9.2f} {final_length:>9.2f} {start_vias:>10} {final_vias:>10}")
+    lines.append("")
 
     if args.boxes:
         with open(args.boxes, "w") as file:
