@@ -637,8 +637,9 @@ endif
 	! cmp -s $(BUILD)/final.v $(ECO_EQ_CASE)/final.v
 	! $(MAKE) --no-print-directory eco-equivalence ECO_EQ_NETLIST=$(ECO_EQ_CASE)/final.v \
 	    ECO_EQ_DIR=$(ECO_EQ_CASE)/work > $(ECO_EQ_CASE)/eco_equivalence.log 2>&1
-	grep -q 'Verdict: [A-Z ]* (exit [12]): .*differ' $(ECO_EQ_CASE)/eco_equivalence.log
-	@echo "equivalence case_or_to_and failed as it must"
+	grep -q -e 'Verdict: NOT-EQUIVALENT (exit 1)' -e 'Verdict: [A-Z ]* (exit [12]): .*differ' \
+	  $(ECO_EQ_CASE)/eco_equivalence.log
+	@echo "equivalence case $(if $(filter eco2,$(ECO)),nand_to_nor,or_to_and) failed as it must"
 
 # ------------------------------------------------------------------------------
 # Sign-off before routing
