@@ -8,11 +8,12 @@ set stage_in   $::env(FLOW_IN)
 set stage_out  $::env(FLOW_OUT)
 set report_dir $::env(FLOW_REPORTS)
 
-set_thread_count $::env(THREADS)
+# The route of the change is pinned to four threads, so that it repeats
+# exactly whatever thread count the build takes
+set_thread_count 4
 
 # The DEF holds every other net as special wiring, which the router leaves
-# in place and routes around. Read from a database, such a design stopped
-# the router, so the session starts from LEF and DEF.
+# in place and routes around
 read_lef $tech_lef
 foreach flavor $vt_flavors {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
