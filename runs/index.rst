@@ -65,3 +65,7 @@ Records
   SIGNOFF PASS with the drop-in frozen table, every own check, DRC draws and windows
 - ``016-release.rst``: release 1.3, both second revisions signed off with the release
   bars from a clean checkout, their views read back against the released views
+- ``017-eco2-trials.rst``: trial round of ECO 2 on both revisions, which set the bound on
+  the nets routed again, with the partial sign-off and the timing at the touched pins
+- ``018-eco2-record.rst``: whole sign-off of both ECO 2 levels with the record, SIGNOFF
+  PASS with the frozen base layers, every own check, the DRC windows of the change

@@ -55,6 +55,20 @@ precoder_engine_compact_rev2,setup_slack_ns,0.025818
 precoder_engine_compact_rev2,synth_cells,34031
 precoder_engine_compact_rev2,timed_endpoints,43152
 precoder_engine_compact_rev2,wire_length_um,279213
+precoder_engine_compact_rev2_eco2,bench_report_cycles,9728
+precoder_engine_compact_rev2_eco2,cell_area_um2,7182.15
+precoder_engine_compact_rev2_eco2,core_area_um2,19334.9
+precoder_engine_compact_rev2_eco2,die_area_um2,19940.3
+precoder_engine_compact_rev2_eco2,excepted_endpoints,8
+precoder_engine_compact_rev2_eco2,exceptions,8
+precoder_engine_compact_rev2_eco2,hold_slack_ns,0.005888
+precoder_engine_compact_rev2_eco2,max_delays_ns,2.71267
+precoder_engine_compact_rev2_eco2,period_ns,0.904225
+precoder_engine_compact_rev2_eco2,power_mw,74.8672
+precoder_engine_compact_rev2_eco2,setup_slack_ns,0.025818
+precoder_engine_compact_rev2_eco2,synth_cells,33976
+precoder_engine_compact_rev2_eco2,timed_endpoints,43152
+precoder_engine_compact_rev2_eco2,wire_length_um,279315
 precoder_engine_eco1,bench_report_cycles,9728
 precoder_engine_eco1,cell_area_um2,7088.81
 precoder_engine_eco1,core_area_um2,26069.3
@@ -83,3 +97,17 @@ precoder_engine_rev2,setup_slack_ns,0.02951
 precoder_engine_rev2,synth_cells,34031
 precoder_engine_rev2,timed_endpoints,43248
 precoder_engine_rev2,wire_length_um,286496
+precoder_engine_rev2_eco2,bench_report_cycles,9728
+precoder_engine_rev2_eco2,cell_area_um2,7250.58
+precoder_engine_rev2_eco2,core_area_um2,26069.3
+precoder_engine_rev2_eco2,die_area_um2,26771.5
+precoder_engine_rev2_eco2,excepted_endpoints,8
+precoder_engine_rev2_eco2,exceptions,8
+precoder_engine_rev2_eco2,hold_slack_ns,0.007046
+precoder_engine_rev2_eco2,max_delays_ns,2.71267
+precoder_engine_rev2_eco2,period_ns,0.904225
+precoder_engine_rev2_eco2,power_mw,75.2602
+precoder_engine_rev2_eco2,setup_slack_ns,0.02951
+precoder_engine_rev2_eco2,synth_cells,33976
+precoder_engine_rev2_eco2,timed_endpoints,43248
+precoder_engine_rev2_eco2,wire_length_um,286568
