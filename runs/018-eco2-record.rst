@@ -226,6 +226,13 @@ the three draws of its level, and no window of the change is left
 uncovered. Over the three draws the engine's union covers 114 of 289
 windows and the derivative's 102 of 225.
 
+After the record, ``make eco2-bench-netlist NETLIST=build/L/final.v`` ran
+the 12 runs of the patched testbench on each level's final netlist with the
+kit's cell models, and all 12 passed on both (about one minute each).
+Sign-off's gatesim check had run the 12 runs on the patched synthesis and
+on the final netlist of each level, each from four start states (24 of 24
+items passed on both).
+
 6 Timing at the touched pins
 ============================
 

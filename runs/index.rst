@@ -69,3 +69,5 @@ Records
   the nets routed again, with the partial sign-off and the timing at the touched pins
 - ``018-eco2-record.rst``: whole sign-off of both ECO 2 levels with the record, SIGNOFF
   PASS with the frozen base layers, every own check, the DRC windows of the change
+- ``019-release.rst``: release 1.4, both ECO 2 levels signed off with the release bars
+  from a clean checkout, their views read back against the released views
