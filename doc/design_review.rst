@@ -173,7 +173,7 @@ run that covers it. The covering runs are named by the testbench's plusargs
      - The planned spare groups could not carry a change of control logic such as a new flag or counter bit, which needs flops of the unit's clock, a clock gate and XOR gates within reach of the unit.
      - serious
      - Each group holds two scan flops, a clock gate and two XOR2 gates, a second grid at half the pitch covers the control units, and the groups in the register file's region carry ``ctrl_clk`` flops (specification, section 11).
-     - ``make own-spares`` (count, mix and distances) in run 015: 83 and 59 groups, every cell to a group within 16.8 um, 12 and 6 ``ctrl_clk`` flops.
+     - ``make own-spares`` (count, mix and distances) in run 015: 83 and 59 groups, every cell to a group within 16.8 um, 12 and 6 ``ctrl_clk`` flops. ECO 2 (section 2), a change of 10 spare gates a level signed off with ``base_layers`` kept in run 018.
    * - S2
      - The engine's revision leaves its utilization band. Release 1.0's die with the logic of release 1.2 and the spares places at 48.7%, above release 1.0's band of 46% to 48%.
      - serious
@@ -207,7 +207,50 @@ sign-off's equiv and rtl checks take the spare cells. The equiv check passed
 with the spares in place in run 014, and so did the rtl check, in runs 014
 and 015.
 
-2 Budgets that closed
+2 ECO 2
+=======
+
+The rows below give the ways in which ECO 2 could fail on the second
+revisions, the fix made to its plan and the cover of each, in the form of
+section 1. They are numbered within this section, apart from findings R1 to
+R6 of section 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Cover
+   * - R1
+     - The write address register follows ``s_axil_awaddr`` in every cycle, so while a response waits for ``bready`` the next request's address already drives the mapped term. A response register that took the new term at any edge but ``awready`` would turn the ``SLVERR`` of a write to 0x030 into ``OKAY`` when a write to 0x02C follows it, or the other way round, before the response is taken.
+     - serious
+     - The write limit replaces only the mapped term in the D cone of ``s_axil_bresp[1]``, and the flop keeps its enable, so it loads the term only under ``awready``. The read flops stay behind the read-data clock gate, which opens only when a read is taken.
+     - ``+test=regs`` of ECO 2, with ``bready`` and ``rready`` held low for 8 cycles after 0x030 and 0x02C in both orders; ``make eco2-bench-cases``, whose copy with the response following the address fails it; sign-off ``equiv`` of each ECO 2 level in run 017.
+   * - R2
+     - The change rewires 26 and 25 nets on M1 to M4 in a few windows at the west edge, while sign-off's DRC draws a sample of windows (114 of 289 in the engine and 102 of 225 in the derivative for release 1.3). A draw that misses those windows leaves every changed shape unchecked.
+     - serious
+     - ``make own-layers`` writes the box of every changed shape, and ``scripts/drc_windows.py --boxes`` (``make own-windows``) names the windows that hold them and counts those that the draws covered. ``make drc-draw DRC_SEED=N`` adds draws.
+     - Three windows in the engine (column 0, rows 8 to 10) and two in the derivative (column 0, rows 4 and 5) hold changed boxes. The whole run and the seeded draws of run 018 covered three of three and two of two, with no violation.
+   * - R3
+     - The spares could not carry the change. Built from the bare address bits, the decode of word 11 is an AND of ten literals, at least nine two-input gates, and the write limit takes at least seven more, against six NAND2 and six NOR2 in the engine's register file groups and four of each in the derivative's. A used NAND, AND or AOI gate with an unused input left on tie-low gives a constant.
+     - serious
+     - The stage reuses the revision's address terms, found by function, and counts the gates needed against the spares in reach before it wires them. It takes only two-input NAND2, NOR2 and XOR2 spares, all of whose inputs carry the function, and stops if a used input would stay on a tie net. An unused input of a used gate goes to its non-controlling tie, and the spares left are stated (specification, section 12.4).
+     - ``reports/eco2_needed.rpt`` and ``reports/eco2_left.rpt`` of both levels in run 017 (10 gates needed, 3 NAND2, 4 NOR2 and 3 XOR2); ``make own-spares`` with the used list of each level; ``make own-spares-used-case``, whose input listed on tie-high but left on tie-low fails.
+   * - R4
+     - A gate added in front of a D pin that is timed from both clocks could break setup or hold there, and the revisions' hold margins are small (+7.0 and +5.9 ps).
+     - minor
+     - One gate stands in front of each old D net, and each old D net passes exactly that gate. Setup at SS and hold at FF are reported at every touched D pin from both clocks, before and after the change.
+     - ``reports/eco2_touched_before.rpt`` and ``eco2_touched_after.rpt`` in run 017: at least +229.8 ps of setup and +43.6 ps of hold in the engine, and +318.7 and +36.9 ps in the derivative; sign-off ``slack`` of both levels equal to release 1.3's.
+   * - R5
+     - The interface says that every register resets to 0 except ``ID``, and tells software to read 0x028 to tell the releases apart. ``REVISION`` breaks the first rule, and by the second, software cannot tell release 1.4 from 1.3, which answer 0x028 alike.
+     - minor
+     - The interface patch of ECO 2 states that ``ID`` and ``REVISION`` are constants that read the same after either reset, and that software reads 0x02C first and 0x028 only on ``SLVERR``.
+     - ``+test=reset_core``, ``+test=reset_ctrl`` and ``+test=reset_min`` of ECO 2, which read 0x02C after each reset, and ``+test=regs`` (reset value).
+
+3 Budgets that closed
 =====================
 
 The budgets that closed on recomputation were the SRAM read to the center

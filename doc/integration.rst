@@ -23,7 +23,8 @@ the record, and names it. Release 1.0 (commit dc1dbd3) was signed off by run
 for the reason given in section 9. Release 1.2 adds one register to both
 levels by ECO and keeps their pins and outlines (section 11). Release 1.3
 lays both levels out again with spare cells in the same pins and outlines
-(section 12).
+(section 12), and release 1.4 adds the ``REVISION`` register to release 1.3
+in the metal layers alone (section 13).
 
 2 Views
 =======
@@ -927,8 +928,10 @@ wires spare cells into the logic and must keep the following.
 - The base layers stay as released, so only metal and via layers change.
   The change is signed off with the frozen table keeping ``base_layers``
   against the final layout of release 1.3.
-- An input taken into use is cut from the tie-low net, and every input left
-  unused stays on it. A constant 1 is taken from the group's tie-high net.
+- An input taken into use is cut from the tie-low net. An unused input of a
+  used gate is tied to its non-controlling value from the group's own tie
+  cells, tie-high on a NAND, AND or AOI product input and tie-low on a NOR,
+  OR or OAI input. A constant 1 is taken from the group's tie-high net.
 
 12.4 Measured figures
 ---------------------
@@ -969,3 +972,127 @@ An SoC built with release 1.0, 1.1 or 1.2 takes release 1.3 as follows.
 - The tester takes the chain lengths and inversions of release 1.3.
 - Software written for release 1.2 runs unchanged, and ``STALL_COUNT``
   answers at 0x028 with ``OKAY``.
+
+13 Release 1.4
+==============
+
+Release 1.4 is ECO 2 on both revisions of release 1.3. It adds the
+read-only register ``REVISION`` at 0x02C and is made in the metal layers
+alone, from spare gates wired into the register file's address decode
+(Precoder Engine Specification, section 12). The ECO 2 levels and the macros
+they deliver are listed in the following table.
+
+=====================================  ===========================  ======================
+ECO 2 level                            Macro                        Replaces
+=====================================  ===========================  ======================
+``precoder_engine_rev2_eco2``          ``precoder_engine``          release 1.3, or 1.0 to
+                                                                    1.2, of the engine
+``precoder_engine_compact_rev2_eco2``  ``precoder_engine_compact``  release 1.3, or 1.1 and
+                                                                    1.2, of the derivative
+=====================================  ===========================  ======================
+
+``make views LEVEL=precoder_engine_rev2_eco2`` and ``make views
+LEVEL=precoder_engine_compact_rev2_eco2`` write the views into each level's
+``views/`` folder under the released macro names, and ``make views-read``
+compares them with the released views. The items of section 9 apply to
+release 1.4 as well.
+
+13.1 What stays equal
+---------------------
+
+Every cell of release 1.3 stays in its place with its own master, the spare
+cells and fillers included, and no cell is added. The base layers and the
+upper metal therefore stay as in release 1.3, and base wafers of release 1.3
+can be finished as release 1.4. The items in the following table are kept,
+and each is checked on both levels.
+
+==============================  ====================================  ==========================
+Item                            Release 1.4                           Check
+==============================  ====================================  ==========================
+cells, places and masters       as release 1.3, fillers included      sign-off ``frozen``
+                                                                      (base_layers)
+M5 to M9 and V4 to V8           as release 1.3                        sign-off ``frozen``
+                                                                      (layers)
+outline                         die and core of section 3.1 or 10.2   sign-off ``frozen``
+signal pins                     the same shapes, layers, edges and    sign-off ``frozen``
+                                order as in section 3.2 or 10.2
+M9 supply pins                  those of section 3.3 or 10.3          ``make views-read``
+LEF                             the same size and pins                ``make views-read``
+Liberty pins                    the same pin list                     ``make views-read``
+clock insertion                 mean of each clock within 10 ps of    ``make own-clock-dropin``
+                                section 5.2 or 10.5, at SS, TT and
+                                FF
+clock pin load                  no larger than section 5.3 or 10.5    ``make own-clock-dropin``
+==============================  ====================================  ==========================
+
+No flop is added, so the scan chains, their lengths and their inversions
+are those of release 1.3 (Precoder Engine Specification, section 11.7). The
+port budgets, clocks, resets and test of sections 5 to 8 stay as in release
+1.3.
+
+13.2 What changes
+-----------------
+
+In run 017 the change rewired 26 nets in the engine and 25 in the
+derivative on M1 to M4. It needs new masks for M1, V1, M2, V2, M3, V3 and
+M4, and every other mask is that of release 1.3. M1 changes only by the lower enclosures of the
+new and removed V1 vias. The views are compared with those of release 1.3
+in the following table.
+
+=====================  ===================================================
+View                   Release 1.4 against 1.3
+=====================  ===================================================
+GDS                    new wiring on M1 to M4 and V1 to V3, the same cells
+LEF                    the same macro name, outline, pins and supply pins
+Liberty, SS and FF     new timing, the same pins
+netlist                the same cells, with 10 spare gates connected
+SPEF, SS and FF        new extraction
+SDC                    the same functional constraints
+=====================  ===================================================
+
+The used gates are listed in ``eco/eco2/`` of the repository, one file a
+level, with the net of every pin.
+
+13.3 Reading ``REVISION``
+-------------------------
+
+``REVISION`` reads 0x0000_0104 with ``OKAY``. Bits 15:8 hold the major
+release (1), bits 7:0 the minor release (4), and bits 31:16 are zero. A write
+to it answers ``OKAY`` and changes nothing. It is a constant and reads the
+same after either reset. 0x030 and above stay unlisted. Its register map and
+rules are given in the Precoder Engine Interface, section 7.1, of release
+1.4. The answers to a read of 0x02C in each release are listed in the
+following table.
+
+==================  ===================================
+Release             Read of 0x02C
+==================  ===================================
+1.0 to 1.3          ``SLVERR``, read data 0
+1.4                 ``OKAY``, 0x0000_0104
+==================  ===================================
+
+Software should read 0x02C first. ``OKAY`` gives the release in the data,
+and only on ``SLVERR`` does a read of 0x028 tell releases 1.2 and 1.3 from
+1.0 and 1.1. Releases 1.2 and 1.3 answer every address alike. A later
+metal-only change sets the minor field again, to the minor number of its
+own release. ``ID`` is the same in every release.
+
+13.4 Taking release 1.4
+-----------------------
+
+An SoC built with release 1.3 takes release 1.4 as follows.
+
+- Nothing changes at the ports. The pins, their order, the outline, the
+  supply pins, the port budgets, the clocks and the resets are those of its
+  level.
+- Every view of each engine instance is replaced by the view of release 1.4
+  of the same level, all together. The macro names are those of releases
+  1.0 to 1.3, so the names alone do not tell the releases apart.
+- The SoC's timing is run again with the new Liberty views and parasitics.
+- The tester keeps the chain lengths and inversions of release 1.3.
+- Wafers of release 1.3 held before M1 can be finished with the masks of
+  section 13.2.
+- Software reads 0x02C as in section 13.3.
+
+An SoC built with release 1.0, 1.1 or 1.2 takes release 1.4 as it would take
+release 1.3 (section 12.5), and reads ``REVISION`` as above.

@@ -1004,3 +1004,324 @@ static drop, specification's case, VSS       0.35% (2.23 mV)  0.35% (2.21 mV)
 setup slack at SS, ``func``                  +29.5 ps         +25.8 ps
 hold slack at FF                             +7.0 ps          +5.9 ps
 ===========================================  ===============  ===============
+
+12 Metal-only ECO 2
+===================
+
+ECO 2 adds a read-only register ``REVISION`` to both second revisions, so
+that software can tell the release it runs on. It is made in the metal
+layers alone, from the spare gates of section 11, on the final layouts of
+release 1.3. The two ECO 2 levels are released together as release 1.4 and
+are listed in the following table.
+
+=====================================  ==================================  ===========================
+ECO 2 level                            Start                               Macro name
+=====================================  ==================================  ===========================
+``precoder_engine_rev2_eco2``          final layout of                     ``precoder_engine``
+                                       ``precoder_engine_rev2``
+``precoder_engine_compact_rev2_eco2``  final layout of                     ``precoder_engine_compact``
+                                       ``precoder_engine_compact_rev2``
+=====================================  ==================================  ===========================
+
+The RTL, the testbench and the Precoder Engine Interface stay as committed.
+The change to them is a set of patches in ``eco/eco2/``, which ``make
+eco2-sources`` applies to copies of ECO 1's RTL and testbench and of the
+interface under ``build/eco2/``. Sign-off reads the design file
+``eco/eco2/design.json``, which names the patched copies, and takes each
+level's frozen table against its revision's final DEF.
+
+12.1 Change
+-----------
+
+``REVISION`` lies at offset 0x02C of the AXI4-Lite control interface, which
+is word 11 of the 10-bit word address. Up to release 1.3 it is an unlisted
+address. Its answers are listed in the following table.
+
+==============================  ==================================================
+Access                          Answer
+==============================  ==================================================
+read of 0x02C                   ``OKAY``, read data 0x0000_0104 (bits 15:8 major
+                                release 1, bits 7:0 minor release 4, bits 31:16
+                                zero)
+write to 0x02C                  ``OKAY``, changes nothing
+access to 0x030 and above       unlisted as before, ``SLVERR`` and read data 0
+read after ``core_rst_n`` or    0x0000_0104 as before, because the register is a
+``ctrl_rst_n``                  constant
+==============================  ==================================================
+
+No port, flop, clock gate or input bit is added. In the patched RTL the
+write response's mapped limit moves from word 10 to word 11, and the read
+multiplexer answers word 11 with the constant.
+
+12.2 Metal-only rules
+---------------------
+
+The change must let base wafers of release 1.3 be finished as release 1.4,
+so every cell stays in its place with its own master, fillers and spares
+included, and only metal and via layers above the cells change. The rules are listed in
+the following table with the figures of the trial round, run 017, in the
+engine and the derivative.
+
+==================================  ===============  ===============  ===========================
+Rule                                Engine           Derivative       Check
+==================================  ===============  ===============  ===========================
+cells added, removed, moved and     0, 0, 0, 0       0, 0, 0, 0       sign-off goals, at most 0
+resized                                                               each
+every cell in place with its        0 changes        0 changes        sign-off ``frozen``
+master, fill included                                                 (base_layers)
+ports, pins, pin order, outline     0 changes        0 changes        sign-off ``frozen``
+M5 to M9 and V4 to V8               0 changes        0 changes        sign-off ``frozen``
+                                                                      (layers)
+nets routed again                   26               25               sign-off goals, at most 30
+layers changed                      M1 to M4,        M1 to M4,        ``make own-layers``
+                                    V1 to V3         V1 to V3
+used gate input left on a tie net   none             none             the ECO stage, ``make
+                                                                      own-spares``
+==================================  ===============  ===============  ===========================
+
+The bound of 30 nets leaves room for the nets of one more gate. In run 017
+sign-off ran only its frozen, equiv, rtl, structure and slack checks on
+both levels, and every one passed.
+
+12.3 Terms and gates
+--------------------
+
+The ECO stage (``flow/eco2.tcl``) works on the revision's final database.
+It names the address registers and the four flops that the change touches
+by their exact instance names, and finds every other net by its function,
+because synthesis names its gates freely. For each address register
+(``read_addr_q`` and ``write_addr_q`` of ``u_control_regs``) it takes every
+net within four gates of the register's outputs whose cone holds that
+register alone, and computes its truth table over the ten word-address bits
+from the Liberty functions of the cells. A net that equals a product of
+address bits, or its inverse, is a term that the change can reuse. The stage
+found 39 such nets of the read address and 19 of the write address in both
+levels. It checks the table of every new gate against its intended function
+and stops where one differs.
+
+The read decode of word 11 reuses the revision's zero test of bits 7:4 and
+its term of bits 9:8 with bit 1, and takes four gates (NOR2, NAND2, NAND2,
+NOR2). Three XOR2 gates stand in front of the D pins of ``s_axil_rdata[2]``,
+``s_axil_rdata[8]`` and ``s_axil_rresp[1]``. At word 11 the old D value is
+that of an unlisted address, read data 0 and ``SLVERR``, and each XOR flips
+it while the read address is word 11, which gives bits 8 and 2 of
+0x0000_0104 and ``OKAY``. At every other address the decode is 0 and the old
+value passes. Each old D net passes exactly that one gate. The three flops
+sit behind the register file's read-data clock gate, which opens only when
+a read is taken, so the decode acts at that edge alone.
+
+The write response loads a term of the write address in the D cone of
+``s_axil_bresp[1]``. The stage finds the revision's mapped term there by its
+function (word address 10 and below) and moves its loads to a new term of
+word 11 and below, made of three gates: a NOR2 of bits 2 and 3 from the
+register's inverted outputs, a NAND2 of the two zero tests that together
+cover bits 9:4, and a NOR2 of both. The old gate stays in place with its
+output open. The response flop keeps its enable, ``s_axil_awready``, so a
+response that waits for ``s_axil_bready`` never changes while the next
+request's address reaches the address register.
+
+The change takes 10 gates a level (three NAND2, four NOR2 and three XOR2).
+They are two-input spares whose inputs all carry the function, so no used
+gate has an unused input and no tie-high connection was needed. The stage
+stops if an input of a used gate would stay on a tie net. For a later change
+the rule for an unused input of a used gate is to tie it to its
+non-controlling value from its group's own tie cells, tie-high on a NAND,
+AND or AOI product input and tie-low on a NOR, OR or OAI input. The list of
+used spares states the net of every pin, and the spare-cell check holds the
+layout to it.
+
+12.4 Spares used and left
+-------------------------
+
+The XOR of each read flop takes the free XOR2 of the group nearest to its D
+pin. Every other gate takes the free spare of its kind nearest the mean of
+its placed neighbours' pins, loads first. In the engine, group g49 is
+nearest to all three read flops but holds two XOR2 gates, so the XOR of
+``s_axil_rresp[1]`` lies in g57 next to it. The groups used are listed in
+the following table.
+
+=================  ======================  ========================  ========================
+Part               Gates                   Engine                    Derivative
+=================  ======================  ========================  ========================
+read decode        NOR2, NAND2, NAND2,     g49 (3), g57 (1)          g36 (4)
+                   NOR2
+read data and      3 XOR2                  g49 (2), g57 (1)          g36 (2), g37 (1)
+response
+write limit        NOR2, NAND2, NOR2       g50 (3)                   g37 (3)
+=================  ======================  ========================  ========================
+
+Groups g49, g50, g36 and g37 lie in the register file's region and g57 in the
+report parser's. The farthest load of a used gate's output lies 7.63 um
+from it in the engine and 11.75 um in the derivative, measured between pins.
+The used spares of each level are listed in ``eco/eco2/LEVEL.spares``, which
+``make eco2-spares`` copies from the ECO stage's report.
+
+The gates needed are counted against the spares in reach before the change
+(``reports/eco2_needed.rpt``), as listed in the following table. The
+register file column counts the spares of that kind in the register file's
+groups, and the last column those within 40 um of the touched flops.
+
+=====  ======  ==========================  ==========================
+Kind   Needed  Engine (register file,      Derivative (register file,
+               within 40 um)               within 40 um)
+=====  ======  ==========================  ==========================
+NAND2  3       6, 20                       4, 14
+NOR2   4       6, 20                       4, 14
+XOR2   3       6, 20                       4, 14
+=====  ======  ==========================  ==========================
+
+The spares left in the two regions that the change used
+(``reports/eco2_left.rpt``) are listed in the following table.
+
+=============================  ======  ====  =====  ====  ====
+Region                         Groups  Used  NAND2  NOR2  XOR2
+=============================  ======  ====  =====  ====  ====
+engine, register file          3       8     3      3     4
+engine, report parser          10      2     20     19    19
+derivative, register file      2       10    1      0     1
+derivative, report parser      8       0     16     16    16
+=============================  ======  ====  =====  ====  ====
+
+The derivative's register file keeps one NAND2, no NOR2 and one XOR2 in its
+two groups. A later metal-only change of the derivative's register file
+must therefore take its gates from groups outside that region, or use the
+region's AOI22 and OAI22 gates with their unused inputs tied as section
+12.3 states.
+
+12.5 Routing and masks
+----------------------
+
+The changed nets lose their wires in the ECO stage. They are 26 in the
+engine and 25 in the derivative: 10 new nets, 13 nets whose pins changed,
+and the tie-low nets of the three or two groups used. ``scripts/def_hold.py``
+then writes every other net as special wiring of its exact shapes, which the
+router leaves in place. The router routes the changed nets alone on M2 to
+M4 in a session of its own, so that V4 and every layer above stay as in the
+revision. The figures of run 017 are listed in the following table.
+
+========================  ===============  ===============
+Figure, run 017           Engine           Derivative
+========================  ===============  ===============
+nets routed               26               25
+wire                      132 um           147 um
+vias                      289              264
+detailed route time       9.6 s            7.8 s
+router violations         0                0
+========================  ===============  ===============
+
+The routed nets' entries are spliced into the revision's final DEF, whose
+other net entries and sections stay byte for byte. The database is then
+read from the spliced DEF, extracted, timed and written with its netlist and
+parasitics, and the GDS is merged as for every level.
+
+``make own-layers`` compares the wiring of the final DEF with the
+revision's, layer by layer, and fails where a layer that sign-off holds
+frozen changed. Its counts of added and removed wiring statements (wires,
+vias and patches) in run 017 are listed in the following table.
+
+=================  =================  =================
+Layer              Engine, added /    Derivative, added
+                   removed (nets)     / removed (nets)
+=================  =================  =================
+M1                 45 / 32 (26)       42 / 35 (24)
+V1                 45 / 32 (26)       42 / 35 (24)
+M2                 215 / 174 (26)     221 / 170 (25)
+V2                 82 / 61 (23)       86 / 53 (21)
+M3                 176 / 115 (23)     211 / 93 (21)
+V3                 23 / 5 (11)        46 / 4 (17)
+M4                 36 / 8 (11)        69 / 6 (17)
+V4 to V9, M5 to    0 / 0              0 / 0
+M9, Pad
+=================  =================  =================
+
+M1 changes only by the lower enclosures of the V1 vias on the cells' pins,
+since no wire was drawn on M1. The change therefore needs new masks for M1,
+V1, M2, V2, M3, V3 and M4. Both levels added 34 pin connections and removed
+24.
+
+12.6 Timing at the touched pins
+-------------------------------
+
+The ECO stage reports setup at SS and hold at FF at each touched D pin from
+each clock, before the change on the revision's parasitics and after it on
+the new extraction. The read data flops take ``core_clk`` paths from the
+core domain's registers as well as ``ctrl_clk`` paths, and the response
+flops take ``ctrl_clk`` paths alone. The figures of run 017 for the engine
+are listed in the following table in ps.
+
+===========================  ========  ================  ================
+D pin of ``u_control_regs``  From      Setup, SS,        Hold, FF,
+                                       before / after    before / after
+===========================  ========  ================  ================
+``s_axil_rdata[2]``          core_clk  547.9 / 508.5     41.3 / 47.0
+``s_axil_rdata[2]``          ctrl_clk  1229.3 / 1170.7   63.6 / 57.7
+``s_axil_rdata[8]``          core_clk  268.3 / 229.8     32.1 / 48.5
+``s_axil_rdata[8]``          ctrl_clk  1219.5 / 1159.9   93.7 / 57.3
+``s_axil_rresp[1]``          ctrl_clk  1409.3 / 1336.0   62.4 / 61.5
+``s_axil_bresp[1]``          ctrl_clk  1347.3 / 1346.8   43.6 / 43.6
+===========================  ========  ================  ================
+
+The figures of the derivative are listed in the following table in ps.
+
+===========================  ========  ================  ================
+D pin of ``u_control_regs``  From      Setup, SS,        Hold, FF,
+                                       before / after    before / after
+===========================  ========  ================  ================
+``s_axil_rdata[2]``          core_clk  567.7 / 525.6     29.1 / 37.5
+``s_axil_rdata[2]``          ctrl_clk  1250.6 / 1187.4   59.0 / 64.0
+``s_axil_rdata[8]``          core_clk  360.1 / 318.7     18.6 / 36.9
+``s_axil_rdata[8]``          ctrl_clk  1190.4 / 1127.8   81.5 / 63.6
+``s_axil_rresp[1]``          ctrl_clk  1412.6 / 1325.6   57.2 / 67.5
+``s_axil_bresp[1]``          ctrl_clk  1381.8 / 1381.4   47.3 / 47.3
+===========================  ========  ================  ================
+
+The XOR costs at most 87.0 ps of setup, at ``s_axil_rresp[1]`` of the
+derivative, and every touched pin keeps more than 200 ps of setup and 35 ps
+of hold. ``s_axil_bresp[1]`` moved by 0.5 ps at most. In run 017 sign-off's
+worst setup and hold of each level were those of release 1.3, +29.5 and
++7.0 ps in the engine and +25.8 and +5.9 ps in the derivative, on the same
+paths as in run 015, none of which the change touches.
+
+12.7 Verification
+-----------------
+
+The bench gained no run, because ECO 1 already uses the 12 runs that
+sign-off allows. The checks of ``REVISION`` sit in the regs, reset_core,
+reset_ctrl and reset_min runs, which read it after each reset, hold each
+response beside a request that answers otherwise, and read back every
+register after writes to it. The checks of the sources and their results are
+listed in the following table.
+
+===============================  ==========================================  ==========================
+Check                            Input                                       Result
+===============================  ==========================================  ==========================
+``make eco2-bench``              patched RTL                                 12 of 12 runs pass
+``make eco2-bench-netlist``      patched synthesis netlist                   12 of 12 runs pass
+``make eco2-bench-cases``        RTL of release 1.3                          regs, reset_core,
+                                                                             reset_ctrl and reset_min
+                                                                             fail, each first on
+                                                                             ``REVISION``
+``make eco2-bench-cases``        a copy that answers 0x030 as mapped         regs fails at 0x030
+``make eco2-bench-cases``        a copy whose write response follows the     regs fails the held
+                                 address while it waits                      response check
+``make eco2-mutants``            56 mutants of the new decode                56 caught by the regs run
+``make front-eco2``              sign-off's lock, design, bench, coverage    PASS, bench 16 of 16
+                                 and mutants on the patched sources
+===============================  ==========================================  ==========================
+
+The 56 mutants flip each of the ten bits of word 11 in the read decode and
+in the write limit, fix the write limit at 0 and at 1, turn it into
+"below word 11", answer word 11 as unlisted, and flip each of the 32 bits of
+the value. Sign-off's own mutant draws at three seeds picked none of the new
+lines, so ``make eco2-mutants`` is the only mutant cover of the change.
+
+In run 017 sign-off's equiv check proved each ECO 2 netlist equal to the
+synthesis of the patched RTL, and its rtl check matched it to the patched
+RTL, with the spares in place. Its structure check found no unlisted
+constant output, loop or undriven net. The DRC windows that hold the change
+are those of the 10 um grid (9.625 um in the engine's 17 x 17 windows and
+9.414 um in the derivative's 15 x 15) that a changed box touches, three in
+the engine (column 0, rows 8, 9 and 10) and two in the derivative (column 0,
+rows 4 and 5). ``make own-windows`` counts which of them the DRC draws
+covered. The whole run and the seeded draws of run 018 covered all three of
+the engine's and both of the derivative's, with no violation.

@@ -165,3 +165,46 @@ scan chains                        0 to 5: 1,501, 6: 1,498,    0 to 5: 1,495, 6:
 An SoC takes release 1.3 by replacing every view of each engine instance
 with release 1.3's views of the same level and timing the SoC again
 (Precoder Engine Integration Notes, section 12).
+
+5 Release 1.4
+=============
+
+Release 1.4 is commit ffdc5d8. It is ECO 2 on the final layouts of both second
+revisions of release 1.3, which adds the read-only ``REVISION`` register at
+0x02C, reading 0x0000_0104 (Precoder Engine Interface, section 7.1). The
+change is made in the metal layers alone, from 10 spare gates a level, and
+keeps every cell, base layer, pin and outline of release 1.3 and its layers
+M5 to M9 (Precoder Engine Specification, section 12). The ECO 2 levels were
+written to the record by run 018 and signed off with the release bars from
+a clean checkout by run 019. The figures are listed in the following table.
+
+=================================  ==============================  ====================================
+Figure                             ``precoder_engine_rev2_eco2``   ``precoder_engine_compact_rev2_eco2``
+=================================  ==============================  ====================================
+macro                              ``precoder_engine``             ``precoder_engine_compact``
+replaces                           release 1.0, 1.2 or 1.3         release 1.1, 1.2 or 1.3
+sign-off run                       019, with ``--release``,        019, with ``--release``,
+                                   SIGNOFF PASS, within the        SIGNOFF PASS, within the
+                                   record of run 018               record of run 018
+setup slack, SS, ``func``          +29.5 ps                        +25.8 ps
+hold slack, FF, both modes         +7.0 ps                         +5.9 ps
+cells added, removed, moved,       0, 0, 0, 0                      0, 0, 0, 0
+resized
+nets routed again                  26                              25
+spare gates used                   3 NAND2, 4 NOR2, 3 XOR2 in      3 NAND2, 4 NOR2, 3 XOR2 in
+                                   g49, g50 and g57                g36 and g37
+masks changed                      M1 to M4, V1 to V3              M1 to M4, V1 to V3
+power, TT, workload                75.26 mW                        74.87 mW
+static drop, specification's case  0.23% ``VDD``, 0.35% ``VSS``    0.38% ``VDD``, 0.35% ``VSS``
+scan chains                        as release 1.3                  as release 1.3
+=================================  ==============================  ====================================
+
+In the trial round, run 017, sign-off's frozen, equiv, rtl, structure and
+slack checks passed on both levels, with 26 and 25 nets routed again and the
+setup and hold slack of release 1.3 (+29.5 and +7.0 ps in the engine, +25.8
+and +5.9 ps in the derivative).
+
+An SoC takes release 1.4 by replacing every view of each engine instance
+with release 1.4's views of the same level and timing the SoC again, and
+wafers of release 1.3 held before M1 can be finished with the new masks
+(Precoder Engine Integration Notes, section 13).
