@@ -9,11 +9,12 @@ LEVELS           := precoder_engine precoder_engine_compact
 ECO_LEVELS       := $(addsuffix _eco1,$(LEVELS))
 REV2_LEVELS      := $(addsuffix _rev2,$(LEVELS))
 ECO2_LEVELS      := $(addsuffix _eco2,$(REV2_LEVELS))
+FAST_LEVELS      := precoder_engine_fast
 LEVEL            ?= precoder_engine
 THREADS          ?= 4
 export FLOW_HOME ?= /opt/orfs/flow
 
-ALL_LEVELS       := $(LEVELS) $(ECO_LEVELS) $(REV2_LEVELS) $(ECO2_LEVELS)
+ALL_LEVELS       := $(LEVELS) $(ECO_LEVELS) $(REV2_LEVELS) $(ECO2_LEVELS) $(FAST_LEVELS)
 ifeq ($(filter $(LEVEL),$(ALL_LEVELS)),)
 $(error LEVEL '$(LEVEL)' is none of $(ALL_LEVELS))
 endif
@@ -22,10 +23,13 @@ endif
 # released level's settings, and its RTL and testbench are patched copies.
 # A second revision is a new layout of the patched RTL with spare cells, in
 # the released level's die and pins. An ECO 2 level is a revision's final
-# layout changed in metal alone, with RTL and testbench patched again.
+# layout changed in metal alone, with RTL and testbench patched again. The
+# faster grade is a new layout of the ECO 2 sources at its own clocks, built
+# like a second revision in the engine's die and pins.
 ECO              :=
 REVISION         :=
 SOURCES          :=
+GRADE            :=
 BASE_LEVEL       := $(LEVEL)
 RELEASED_LEVEL   := $(LEVEL)
 ifneq ($(filter $(LEVEL),$(ECO_LEVELS)),)
@@ -45,6 +49,12 @@ REVISION         := rev2
 SOURCES          := eco2
 BASE_LEVEL       := $(LEVEL:_eco2=)
 RELEASED_LEVEL   := $(BASE_LEVEL:_rev2=)
+endif
+ifneq ($(filter $(LEVEL),$(FAST_LEVELS)),)
+REVISION         := rev2
+SOURCES          := eco2
+GRADE            := fast
+RELEASED_LEVEL   := precoder_engine
 endif
 export FLOW_LEVEL := $(BASE_LEVEL)
 
@@ -67,7 +77,7 @@ ECO2_DIR         := build/eco2
 ifeq ($(SOURCES),eco2)
 RTL              ?= $(addprefix $(ECO2_DIR)/,$(RELEASED_RTL))
 TB_DIR           := $(ECO2_DIR)/tb
-DESIGN_JSON      := eco/eco2/design.json
+DESIGN_JSON      := $(if $(GRADE),grades/$(GRADE)/design.json,eco/eco2/design.json)
 else ifeq ($(SOURCES),eco1)
 RTL              ?= $(addprefix $(ECO1_DIR)/,$(RELEASED_RTL))
 TB_DIR           := $(ECO1_DIR)/tb
@@ -77,7 +87,7 @@ RTL              ?= $(RELEASED_RTL)
 TB_DIR           := tb
 DESIGN_JSON      := design.json
 endif
-FUNC_SDC         := constraints/precoder_engine_func.sdc
+FUNC_SDC         := constraints/$(if $(GRADE),$(LEVEL),precoder_engine)_func.sdc
 SIGNOFF          := signoff/$(LEVEL).toml
 SRAM_CELL        := fakeram_256x64
 
@@ -123,7 +133,8 @@ stamp = mkdir -p $(LOGS) $(REPORTS) && \
   if cmp -s $@.new$$$$ $@; then rm $@.new$$$$; else mv $@.new$$$$ $@; fi
 
 FLOW_COMMON      := flow/config.tcl flow/levels/$(BASE_LEVEL).tcl flow/setup.tcl $(FUNC_SDC) tools/tools.mk \
-                    $(if $(REVISION),flow/levels/$(RELEASED_LEVEL).tcl)
+                    $(if $(REVISION),flow/levels/$(RELEASED_LEVEL).tcl) \
+                    $(if $(GRADE),flow/levels/$(RELEASED_LEVEL)_rev2.tcl)
 
 # ------------------------------------------------------------------------------
 # Synthesis
