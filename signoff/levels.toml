@@ -1,6 +1,10 @@
 # ==============================================================================
-# levels.toml  Sign-off settings shared by both levels
+# levels.toml  Sign-off settings shared by every level
 # ==============================================================================
+
+# The modes stand in modes.toml, which every level of the engine's clocks
+# includes, so that the faster grade can time its functional mode with its
+# own constraints
 
 related_clocks = [["core_clk", "ctrl_clk"]]
 
@@ -40,18 +44,6 @@ names  = ["s_axil_wdata[8]", "s_axil_wdata[9]", "s_axil_wdata[10]", "s_axil_wdat
           "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]",
           "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
 reason = "the writable fields (EVENTS, IRQ_ENABLE, COUNT_CLEAR) lie in bits 7 to 0"
-
-# ------------------------------------------------------------------------------
-# Modes
-# ------------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/precoder_engine_func.sdc"]
-
-[[mode]]
-name = "scan_shift"
-sdc  = ["constraints/precoder_engine_scan.sdc"]
 
 # ------------------------------------------------------------------------------
 # Resets

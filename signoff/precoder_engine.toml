@@ -2,7 +2,8 @@
 # precoder_engine.toml  Sign-off configuration of the precoder engine
 # ==============================================================================
 
-include = ["signoff/precoder_engine.limits.toml", "signoff/levels.toml"]
+include = ["signoff/precoder_engine.limits.toml", "signoff/levels.toml",
+           "signoff/modes.toml"]
 design  = "design.json"
 
 [files]

@@ -2,7 +2,8 @@
 # precoder_engine_compact.toml  Sign-off configuration of the compact derivative
 # ==============================================================================
 
-include = ["signoff/precoder_engine_compact.limits.toml", "signoff/levels.toml"]
+include = ["signoff/precoder_engine_compact.limits.toml", "signoff/levels.toml",
+           "signoff/modes.toml"]
 design  = "design.json"
 
 [files]

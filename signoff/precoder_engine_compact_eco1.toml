@@ -2,7 +2,8 @@
 # precoder_engine_compact_eco1.toml  Sign-off of the compact derivative after ECO 1
 # ==============================================================================
 
-include = ["signoff/precoder_engine_compact_eco1.limits.toml", "signoff/levels.toml"]
+include = ["signoff/precoder_engine_compact_eco1.limits.toml", "signoff/levels.toml",
+           "signoff/modes.toml"]
 design  = "eco/eco1/design.json"
 
 [files]

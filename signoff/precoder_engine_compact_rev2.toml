@@ -2,7 +2,8 @@
 # precoder_engine_compact_rev2.toml  Sign-off of the derivative's second revision
 # ==============================================================================
 
-include = ["signoff/precoder_engine_compact_rev2.limits.toml", "signoff/levels.toml"]
+include = ["signoff/precoder_engine_compact_rev2.limits.toml", "signoff/levels.toml",
+           "signoff/modes.toml"]
 design  = "eco/eco1/design.json"
 
 [files]

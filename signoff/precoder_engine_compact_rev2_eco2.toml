@@ -2,7 +2,8 @@
 # precoder_engine_compact_rev2_eco2.toml  Sign-off of the derivative's metal-only ECO 2
 # ==============================================================================
 
-include = ["signoff/precoder_engine_compact_rev2_eco2.limits.toml", "signoff/levels.toml"]
+include = ["signoff/precoder_engine_compact_rev2_eco2.limits.toml", "signoff/levels.toml",
+           "signoff/modes.toml"]
 design  = "eco/eco2/design.json"
 
 [files]
