@@ -819,6 +819,25 @@ hold-classes:
 	@HOLD_TREE=$(HOLD_TREE) $(call layout,$(BUILD)/$(HOLD_STAGE).odb,$(REPORTS)/hold_classes_$(HOLD_STAGE),scripts/hold_classes.tcl)
 	@cat $(REPORTS)/hold_classes_$(HOLD_STAGE).rpt
 
+# Setup figures of one saved stage for a trial's run record: slack by clock,
+# failing endpoints by unit, the worst paths with where their time goes, the
+# bank reads to the capture registers, the stall path and the paths between
+# the clocks. The stage is not rebuilt.
+TRIAL_STAGE      ?= 8_place
+TRIAL_TREE        = $(if $(filter 6_% 7_% 8_%,$(TRIAL_STAGE)),0,1)
+
+# Boxes of the control units in a final placement, as a level file's spare
+# regions
+.PHONY: unit-boxes
+unit-boxes: $(BUILD)/final.def
+	python3 scripts/unit_boxes.py --def $(BUILD)/final.def --lef $(LEFS)
+
+.PHONY: trial-paths
+trial-paths:
+	@test -f $(BUILD)/$(TRIAL_STAGE).odb || { echo "no stage $(TRIAL_STAGE) in $(BUILD)"; exit 1; }
+	@TRIAL_TREE=$(TRIAL_TREE) $(call layout,$(BUILD)/$(TRIAL_STAGE).odb,$(REPORTS)/trial_paths_$(TRIAL_STAGE),scripts/trial_paths.tcl)
+	@sed -n '1,/^=====/p' $(REPORTS)/trial_paths_$(TRIAL_STAGE).rpt
+
 # ------------------------------------------------------------------------------
 # Static IR drop
 # ------------------------------------------------------------------------------

@@ -14,3 +14,20 @@ set released_level     precoder_engine
 
 # The functional mode is timed at the grade's clocks
 set func_sdc           constraints/precoder_engine_fast_func.sdc
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# The spare grid and group content are the second revision's. The control
+# units' regions are derived again for this layout, from the final
+# placement of the grade's first trial (run 020) by scripts/unit_boxes.py,
+# which gives release 1.0's regions within 1 um from its own final
+# placement. The register file takes the box of all its cells.
+#                          x0     y0     x1     y1
+set spare_control_regions {
+  register_file         {  1.0   79.0   15.0  103.0 }
+  report_parser         {  1.0   62.0   43.0   84.0 }
+  table_loader          { 52.0   89.0   85.0  162.0 }
+  output_stage          {148.0   70.0  161.0  108.0 }
+}
