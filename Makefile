@@ -692,7 +692,8 @@ OWN_STEPS        := own-scan own-scan-case own-reset-rtl own-reset own-reset-cas
                     $(if $(ECO),eco-equivalence eco-equivalence-case) \
                     $(if $(REVISION),own-spares own-spares-case own-clock-dropin own-clock-dropin-case \
                                      drop drop-case) \
-                    $(if $(filter eco2,$(ECO)),own-spares-used-case own-layers own-layers-case)
+                    $(if $(filter eco2,$(ECO)),own-spares-used-case own-layers own-layers-case) \
+                    $(if $(GRADE),check-floorplan check-floorplan-cases)
 
 own-checks:
 	@passed=0; failed=0; \
@@ -726,10 +727,10 @@ drc-draw: $(BUILD)/final.gds
 # with ECO 1, beside one lane that builds every level's stitched first
 # placement. The second round checks each level in a lane of its own: the
 # stitched netlist against the RTL, the constraints on that layout in both
-# modes, the floorplan and scan targets, and a revision's spare cells. Every
-# step runs, and any failure fails the whole.
+# modes, the floorplan and scan targets, and the spare cells of a revision and
+# of the faster grade. Every step runs, and any failure fails the whole.
 CI_DIR           := build/ci
-CI_LEVELS        := $(LEVELS) $(REV2_LEVELS)
+CI_LEVELS        := $(LEVELS) $(REV2_LEVELS) $(FAST_LEVELS)
 CI_LAYOUT_STEPS  := $(foreach level,$(CI_LEVELS),"stitch LEVEL=$(level)")
 
 # $(call ci_level_steps,LEVEL)
@@ -737,7 +738,7 @@ ci_level_steps    = "equivalence LEVEL=$(1) EQ_NETLIST=build/$(1)/7_stitch.v" \
                     "early LEVEL=$(1) EARLY_DEF=build/$(1)/7_stitch.def" \
                     "check-floorplan LEVEL=$(1)" \
                     "check-floorplan-cases LEVEL=$(1)" \
-                    $(if $(filter $(1),$(REV2_LEVELS)),"own-spares LEVEL=$(1)" "own-spares-case LEVEL=$(1)" \
+                    $(if $(filter $(1),$(REV2_LEVELS) $(FAST_LEVELS)),"own-spares LEVEL=$(1)" "own-spares-case LEVEL=$(1)" \
                                                        "own-spares-used-case LEVEL=$(1)")
 
 # The front of ECO 2: the patched bench with its bad inputs and mutants, the
@@ -1681,3 +1682,38 @@ eco2-mutants: eco2-sources
 
 front-eco2: eco2-sources
 	signoff run signoff/precoder_engine_rev2_eco2.toml -j $(THREADS) --out build/signoff/front-eco2 --only lock,design,bench,mutants,coverage
+
+# ------------------------------------------------------------------------------
+# Interface of the faster grade
+# ------------------------------------------------------------------------------
+
+# The faster grade takes the ECO 2 sources unchanged. Its interface is ECO
+# 2's copy with grades/fast/doc.patch applied, in build/fast/doc, which
+# defines REVISION as the release of the function and lists release 1.5
+# among the releases that read 0x0104. A patch that needs an offset or fuzz
+# fails.
+FAST_DIR         := build/fast
+FAST_PATCHES     := grades/fast/doc.patch
+
+.PHONY: fast-doc
+$(FAST_DIR)/sources.hash: eco2-sources FORCE
+	@mkdir -p $(@D)
+	@$(call stamp,$(ECO2_DIR)/doc/interface.rst $(FAST_PATCHES))
+
+$(FAST_DIR)/patched: $(FAST_DIR)/sources.hash
+	@rm -rf $@ $(FAST_DIR)/doc
+	@mkdir -p $(FAST_DIR)/doc
+	@cp $(ECO2_DIR)/doc/interface.rst $(FAST_DIR)/doc/
+	@for patch in $(FAST_PATCHES); do \
+	  ( cd $(FAST_DIR) && patch -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch \
+	      --reject-file=- ) < $$patch > $(FAST_DIR)/$$(basename $$patch .patch).log 2>&1; \
+	  status=$$?; \
+	  if test $$status -ne 0 || grep -q '^Hunk ' $(FAST_DIR)/$$(basename $$patch .patch).log; then \
+	    echo "FAST FAIL $$patch does not apply cleanly:"; \
+	    cat $(FAST_DIR)/$$(basename $$patch .patch).log; exit 1; \
+	  fi; \
+	  echo "FAST applied $$patch"; \
+	done
+	@touch $@
+
+fast-doc: $(FAST_DIR)/patched

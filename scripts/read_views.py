@@ -732,9 +732,12 @@ def main():
     released = level_settings("released_level")
     check_other_names(options.level, design, texts, layout, released)
 
-    # A revision is read with the views of the level that it replaces
+    # A revision is read with the views of the level that it replaces, and a
+    # speed grade, which takes a level's footprint and pins under a macro name
+    # of its own, with the views of that level
+    footprints = level_settings("footprint_level")
     given = (options.released_views, options.released_work, options.released_level)
-    replaced = released.get(options.level)
+    replaced = released.get(options.level) or footprints.get(options.level)
     if any(given) and not all(given):
         fault("released_views", "the released views, their session folder and level are given together")
     elif replaced and not any(given):

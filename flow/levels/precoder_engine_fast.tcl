@@ -9,8 +9,10 @@
 # timing views differ from the engine's.
 source [file join [file dirname [info script]] precoder_engine_rev2.tcl]
 
+# The views of release 1.0, whose footprint and pins the grade takes, are
+# read back beside the grade's, which carry a name of their own
 set view_name          precoder_engine_fast
-set released_level     precoder_engine
+set footprint_level    precoder_engine
 
 # The functional mode is timed at the grade's clocks
 set func_sdc           constraints/precoder_engine_fast_func.sdc
