@@ -94,6 +94,10 @@ set clock_route_layers {M4 M7}
 # platform's own setting
 set route_adjustment   0.25
 set route_rounds       100
+# Setup slack in ps that timing repair aims for beyond the constraints. At
+# zero the repair keeps its default. A level that runs close to its clock
+# sets more, for the difference between the flow's timing and sign-off's.
+set setup_margin       0
 # Hold margin in ps, and the largest share of SLVT cells
 set hold_margin        10
 # The platform bars these delay cells with the other xp cells. Hold repair

@@ -420,7 +420,7 @@ report_clock_skew -digits 1
 # ------------------------------------------------------------------------------
 
 repair_design
-repair_timing -setup
+repair_timing -setup {*}[setup_repair_options]
 report_hold_classes $report_dir/cts_hold_classes_before.rpt
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin

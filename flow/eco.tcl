@@ -52,7 +52,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 repair_design
-repair_timing -setup
+repair_timing -setup {*}[setup_repair_options]
 report_hold_classes $report_dir/eco_hold_classes_before.rpt
 # Only the ends that miss the margin on the extracted wires are repaired.
 # By default the repair also pads every end that meets hold narrowly, which

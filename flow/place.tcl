@@ -28,7 +28,7 @@ detailed_placement
 # Hold waits for the clock tree. With ideal clocks it would pad the bank
 # inputs and the shift paths by guesses that the tree then makes wrong.
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup {*}[setup_repair_options]
 detailed_placement
 check_placement
 

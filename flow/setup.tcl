@@ -165,6 +165,15 @@ if {[ord::db_has_core_rows]} {
   set_routing_layers -signal [join $route_layers -]
 }
 
+# Options of setup repair: the level's setup margin where it sets one
+proc setup_repair_options {} {
+  global setup_margin
+  if {$setup_margin > 0} {
+    return [list -setup_margin $setup_margin]
+  }
+  return {}
+}
+
 # ------------------------------------------------------------------------------
 # Results
 # ------------------------------------------------------------------------------

@@ -18,6 +18,15 @@ set footprint_level    precoder_engine
 set func_sdc           constraints/precoder_engine_fast_func.sdc
 
 # ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+
+# Repair stops once setup is met, so the first two trials ended 14.6 and
+# 2.0 ps above the clock, as the placement fell (run 020). The grade aims
+# for 20 ps at placement, behind the tree and on the routed wires.
+set setup_margin       20
+
+# ------------------------------------------------------------------------------
 # Spare cells
 # ------------------------------------------------------------------------------
 
