@@ -742,9 +742,10 @@ ci_level_steps    = "equivalence LEVEL=$(1) EQ_NETLIST=build/$(1)/7_stitch.v" \
                                                        "own-spares-used-case LEVEL=$(1)")
 
 # The front of ECO 2: the patched bench with its bad inputs and mutants, the
-# patched synthesis and sign-off's checks of the sources
+# patched synthesis and sign-off's checks of the sources, and the faster
+# grade's interface patch
 CI_ECO2_STEPS    := "eco2-bench" "eco2-bench-cases" "eco2-mutants" \
-                    "synth LEVEL=$(firstword $(ECO2_LEVELS))" "front-eco2"
+                    "synth LEVEL=$(firstword $(ECO2_LEVELS))" "front-eco2" "fast-doc"
 
 # $(call ci_lane,NAME,STEPS)
 ci_lane = { passed=0; failed=0; \
