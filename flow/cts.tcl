@@ -323,7 +323,9 @@ puts [format "Clock tree: %d delay buffers on ctrl_clk, %.1f ps apart at SS, %.1
 # A second revision must load the SoC's clock no more than its release did,
 # so the cell behind each clock port that its settings list is fixed at the
 # site nearest to the pin, clear of taps, end caps and fixed cells, and the
-# repair's detailed placement moves any other cell out of its way
+# repair's detailed placement moves any other cell out of its way. The cell
+# takes the master that the settings name, on every listed port or on those
+# of clock_pin_cell_ports where they list some.
 set pin_cells {}
 if {[info exists clock_cells_at_pins]} {
   foreach port $clock_cells_at_pins {
@@ -377,7 +379,8 @@ if {[info exists clock_cells_at_pins]} {
     # The stub from the pin is about a micron long, and the tree's double
     # width and spacing would only add to the port's load
     [$bterm getNet] setNonDefaultRule NULL
-    if {[info exists clock_pin_cell]} {
+    if {[info exists clock_pin_cell] &&
+        (![info exists clock_pin_cell_ports] || $port in $clock_pin_cell_ports)} {
       $inst swapMaster [[ord::get_db] findMaster $clock_pin_cell]
     }
     $inst setOrient $orient
