@@ -685,13 +685,19 @@ signoff: $(BUILD)/final.gds $(BUILD)/final.def $(VIEWS)/$(VIEW_NAME)_SS.spef $(V
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
+# A revision replaces its release in the same SoC, whose tree stays balanced
+# against the release's clock figures, so it is held to them. The faster
+# grade goes into a new product whose tree is balanced at the grade's clocks
+# against the grade's own timing views, so it is not held to release 1.0's
+# insertion delays; its pin loads and insertion against release 1.0 are
+# stated in its run record (Precoder Engine Specification, section 13.4).
 OWN_STEPS        := own-scan own-scan-case own-reset-rtl own-reset own-reset-case \
                     own-reset-random own-reset-random-case \
                     own-latency own-latency-case own-cell-mix own-cell-mix-case \
                     own-clock own-clock-case \
                     $(if $(ECO),eco-equivalence eco-equivalence-case) \
-                    $(if $(REVISION),own-spares own-spares-case own-clock-dropin own-clock-dropin-case \
-                                     drop drop-case) \
+                    $(if $(REVISION),own-spares own-spares-case \
+                                     $(if $(GRADE),,own-clock-dropin own-clock-dropin-case) drop drop-case) \
                     $(if $(filter eco2,$(ECO)),own-spares-used-case own-layers own-layers-case) \
                     $(if $(GRADE),check-floorplan check-floorplan-cases)
 
@@ -1137,6 +1143,12 @@ own-windows:
 	@test -f "$(OWN_LAYERS_BOXES)" || \
 	  { echo "WINDOWS FAIL no boxes file ('$(OWN_LAYERS_BOXES)'), run make own-layers"; exit 1; }
 	@python3 scripts/drc_windows.py --def "$(OWN_LAYERS_FINAL)" --boxes $(OWN_LAYERS_BOXES) $(OWN_WINDOWS_DRAWS)
+
+# The windows that the DRC draws covered on a new layout, and every window
+# that none of them drew
+.PHONY: drc-windows
+drc-windows:
+	@python3 scripts/drc_windows.py --def "$(OWN_LAYERS_FINAL)" --list-undrawn $(OWN_WINDOWS_DRAWS)
 
 # A second revision against the clock figures of its released level, in the
 # functional mode at every corner, with the level file's released figures.
