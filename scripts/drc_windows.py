@@ -99,6 +99,8 @@ def main():
     parser.add_argument("--window", type=float, default=10.0, help="window size in um")
     parser.add_argument("--cells", default="", help="file of cell names to count in the windows")
     parser.add_argument("--boxes", default="", help="file of changed boxes from def_layers.py")
+    parser.add_argument("--list-undrawn", action="store_true",
+                        help="list every window that no draw covered")
     parser.add_argument("draws", nargs="+", help="drc folders of sign-off runs")
     args = parser.parse_args()
 
@@ -126,6 +128,12 @@ def main():
 
     print(f"WINDOWS grid {count[0]} x {count[1]} of {pitch[0]:.3f} x {pitch[1]:.3f} um")
     print(f"WINDOWS union {len(covered)} of {total}")
+    if args.list_undrawn:
+        for row in range(count[1]):
+            for column in range(count[0]):
+                if (column, row) not in covered:
+                    print(f"WINDOWS undrawn {column} {row} at {column * pitch[0]:.3f} "
+                          f"{row * pitch[1]:.3f} um")
     if names:
         inside = sum(1 for x, y in places.values()
                      if (min(count[0] - 1, int(x // pitch[0])), min(count[1] - 1, int(y // pitch[1])))
