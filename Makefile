@@ -687,10 +687,10 @@ signoff: $(BUILD)/final.gds $(BUILD)/final.def $(VIEWS)/$(VIEW_NAME)_SS.spef $(V
 
 # A revision replaces its release in the same SoC, whose tree stays balanced
 # against the release's clock figures, so it is held to them. The faster
-# grade goes into a new product whose tree is balanced at the grade's clocks
-# against the grade's own timing views, so it is not held to release 1.0's
-# insertion delays; its pin loads and insertion against release 1.0 are
-# stated in its run record (Precoder Engine Specification, section 13.4).
+# grade goes into a new product, whose tree is balanced at the grade's clocks
+# against the grade's own timing views, so the drop-in check of release
+# 1.0's insertion delays and pin loads is left out. Its figures are stated
+# in the grade's run records (Precoder Engine Specification, section 13.4).
 OWN_STEPS        := own-scan own-scan-case own-reset-rtl own-reset own-reset-case \
                     own-reset-random own-reset-random-case \
                     own-latency own-latency-case own-cell-mix own-cell-mix-case \
@@ -862,6 +862,10 @@ DROP_CASE        := $(BUILD)/drop_case
 # A revision must stay within the block's share of the drop, as its released
 # level did, and every other level within the specification's limit
 DROP_LIMIT       ?= $(if $(REVISION),0.5,3.0)
+# The power of a bank is the level's limit, 4 mW at 1105.92 MHz and 4.45 mW
+# at the faster grade's clock
+DROP_BANK_MW     ?= $(shell python3 -c "import tomllib; \
+                      print(tomllib.load(open('signoff/$(LEVEL).limits.toml', 'rb'))['power']['macro_mw']['$(SRAM_CELL)'])")
 
 drop:
 	@mkdir -p $(LOGS) $(dir $(DROP_OUT))
@@ -869,8 +873,9 @@ drop:
 	@for file in $(DROP_ODB) $(DROP_SPEF) $(DROP_ACTIVITY); do \
 	  test -f $$file || { echo "DROP FAIL no input $$file" | tee $(DROP_OUT).rpt; exit 1; }; \
 	done
+	@test -n "$(DROP_BANK_MW)" || { echo "DROP FAIL no bank power in signoff/$(LEVEL).limits.toml" | tee $(DROP_OUT).rpt; exit 1; }
 	@FLOW_CORNERS=SS DROP_SPEF=$(DROP_SPEF) DROP_ACTIVITY=$(DROP_ACTIVITY) DROP_WORK=$(DROP_WORK) \
-	  DROP_LIMIT=$(DROP_LIMIT) \
+	  DROP_LIMIT=$(DROP_LIMIT) DROP_BANK_MW=$(DROP_BANK_MW) \
 	  $(call layout,$(DROP_ODB),$(DROP_OUT),scripts/ir_drop.tcl)
 	@cat $(DROP_OUT).rpt
 	@test "$$(tail -1 $(DROP_OUT).rpt)" = "DROP PASS"

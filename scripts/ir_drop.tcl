@@ -6,10 +6,10 @@ set ::clock_tree_built 1
 source flow/setup.tcl
 
 # Supply in V, bank power in W, limit and block share in % of the supply.
-# The limit that the run must meet comes from make.
+# The limit that the run must meet and the power of a bank come from make.
 set scene          SS
 set supply         0.63
-set bank_power     4e-3
+set bank_power     [expr {$::env(DROP_BANK_MW) * 1e-3}]
 set drop_limit     $::env(DROP_LIMIT)
 set block_share    0.5
 set pin_layer      M9
