@@ -30,7 +30,6 @@ set setup_margin       20
 # Clock trees
 # ------------------------------------------------------------------------------
 
-# The SoC's clock drivers see the grade's pins as they saw release 1.0's.
 # The tree's root on core_clk stood in the middle of the die, 83 um from the
 # pin, in the first trials, and its wire gave 10.3 fF on top of the root's
 # 2.3 fF at SS (run 020), so the root is fixed at the pin as well, with its
