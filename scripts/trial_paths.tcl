@@ -203,6 +203,32 @@ foreach {from to} {core_clk ctrl_clk ctrl_clk core_clk} {
                      -from [all_registers -clock $from] -to [all_registers -clock $to]]
 }
 
+# Port budgets, input ports to registers and registers to output ports
+foreach {title side ports} {
+  "report inputs"         -from {s_axis_rpt_tdata[*] s_axis_rpt_tuser s_axis_rpt_tlast s_axis_rpt_tvalid}
+  "report ready"          -to   {s_axis_rpt_tready}
+  "table-load inputs"     -from {s_axis_tbl_tdata[*] s_axis_tbl_tuser s_axis_tbl_tlast s_axis_tbl_tvalid}
+  "table-load ready"      -to   {s_axis_tbl_tready}
+  "weight ready"          -from {m_axis_wgt_tready}
+  "weight outputs"        -to   {m_axis_wgt_tdata[*] m_axis_wgt_tuser[*] m_axis_wgt_tlast m_axis_wgt_tvalid}
+  "control inputs"        -from {s_axil_*}
+  "control outputs"       -to   {s_axil_* irq}
+  "scan inputs"           -from {scan_in[*]}
+  "scan outputs"          -to   {scan_out[*]}
+} {
+  set objects [get_ports $ports]
+  if {$side eq "-from"} {
+    set objects [lsearch -all -inline -not -exact [lmap port $objects {
+      expr {[get_property $port direction] eq "input" ? $port : ""}
+    }] ""]
+  } else {
+    set objects [lsearch -all -inline -not -exact [lmap port $objects {
+      expr {[get_property $port direction] eq "output" ? $port : ""}
+    }] ""]
+  }
+  lappend details [report_path $out "port budget, $title" $side $objects]
+}
+
 # ------------------------------------------------------------------------------
 # Threshold flavours
 # ------------------------------------------------------------------------------
