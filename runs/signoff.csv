@@ -83,6 +83,20 @@ precoder_engine_eco1,setup_slack_ns,0.043401
 precoder_engine_eco1,synth_cells,34031
 precoder_engine_eco1,timed_endpoints,42916
 precoder_engine_eco1,wire_length_um,278019
+precoder_engine_fast,bench_report_cycles,9728
+precoder_engine_fast,cell_area_um2,7182.36
+precoder_engine_fast,core_area_um2,26069.3
+precoder_engine_fast,die_area_um2,26771.5
+precoder_engine_fast,excepted_endpoints,12
+precoder_engine_fast,exceptions,8
+precoder_engine_fast,hold_slack_ns,0.009819
+precoder_engine_fast,max_delays_ns,2.44141
+precoder_engine_fast,period_ns,0.813802
+precoder_engine_fast,power_mw,83.0428
+precoder_engine_fast,setup_slack_ns,0.041442
+precoder_engine_fast,synth_cells,34239
+precoder_engine_fast,timed_endpoints,43226
+precoder_engine_fast,wire_length_um,287162
 precoder_engine_rev2,bench_report_cycles,9728
 precoder_engine_rev2,cell_area_um2,7250.58
 precoder_engine_rev2,core_area_um2,26069.3
