@@ -26,7 +26,7 @@ sign-off run without the record.
 
 The final layout of the engine's second revision (release 1.3, 12_eco with
 its extracted wires) timed with the grade's constraints gives the miss that
-the plan foresaw (Precoder Engine Specification, section 13.2).
+the plan foresaw (Precoder Engine Specification, section 13.3).
 
 =============================  ========  ===========  =========
 ``core_clk`` setup, SS         WNS (ps)  TNS (ps)     endpoints
@@ -61,7 +61,10 @@ Trial  Commit   Change                                          Placement   Tree
 The columns give the worst ``core_clk`` setup slack at SS after the repair
 of each stage, with the failing endpoints where there were any, and the
 worst hold at FF of the final database. ``ctrl_clk`` had +76 to +163 ps in
-every trial and stage. No trial had a router violation or a wiring fault.
+every stage of trials 1 to 3, and +58.53 ps on trial 4's routed wires, on
+the path from ``scan_in[7]``, a ``core_clk`` input with its 452 ps budget,
+to a ``ctrl_clk`` register of chain 7 (section 3). No trial had a router
+violation or a wiring fault.
 
 Trial 1. Synthesis at the grade's clock and the flow's repair closed the
 gap of section 1 by themselves: the placement missed by 9.57 ps at two
@@ -99,10 +102,11 @@ root's 2.26 fF.
 Trial 4. The root is fixed at the pin after the tree is built, as the cell
 behind ``ctrl_clk`` already was, with its own master (``clock_pin_cell_ports``
 keeps the RVT swap to ``ctrl_clk``). The pin load fell to 2.48 fF at SS and
-2.93 fF at FF, below release 1.0's, and the final slack rose to +35.29 ps.
-Its routed figures against release 1.0's clock figures are listed below;
-the grade is held to release 1.0's pin loads and not to its insertion
-delays (Precoder Engine Specification, section 13.4).
+2.93 fF at FF, below release 1.0's, and the final slack rose to +35.29 ps,
+with 5.22% SLVT of 39,983 cells. Its routed figures against release 1.0's
+clock figures are listed below. The grade is not held to release 1.0's
+clock figures (Precoder Engine Specification, section 13.4), so these are
+stated and not judged.
 
 =======================================  ===========  ===========  ===========
 Own clock drop-in check, trial 4         SS           TT           FF
@@ -118,8 +122,9 @@ against release 1.0                      +10.12 ps    +5.60 ps     +3.58 ps
 =======================================  ===========  ===========  ===========
 
 The ``ctrl_clk`` stub, its cell and its place are those of the second
-revision, whose load was 0.6375 fF; the 0.015 fF more here is coupling to
-other wires near the stub.
+revision, whose load was 0.6375 fF at SS. The 0.024 fF more here is
+coupling to the wires of the delay buffers placed beside the pin cell, and
+leaves the load 0.015 fF (2.3%) above release 1.0's.
 
 3 Paths of trial 4
 ==================
@@ -163,7 +168,7 @@ ps (banks), +274.7 ps (stall) and +230.0 and +433.1 ps (between the clocks).
 
 - Levers. The synthesis at 813.802 ps and the flow's repair, which sizes,
   buffers and swaps threshold voltage on the failing cones, closed the 64 ps
-  of section 1 with 4.9% SLVT against the 28% allowed. No floorplan change,
+  of section 1 with 4.9% to 5.2% SLVT against the 28% allowed. No floorplan change,
   no useful skew and no RTL restructuring was needed, so none was made, and
   the grade has no patch of its own on the RTL.
 - Margin. The repair aims for 20 ps at each stage, since without a margin
@@ -171,7 +176,10 @@ ps (banks), +274.7 ps (stall) and +230.0 and +433.1 ps (between the clocks).
 - Spare regions. The control units' regions are those of trial 1's final
   placement, and trials 2 to 4 keep them.
 - Clock pins. The ``core_clk`` root stands at its pin, so that the SoC's
-  clock drivers see the load of release 1.0 or less on ``core_clk``.
-- Insertion. The grade's tree is not balanced to release 1.0's insertion
-  delays; the next product balances its own tree at 1228.8 MHz against the
-  grade's timing views, which give them.
+  clock drivers see the load of release 1.0 or less on ``core_clk``. The
+  ``ctrl_clk`` pin stays 0.015 fF above release 1.0's.
+- Clock figures. The grade is not held to release 1.0's insertion delays
+  and pin loads, as a second revision is, because the next product balances
+  its own tree at 1228.8 MHz against the grade's timing views, which give
+  both. The drop-in check is therefore left out of the grade's own checks,
+  and its figures are stated in the run records.

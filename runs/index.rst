@@ -71,3 +71,9 @@ Records
   PASS with the frozen base layers, every own check, the DRC windows of the change
 - ``019-release.rst``: release 1.4, both ECO 2 levels signed off with the release bars
   from a clean checkout, their views read back against the released views
+- ``020-fast-trials.rst``: four trials of the faster speed grade, which set the setup margin
+  of the repair and the ``core_clk`` root at its pin, with the paths of the grade's budgets
+- ``021-rebuild.rst``: releases 1.0 to 1.4 rebuilt byte for byte after the grade's changes
+  to the shared layout scripts
+- ``022-fast-record.rst``: whole sign-off of the faster grade with the record, SIGNOFF PASS,
+  every own check, the views read back against release 1.0's, DRC draws and windows
