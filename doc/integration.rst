@@ -24,7 +24,9 @@ for the reason given in section 9. Release 1.2 adds one register to both
 levels by ECO and keeps their pins and outlines (section 11). Release 1.3
 lays both levels out again with spare cells in the same pins and outlines
 (section 12), and release 1.4 adds the ``REVISION`` register to release 1.3
-in the metal layers alone (section 13).
+in the metal layers alone (section 13). Release 1.5 is a faster speed grade,
+``precoder_engine_fast``, at 1228.8 MHz in the engine's footprint (section
+14).
 
 2 Views
 =======
@@ -1068,14 +1070,16 @@ following table.
 Release             Read of 0x02C
 ==================  ===================================
 1.0 to 1.3          ``SLVERR``, read data 0
-1.4                 ``OKAY``, 0x0000_0104
+1.4 and 1.5         ``OKAY``, 0x0000_0104
 ==================  ===================================
 
 Software should read 0x02C first. ``OKAY`` gives the release in the data,
 and only on ``SLVERR`` does a read of 0x028 tell releases 1.2 and 1.3 from
-1.0 and 1.1. Releases 1.2 and 1.3 answer every address alike. A later
-metal-only change sets the minor field again, to the minor number of its
-own release. ``ID`` is the same in every release.
+1.0 and 1.1. Releases 1.2 and 1.3 answer every address alike. ``REVISION``
+gives the release of the function, not of the layout. A later change of the
+function sets the minor field to the minor number of the release that
+brings it, and a new layout of the same function keeps it, so release 1.5
+reads 0x0000_0104 (section 14.4). ``ID`` is the same in every release.
 
 13.4 Taking release 1.4
 -----------------------
@@ -1096,3 +1100,119 @@ An SoC built with release 1.3 takes release 1.4 as follows.
 
 An SoC built with release 1.0, 1.1 or 1.2 takes release 1.4 as it would take
 release 1.3 (section 12.5), and reads ``REVISION`` as above.
+
+14 Release 1.5, the faster speed grade
+======================================
+
+Release 1.5 is the macro ``precoder_engine_fast``, a new layout of the
+function of release 1.4 at 1228.8 MHz on ``core_clk`` and 614.4 MHz on
+``ctrl_clk``, in the engine's footprint (Precoder Engine Specification,
+section 13). It serves the SoC's next product, which clocks its baseband at
+ten times the 122.88 MHz sample rate. ``make views
+LEVEL=precoder_engine_fast`` writes its views under that name, and ``make
+views-read`` compares them with the views of release 1.0. Every figure
+below is from run 022, the record run, unless it names another. The items
+of section 9 apply to release 1.5 as well.
+
+14.1 Footprint and views
+------------------------
+
+The die, the pins, their order and the M9 supply pins are those of release
+1.0 (sections 3.1 to 3.3), so the grade fits the slot planned for
+``precoder_engine``. The views are listed below against the engine's.
+
+=====================  ===================================================
+View                   Release 1.5 against release 1.0
+=====================  ===================================================
+LEF                    macro ``precoder_engine_fast``, the same size,
+                       signal pins and supply pins
+Liberty, SS and FF     cell ``precoder_engine_fast``, the same 41 pins, new
+                       timing at the grade's clocks
+netlist, SPEF          module and design ``precoder_engine_fast``, a new
+                       layout
+GDS                    top cell ``precoder_engine_fast``, a new layout
+SDC                    the grade's functional constraints
+=====================  ===================================================
+
+The macro names differ, so an SoC library can hold both macros. An SoC
+takes either of them in the same slot, with its own views.
+
+14.2 Clocks and port budgets
+----------------------------
+
+The clocks come from one source with aligned rising edges as in section
+5.1, with ``core_clk`` at 813.802 ps and ``ctrl_clk`` at 1627.604 ps. The
+uncertainty, the port budgets in ps, the scan ports' 452 ps in ``func``,
+the derates and the loads are those of section 7.1. The resets are bounded
+by one period of their clock, 813.802 and 1627.604 ps. Scan shift runs at
+100 MHz with the chains of the grade, whose lengths are 1,500 on chains 0
+to 5, 1,498 on chain 6 and 104 on chain 7 (``ctrl_clk``). Every length is
+even, so a bit leaves ``scan_out`` as it was shifted into ``scan_in``, and
+the longest chain takes 1,500 shift cycles, 15.0 us at 100 MHz. The own scan
+check traced and shifted every chain of the final netlist so.
+
+The clock figures of ``make own-clock`` and the pin loads of the Liberty
+views are listed below in ps and fF, against release 1.0's of sections 5.2
+and 5.3.
+
+===================================  ============  ============  ============
+Figure                               SS            TT            FF
+===================================  ============  ============  ============
+``core_clk`` mean insertion          211.1         162.9         136.6
+(release 1.0)                        (221.7)       (164.8)       (133.5)
+``ctrl_clk`` mean insertion          237.5         173.9         136.9
+(release 1.0)                        (227.4)       (168.3)       (133.4)
+core minus ctrl, mean                -26.4         -11.0         -0.3
+``core_clk`` pin load                2.48 fF       not read      2.93 fF
+(release 1.0)                        (2.96)                      (3.42)
+``ctrl_clk`` pin load                0.66 fF       not read      0.73 fF
+(release 1.0)                        (0.65)                      (0.72)
+===================================  ============  ============  ============
+
+The SoC balances its tree at the grade's clocks against the clock-tree-path
+arcs of the grade's Liberty views, not against release 1.0's figures. The
+clock-pin slew is at most 27.2 ps at TT.
+
+14.3 Power and drop
+-------------------
+
+Sign-off measured 83.04 mW at TT on the workload at 1228.8 MHz, against
+75.3 mW for the engine, with 4.45 mW added for each bank (the engine's 4
+mW scaled by the clock ratio). The static drop with the M9 pins as ideal
+supplies is listed below. Both cases stay within the block's 0.5% share of
+section 4.3, so the SoC's budget to the M9 pins stays 2.0% per rail.
+
+=====================================================  =======  =======
+Case                                                   VDD      VSS
+=====================================================  =======  =======
+workload power at SS, 4.45 mW a bank (``make drop``)   0.32%    0.38%
+sign-off, TT, workload power, banks at their Liberty   0.36%    0.35%
+power plus 4.45 mW
+=====================================================  =======  =======
+
+14.4 Registers
+--------------
+
+The register map and every rule of the Precoder Engine Interface are those
+of release 1.4. ``REVISION`` reads 0x0000_0104, since it gives the release
+of the function, and software tells the grade from release 1.4 by the macro
+name that the SoC's build records and by the clock plan. ``STALL_COUNT``
+saturates after 53.3 us of stalled output at 1228.8 MHz.
+
+14.5 Taking release 1.5
+-----------------------
+
+An SoC of the next product takes the faster grade as follows.
+
+- The slot, pins, pin order, supply pins and keep-outs are those of
+  ``precoder_engine`` (sections 3.1 to 3.5).
+- Every view of each engine instance is that of ``precoder_engine_fast``,
+  all together, and the macro name in the SoC's netlist changes with them.
+- The SoC's clocks run at 1228.8 and 614.4 MHz from one source, and its
+  tree is balanced against the grade's Liberty views.
+- The port budgets in ps and the scan and reset rules are those of
+  sections 6 to 8, at the new periods.
+- The power grid takes 83 mW a macro at the workload, and the SoC holds
+  its drop to the M9 pins within 2.0% per rail.
+- The tester takes the chain lengths and the polarity of section 14.2.
+- Software reads 0x02C as in section 13.3.

@@ -16,7 +16,8 @@ engine is one flat ASAP7 hard macro, ``precoder_engine``, with eight 256x64
 SRAMs, closed at 1105.92 MHz at the slow corner (SS, 0.63 V, 100 C). It was
 planned at about 50,000 standard cells, an estimate that trial synthesis
 corrected. Run 005 measured 33,987 synthesized cells and 42,229 placed cells
-after repair.
+after repair. A faster speed grade at 1228.8 MHz lays out the function of
+release 1.4 again in the same die (section 13).
 
 For each frequency unit t, layer l and antenna a the engine computes
 
@@ -1325,3 +1326,221 @@ the engine (column 0, rows 8, 9 and 10) and two in the derivative (column 0,
 rows 4 and 5). ``make own-windows`` counts which of them the DRC draws
 covered. The whole run and the seeded draws of run 018 covered all three of
 the engine's and both of the derivative's, with no violation.
+
+13 Faster speed grade
+=====================
+
+The faster speed grade runs the engine at 1228.8 MHz, ten times the
+122.88 MHz sample rate, with ``ctrl_clk`` at 614.4 MHz. It is a new layout
+of the function of release 1.4, the released RTL with the patches of ECO 1
+and ECO 2, in the engine's die and with release 1.0's pins, so that the SoC
+can place it in the slot planned for ``precoder_engine``. Its level is
+``precoder_engine_fast``, released as 1.5, and its views carry the macro
+name ``precoder_engine_fast``, because its timing views differ from the
+engine's. The compact derivative has no faster grade.
+
+The grade takes the ECO 2 copies of the RTL and the testbench unchanged.
+Its design file ``grades/fast/design.json`` names them with the grade's
+clocks of 0.813802 and 1.627604 ns, so that sign-off runs the bench, the
+workload's activity, the power and the drop at the grade's clock, and its
+functional constraints are ``constraints/precoder_engine_fast_func.sdc``.
+The scan-shift constraints are the engine's, since shift runs at the
+tester's 100 MHz in every level. The register map, the function, the
+throughput in cycles and the 9-cycle latency are those of release 1.4, and
+``REVISION`` reads 0x0000_0104, the release of the function. The
+interface's patch for the grade (``grades/fast/doc.patch``, applied by
+``make fast-doc`` to ECO 2's copy) says so and lists release 1.5 among the
+releases that read 0x0104.
+
+13.1 Targets
+------------
+
+Every target of section 2 holds with the clocks changed, as listed in the
+following table. The port budgets stay in ps, because the neighbours' own
+delays do not shrink with the clock.
+
+====================================  ======================  ======================
+Target                                Engine                  Faster grade
+====================================  ======================  ======================
+core clock                            1105.92 MHz, 904.225    1228.8 MHz, 813.802 ps
+                                      ps
+control clock                         552.96 MHz, 1808.45 ps  614.4 MHz, 1627.604 ps
+uncertainty                           30 ps setup, 8 ps hold  the same
+                                      (40 and 18 ps between
+                                      the clocks)
+port budgets, ``func``                407, 362, 316 and 904   the same in ps
+                                      ps
+scan ports, ``func``                  452 ps                  452 ps
+reset ports                           one period of their     one period of their
+                                      clock                   clock, 813.802 and
+                                                              1627.604 ps
+throughput                            9,728 cycles, 8.80 us   9,728 cycles, 7.92 us
+latency, bank read to output          at most 9 cycles        at most 9 cycles
+register
+die, pins, pin order, M9 supply pins  163.62 um square        as release 1.0
+SLVT share                            at most 28% of cells    at most 28% of cells
+static drop, per rail                 3%, 4 mW a bank         3%, 4.45 mW a bank
+drop of the specification's case      block's 0.5% share      block's 0.5% share
+signal layers, clock-pin slew         M1 to M7, 60 ps         the same
+====================================  ======================  ======================
+
+A bank's 4.45 mW is its 4 mW at 1105.92 MHz scaled by the clock ratio of
+1.111. The scan ports never shift in ``func``, so they keep the engine's
+452 ps there, which leaves 331.8 ps inside the block.
+
+13.2 Budgets
+------------
+
+The main budgets at the slow corner are listed below with the slack of the
+final layout in the flow's timing on its extracted wires (``make
+trial-paths`` on 12_eco, run 020, trial 4, whose layout run 022 signed
+off). Sign-off reads the register paths 6 ps better (+41.4 ps).
+
+======================================  ==========  ==========================  ===========
+Path                                    Budget      Derivation                  Slack
+======================================  ==========  ==========================  ===========
+register to register, ``core_clk``      783.8 ps    813.8 - 30                  +35.3 ps
+bank read to center capture             783.8 ps    813.8 - 30; SRAM 218 ps +   +522.1 ps
+                                                    10% and the wire
+report input to first register          376.8 ps    813.8 - 407 - 30            +179.1 ps
+table-load input to first register      421.8 ps    813.8 - 362 - 30            +168.4 ps
+``m_axis_wgt_tready`` to the output     467.8 ps    813.8 - 316 - 30            +58.3 ps
+gate
+output register to weight port          467.8 ps    813.8 - 316 - 30            +246.8 ps
+control ports, in and out               693.6 ps    1627.6 - 904 - 30           +508.9 ps
+scan ports in ``func``                  331.8 ps    813.8 - 452 - 30            +58.5 ps
+paths between the clocks                773.8 ps    813.8 - 40                  +212.9 ps
+stall path of ECO 1                     783.8 ps    813.8 - 30                  +67.2 ps
+======================================  ==========  ==========================  ===========
+
+The ready input of the weight stream reaches the output stage's clock gate,
+whose clock arrives 75 ps ahead of the registers' mean, and the scan input
+of chain 7 reaches a ``ctrl_clk`` register with the 40 ps of uncertainty
+between the clocks. Both keep more than 58 ps.
+
+13.3 Closure
+------------
+
+The final layout of the second revision, timed at 813.802 ps, misses by
+64.3 ps at 196 endpoints of the basis expansion, the normalizer, the adder
+tree and the MAC lanes (run 020). The levers were taken in the plan's order
+and judged at placement and on the routed wires of each trial, as listed in
+the following table (flow timing, ``core_clk`` setup at SS).
+
+=============================================  ===========  ==========  =======
+Lever                                          Placement    Final       SLVT
+=============================================  ===========  ==========  =======
+second revision's layout at 813.802 ps         none         -64.30 ps   2.84%
+synthesis and repair at 813.802 ps: threshold  -9.57 ps     +14.64 ps   4.92%
+voltage, sizing and buffering of the failing
+cones (trial 1)
+spare regions derived for this layout (trial   -24.58 ps    +1.96 ps    not read
+2)
+setup margin of 20 ps in every repair (trial   +22.02 ps    +26.06 ps   4.87%
+3)
+``core_clk`` root at its pin (trial 4)         +22.02 ps    +35.29 ps   4.87%
+=============================================  ===========  ==========  =======
+
+Synthesis at the grade's clock and the repair's own threshold, size and
+buffer moves closed the gap with 4.9% SLVT, against the 28% allowed. The
+repair stops once setup is met, so without a margin the final slack fell to
++2 ps when the placement changed, and each repair now aims for 20 ps
+(``setup_margin`` in the level's settings). The floorplan, the bank rows and
+the density are those of release 1.0, no clock skew was added, and no
+stage's logic needed restructuring, so the grade has no RTL patch of its
+own. Its worst paths run through the normalizer's square root and the basis
+expansion's multiply-accumulate, with about 640 ps in 14 to 20 cells.
+
+Hold is repaired by class as in the engine, with the 10 ps margin of the
+flow. The final layout took 657 hold buffers (264 on shift paths, 209 on
+input ports, 105 inside ``core_clk``, 67 at the bank inputs and 12 between
+the clocks). Sign-off's hold slack is +9.8 ps at FF, on a shift path in the
+normalizer, against the engine's +7.0 ps in release 1.4, and the input-port
+paths that set the engine's margin keep +10.9 ps in the flow's timing.
+
+13.4 Clocks
+-----------
+
+The tree is built as in the engine, with the ``ctrl_clk`` tree brought to
+the mean arrival of ``core_clk`` at SS by delay buffers at its root and the
+cell behind ``ctrl_clk`` fixed at its pin as an RVT buffer. The tree's root
+on ``core_clk`` stood in the middle of the die, 83 um from its pin, and
+loaded the pin with 12.6 fF at SS against release 1.0's 2.96 fF, so it is
+fixed at the pin too, with its own master. The SoC's clock drivers then see
+the loads listed below.
+
+===================================  ============  ============  ============
+Figure, run 022                      SS            TT            FF
+===================================  ============  ============  ============
+``core_clk`` mean insertion          211.1 ps      162.9 ps      136.6 ps
+against release 1.0                  -10.5 ps      -1.9 ps       +3.1 ps
+``ctrl_clk`` mean insertion          237.5 ps      173.9 ps      136.9 ps
+against release 1.0                  +10.1 ps      +5.6 ps       +3.6 ps
+``core_clk`` pin load                2.48 fF       not read      2.93 fF
+(release 1.0)                        (2.96)                      (3.42)
+``ctrl_clk`` pin load                0.66 fF       not read      0.73 fF
+(release 1.0)                        (0.65)                      (0.72)
+clock-pin slew, worst                not judged    27.2 ps       not judged
+===================================  ============  ============  ============
+
+The next product balances its tree at 1228.8 MHz against the grade's own
+timing views, so the grade is not held to release 1.0's insertion delays
+and pin loads, which a second revision must meet (section 11.1), and the
+drop-in check is left out of its own checks. Its own clock check holds the
+clock-pin slew, skew and balance at every corner and mode as in every
+level. The ``ctrl_clk`` pin load is 0.015 fF above release 1.0's from the
+coupling of its stub to the wires of the delay buffers beside it, with the
+stub, cell and place of the second revision. The ``ctrl_clk`` tree's delay
+buffers bring its mean arrival to that of ``core_clk`` on the placement's
+estimate of the wires, which reads the ``core_clk`` tree 23 ps slower than
+its routed wires, so on the final layout ``ctrl_clk`` arrives 26.4 ps after
+``core_clk`` at SS, 11.0 ps at TT and 0.3 ps at FF, within the 30 ps that
+the clock check allows. The paths between the clocks keep +212.9 ps.
+
+13.5 Power, drop and area
+-------------------------
+
+Sign-off measured 83.04 mW at TT on the workload at 1228.8 MHz (run 022),
+with the banks at their Liberty power plus 4.45 mW each, against 75.26 mW
+for the engine at 1105.92 MHz. Its static drop at TT reads 0.358% on
+``VDD`` (2.50 mV at bank 4) and 0.352% on ``VSS``. The specification's case,
+``make drop`` at SS with the workload's activity and 4.45 mW a bank, reads
+0.32% (2.04 mV) on ``VDD`` and 0.38% (2.41 mV) on ``VSS``, within the
+block's 0.5% share, on the engine's grid, so no strap was added.
+
+=====================================  ==================  ==================
+Figure                                 First placement     Final, run 022
+=====================================  ==================  ==================
+cells                                  38,881              39,983
+SLVT share                             3.28%               5.22%
+utilization, cells and SRAM of the     48.8% (band 48.0%   49.6%
+core                                   to 49.5%)
+=====================================  ==================  ==================
+
+Synthesis gave 34,239 cells and 10,448 registers. The die is fixed, so the
+utilization is a result. The first placement holds the logic of release
+1.4 and the spare groups in release 1.0's core, as the second revision's
+does (48.7%), and the band of section 11.5 holds it. The repair's sizing,
+buffers and the 657 hold buffers add 0.8 point. The spare grid is that of
+the second revision, with the control units' regions derived again from
+this layout's first trial (run 020). It gives 77 groups (1,309 cells), 2 of
+them in the register file and 6 spare flops on ``ctrl_clk``, against the
+second revision's 83, 3 and 12, because the grade's control units take
+smaller boxes than release 1.0's (the register file 14 by 24 um against 13
+by 33 um).
+
+13.6 Verification and sign-off
+------------------------------
+
+Sign-off reads ``signoff/precoder_engine_fast.toml``, which includes the
+grade's locked limits and the shared settings and names the grade's
+functional constraints and the engine's scan-shift constraints as its
+modes. The modes of the other levels stand in ``signoff/modes.toml``. Its
+frozen table keeps the ports, pins, pin order and outline of release 1.0's
+final DEF. Sign-off runs the 1.4 testbench on the RTL and on the synthesized
+and final netlists, and its ``rtl`` and ``equiv`` checks compare the
+netlist with the 1.4 sources. ``make signoff LEVEL=precoder_engine_fast``
+runs the own checks of a revision without the clock drop-in (section 13.4),
+and the floorplan and scan target check with its bad inputs, 19 in all,
+which passed in run 022. The own latency check measured 6 to 9 cycles, a
+quarter of the 17,280 weights each, on the final netlist.
