@@ -270,12 +270,12 @@ They are numbered within this section.
      - The ECO levels reuse their ECO's design file, whose clocks are 904.225 and 1808.45 ps, and sign-off runs every bench run at the design file's first clock. The workload would then run at 1105.92 MHz, 11% off the grade's SDC period, so power would fail its 1% rule and power and drop would be figured at the engine's clock.
      - minor
      - The grade has a design file of its own, ``grades/fast/design.json``, with the ECO 2 sources and clocks of 0.813802 and 1.627604 ns.
-     - Sign-off ``power`` of run 022 ({{POWER}} at the workload) and its ``period_ns`` figure of 0.8138 ns; the specification's drop case on the same activity ({{DROP}}).
+     - Sign-off ``power`` of run 022 (83.04 mW at the workload) and its ``period_ns`` figure of 0.8138 ns; the specification's drop case on the same activity (0.32% on ``VDD`` and 0.38% on ``VSS``, ``make drop``).
    * - G2
      - ``signoff/levels.toml``, which every level includes, named the engine's functional SDC as mode ``func`` and bound the scan ports in ``func`` to 452 ps, and an included file cannot be overridden. The grade's ``func`` would be timed at 904.225 ps, and a scan-port budget of 407 ps fails that floor.
      - minor
      - The modes move to ``signoff/modes.toml``, which the released levels include, and the grade's configuration names its own functional SDC. The scan ports keep 452 ps in ``func``, since they never shift there, which leaves 331.8 ps inside the block.
-     - Sign-off ``sdc`` and ``slack`` of run 022 (setup {{SETUP}}, scan inputs in ``func`` {{SCAN}} in the flow's timing); the released levels rebuilt byte for byte in run 021.
+     - Sign-off ``sdc`` and ``slack`` of run 022 (setup +41.4 ps; scan inputs in ``func`` +58.5 ps in the flow's timing, run 020); the released levels rebuilt byte for byte in run 021.
    * - G3
      - The bank's margin was taken on a path into registers beside the bank, but read data is captured at the center, the requirements' own risk.
      - minor
@@ -285,7 +285,7 @@ They are numbered within this section.
      - The interface defined 0x0000_0104 as release 1.4 and said that a later change sets the minor field to its own release, so a release 1.5 that reads 0x0104 would contradict it.
      - minor
      - The grade's interface patch (``grades/fast/doc.patch``, ``make fast-doc``) defines ``REVISION`` as the release of the function and lists release 1.5 among the releases that read 0x0104.
-     - The 1.4 testbench's reads of 0x02C (regs, reset_core, reset_ctrl and reset_min) on the grade's final netlist: sign-off ``gatesim`` of run 022 and ``make eco2-bench-netlist`` ({{G4BENCH}}).
+     - The 1.4 testbench's reads of 0x02C (regs, reset_core, reset_ctrl and reset_min) on the grade's final netlist: sign-off ``gatesim`` of run 022 and ``make eco2-bench-netlist`` (12 of 12 runs).
 
 4 Budgets that closed
 =====================
