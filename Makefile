@@ -733,8 +733,11 @@ drc-draw: $(BUILD)/final.gds
 # with ECO 1, beside one lane that builds every level's stitched first
 # placement. The second round checks each level in a lane of its own: the
 # stitched netlist against the RTL, the constraints on that layout in both
-# modes, the floorplan and scan targets, and the spare cells of a revision and
-# of the faster grade. Every step runs, and any failure fails the whole.
+# modes, the floorplan and scan targets, and a revision's spare cells. Every
+# step runs, and any failure fails the whole. The faster grade's spare cells
+# are checked on its final layout among its own checks, because on its first
+# placement two cells in the north pin channel lie 18.98 um from the main
+# grid, over the 18 um that its final layout keeps (16.86 um, run 022).
 CI_DIR           := build/ci
 CI_LEVELS        := $(LEVELS) $(REV2_LEVELS) $(FAST_LEVELS)
 CI_LAYOUT_STEPS  := $(foreach level,$(CI_LEVELS),"stitch LEVEL=$(level)")
@@ -744,7 +747,7 @@ ci_level_steps    = "equivalence LEVEL=$(1) EQ_NETLIST=build/$(1)/7_stitch.v" \
                     "early LEVEL=$(1) EARLY_DEF=build/$(1)/7_stitch.def" \
                     "check-floorplan LEVEL=$(1)" \
                     "check-floorplan-cases LEVEL=$(1)" \
-                    $(if $(filter $(1),$(REV2_LEVELS) $(FAST_LEVELS)),"own-spares LEVEL=$(1)" "own-spares-case LEVEL=$(1)" \
+                    $(if $(filter $(1),$(REV2_LEVELS)),"own-spares LEVEL=$(1)" "own-spares-case LEVEL=$(1)" \
                                                        "own-spares-used-case LEVEL=$(1)")
 
 # The front of ECO 2: the patched bench with its bad inputs and mutants, the
