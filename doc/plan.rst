@@ -1428,9 +1428,10 @@ and judged at placement and on the routed wires of each trial, as listed in
 the following table (flow timing, ``core_clk`` setup at SS).
 
 =============================================  ===========  ==========  =======
-Lever                                          Placement    Final       SLVT
+Lever                                          Placement    Final       SLVT,
+                                                                        placed
 =============================================  ===========  ==========  =======
-second revision's layout at 813.802 ps         none         -64.30 ps   2.84%
+second revision's layout at 813.802 ps         none         -64.30 ps   2.72%
 synthesis and repair at 813.802 ps: threshold  -9.57 ps     +14.64 ps   4.92%
 voltage, sizing and buffering of the failing
 cones (trial 1)
@@ -1442,7 +1443,8 @@ setup margin of 20 ps in every repair (trial   +22.02 ps    +26.06 ps   4.87%
 =============================================  ===========  ==========  =======
 
 Synthesis at the grade's clock and the repair's own threshold, size and
-buffer moves closed the gap with 4.9% SLVT, against the 28% allowed. The
+buffer moves closed the gap with 4.9% SLVT after placement and 5.2% in the
+final layout, against the 28% allowed. The
 repair stops once setup is met, so without a margin the final slack fell to
 +2 ps when the placement changed, and each repair now aims for 20 ps
 (``setup_margin`` in the level's settings). The floorplan, the bank rows and
@@ -1517,7 +1519,7 @@ utilization, cells and SRAM of the     48.8% (band 48.0%   49.6%
 core                                   to 49.5%)
 =====================================  ==================  ==================
 
-Synthesis gave 34,239 cells and 10,448 registers. The die is fixed, so the
+Sign-off counts 34,239 synthesized cells, with 10,448 registers. The die is fixed, so the
 utilization is a result. The first placement holds the logic of release
 1.4 and the spare groups in release 1.0's core, as the second revision's
 does (48.7%), and the band of section 11.5 holds it. The repair's sizing,
