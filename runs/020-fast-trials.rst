@@ -156,6 +156,32 @@ From ``make trial-paths`` on trial 4's 12_eco, at SS on the extracted wires:
       slack 377.26 ps: launch clock 253.6, clock to Q 102.1, 3 cells 203.5, wires 2.3;
       capture clock 187.7, uncertainty -40.0, setup -22.8
 
+The worst path of each port budget on the same database, from ``make
+trial-paths`` once it reported them (commit 41d8e84), is listed below. Input
+budgets count from the mean clock arrival, here 223.9 ps at SS.
+
+=================================  ==========  ====================================
+Port budget                        Slack       Worst path
+=================================  ==========  ====================================
+report inputs, 407 ps              +179.08 ps  ``s_axis_rpt_tdata[7]`` to
+                                               ``u_report_parser.pin_beat[7]``
+report ready, 407 ps               +173.96 ps  ``u_report_parser.s_axis_tready``
+table-load inputs, 362 ps          +168.40 ps  ``s_axis_tbl_tuser`` to
+                                               ``u_table_loader.pin_beat[65]``
+table-load ready, 362 ps           +170.38 ps  ``u_table_loader.s_axis_tready``
+weight ready, 316 ps               +58.32 ps   ``m_axis_wgt_tready`` to the output
+                                               stage's clock gate
+weight outputs, 316 ps             +246.80 ps  ``u_output_stage.m_axis_tvalid``
+control inputs, 904 ps             +515.05 ps  ``s_axil_wdata[1]`` to
+                                               ``u_control_regs.write_data_q[1]``
+control outputs and ``irq``, 904   +508.93 ps  ``u_control_regs.s_axil_rdata[16]``
+ps
+scan inputs in ``func``, 452 ps    +58.53 ps   ``scan_in[7]`` to
+                                               ``u_control_regs.count_clear[5]``
+scan outputs in ``func``, 452 ps   +63.13 ps   ``u_control_regs.irq_enable[1]`` to
+                                               ``scan_out[7]``
+=================================  ==========  ====================================
+
 The bank reads to the capture registers at the center keep about 520 ps
 against the grade's 783.8 ps, as the plan estimated (about 410 ps was its
 lower bound), so the SRAM does not limit the grade. The stall path of ECO 1
