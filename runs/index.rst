@@ -77,3 +77,6 @@ Records
   to the shared layout scripts
 - ``022-fast-record.rst``: whole sign-off of the faster grade with the record, SIGNOFF PASS,
   every own check, the views read back against release 1.0's, DRC draws and windows
+- ``023-release.rst``: release 1.5, the faster grade signed off with the release bars from
+  a clean checkout, its views read back against release 1.0's, its layout byte for byte
+  that of run 022
