@@ -208,3 +208,44 @@ An SoC takes release 1.4 by replacing every view of each engine instance
 with release 1.4's views of the same level and timing the SoC again, and
 wafers of release 1.3 held before M1 can be finished with the new masks
 (Precoder Engine Integration Notes, section 13).
+
+6 Release 1.5
+=============
+
+Release 1.5 is commit a29c325, the faster speed grade
+``precoder_engine_fast``. It is a new layout of the function of release 1.4
+at 1228.8 MHz on ``core_clk`` and 614.4 MHz on ``ctrl_clk``, in the
+engine's die and with release 1.0's pins, under a macro name of its own
+(Precoder Engine Specification, section 13). The level was written to the
+record by run 022 and signed off with the release bars from a clean
+checkout by run 023. The figures are listed in the following table.
+
+=================================  ==========================================
+Figure                             ``precoder_engine_fast``
+=================================  ==========================================
+macro                              ``precoder_engine_fast``
+footprint                          release 1.0's die, pins, pin order and M9
+                                   supply pins
+sign-off run                       023, with ``--release``, SIGNOFF PASS,
+                                   within the record of run 022
+core clock                         1228.8 MHz (813.802 ps)
+control clock                      614.4 MHz (1627.604 ps)
+setup slack, SS, ``func``          +41.4 ps
+hold slack, FF, both modes         +9.8 ps
+cells                              34,239 synthesized, 39,983 placed
+SLVT share                         5.22% of cells
+utilization                        48.8% first placement, 49.6% final
+spare groups, cells                77, 1,309
+power, TT, workload                83.04 mW
+static drop, sign-off's case       0.36% ``VDD``, 0.35% ``VSS``
+static drop, specification's case  0.32% ``VDD``, 0.38% ``VSS``, 4.45 mW a
+                                   bank
+mean clock insertion, SS           ``core_clk`` 211.1 ps, ``ctrl_clk`` 237.5 ps
+scan chains                        0 to 5: 1,500, 6: 1,498, 7: 104
+``REVISION``                       0x0000_0104, the release of the function
+=================================  ==========================================
+
+An SoC of the next product takes release 1.5 in the slot planned for
+``precoder_engine``, with the grade's views, its clocks at 1228.8 and 614.4
+MHz and its tree balanced against the grade's Liberty views (Precoder Engine
+Integration Notes, section 14).
