@@ -4,12 +4,10 @@
 
 # The modes stand in modes.toml, which every level of the engine's clocks
 # includes, so that the faster grade can time its functional mode with its
-# own constraints
+# own constraints. The bank macro stands in banks_256.toml, which every level
+# on 256-word banks includes.
 
 related_clocks = [["core_clk", "ctrl_clk"]]
-
-[[macro]]
-name = "fakeram_256x64"
 
 # The scan ports never shift in functional mode. Their budget keeps the chain
 # ends constrained there.

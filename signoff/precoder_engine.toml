@@ -3,7 +3,7 @@
 # ==============================================================================
 
 include = ["signoff/precoder_engine.limits.toml", "signoff/levels.toml",
-           "signoff/modes.toml"]
+           "signoff/banks_256.toml", "signoff/modes.toml"]
 design  = "design.json"
 
 [files]

@@ -3,7 +3,7 @@
 # ==============================================================================
 
 include = ["signoff/precoder_engine_compact_eco1.limits.toml", "signoff/levels.toml",
-           "signoff/modes.toml"]
+           "signoff/banks_256.toml", "signoff/modes.toml"]
 design  = "eco/eco1/design.json"
 
 [files]

@@ -2,7 +2,8 @@
 # precoder_engine_fast.toml  Sign-off of the engine's faster speed grade
 # ==============================================================================
 
-include = ["signoff/precoder_engine_fast.limits.toml", "signoff/levels.toml"]
+include = ["signoff/precoder_engine_fast.limits.toml", "signoff/levels.toml",
+           "signoff/banks_256.toml"]
 design  = "grades/fast/design.json"
 
 [files]

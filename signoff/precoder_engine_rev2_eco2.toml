@@ -3,7 +3,7 @@
 # ==============================================================================
 
 include = ["signoff/precoder_engine_rev2_eco2.limits.toml", "signoff/levels.toml",
-           "signoff/modes.toml"]
+           "signoff/banks_256.toml", "signoff/modes.toml"]
 design  = "eco/eco2/design.json"
 
 [files]
