@@ -10,11 +10,12 @@ ECO_LEVELS       := $(addsuffix _eco1,$(LEVELS))
 REV2_LEVELS      := $(addsuffix _rev2,$(LEVELS))
 ECO2_LEVELS      := $(addsuffix _eco2,$(REV2_LEVELS))
 FAST_LEVELS      := precoder_engine_fast
+SRAM128_LEVELS   := precoder_engine_sram128
 LEVEL            ?= precoder_engine
 THREADS          ?= 4
 export FLOW_HOME ?= /opt/orfs/flow
 
-ALL_LEVELS       := $(LEVELS) $(ECO_LEVELS) $(REV2_LEVELS) $(ECO2_LEVELS) $(FAST_LEVELS)
+ALL_LEVELS       := $(LEVELS) $(ECO_LEVELS) $(REV2_LEVELS) $(ECO2_LEVELS) $(FAST_LEVELS) $(SRAM128_LEVELS)
 ifeq ($(filter $(LEVEL),$(ALL_LEVELS)),)
 $(error LEVEL '$(LEVEL)' is none of $(ALL_LEVELS))
 endif
@@ -25,11 +26,14 @@ endif
 # the released level's die and pins. An ECO 2 level is a revision's final
 # layout changed in metal alone, with RTL and testbench patched again. The
 # faster grade is a new layout of the ECO 2 sources at its own clocks, built
-# like a second revision in the engine's die and pins.
+# like a second revision in the engine's die and pins. The 128-word bank
+# derivative is built the same way from the ECO 2 sources patched for its
+# memories, at the engine's clocks.
 ECO              :=
 REVISION         :=
 SOURCES          :=
 GRADE            :=
+DERIVATIVE       :=
 BASE_LEVEL       := $(LEVEL)
 RELEASED_LEVEL   := $(LEVEL)
 ifneq ($(filter $(LEVEL),$(ECO_LEVELS)),)
@@ -56,6 +60,14 @@ SOURCES          := eco2
 GRADE            := fast
 RELEASED_LEVEL   := precoder_engine
 endif
+ifneq ($(filter $(LEVEL),$(SRAM128_LEVELS)),)
+REVISION         := rev2
+SOURCES          := sram128
+DERIVATIVE       := sram128
+RELEASED_LEVEL   := precoder_engine
+endif
+# A level with constraints and settings of its own beside the revision's
+OWN_VARIANT      := $(GRADE)$(DERIVATIVE)
 export FLOW_LEVEL := $(BASE_LEVEL)
 
 BUILD            := build/$(LEVEL)
@@ -74,7 +86,11 @@ PACKAGES         := $(wildcard rtl/precoder_pkg.sv rtl/precoder_tables_pkg.sv)
 RELEASED_RTL     := $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/*.sv)))
 ECO1_DIR         := build/eco1
 ECO2_DIR         := build/eco2
-ifeq ($(SOURCES),eco2)
+ifeq ($(SOURCES),sram128)
+RTL              ?= $(shell python3 -c "import json; print(' '.join(json.load(open('derivatives/sram128/design.json'))['files']))")
+TB_DIR           := build/sram128/tb
+DESIGN_JSON      := derivatives/sram128/design.json
+else ifeq ($(SOURCES),eco2)
 RTL              ?= $(addprefix $(ECO2_DIR)/,$(RELEASED_RTL))
 TB_DIR           := $(ECO2_DIR)/tb
 DESIGN_JSON      := $(if $(GRADE),grades/$(GRADE)/design.json,eco/eco2/design.json)
@@ -87,26 +103,27 @@ RTL              ?= $(RELEASED_RTL)
 TB_DIR           := tb
 DESIGN_JSON      := design.json
 endif
-FUNC_SDC         := constraints/$(if $(GRADE),$(LEVEL),precoder_engine)_func.sdc
+FUNC_SDC         := constraints/$(if $(OWN_VARIANT),$(LEVEL),precoder_engine)_func.sdc
+SCAN_SDC         := constraints/$(if $(DERIVATIVE),$(LEVEL),precoder_engine)_scan.sdc
 SIGNOFF          := signoff/$(LEVEL).toml
-SRAM_CELL        := fakeram_256x64
+SRAM_CELL        := $(if $(DERIVATIVE),fakeram7_128x64,fakeram_256x64)
 
 PLATFORM         := $(FLOW_HOME)/platforms/asap7
 LIB_GROUPS        = AO_$(1)_SS_nldm_211120.lib.gz INVBUF_$(1)_SS_nldm_220122.lib.gz \
                     OA_$(1)_SS_nldm_211120.lib.gz SEQ_$(1)_SS_nldm_220123.lib \
                     SIMPLE_$(1)_SS_nldm_211120.lib.gz
 SS_LIBS          := $(foreach vt,RVT LVT SLVT,$(addprefix $(PLATFORM)/lib/NLDM/asap7sc7p5t_,$(call LIB_GROUPS,$(vt)))) \
-                    $(PLATFORM)/lib/NLDM/fakeram_256x64.lib
+                    $(PLATFORM)/lib/NLDM/$(SRAM_CELL).lib
 LEFS             := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
                     $(foreach flavor,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
-                    $(PLATFORM)/lef/fakeram_256x64.lef
+                    $(PLATFORM)/lef/$(SRAM_CELL).lef
 
 # Testbench as design.json gives it, with the kit's model of the clock gate
 # and the bench's own model of the SRAM. The kit's SRAM model ORs each write
 # into the stored word, so it is used in none of the project's simulations.
 BENCH            := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['bench']['files']))")
 BENCH_TOP        := $(shell python3 -c "import json; print(json.load(open('$(DESIGN_JSON)'))['bench']['top'])")
-SRAM_MODEL       := $(TB_DIR)/models/fakeram_256x64.sv
+SRAM_MODEL       := $(TB_DIR)/models/$(SRAM_CELL).sv
 SIM_MODELS       := $(PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(SRAM_MODEL)
 SEED             ?= 1
 TEST             ?= workload
@@ -134,7 +151,7 @@ stamp = mkdir -p $(LOGS) $(REPORTS) && \
 
 FLOW_COMMON      := flow/config.tcl flow/levels/$(BASE_LEVEL).tcl flow/setup.tcl $(FUNC_SDC) tools/tools.mk \
                     $(if $(REVISION),flow/levels/$(RELEASED_LEVEL).tcl) \
-                    $(if $(GRADE),flow/levels/$(RELEASED_LEVEL)_rev2.tcl)
+                    $(if $(OWN_VARIANT),flow/levels/$(RELEASED_LEVEL)_rev2.tcl)
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -697,9 +714,9 @@ OWN_STEPS        := own-scan own-scan-case own-reset-rtl own-reset own-reset-cas
                     own-clock own-clock-case \
                     $(if $(ECO),eco-equivalence eco-equivalence-case) \
                     $(if $(REVISION),own-spares own-spares-case \
-                                     $(if $(GRADE),,own-clock-dropin own-clock-dropin-case) drop drop-case) \
+                                     $(if $(OWN_VARIANT),,own-clock-dropin own-clock-dropin-case) drop drop-case) \
                     $(if $(filter eco2,$(ECO)),own-spares-used-case own-layers own-layers-case) \
-                    $(if $(GRADE),check-floorplan check-floorplan-cases)
+                    $(if $(OWN_VARIANT),check-floorplan check-floorplan-cases)
 
 own-checks:
 	@passed=0; failed=0; \
@@ -737,9 +754,10 @@ drc-draw: $(BUILD)/final.gds
 # step runs, and any failure fails the whole. The faster grade's spare cells
 # are checked on its final layout among its own checks, because on its first
 # placement two cells in the north pin channel lie 18.98 um from the main
-# grid, over the 18 um that its final layout keeps (16.86 um, run 022).
+# grid, over the 18 um that its final layout keeps (16.86 um, run 022). The
+# 128-word bank derivative's spare cells are checked there too.
 CI_DIR           := build/ci
-CI_LEVELS        := $(LEVELS) $(REV2_LEVELS) $(FAST_LEVELS)
+CI_LEVELS        := $(LEVELS) $(REV2_LEVELS) $(FAST_LEVELS) $(SRAM128_LEVELS)
 CI_LAYOUT_STEPS  := $(foreach level,$(CI_LEVELS),"stitch LEVEL=$(level)")
 
 # $(call ci_level_steps,LEVEL)
@@ -756,6 +774,11 @@ ci_level_steps    = "equivalence LEVEL=$(1) EQ_NETLIST=build/$(1)/7_stitch.v" \
 CI_ECO2_STEPS    := "eco2-bench" "eco2-bench-cases" "eco2-mutants" \
                     "synth LEVEL=$(firstword $(ECO2_LEVELS))" "front-eco2" "fast-doc"
 
+# The front of the 128-word bank derivative: its patch applied, the bench
+# and latency bench on the patched sources, the wrapper's mutants and
+# sign-off's checks of the sources
+CI_SRAM128_STEPS := "sram128-bench" "sram128-latency" "sram128-mutants" "front-sram128"
+
 # $(call ci_lane,NAME,STEPS)
 ci_lane = { passed=0; failed=0; \
   for step in $(2); do \
@@ -768,17 +791,18 @@ ci_lane = { passed=0; failed=0; \
   done; \
   echo "$$passed passed, $$failed failed"; } > $(CI_DIR)/$(1).log 2>&1
 
-CI_LANES         := front front-eco1 front-eco2 layouts $(CI_LEVELS)
+CI_LANES         := front front-eco1 front-eco2 front-sram128 layouts $(CI_LEVELS)
 
 ci:
 	@$(tool_versions)
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
-	@$(MAKE) --no-print-directory eco2-sources
-	@echo "ci: round 1, lanes front, front-eco1, front-eco2 and layouts"
+	@$(MAKE) --no-print-directory sram128-sources
+	@echo "ci: round 1, lanes front, front-eco1, front-eco2, front-sram128 and layouts"
 	@$(call ci_lane,front,"front") & \
 	$(call ci_lane,front-eco1,"front-eco1") & \
 	$(call ci_lane,front-eco2,$(CI_ECO2_STEPS)) & \
+	$(call ci_lane,front-sram128,$(CI_SRAM128_STEPS)) & \
 	$(call ci_lane,layouts,$(CI_LAYOUT_STEPS)) & \
 	wait
 	@echo "ci: round 2, lanes $(CI_LEVELS)"
@@ -849,6 +873,17 @@ trial-paths:
 	@TRIAL_TREE=$(TRIAL_TREE) $(call layout,$(BUILD)/$(TRIAL_STAGE).odb,$(REPORTS)/trial_paths_$(TRIAL_STAGE),scripts/trial_paths.tcl)
 	@sed -n '1,/^=====/p' $(REPORTS)/trial_paths_$(TRIAL_STAGE).rpt
 
+# Lead of each bank macro's clock over its pin registers, and the slew at
+# the macro clock pins and their gates' outputs, at every corner, one
+# session a corner
+.PHONY: bank-clocks
+bank-clocks:
+	@test -f $(BUILD)/$(TRIAL_STAGE).odb || { echo "no stage $(TRIAL_STAGE) in $(BUILD)"; exit 1; }
+	@for corner in SS TT FF; do \
+	  FLOW_CORNERS=$$corner $(call layout,$(BUILD)/$(TRIAL_STAGE).odb,$(REPORTS)/bank_clocks_$(TRIAL_STAGE)_$$corner,scripts/bank_clocks.tcl) & \
+	done; wait
+	@cat $(foreach corner,SS TT FF,$(REPORTS)/bank_clocks_$(TRIAL_STAGE)_$(corner).rpt)
+
 # ------------------------------------------------------------------------------
 # Static IR drop
 # ------------------------------------------------------------------------------
@@ -866,9 +901,12 @@ DROP_CASE        := $(BUILD)/drop_case
 # level did, and every other level within the specification's limit
 DROP_LIMIT       ?= $(if $(REVISION),0.5,3.0)
 # The power of a bank is the level's limit, 4 mW at 1105.92 MHz and 4.45 mW
-# at the faster grade's clock
-DROP_BANK_MW     ?= $(shell python3 -c "import tomllib; \
-                      print(tomllib.load(open('signoff/$(LEVEL).limits.toml', 'rb'))['power']['macro_mw']['$(SRAM_CELL)'])")
+# at the faster grade's clock. The 128-word bank derivative's limit spreads
+# a bank's 4 mW over its two macros, so its case takes the power of each
+# macro from its settings file.
+DROP_LEVEL_MW     = $(shell sed -n 's/^set  *drop_macro_mw  *\([0-9.]*\) *$$/\1/p' flow/levels/$(BASE_LEVEL).tcl)
+DROP_BANK_MW     ?= $(or $(DROP_LEVEL_MW),$(shell python3 -c "import tomllib; \
+                      print(tomllib.load(open('signoff/$(LEVEL).limits.toml', 'rb'))['power']['macro_mw']['$(SRAM_CELL)'])"))
 
 drop:
 	@mkdir -p $(LOGS) $(dir $(DROP_OUT))
@@ -1083,7 +1121,7 @@ OWN_CLOCK_LIMIT  ?= 30
 OWN_CLOCK_JOBS   ?= 3
 
 own_clock_sdc_func       := $(FUNC_SDC)
-own_clock_sdc_scan_shift := constraints/precoder_engine_scan.sdc
+own_clock_sdc_scan_shift := $(SCAN_SDC)
 own_clock_runs    = $(foreach mode,$(OWN_CLOCK_MODES),$(foreach corner,$(OWN_CLOCK_CORNERS),$(mode)_$(corner)))
 
 own-clock:
@@ -1578,49 +1616,57 @@ $(ECO2_DIR)/sources.hash: eco1-sources FORCE
 	@mkdir -p $(@D)
 	@$(call stamp,$(ECO2_INPUTS))
 
+# Each patch must apply without offset or fuzz
+# $(call apply_patches,TAG,DIR,PATCHES)
+apply_patches = for patch in $(3); do \
+  ( cd $(2) && patch -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch \
+      --reject-file=- ) < $$patch > $(2)/$$(basename $$patch .patch).log 2>&1; \
+  status=$$?; \
+  if test $$status -ne 0 || grep -q '^Hunk ' $(2)/$$(basename $$patch .patch).log; then \
+    echo "$(1) FAIL $$patch does not apply cleanly:"; \
+    cat $(2)/$$(basename $$patch .patch).log; exit 1; \
+  fi; \
+  echo "$(1) applied $$patch"; \
+done
+
 $(ECO2_DIR)/patched: $(ECO2_DIR)/sources.hash
 	@rm -rf $@ $(ECO2_DIR)/rtl $(ECO2_DIR)/tb $(ECO2_DIR)/doc
 	@mkdir -p $(ECO2_DIR)/doc
 	@cp -r $(ECO1_DIR)/rtl $(ECO1_DIR)/tb $(ECO2_DIR)/
 	@cp doc/interface.rst $(ECO2_DIR)/doc/
-	@for patch in $(ECO2_PATCHES); do \
-	  ( cd $(ECO2_DIR) && patch -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch \
-	      --reject-file=- ) < $$patch > $(ECO2_DIR)/$$(basename $$patch .patch).log 2>&1; \
-	  status=$$?; \
-	  if test $$status -ne 0 || grep -q '^Hunk ' $(ECO2_DIR)/$$(basename $$patch .patch).log; then \
-	    echo "ECO2 FAIL $$patch does not apply cleanly:"; \
-	    cat $(ECO2_DIR)/$$(basename $$patch .patch).log; exit 1; \
-	  fi; \
-	  echo "ECO2 applied $$patch"; \
-	done
+	@$(call apply_patches,ECO2,$(ECO2_DIR),$(ECO2_PATCHES))
 	@touch $@
 
 eco2-sources: $(ECO2_DIR)/patched
 
-# Each run is judged by its last line, and its time is printed
-# $(call eco2_bench,TAG)
-define eco2_bench
-@mkdir -p $(ECO2_SIM_DIR)
-@$(ECO2_RUNS) > $(ECO2_SIM_DIR)/all_runs.txt || { echo "$(1) FAIL cannot read $(ECO2_DESIGN)"; exit 1; }
-@awk -v tests="$(ECO2_TESTS)" 'BEGIN { count = split(tests, names, " ") } \
+# Each run is judged by its last line, and its time is printed. PREFIX names
+# the variables of the design file, its runs, the tests and the log folder.
+# $(call design_bench,TAG,PREFIX)
+define design_bench
+@mkdir -p $($(2)_SIM_DIR)
+@$($(2)_RUNS) > $($(2)_SIM_DIR)/all_runs.txt || { echo "$(1) FAIL cannot read $($(2)_DESIGN)"; exit 1; }
+@awk -v tests="$($(2)_TESTS)" 'BEGIN { count = split(tests, names, " ") } \
   { for (i = 1; i <= count; i++) if ($$1 == "+test=" names[i]) { print; next } } \
-  !count { print }' $(ECO2_SIM_DIR)/all_runs.txt > $(ECO2_SIM_DIR)/runs.txt
-@test -s $(ECO2_SIM_DIR)/runs.txt || { echo "$(1) FAIL no runs in $(ECO2_DESIGN) for '$(ECO2_TESTS)'"; exit 1; }
+  !count { print }' $($(2)_SIM_DIR)/all_runs.txt > $($(2)_SIM_DIR)/runs.txt
+@test -s $($(2)_SIM_DIR)/runs.txt || { echo "$(1) FAIL no runs in $($(2)_DESIGN) for '$($(2)_TESTS)'"; exit 1; }
 @passed=0; failed=0; \
 while read -r plusargs; do \
   label=$$(echo "$$plusargs" | sed -e 's/^+test=//' -e 's/ +/_/g' -e 's/=//g'); \
   start=$$(date +%s); \
-  if scripts/bench_run.sh -q -t $(1) $$label $(ECO2_SIM_DIR)/$$label.log \
+  if scripts/bench_run.sh -q -t $(1) $$label $($(2)_SIM_DIR)/$$label.log \
        $(call simulate,$$plusargs) < /dev/null; then \
     passed=$$((passed + 1)); \
   else \
     failed=$$((failed + 1)); \
   fi; \
   echo "$(1) $$label $$(( $$(date +%s) - start )) s"; \
-done < $(ECO2_SIM_DIR)/runs.txt; \
+done < $($(2)_SIM_DIR)/runs.txt; \
 echo "$$passed passed, $$failed failed"; \
 test $$failed -eq 0 -a $$passed -gt 0
 endef
+
+# $(call eco2_bench,TAG)
+eco2_bench = $(call design_bench,$(1),ECO2)
 
 # Every run of the ECO's design file on the patched RTL and bench
 eco2-bench: RTL   = $(ECO2_RTL)
@@ -1738,3 +1784,123 @@ $(FAST_DIR)/patched: $(FAST_DIR)/sources.hash
 	@touch $@
 
 fast-doc: $(FAST_DIR)/patched
+
+# ------------------------------------------------------------------------------
+# 128-word bank sources
+# ------------------------------------------------------------------------------
+
+# The derivative on sixteen fakeram7_128x64 changes the ECO 2 copies only
+# through the patches in derivatives/sram128, applied to copies in
+# build/sram128. The copies are made again when the content of ECO 2's
+# copies or of a patch changes. A patch that needs an offset or fuzz fails.
+SRAM128_DIR      := build/sram128
+SRAM128_DESIGN   := derivatives/sram128/design.json
+SRAM128_PATCHES  := derivatives/sram128/rtl.patch derivatives/sram128/tb.patch
+SRAM128_INPUTS    = $(sort $(shell find $(ECO2_DIR)/rtl $(ECO2_DIR)/tb $(ECO2_DIR)/doc -type f)) \
+                    $(SRAM128_PATCHES)
+SRAM128_RTL       = $(shell python3 -c "import json; print(' '.join(json.load(open('$(SRAM128_DESIGN)'))['files']))")
+SRAM128_BENCH     = $(shell python3 -c "import json; print(' '.join(json.load(open('$(SRAM128_DESIGN)'))['bench']['files']))")
+SRAM128_RUNS     := python3 -c "import json; print('\n'.join(json.load(open('$(SRAM128_DESIGN)'))['bench']['plusargs']))"
+SRAM128_MODEL    := $(SRAM128_DIR)/tb/models/fakeram7_128x64.sv
+SRAM128_MODELS   := $(filter-out $(SRAM_MODEL),$(SIM_MODELS)) $(SRAM128_MODEL)
+
+# SRAM128_TESTS limits the runs to the tests that it names, and
+# SRAM128_SIM_DIR holds their logs
+SRAM128_TESTS    ?=
+SRAM128_SIM_DIR  ?= $(SRAM128_DIR)/sim
+
+.PHONY: sram128-sources sram128-bench sram128-bench-netlist sram128-latency sram128-mutants
+
+$(SRAM128_DIR)/sources.hash: eco2-sources FORCE
+	@mkdir -p $(@D)
+	@$(call stamp,$(SRAM128_INPUTS))
+
+$(SRAM128_DIR)/patched: $(SRAM128_DIR)/sources.hash
+	@rm -rf $@ $(SRAM128_DIR)/rtl $(SRAM128_DIR)/tb $(SRAM128_DIR)/doc
+	@cp -r $(ECO2_DIR)/rtl $(ECO2_DIR)/tb $(ECO2_DIR)/doc $(SRAM128_DIR)/
+	@$(call apply_patches,SRAM128,$(SRAM128_DIR),$(SRAM128_PATCHES))
+	@touch $@
+
+sram128-sources: $(SRAM128_DIR)/patched
+
+# Every run of the derivative's design file on the patched RTL and bench,
+# with the bench's model of the 128-word macro
+sram128-bench: RTL        = $(SRAM128_RTL)
+sram128-bench: BENCH      = $(SRAM128_BENCH)
+sram128-bench: SIM_MODELS = $(SRAM128_MODELS)
+sram128-bench: sram128-sources
+	$(call design_bench,SRAM128,SRAM128)
+
+# The same runs on a netlist (NETLIST=path), with the kit's cell models
+SRAM128_NETLIST_DIR = $(SRAM128_DIR)/netlist/$(notdir $(abspath $(dir $(NETLIST))))_$(basename $(notdir $(NETLIST)))
+
+sram128-bench-netlist: RTL             = $(NETLIST)
+sram128-bench-netlist: BENCH           = $(SRAM128_BENCH)
+sram128-bench-netlist: SIM_MODELS      = $(OWN_CELLS) $(SRAM128_MODEL)
+sram128-bench-netlist: SRAM128_SIM_DIR = $(SRAM128_NETLIST_DIR)
+sram128-bench-netlist: sram128-sources $(OWN_CELLS)
+	@test -n "$(NETLIST)" -a -f "$(NETLIST)" || { echo "SRAM128 FAIL no netlist ('$(NETLIST)'), give NETLIST"; exit 1; }
+	@echo "SRAM128 netlist $(NETLIST)"
+	$(call design_bench,SRAM128,SRAM128)
+
+# Latency bench on the patched RTL, with the capture check of the macro
+# pairs. The histogram is printed from the run's notes.
+SRAM128_LATENCY_DIR ?= $(SRAM128_DIR)/latency
+
+sram128-latency: RTL        = $(SRAM128_RTL)
+sram128-latency: SIM_MODELS = $(SRAM128_MODELS)
+sram128-latency: BENCH      = $(addprefix $(SRAM128_DIR)/tb/,precoder_if.sv bench_pkg.sv bench_agents_pkg.sv \
+                              bench_runs_pkg.sv latency_tb.sv)
+sram128-latency: BENCH_TOP  = latency_tb
+sram128-latency: sram128-sources
+	@scripts/bench_run.sh -q -t SRAM128 latency $(SRAM128_LATENCY_DIR)/latency.log \
+	  $(call simulate,+vectors=$(OWN_LATENCY_VECTORS) +limit=$(OWN_LATENCY_LIMIT)); \
+	status=$$?; \
+	sed -n 's/^bench: latency \([0-9-]*\) cycles: \([0-9]*\) weights$$/SRAM128 latency_\1 \2/p' \
+	  $(SRAM128_LATENCY_DIR)/latency.log; \
+	exit $$status
+
+# Each mutant of the bank wrapper must fail the latency bench or one of the
+# bench runs below. Every check runs on every mutant, and each verdict is
+# printed with the first error of a failed check.
+SRAM128_MUTANTS      := $(SRAM128_DIR)/mutants
+SRAM128_MUTANT_TESTS ?= loads random
+SRAM128_BANK_RTL      = $(filter %/bank_sram.sv,$(SRAM128_RTL))
+
+# $(call sram128_mutant_verdict,NAME,CHECK,LOG)
+sram128_mutant_verdict = caught_by="$$caught_by $(2)"; \
+  echo "SRAM128 mutant $(1) fails $(2): $$(grep -h -m 1 -e '^BENCH ERROR ' -e 'ERROR: ' -e '%Error' $(3) | \
+    head -1 | cut -c 1-150)"
+
+sram128-mutants: sram128-sources
+	@rm -rf $(SRAM128_MUTANTS)
+	@python3 scripts/sram128_mutants.py --rtl $(SRAM128_BANK_RTL) --out $(SRAM128_MUTANTS) > $(SRAM128_MUTANTS).lst
+	@caught=0; survived=0; \
+	for name in $$(cat $(SRAM128_MUTANTS).lst); do \
+	  rtl="$(patsubst $(SRAM128_BANK_RTL),$(SRAM128_MUTANTS)/$$name/bank_sram.sv,$(SRAM128_RTL))"; \
+	  caught_by=; \
+	  if $(MAKE) --no-print-directory sram128-latency RTL="$$rtl" \
+	       SRAM128_LATENCY_DIR=$(SRAM128_MUTANTS)/$$name > $(SRAM128_MUTANTS)/$$name/latency.out 2>&1; then \
+	    echo "SRAM128 mutant $$name passes latency"; \
+	  else \
+	    $(call sram128_mutant_verdict,$$name,latency,$(SRAM128_MUTANTS)/$$name/latency.log); \
+	  fi; \
+	  for test in $(SRAM128_MUTANT_TESTS); do \
+	    if $(MAKE) --no-print-directory sram128-bench RTL="$$rtl" SRAM128_TESTS=$$test \
+	         SRAM128_SIM_DIR=$(SRAM128_MUTANTS)/$$name > $(SRAM128_MUTANTS)/$$name/$$test.out 2>&1; then \
+	      echo "SRAM128 mutant $$name passes $$test"; \
+	    else \
+	      $(call sram128_mutant_verdict,$$name,$$test,$(SRAM128_MUTANTS)/$$name/$$test*.log); \
+	    fi; \
+	  done; \
+	  if test -n "$$caught_by"; then \
+	    caught=$$((caught + 1)); echo "SRAM128 mutant $$name caught by$$caught_by"; \
+	  else \
+	    survived=$$((survived + 1)); echo "SRAM128 FAIL mutant $$name survived"; \
+	  fi; \
+	done; \
+	echo "SRAM128 mutants of the bank wrapper: $$caught caught, $$survived survived"; \
+	test $$survived -eq 0 -a $$caught -gt 0
+
+front-sram128: sram128-sources
+	signoff run signoff/precoder_engine_sram128.toml -j $(THREADS) --out build/signoff/front-sram128 --only lock,design,bench,mutants,coverage
