@@ -592,7 +592,9 @@ check-floorplan: $(BUILD)/7_stitch.odb
 	  openroad -no_init -exit scripts/check_floorplan.tcl
 
 # Each bad input must fail the check. The first placement of the other level
-# is one of them, since its utilization lies outside this level's band.
+# is one of them, since its utilization lies outside this level's band. The
+# 128-word bank derivative's macros are no other level's, so its own first
+# placement held to release 1.0's band stands in for that input.
 OTHER_LEVEL      := $(firstword $(filter-out $(LEVEL),$(LEVELS)))
 
 check-floorplan-cases: $(BUILD)/7_stitch.odb
@@ -603,10 +605,16 @@ check-floorplan-cases: $(BUILD)/7_stitch.odb
 	! $(MAKE) --no-print-directory check-floorplan CHECK_CONFIG=tests/cases/floorplan_top_layer.tcl \
 	    > $(LOGS)/case_top_layer.log 2>&1
 	grep -q 'FAIL  routing_layers' $(LOGS)/case_top_layer.log
+ifeq ($(DERIVATIVE),)
 	$(MAKE) --no-print-directory stitch LEVEL=$(OTHER_LEVEL)
 	! $(MAKE) --no-print-directory check-floorplan CHECK_DEF=build/$(OTHER_LEVEL)/7_stitch.def \
 	    > $(LOGS)/case_other_level.log 2>&1
 	grep 'FAIL  utilization' $(LOGS)/case_other_level.log
+else
+	! $(MAKE) --no-print-directory check-floorplan CHECK_CONFIG=tests/cases/floorplan_released_band.tcl \
+	    > $(LOGS)/case_released_band.log 2>&1
+	grep 'FAIL  utilization' $(LOGS)/case_released_band.log
+endif
 	@echo "check-floorplan-cases: the three bad inputs fail"
 
 # ------------------------------------------------------------------------------
@@ -872,6 +880,31 @@ trial-paths:
 	@test -f $(BUILD)/$(TRIAL_STAGE).odb || { echo "no stage $(TRIAL_STAGE) in $(BUILD)"; exit 1; }
 	@TRIAL_TREE=$(TRIAL_TREE) $(call layout,$(BUILD)/$(TRIAL_STAGE).odb,$(REPORTS)/trial_paths_$(TRIAL_STAGE),scripts/trial_paths.tcl)
 	@sed -n '1,/^=====/p' $(REPORTS)/trial_paths_$(TRIAL_STAGE).rpt
+
+# Gcell usage of one saved stage from its routing guides: a map, a picture
+# and the usage in the banks' pin channels, held against the router's own
+# table and overflowing edges. A stage without guides is routed again as
+# the global route stage routes it, with its overflow accepted, and is held
+# against that run. A later stage that kept its guides has no such table
+# and fails. The stage is not rebuilt.
+CONGESTION_STAGE := $(if $(filter file,$(origin TRIAL_STAGE)),10_global_route,$(TRIAL_STAGE))
+CONGESTION       := $(REPORTS)/congestion_$(CONGESTION_STAGE)
+CONGESTION_ROUTER = $(if $(filter 10_global_route,$(CONGESTION_STAGE)), \
+                      --router-log $(LOGS)/10_global_route.log \
+                      --router-report $(REPORTS)/global_route_congestion.rpt, \
+                      --router-log $(LOGS)/congestion_$(CONGESTION_STAGE).log \
+                      --router-report $(CONGESTION).router.rpt)
+
+.PHONY: congestion-map
+congestion-map:
+	@test -f $(BUILD)/$(CONGESTION_STAGE).odb || { echo "no stage $(CONGESTION_STAGE) in $(BUILD)"; exit 1; }
+	@mkdir -p $(LOGS) $(REPORTS)
+	@$(call layout,$(BUILD)/$(CONGESTION_STAGE).odb,$(CONGESTION),scripts/congestion_map.tcl)
+	@python3 scripts/congestion_map.py --guides $(CONGESTION).guide --grid $(CONGESTION).grid \
+	  --def $(BUILD)/$(CONGESTION_STAGE).def --csv $(CONGESTION).csv --png $(CONGESTION).png \
+	  --rpt $(CONGESTION).rpt --title "$(LEVEL)  $(CONGESTION_STAGE)  global route usage by gcell" \
+	  $(CONGESTION_ROUTER) > $(LOGS)/congestion_map_$(CONGESTION_STAGE).log 2>&1; status=$$?; \
+	  sed -n '1,/^Gcells above/p;/^Against/,$$p' $(LOGS)/congestion_map_$(CONGESTION_STAGE).log; exit $$status
 
 # Lead of each bank macro's clock over its pin registers, and the slew at
 # the macro clock pins and their gates' outputs, at every corner, one

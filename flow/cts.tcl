@@ -19,6 +19,19 @@ estimate_parasitics -placement
 # Banks off the tree
 # ------------------------------------------------------------------------------
 
+# On the 128-word derivative each macro's clock comes from a clock gate of
+# its own, and the gate's clock input takes the macro's place on the tree
+proc bank_clock_gate {inst} {
+  global sram_clock_pin
+  foreach iterm [[[$inst findITerm $sram_clock_pin] getNet] getITerms] {
+    set gate [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match ICG* [[$gate getMaster] getName]]} {
+      return $gate
+    }
+  }
+  return ""
+}
+
 # The tree builder would put the banks on a tree of their own, clocked well
 # ahead of the registers. Their clock pins are taken off the root while the
 # trees are built, and each joins the register leaf nearest to it afterwards.
@@ -31,6 +44,10 @@ set bank_peers {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_cell} continue
   set pin  [$inst findITerm $sram_clock_pin]
+  set gate [bank_clock_gate $inst]
+  if {$gate ne ""} {
+    set pin [$gate findITerm CLK]
+  }
   set root [$pin getNet]
   dict set bank_roots [$inst getName] [$root getName]
   if {![dict exists $bank_peers [$root getName]]} {
@@ -125,6 +142,22 @@ foreach {bank root} $bank_roots {
     incr levels
   }
 
+  # A gated macro's gate stands beside its clock pin and is fed directly,
+  # since the gate drives the pin as the bank's buffer would
+  set gate [bank_clock_gate $bank_inst]
+  if {$gate ne ""} {
+    if {[info exists bank_gate_cell]} {
+      $gate swapMaster [[ord::get_db] findMaster $bank_gate_cell]
+    }
+    [$gate findITerm CLK] connect $feed
+    [[$gate findITerm GCLK] getNet] setSigType CLOCK
+    $gate setLocation [lindex $xy 0] [lindex $xy 1]
+    $gate setPlacementStatus PLACED
+    puts [format "Clock tree: %-40s gate fed from %-36s %d levels above its leaf" $bank \
+            [$feed getName] $levels]
+    continue
+  }
+
   set buffer [odb::dbInst_create $block $bank_clock_master clkbuf_bank_$bank_count]
   set net    [odb::dbNet_create $block clknet_bank_$bank_count]
   $net setSigType CLOCK
@@ -136,6 +169,39 @@ foreach {bank root} $bank_roots {
   puts [format "Clock tree: %-26s fed from %-36s %d levels above its leaf" $bank \
           [$feed getName] $levels]
   incr bank_count
+}
+
+# A gated macro's gate adds its own delay and a long wire from a feed high in
+# the tree, so where the settings name bank_register_delay_cell, the bank's
+# pin registers take their clock one such buffer later, one buffer for each
+# leaf that they share. The lead then comes from a buffer beside the
+# registers and not from a longer wire to the gate.
+if {[info exists bank_register_delay_cell]} {
+  set delayed 0
+  set groups {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![regexp {^(g_bank\\?\[\d+\\?\]\.u_bank)\.} [$inst getName] -> bank] ||
+        ![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    dict lappend groups [list $bank [[$clock_pin getNet] getName]] "[$inst getName]/CLK"
+  }
+  dict for {key pins} $groups {
+    lassign $key bank leaf
+    set xs {}
+    set ys {}
+    foreach name $pins {
+      lassign [inst_center [$block findInst [file dirname $name]]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set x [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]]
+    set y [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    insert_buffer -load_pins [get_pins $pins] -buffer_cell $bank_register_delay_cell \
+      -location [list $x $y] -buffer_name clkbuf_bank_regs_$delayed -net_name clknet_bank_regs_$delayed
+    incr delayed
+  }
+  puts "Clock tree: pin registers of the banks behind $delayed delay buffers"
 }
 
 # ------------------------------------------------------------------------------

@@ -1,5 +1,5 @@
 # ==============================================================================
-# macros.tcl  Placement of the eight bank SRAMs
+# macros.tcl  Placement of the bank SRAMs
 # ==============================================================================
 
 set block [ord::get_db_block]
@@ -8,16 +8,28 @@ set block [ord::get_db_block]
 # Banks by query
 # ------------------------------------------------------------------------------
 
+# A bank wrapper holds one macro, or on the 128-word derivative the macros
+# that bank_macros lists from the middle band outward
+if {![info exists bank_macros]} {
+  set bank_macros {u_ram}
+}
+
 set banks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_cell} continue
-  if {![regexp {g_bank\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
+  if {![regexp {g_bank\\?\[(\d+)\\?\]\.u_bank\.(\w+)$} [$inst getName] -> index macro] ||
+      [set half [lsearch -exact $bank_macros $macro]] < 0} {
     error "SRAM [$inst getName] is no bank"
   }
-  dict set banks $index $inst
+  dict set banks $index $half $inst
 }
 if {[lsort -integer [dict keys $banks]] ne {0 1 2 3 4 5 6 7}} {
   error "expected banks 0 to 7, found [lsort -integer [dict keys $banks]]"
+}
+dict for {index halves} $banks {
+  if {[dict size $halves] != [llength $bank_macros]} {
+    error "bank $index holds [dict size $halves] macros, not [llength $bank_macros]"
+  }
 }
 
 # ------------------------------------------------------------------------------
@@ -29,6 +41,10 @@ if {[lsort -integer [dict keys $banks]] ne {0 1 2 3 4 5 6 7}} {
 # east (MY, or R180 in the south row) and those of the right bank stay west
 # (R0, or MX). The south row is flipped so that rd_out faces the middle band
 # in both rows. The table-load ingress sits in the gap between the pairs.
+# The macros of one bank stand stacked along the pin edge, all turned alike,
+# the outermost at the core's edge. A stack leaves bank_stack_gap between
+# its macros, because a pin next to the abutting edge would be routed at
+# less than the M4 spacing from the other macro's obstruction.
 
 set core        [$block getCoreArea]
 set core_x0     [ord::dbu_to_microns [$core xMin]]
@@ -36,9 +52,11 @@ set core_y0     [ord::dbu_to_microns [$core yMin]]
 set core_x1     [ord::dbu_to_microns [$core xMax]]
 set core_y1     [ord::dbu_to_microns [$core yMax]]
 
-set sram        [[dict get $banks 0] getMaster]
+set sram        [[dict get $banks 0 0] getMaster]
 set bank_width  [ord::dbu_to_microns [$sram getWidth]]
-set bank_height [ord::dbu_to_microns [$sram getHeight]]
+set macro_height [ord::dbu_to_microns [$sram getHeight]]
+set stack_gap   [expr {[info exists bank_stack_gap] ? $bank_stack_gap : 0.0}]
+set bank_height [expr {[llength $bank_macros] * ($macro_height + $stack_gap) - $stack_gap}]
 
 set pair_width  [expr {2 * $bank_width + $bank_channel}]
 set row_width   [expr {2 * $pair_width + $bank_center_gap}]
@@ -48,7 +66,7 @@ set slot_x      [list $row_x0 \
                       [expr {$row_x0 + $pair_width + $bank_center_gap}] \
                       [expr {$row_x0 + $pair_width + $bank_center_gap + $bank_width + $bank_channel}]]
 
-set north_y     [expr {$core_y1 - $bank_height}]
+set north_y     [expr {$core_y1 - $macro_height}]
 set south_y     $core_y0
 set north_turn  {MY R0 MY R0}
 set track_pitch [ord::dbu_to_microns [[[[ord::get_db] getTech] findLayer M4] getPitch]]
@@ -58,26 +76,33 @@ if {$row_x0 < $core_x0 || 2 * $bank_height + 2 * $bank_halo >= $core_y1 - $core_
   error "the core is too small for the banks"
 }
 
-dict for {index inst} $banks {
+dict for {index halves} $banks {
   set slot [expr {$index % 4}]
   if {$index < 4} {
     set y      $north_y
+    set step   [expr {-$macro_height - $stack_gap}]
     set orient [lindex $north_turn $slot]
   } else {
     set y      $south_y
+    set step   [expr {$macro_height + $stack_gap}]
     set orient [lindex $south_turn $slot]
   }
   # place_macro puts the pins on the M4 tracks and may move a bank out of
   # the core by part of a track, so the north row steps down until it fits.
-  place_macro -macro_name [$inst getName] -location [list [lindex $slot_x $slot] $y] \
-    -orientation $orient
-  while {[[$inst getBBox] yMax] > [$core yMax]} {
-    set y [expr {$y - $track_pitch}]
-    $inst setPlacementStatus PLACED
+  # The inner macros of a stack follow one macro height and the gap apart.
+  for {set half [expr {[dict size $halves] - 1}]} {$half >= 0} {incr half -1} {
+    set inst [dict get $halves $half]
     place_macro -macro_name [$inst getName] -location [list [lindex $slot_x $slot] $y] \
       -orientation $orient
+    while {[[$inst getBBox] yMax] > [$core yMax]} {
+      set y [expr {$y - $track_pitch}]
+      $inst setPlacementStatus PLACED
+      place_macro -macro_name [$inst getName] -location [list [lindex $slot_x $slot] $y] \
+        -orientation $orient
+    }
+    $inst setPlacementStatus FIRM
+    set y [expr {[ord::dbu_to_microns [[$inst getBBox] yMin]] + $step}]
   }
-  $inst setPlacementStatus FIRM
 }
 
 # ------------------------------------------------------------------------------

@@ -60,56 +60,88 @@ result aspect [expr {$aspect >= 0.999 && $aspect <= 1.25}] [format "%.3f, 1.0 to
 # Banks
 # ------------------------------------------------------------------------------
 
+# Each bank holds one macro, or the macros of bank_macros stacked from the
+# middle band outward
+if {![info exists bank_macros]} {
+  set bank_macros {u_ram}
+}
+set stack [llength $bank_macros]
+
 set banks {}
+set macro_count 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $sram_cell && [regexp {g_bank\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
-    dict set banks $index $inst
+  if {[[$inst getMaster] getName] ne $sram_cell} continue
+  if {[regexp {g_bank\\?\[(\d+)\\?\]\.u_bank\.(\w+)$} [$inst getName] -> index macro] &&
+      [set half [lsearch -exact $bank_macros $macro]] >= 0} {
+    dict set banks $index $half $inst
+    incr macro_count
   }
 }
-result banks [expr {[lsort -integer [dict keys $banks]] eq {0 1 2 3 4 5 6 7}}] "[dict size $banks] banks"
+set complete [expr {[lsort -integer [dict keys $banks]] eq {0 1 2 3 4 5 6 7} && $macro_count == 8 * $stack}]
+result banks $complete "[dict size $banks] banks of $macro_count macros, $stack a bank"
 
 # North row MY R0 MY R0 from west to east along the core's top edge, south
 # row R180 MX R180 MX along its bottom edge
 set expected {0 MY 1 R0 2 MY 3 R0 4 R180 5 MX 6 R180 7 MX}
 set turned {}
 dict for {index orient} $expected {
-  if {![dict exists $banks $index] || [[dict get $banks $index] getOrient] ne $orient} {
-    lappend turned $index
+  for {set half 0} {$half < $stack} {incr half} {
+    if {![dict exists $banks $index $half] || [[dict get $banks $index $half] getOrient] ne $orient} {
+      lappend turned $index
+      break
+    }
   }
 }
 result orientation [expr {![llength $turned]}] \
   [expr {[llength $turned] ? "turned: banks $turned" : "facing pairs MY/R0 and R180/MX"}]
 
+# The outermost macro of a bank lines the core's edge and each inner one
+# follows the next at the stack's gap, one stack along the pin edge
+set stack_gap [expr {[info exists bank_stack_gap] ? $bank_stack_gap : 0.0}]
 set misplaced {}
-dict for {index inst} $banks {
-  set box [$inst getBBox]
-  if {$index < 4} {
-    set edge [expr {[um [$core yMax]] - [um [$box yMax]]}]
-  } else {
-    set edge [expr {[um [$box yMin]] - [um [$core yMin]]}]
-  }
-  if {$edge < 0 || $edge > 0.1} {
-    lappend misplaced $index
+dict for {index halves} $banks {
+  set edge_y [expr {$index < 4 ? [um [$core yMax]] : [um [$core yMin]]}]
+  set x0 ""
+  for {set half [expr {$stack - 1}]} {$half >= 0} {incr half -1} {
+    if {![dict exists $halves $half]} continue
+    set box [[dict get $halves $half] getBBox]
+    set gap [expr {$half == $stack - 1 ? 0.0 : $stack_gap}]
+    if {$index < 4} {
+      set edge [expr {$edge_y - [um [$box yMax]] - $gap}]
+      set edge_y [um [$box yMin]]
+    } else {
+      set edge [expr {[um [$box yMin]] - $edge_y - $gap}]
+      set edge_y [um [$box yMax]]
+    }
+    if {$x0 eq ""} {
+      set x0 [$box xMin]
+    }
+    if {$edge < -0.001 || $edge > 0.1 || [$box xMin] != $x0} {
+      lappend misplaced $index
+      break
+    }
   }
 }
 set order [lmap index {0 1 2 3 4 5 6 7} {
-  if {![dict exists $banks $index]} continue
-  [[dict get $banks $index] getBBox] xMin
+  if {![dict exists $banks $index 0]} continue
+  [[dict get $banks $index 0] getBBox] xMin
 }]
 set rows_in_order [expr {[llength $order] == 8 &&
   [lrange $order 0 3] eq [lsort -integer [lrange $order 0 3]] &&
   [lrange $order 4 7] eq [lsort -integer [lrange $order 4 7]]}]
 result bank_rows [expr {![llength $misplaced] && $rows_in_order}] \
-  [expr {[llength $misplaced] ? "banks $misplaced leave their edge" : "banks 0 to 3 north, 4 to 7 south, west to east"}]
+  [expr {[llength $misplaced] ? "banks $misplaced leave their edge or stack" : "banks 0 to 3 north, 4 to 7 south, west to east"}]
 
 set narrow {}
 foreach {left right} {0 1 2 3 4 5 6 7} {
-  if {![dict exists $banks $left] || ![dict exists $banks $right]} continue
-  set left_box  [[dict get $banks $left] getBBox]
-  set right_box [[dict get $banks $right] getBBox]
-  set channel   [expr {[um [$right_box xMin]] - [um [$left_box xMax]]}]
-  if {$channel < $bank_channel - 0.1} {
-    lappend narrow "$left/$right [format %.2f $channel]"
+  for {set half 0} {$half < $stack} {incr half} {
+    if {![dict exists $banks $left $half] || ![dict exists $banks $right $half]} continue
+    set left_box  [[dict get $banks $left $half] getBBox]
+    set right_box [[dict get $banks $right $half] getBBox]
+    set channel   [expr {[um [$right_box xMin]] - [um [$left_box xMax]]}]
+    if {$channel < $bank_channel - 0.1} {
+      lappend narrow "$left/$right [format %.2f $channel]"
+    }
   }
 }
 result pin_channels [expr {![llength $narrow]}] \
@@ -123,7 +155,7 @@ result pin_channels [expr {![llength $narrow]}] \
 # there.
 set intruders {}
 set halo [ord::microns_to_dbu $bank_halo]
-foreach inst [dict values $banks] {
+foreach inst [concat {*}[lmap halves [dict values $banks] { dict values $halves }]] {
   set box [$inst getBBox]
   set x0  [expr {[$box xMin] - $halo}]
   set y0  [expr {[$box yMin] - $halo}]

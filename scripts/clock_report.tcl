@@ -361,4 +361,56 @@ if {![llength $limits]} {
   }
 }
 
+# ------------------------------------------------------------------------------
+# Clock pin slew of the settings
+# ------------------------------------------------------------------------------
+
+# A level whose settings give clock_slew_limit holds every pin of its clock
+# trees to it in every mode and corner, and each macro clock pin and the
+# output of the gate that drives it are listed
+if {[info exists clock_slew_limit]} {
+  figure settings_slew_limit $clock_slew_limit
+  set worst 0.0
+  set worst_pin ""
+  set over  0
+  set tree  0
+  foreach pin [get_pins *] {
+    if {![sta::is_clock $pin]} continue
+    incr tree
+    foreach property {slew_max_rise slew_max_fall} {
+      set slew [get_property $pin $property]
+      if {![string is double -strict $slew]} {
+        fault "no slew at clock tree pin [get_full_name $pin]"
+        continue
+      }
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+      if {$slew > $clock_slew_limit} {
+        incr over
+      }
+    }
+  }
+  puts [format "OWN %s_settings_slew_pins %d" $run $tree]
+  figure settings_slew_max $worst
+  puts "OWN ${run}_settings_slew_worst_pin $worst_pin"
+  foreach cell [lsort -dictionary [lmap cell [get_cells *] {
+                  if {[get_property $cell ref_name] ne $sram_cell} continue
+                  get_full_name $cell }]] {
+    set label [string trim [regsub -all {[^A-Za-z0-9]+} $cell _] _]
+    set pin   [get_pins $cell/$sram_clock_pin]
+    figure macro_slew_$label [get_property $pin slew_max_rise]
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      figure gate_slew_$label [get_property $driver slew_max_rise]
+    }
+  }
+  if {!$tree} {
+    fault "no clock tree pin found for the slew limit of the settings"
+  } elseif {$over} {
+    fault [format "%d clock tree slews over the settings' %s ps, the worst %.2f ps at %s" \
+             $over $clock_slew_limit $worst $worst_pin]
+  }
+}
+
 finish

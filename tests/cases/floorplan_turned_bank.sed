@@ -1,4 +1,4 @@
 # ==============================================================================
 # floorplan_turned_bank.sed  Bank 0 turned from MY to R0, which must fail
 # ==============================================================================
-/^ *- g_bank\\\[0\\\]\.u_bank\.u_ram fakeram_256x64 /s/ FN ;$/ N ;/
+/^ *- g_bank\\\[0\\\]\.u_bank\.u_ram[a-z_]* fakeram[0-9a-z_]* /s/ FN ;$/ N ;/

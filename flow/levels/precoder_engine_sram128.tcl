@@ -1,0 +1,87 @@
+# ==============================================================================
+# precoder_engine_sram128.tcl  Settings of the 128-word bank derivative
+# ==============================================================================
+
+# The derivative is a new layout of the function of release 1.4 on sixteen
+# 128-word macros, at the engine's clocks. It drops into the engine's slot,
+# so it keeps the die, core, pins and grid of release 1.0 and the spare plan
+# of the second revision, and its views carry a macro name of their own,
+# because its memories, timing views and power differ from the engine's.
+source [file join [file dirname [info script]] precoder_engine_rev2.tcl]
+
+set view_name          precoder_engine_sram128
+set footprint_level    precoder_engine
+
+set func_sdc           constraints/precoder_engine_sram128_func.sdc
+
+# ------------------------------------------------------------------------------
+# Memories
+# ------------------------------------------------------------------------------
+
+set sram_cell          fakeram7_128x64
+set sram_lef           $platform_dir/lef/$sram_cell.lef
+set sram_lib           $platform_dir/lib/NLDM/$sram_cell.lib
+set sram_area          5778.4
+
+# Macros of each bank wrapper, from the middle band outward. The lower
+# macro holds tables 0 and 1, which the workload reads, so it takes the
+# shorter wire to the center.
+set bank_macros        {u_ram_lower u_ram_upper}
+
+# The macros of a pair stand 2.16 um apart. Abutting, the upper macro's
+# rd_out[0], 0.048 um from its edge, was routed at less than the M4 spacing
+# from the lower macro in eight places. The gap holds no row, since both
+# keep-outs cover it, so its M2 and M4 tracks carry the table-load bus and
+# the write data across the inner banks, which global routing otherwise
+# found only on M6 above the macros and overflowed at their pin edges
+# (run 024).
+set bank_stack_gap     2.16
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+set utilization_band   {0.485 0.510}
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# The spare grid and group content are the second revision's. The control
+# units' regions are derived again for this layout, from the final
+# placement of the derivative's trial (run 024) by scripts/unit_boxes.py.
+# The register file takes the box of all its cells.
+#                          x0     y0     x1     y1
+set spare_control_regions {
+  register_file         {  1.0   79.0   14.0  108.0 }
+  report_parser         {  2.0   70.0   52.0   88.0 }
+  table_loader          { 46.0   96.0   84.0  159.0 }
+  output_stage          {149.0   62.0  161.0  107.0 }
+}
+
+# ------------------------------------------------------------------------------
+# Static drop
+# ------------------------------------------------------------------------------
+
+# The specification's case puts a bank's 4 mW on each of its two macros,
+# which bounds every split of a pair's accesses, since static drop is linear
+# in the currents
+set drop_macro_mw      4.0
+
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+
+# Each macro's gate is fed three buffer levels above the register leaf
+# nearest to it, as the engine's bank buffers were. Its LVT flavour is
+# 7 ps faster at FF than the RVT cell of the RTL, and the bank's pin
+# registers take their clock one buffer later, so that the macros lead them
+# at FF by more than the engine's 20.7 ps.
+set bank_clock_lead    3
+set bank_gate_cell     ICGx8DC_ASAP7_75t_L
+set bank_register_delay_cell BUFx8_ASAP7_75t_L
+
+# The own clock check holds every clock tree pin, each macro clock pin and
+# the output of its gate included, to the specification's clock-pin slew in
+# every mode and corner
+set clock_slew_limit   60
