@@ -23,7 +23,11 @@ estimate_parasitics -placement
 # its own, and the gate's clock input takes the macro's place on the tree
 proc bank_clock_gate {inst} {
   global sram_clock_pin
-  foreach iterm [[[$inst findITerm $sram_clock_pin] getNet] getITerms] {
+  set net [[$inst findITerm $sram_clock_pin] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
     set gate [$iterm getInst]
     if {[$iterm isOutputSignal] && [string match ICG* [[$gate getMaster] getName]]} {
       return $gate
