@@ -16,7 +16,10 @@ set_global_routing_layer_adjustment [join $route_layers -] $route_adjustment
 # Route
 # ------------------------------------------------------------------------------
 
-# Without -allow_congestion the stage stops on any overflow that is left
+# Without -allow_congestion the stage stops on any overflow that is left.
+# The router writes its congestion report only where edges overflow, so the
+# report of an earlier run is removed first.
+file delete $report_dir/global_route_congestion.rpt
 global_route \
   -congestion_iterations  $route_rounds \
   -congestion_report_file $report_dir/global_route_congestion.rpt \
