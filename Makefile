@@ -704,11 +704,21 @@ front:
 SIGNOFF_ARGS     ?=
 
 signoff: $(BUILD)/final.gds $(BUILD)/final.def $(VIEWS)/$(VIEW_NAME)_SS.spef $(VIEWS)/$(VIEW_NAME)_FF.spef \
-         $(if $(ECO),$(BUILD)/1_synth.v) $(if $(REVISION),$(if $(filter eco2,$(ECO)),eco-base,released-final))
+         $(if $(ECO),$(BUILD)/1_synth.v) $(if $(REVISION),$(if $(filter eco2,$(ECO)),eco-base,released-final)) \
+         $(if $(DERIVATIVE),$(RELEASED_START))
 	@status=0; \
 	signoff run $(SIGNOFF) -j $(THREADS) --out build/signoff/$(LEVEL)-full $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# The 128-word bank derivative is held to release 1.0's outline and pins, but
+# sign-off reads its start layout with the derivative's views, which hold no
+# fakeram_256x64. Its start is therefore release 1.0's final DEF without the
+# eight banks and their pins in the nets, all else as released.
+RELEASED_START   := $(BUILD)/released_start.def
+
+$(RELEASED_START): build/$(RELEASED_LEVEL)/final.def scripts/def_without_macros.py
+	python3 scripts/def_without_macros.py --def $< --master fakeram_256x64 --out $@
 
 # A revision replaces its release in the same SoC, whose tree stays balanced
 # against the release's clock figures, so it is held to them. The faster
@@ -784,8 +794,8 @@ CI_ECO2_STEPS    := "eco2-bench" "eco2-bench-cases" "eco2-mutants" \
 
 # The front of the 128-word bank derivative: its patch applied, the bench
 # and latency bench on the patched sources, the wrapper's mutants and
-# sign-off's checks of the sources
-CI_SRAM128_STEPS := "sram128-bench" "sram128-latency" "sram128-mutants" "front-sram128"
+# sign-off's checks of the sources, and its interface patch
+CI_SRAM128_STEPS := "sram128-bench" "sram128-latency" "sram128-mutants" "front-sram128" "sram128-doc"
 
 # $(call ci_lane,NAME,STEPS)
 ci_lane = { passed=0; failed=0; \
@@ -1017,7 +1027,8 @@ $(OWN_CELLS): $(CELL_MODELS)
 # The simulation macro takes its design from RTL, so a netlist stands in for
 # it in the netlist runs.
 
-# Scan shift through every chain of a netlist
+# Scan shift through every chain of a netlist. The bench holds test_mode
+# high, which +test_mode tells the models of gated macros.
 own-scan: RTL        = $(OWN_NETLIST)
 own-scan: SIM_MODELS = $(NETLIST_MODELS)
 own-scan: BENCH      = $(TB_DIR)/scan_shift_tb.sv
@@ -1027,7 +1038,7 @@ own-scan: $(OWN_CELLS)
 	@mkdir -p $(OWN_RUN)
 	@python3 scripts/scan_shift.py plan --netlist $(OWN_NETLIST) --report $(OWN_SCAN_REPORT) \
 	  --out $(OWN_RUN)/scan_plusargs.f
-	@$(call simulate,$$(cat $(OWN_RUN)/scan_plusargs.f)) > $(OWN_RUN)/scan_shift.log 2>&1; \
+	@$(call simulate,$$(cat $(OWN_RUN)/scan_plusargs.f) +test_mode) > $(OWN_RUN)/scan_shift.log 2>&1; \
 	  python3 scripts/scan_shift.py verdict --report $(OWN_SCAN_REPORT) \
 	    --log $(OWN_RUN)/scan_shift.log --status $$?
 
@@ -1937,3 +1948,29 @@ sram128-mutants: sram128-sources
 
 front-sram128: sram128-sources
 	signoff run signoff/precoder_engine_sram128.toml -j $(THREADS) --out build/signoff/front-sram128 --only lock,design,bench,mutants,coverage
+
+# ------------------------------------------------------------------------------
+# Interface of the 128-word bank derivative
+# ------------------------------------------------------------------------------
+
+# The derivative's interface is the faster grade's copy with
+# derivatives/sram128/doc.patch applied, which lists release 1.6 among the
+# releases that read 0x0104. It is written to build/sram128-doc/doc and not to
+# build/sram128/doc, which sram128-sources fills with ECO 2's copy. A patch
+# that needs an offset or fuzz fails.
+SRAM128_DOC_DIR     := build/sram128-doc
+SRAM128_DOC_PATCHES := derivatives/sram128/doc.patch
+
+.PHONY: sram128-doc
+$(SRAM128_DOC_DIR)/sources.hash: fast-doc FORCE
+	@mkdir -p $(@D)
+	@$(call stamp,$(FAST_DIR)/doc/interface.rst $(SRAM128_DOC_PATCHES))
+
+$(SRAM128_DOC_DIR)/patched: $(SRAM128_DOC_DIR)/sources.hash
+	@rm -rf $@ $(SRAM128_DOC_DIR)/doc
+	@mkdir -p $(SRAM128_DOC_DIR)/doc
+	@cp $(FAST_DIR)/doc/interface.rst $(SRAM128_DOC_DIR)/doc/
+	@$(call apply_patches,SRAM128,$(SRAM128_DOC_DIR),$(SRAM128_DOC_PATCHES))
+	@touch $@
+
+sram128-doc: $(SRAM128_DOC_DIR)/patched

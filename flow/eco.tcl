@@ -51,7 +51,7 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-repair_design
+repair_design {*}[design_repair_options]
 repair_timing -setup {*}[setup_repair_options]
 report_hold_classes $report_dir/eco_hold_classes_before.rpt
 # Only the ends that miss the margin on the extracted wires are repaired.

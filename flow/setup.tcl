@@ -174,6 +174,16 @@ proc setup_repair_options {} {
   return {}
 }
 
+# Options of the routed stage's design repair: the level's slew margin in
+# percent where it sets one
+proc design_repair_options {} {
+  global slew_margin
+  if {[info exists slew_margin] && $slew_margin > 0} {
+    return [list -slew_margin $slew_margin]
+  }
+  return {}
+}
+
 # ------------------------------------------------------------------------------
 # Results
 # ------------------------------------------------------------------------------

@@ -40,9 +40,11 @@ sdc  = ["constraints/precoder_engine_sram128_scan.sdc"]
 
 # The derivative drops into the engine's slot, so its outline, ports, pins
 # and pin order are those of release 1.0. The layout inside is new, so
-# placement is not kept.
+# placement is not kept. The start is release 1.0's final DEF without its
+# eight fakeram_256x64 and their pins in the nets (make signoff writes it),
+# since this configuration reads no view of that macro.
 [frozen]
-start = "build/precoder_engine/final.def"
+start = "build/precoder_engine_sram128/released_start.def"
 keep  = ["ports", "pins", "pin_order", "outline"]
 
 # ------------------------------------------------------------------------------

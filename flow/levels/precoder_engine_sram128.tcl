@@ -85,3 +85,14 @@ set bank_register_delay_cell BUFx8_ASAP7_75t_L
 # the output of its gate included, to the specification's clock-pin slew in
 # every mode and corner
 set clock_slew_limit   60
+
+# ------------------------------------------------------------------------------
+# Repair on the routed wires
+# ------------------------------------------------------------------------------
+
+# A hold cell that drives the address pins of both macros of a pair ended at
+# 322.5 ps of slew at SS in sign-off's extraction against the 320 ps limit,
+# while the flow's own extraction read it under the limit (run 024). The
+# routed stage's design repair keeps 5% of each slew limit in hand.
+set slew_margin        5
+
