@@ -146,14 +146,32 @@ foreach {bank root} $bank_roots {
     incr levels
   }
 
-  # A gated macro's gate stands beside its clock pin and is fed directly,
-  # since the gate drives the pin as the bank's buffer would
+  # A gated macro's gate stands beside its clock pin, where the bank's buffer
+  # would stand. Its clock input loads the feed more than that buffer's, so
+  # where the settings name bank_gate_buffer_cell, a buffer of that cell
+  # beside the gate drives it and the feed sees only the buffer's input.
   set gate [bank_clock_gate $bank_inst]
   if {$gate ne ""} {
     if {[info exists bank_gate_cell]} {
       $gate swapMaster [[ord::get_db] findMaster $bank_gate_cell]
     }
-    [$gate findITerm CLK] connect $feed
+    set gate_clock $feed
+    if {[info exists bank_gate_buffer_cell]} {
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $bank_gate_buffer_cell] \
+                    clkbuf_bank_$bank_count]
+      set gate_clock [odb::dbNet_create $block clknet_bank_$bank_count]
+      $gate_clock setSigType CLOCK
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $gate_clock
+      set at $xy
+      if {[info exists bank_gate_buffer_at_feed] && [net_driver $feed] ne ""} {
+        set at [inst_center [[net_driver $feed] getInst]]
+      }
+      $buffer setLocation [lindex $at 0] [lindex $at 1]
+      $buffer setPlacementStatus PLACED
+      incr bank_count
+    }
+    [$gate findITerm CLK] connect $gate_clock
     [[$gate findITerm GCLK] getNet] setSigType CLOCK
     $gate setLocation [lindex $xy 0] [lindex $xy 1]
     $gate setPlacementStatus PLACED
@@ -354,6 +372,28 @@ while {$removed != $last} {
   }
 }
 puts "Clock tree: $removed buffers without loads removed"
+
+# ------------------------------------------------------------------------------
+# Port buffers of the clocks
+# ------------------------------------------------------------------------------
+
+# Where the settings name clock_port_buffer_cell, the clock ports of
+# clock_port_buffer_ports get a buffer of that cell at their pin, ahead of
+# the root that the tree builder placed. The buffer drives the wire to the
+# root, which the port's driver alone brought to the root at 60.7 ps of slew
+# at SS. The settings then fix the buffer at the pin as the cell behind its
+# port.
+if {[info exists clock_port_buffer_cell]} {
+  foreach port $clock_port_buffer_ports {
+    set bterm [$block findBTerm $port]
+    set box   [$bterm getBBox]
+    set x     [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y     [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    insert_buffer -net [$bterm getNet] -buffer_cell $clock_port_buffer_cell -location [list $x $y] \
+      -buffer_name ${port}_port_buffer -net_name ${port}_port_buffered
+    puts [format "Clock tree: %s behind %s at %.3f %.3f um" $clock_port_buffer_cell $port $x $y]
+  }
+}
 
 # ------------------------------------------------------------------------------
 # One insertion delay

@@ -72,14 +72,29 @@ set drop_macro_mw      4.0
 # Clock trees
 # ------------------------------------------------------------------------------
 
-# Each macro's gate is fed three buffer levels above the register leaf
-# nearest to it, as the engine's bank buffers were. Its LVT flavour is
-# 7 ps faster at FF than the RVT cell of the RTL, and the bank's pin
-# registers take their clock one buffer later, so that the macros lead them
-# at FF by more than the engine's 20.7 ps.
-set bank_clock_lead    3
-set bank_gate_cell     ICGx8DC_ASAP7_75t_L
+# Each macro's gate stands at its clock pin in its LVT flavour, 7 ps faster
+# at FF than the RVT cell of the RTL. Its clock comes from a BUFx12f at the
+# driver of the net four buffer levels above the register leaf nearest to
+# the macro, which drives the wire to the gate, so that the tree's nets see
+# one small input each. Fed directly three levels up, the gates' inputs and
+# the nets that they hung on reached 105 ps of slew at SS, and the lead at
+# FF was 12 to 19 ps with the RVT cell (run 024). The bank's pin registers
+# take their clock one BUFx8 later, one buffer for each leaf that they
+# share, so that the macros lead them at FF by more than the engine's lead.
+set bank_clock_lead          4
+set bank_gate_cell           ICGx8DC_ASAP7_75t_L
+set bank_gate_buffer_cell    BUFx12f_ASAP7_75t_L
+set bank_gate_buffer_at_feed 1
 set bank_register_delay_cell BUFx8_ASAP7_75t_L
+
+# The core_clk port drove the wire to the root that the tree builder placed
+# at 60.7 ps of slew at SS, so a BUFx12f at the pin drives it. The cells
+# behind both clock ports are fixed at their pins, core_clk's with its own
+# master and ctrl_clk's as in the second revision.
+set clock_port_buffer_cell   BUFx12f_ASAP7_75t_L
+set clock_port_buffer_ports  {core_clk}
+set clock_cells_at_pins      {core_clk ctrl_clk}
+set clock_pin_cell_ports     {ctrl_clk}
 
 # The own clock check holds every clock tree pin, each macro clock pin and
 # the output of its gate included, to the specification's clock-pin slew in
