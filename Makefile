@@ -554,10 +554,14 @@ $(REPORTS)/route.png: $(BUILD)/11_route.odb scripts/picture.tcl
 
 # The standard cells of the final placement, coloured by unit and counted.
 # The DEF's nets attribute the logic whose names carry no unit. On an ECO
-# level the cells that the ECO added are drawn framed in black, and on a
-# revision the spare cells.
+# level the cells that the ECO added are drawn framed in black, on a
+# revision the spare cells, and on the 128-word bank derivative the bank
+# clock gates as well.
 ifeq ($(ECO),eco2)
 UNIT_MARKS       := --mark $(REPORTS)/eco2_spares.lst --mark-label "spares used by ECO 2"
+else ifneq ($(DERIVATIVE),)
+UNIT_MARKS       := --mark $(REPORTS)/spares.lst --mark-label "spare cells" \
+                    --mark $(REPORTS)/bank_gates.lst --mark-label "bank clock gates"
 else ifneq ($(REVISION),)
 UNIT_MARKS       := --mark $(REPORTS)/spares.lst --mark-label "spare cells"
 else ifneq ($(ECO),)
@@ -567,6 +571,8 @@ endif
 $(BUILD)/final-units.png: $(BUILD)/final.odb scripts/unit_picture.py
 	$(if $(filter rev2,$(REVISION)),$(if $(ECO),,awk 'NR > 1 { print $$1 }' $(REPORTS)/spares.rpt > $(REPORTS)/spares.lst))
 	$(if $(filter eco2,$(ECO)),awk '!/^#/ && $$1 != "instance" { print $$1 }' $(ECO2_SPARES) > $(REPORTS)/eco2_spares.lst)
+	$(if $(DERIVATIVE),awk '$$1 == "-" && $$2 ~ /u_gate_(lower|upper)\.u_icg$$/ { print $$2 }' $(BUILD)/final.def \
+	  > $(REPORTS)/bank_gates.lst)
 	python3 scripts/unit_picture.py --def $(BUILD)/final.def --lef $(LEFS) --png $@ \
 	  --title "$(LEVEL)  final placement by unit" $(UNIT_MARKS) \
 	  > $(LOGS)/unit_picture.log 2>&1 || { tail -20 $(LOGS)/unit_picture.log; exit 1; }

@@ -125,3 +125,17 @@ precoder_engine_rev2_eco2,setup_slack_ns,0.02951
 precoder_engine_rev2_eco2,synth_cells,33976
 precoder_engine_rev2_eco2,timed_endpoints,43248
 precoder_engine_rev2_eco2,wire_length_um,286568
+precoder_engine_sram128,bench_report_cycles,9728
+precoder_engine_sram128,cell_area_um2,7268
+precoder_engine_sram128,core_area_um2,26069.3
+precoder_engine_sram128,die_area_um2,26771.5
+precoder_engine_sram128,excepted_endpoints,12
+precoder_engine_sram128,exceptions,8
+precoder_engine_sram128,hold_slack_ns,0.009128
+precoder_engine_sram128,max_delays_ns,2.71267
+precoder_engine_sram128,period_ns,0.904225
+precoder_engine_sram128,power_mw,58.2901
+precoder_engine_sram128,setup_slack_ns,0.028273
+precoder_engine_sram128,synth_cells,34525
+precoder_engine_sram128,timed_endpoints,44506
+precoder_engine_sram128,wire_length_um,303220

@@ -43,7 +43,7 @@ SKIPPED_CLASSES = ("CORE SPACER", "CORE WELLTAP", "ENDCAP")
 
 INK      = 0x202020
 CORE_INK = 0x707070
-MARK_INK = 0x000000
+MARK_INKS = [0x000000, 0xd000d0]
 
 
 def unit_of(name):
@@ -238,23 +238,25 @@ def draw(args, design, macros, sites, cells, units, counts):
     core_layer = layout.layer(101, 0)
     bank_layer = layout.layer(102, 0)
     die_layer = layout.layer(103, 0)
-    mark_layer = layout.layer(104, 0)
+    mark_layers = [layout.layer(104 + index, 0) for index in range(len(args.marks))]
 
     # Standard cells
     for name, master in cells.items():
         _, x, y, orient = design["components"][name]
         top.shapes(unit_layers[units[name]]).insert(placed_box(macros, master, x, y, orient, dbu))
 
-    # Cells of an ECO, each in a frame that shows at the picture's scale
-    for name in args.marked:
-        master = cells[name]
-        _, x, y, orient = design["components"][name]
-        box = placed_box(macros, master, x, y, orient, dbu)
-        if args.around_marked <= 0:
-            top.shapes(mark_layer).insert(box)
-        inner, outer = (0.1, 0.25) if args.around_marked > 0 else (1.4, 2.0)
-        frame = db.Region(box.enlarged(round(outer * dbu))) - db.Region(box.enlarged(round(inner * dbu)))
-        top.shapes(mark_layer).insert(frame)
+    # Marked cells, each in a frame that shows at the picture's scale, one
+    # colour for each list
+    for (_, marked), mark_layer in zip(args.marks, mark_layers):
+        for name in marked:
+            master = cells[name]
+            _, x, y, orient = design["components"][name]
+            box = placed_box(macros, master, x, y, orient, dbu)
+            if args.around_marked <= 0:
+                top.shapes(mark_layer).insert(box)
+            inner, outer = (0.1, 0.25) if args.around_marked > 0 else (1.4, 2.0)
+            frame = db.Region(box.enlarged(round(outer * dbu))) - db.Region(box.enlarged(round(inner * dbu)))
+            top.shapes(mark_layer).insert(frame)
 
     # Outlines of the die, the core and the banks
     x0, y0, x1, y1 = design["die"]
@@ -283,8 +285,8 @@ def draw(args, design, macros, sites, cells, units, counts):
     swatch = 9.0
     gap = 8.0
     entries = [f"{label}  {counts[index]:,}" for index, (label, _, _) in enumerate(UNITS)]
-    if args.marked:
-        entries.append(f"{args.mark_label}  {len(args.marked):,}")
+    for label, marked in args.marks:
+        entries.append(f"{label}  {len(marked):,}")
     rows = -(-len(entries) // 2)
     widths = [swatch + max(text_region(layout, entry, text_height).bbox().width() * layout.dbu
                            for entry in entries[column * rows:(column + 1) * rows])
@@ -294,7 +296,7 @@ def draw(args, design, macros, sites, cells, units, counts):
         column, row = divmod(index, rows)
         x = left + column * (widths[0] + gap)
         y = y0 / dbu - 9.0 - row * pitch
-        swatch_layer = unit_layers[index] if index < len(UNITS) else mark_layer
+        swatch_layer = unit_layers[index] if index < len(UNITS) else mark_layers[index - len(UNITS)]
         top.shapes(swatch_layer).insert(db.DBox(x, y, x + 6.0, y + text_height)
                                         .to_itype(layout.dbu))
         add_text(layout, top, ink_layer, entry, x + swatch, y, text_height)
@@ -313,7 +315,8 @@ def draw(args, design, macros, sites, cells, units, counts):
     show_layer(view, 101, CORE_INK, filled=False, width=1)
     show_layer(view, 102, INK, filled=False, width=2)
     show_layer(view, 103, INK, filled=False, width=2)
-    show_layer(view, 104, MARK_INK)
+    for index in range(len(args.marks)):
+        show_layer(view, 104 + index, MARK_INKS[index % len(MARK_INKS)])
     show_layer(view, 100, INK)
 
     world = top.dbbox().enlarged(4.0)
@@ -397,8 +400,9 @@ def main():
     parser.add_argument("--png", required=True)
     parser.add_argument("--size", type=int, default=1200)
     parser.add_argument("--title", default="precoder_engine  final placement by unit")
-    parser.add_argument("--mark", default="", help="file of cell names to draw framed")
-    parser.add_argument("--mark-label", default="marked cells")
+    parser.add_argument("--mark", action="append", default=[],
+                        help="file of cell names to draw framed, one colour each")
+    parser.add_argument("--mark-label", action="append", default=[])
     parser.add_argument("--around-marked", type=float, default=0.0,
                         help="draw only the marked cells' box, widened by this margin in um")
     args = parser.parse_args()
@@ -417,14 +421,19 @@ def main():
     cells = {name: master for name, (master, _, _, _) in design["components"].items()
              if macros[master]["class"] != "BLOCK"
              and not macros[master]["class"].startswith(SKIPPED_CLASSES)}
-    args.marked = []
-    if args.mark:
-        with open(args.mark) as file:
-            args.marked = [line.strip() for line in file if line.strip()]
-        unknown = [name for name in args.marked if name not in cells]
-        if unknown or not args.marked:
-            sys.exit(f"unit_picture: {len(unknown)} marked cells are not in the DEF, "
+    if len(args.mark_label) > len(args.mark):
+        sys.exit("unit_picture: more mark labels than mark files")
+    args.marks = []
+    for index, mark in enumerate(args.mark):
+        with open(mark) as file:
+            marked = [line.strip() for line in file if line.strip()]
+        unknown = [name for name in marked if name not in cells]
+        if unknown or not marked:
+            sys.exit(f"unit_picture: {len(unknown)} marked cells of {mark} are not in the DEF, "
                      f"the first {unknown[:1]}, or none is marked")
+        label = args.mark_label[index] if index < len(args.mark_label) else "marked cells"
+        args.marks.append((label, marked))
+    args.marked = [name for _, marked in args.marks for name in marked]
     named = {name: unit_of(name) for name in cells}
     units = attribute(design, macros, cells)
 

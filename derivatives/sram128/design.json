@@ -45,7 +45,7 @@
   "model": "model/precoder_model.py",
   "macros": ["fakeram7_128x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/precoder_engine_func.sdc"]},
+  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/precoder_engine_sram128_func.sdc"]},
   "goal": {"figure": "bench_report_cycles", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
