@@ -709,14 +709,6 @@ front:
 # figures to runs/signoff.csv.
 SIGNOFF_ARGS     ?=
 
-signoff: $(BUILD)/final.gds $(BUILD)/final.def $(VIEWS)/$(VIEW_NAME)_SS.spef $(VIEWS)/$(VIEW_NAME)_FF.spef \
-         $(if $(ECO),$(BUILD)/1_synth.v) $(if $(REVISION),$(if $(filter eco2,$(ECO)),eco-base,released-final)) \
-         $(if $(DERIVATIVE),$(RELEASED_START))
-	@status=0; \
-	signoff run $(SIGNOFF) -j $(THREADS) --out build/signoff/$(LEVEL)-full $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	exit $$status
-
 # The 128-word bank derivative is held to release 1.0's outline and pins, but
 # sign-off reads its start layout with the derivative's views, which hold no
 # fakeram_256x64. Its start is therefore release 1.0's final DEF without the
@@ -725,6 +717,14 @@ RELEASED_START   := $(BUILD)/released_start.def
 
 $(RELEASED_START): build/$(RELEASED_LEVEL)/final.def scripts/def_without_macros.py
 	python3 scripts/def_without_macros.py --def $< --master fakeram_256x64 --out $@
+
+signoff: $(BUILD)/final.gds $(BUILD)/final.def $(VIEWS)/$(VIEW_NAME)_SS.spef $(VIEWS)/$(VIEW_NAME)_FF.spef \
+         $(if $(ECO),$(BUILD)/1_synth.v) $(if $(REVISION),$(if $(filter eco2,$(ECO)),eco-base,released-final)) \
+         $(if $(DERIVATIVE),$(RELEASED_START))
+	@status=0; \
+	signoff run $(SIGNOFF) -j $(THREADS) --out build/signoff/$(LEVEL)-full $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # A revision replaces its release in the same SoC, whose tree stays balanced
 # against the release's clock figures, so it is held to them. The faster
