@@ -9,7 +9,8 @@ Runs
 Every run that decided something has a record below. Timing is at SS with
 5% OCV, the 10% derate on the SRAM and 30 ps of setup uncertainty. Placed
 runs use ideal clocks and estimated wires. Area is the standard-cell area
-with the SRAMs (5,618 um2) added. Run 001 ran on a working tree before the
+with the SRAMs (5,618 um2, and 5,778 um2 for the 128-word bank
+derivative from run 024) added. Run 001 ran on a working tree before the
 first commit of the RTL, and run 003 on a copy of the working tree before
 the back end was committed. Routed runs give the whole sign-off's figures,
 with extracted parasitics and propagated clocks at SS, TT and FF, and their
@@ -33,6 +34,25 @@ Run    Commit   Stage reached    WNS (ps)  TNS (ps)  Hold      Overflow   DRC   
                                  +23.5     0         +8.5      0          0      12,615      34,031
 013    859f267  release 1.2      +43.4     0         +9.7      0          0      12,707      34,031
                                  +23.5     0         +8.5      0          0      12,615      34,031
+014    c565518  trial, flow      +26.1     0         +10.1     not kept   n/a    not kept    34,039
+                                 +17.8     0         +10.1     not kept   n/a    not kept    34,039
+015    19c9357  sign-off         +29.5     0         +7.0      0          0      12,868      34,031
+                                 +25.8     0         +5.9      0          0      12,800      34,031
+016    a481de7  release 1.3      not kept  not kept  not kept  not kept   0      not kept    not kept
+                                 not kept  not kept  not kept  not kept   0      not kept    not kept
+017    f03f911  ECO partial      +29.5     0         +7.0      not kept   n/a    not kept    not kept
+                                 +25.8     0         +5.9      not kept   n/a    not kept    not kept
+018    99e0c12  ECO sign-off     +29.5     0         +7.0      not kept   0      12,868      33,976
+       88e62de                   +25.8     0         +5.9      not kept   0      12,800      33,976
+019    ffdc5d8  release 1.4      not kept  not kept  not kept  not kept   0      not kept    not kept
+                                 not kept  not kept  not kept  not kept   0      not kept    not kept
+020    ead700c  trial, flow      +35.3     0         +10.2     not kept   n/a    not kept    not kept
+021    14fc1f2  final database   not kept  not kept  not kept  not kept   n/a    not kept    not kept
+022    5dba3f6  sign-off         +41.4     0         +9.8      0          0      12,800      34,239
+023    a29c325  release 1.5      +41.4     0         +9.8      not kept   0      not kept    34,239
+024    51f729b  sign-off, trial  +36.7     0         +3.2      0          0      13,072      34,525
+025    24cd208  sign-off         +28.3     0         +9.1      0          0      13,046      34,525
+026    aee5bff  release 1.6      +28.3     0         +9.1      0          0      13,046      34,525
 =====  =======  ===============  ========  ========  ========  =========  =====  ==========  ======
 
 Records
@@ -80,3 +100,11 @@ Records
 - ``023-release.rst``: release 1.5, the faster grade signed off with the release bars from
   a clean checkout, its views read back against release 1.0's, its layout byte for byte
   that of run 022
+- ``024-sram128-trials.rst``: trials of the 128-word bank derivative, which set the stack
+  gap from the global route's congestion at the pin channels and the feed of the macros'
+  clock gates, with the first whole sign-off and the released levels rebuilt byte for byte
+- ``025-sram128-record.rst``: whole sign-off of the derivative with the record, SIGNOFF
+  PASS, every own check, the views read back against release 1.0's, DRC draws and windows
+- ``026-release.rst``: release 1.6, the derivative signed off with the release bars from a
+  clean checkout after a first attempt that lacked the frozen start, its views read back,
+  the released levels rebuilt byte for byte
