@@ -287,7 +287,55 @@ They are numbered within this section.
      - The grade's interface patch (``grades/fast/doc.patch``, ``make fast-doc``) defines ``REVISION`` as the release of the function and lists release 1.5 among the releases that read 0x0104.
      - The 1.4 testbench's reads of 0x02C (regs, reset_core, reset_ctrl and reset_min) on the grade's final netlist: sign-off ``gatesim`` of run 022 and ``make eco2-bench-netlist`` (12 of 12 runs).
 
-4 Budgets that closed
+4 Derivative on 128-word banks
+==============================
+
+The rows below give the findings of the review of the derivative's plan,
+the fix as built and the cover of each, in the form of section 1. They are
+numbered within this section. The trials are run 024, the record run 025
+and the release run 026.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Cover
+   * - H1
+     - The project's gate cell, ``ICGx2``, drives the macro's 25 fF clock pin at about 117 ps of slew at TT and 188 ps at SS, against 60 ps. Its 48 ps of delay at FF turns the bank clock's lead of 20.7 ps (run 006) into a lag of 27 ps, which brings back run 005's SRAM-input hold repair on sixteen macros. The clock tree stage's bank step also stops, because the macro's clock net is now the gate's output.
+     - serious
+     - Each macro has the strongest gate, ``ICGx8DC``, in its LVT flavour beside its clock pin. The bank step takes the gate's clock input off the root and, after the trees, feeds it from a BUFx12f at the driver of the net four levels above its nearest register leaf, and the pin registers of each bank take their clock behind a delay buffer for each leaf that they share. The own clock check holds every clock tree pin, each gate output and macro clock pin included, to 60 ps (specification, section 14.4).
+     - The own clock check at every corner and mode in run 025 (largest slew 57.5 ps at SS). The bank clocks' lead at FF and the SRAM-input hold buffers by class against release 1.3 in run 024 (14.1 to 19.0 ps with the LVT gate fed directly, 2 of 1,168 bank inputs under the margin before repair with the register delay, slews up to 105 ps at SS until the gate took its feed through a buffer) and run 025 (35.1 ps, 0 buffers).
+   * - H2
+     - The engine's constraints derate ``[get_lib_cells */fakeram_256x64]``, which matches nothing in a netlist of ``fakeram7_128x64``, so the flow stops on the strict query or the macros go without the 10% derate. The shared sign-off settings declared ``fakeram_256x64`` for every level, and an included file cannot be overridden.
+     - serious
+     - The derivative has functional and scan constraints of its own with the derate on ``fakeram7_128x64``, and its own mode entries. The 256-word macro entry moves to ``signoff/banks_256.toml``, which only the levels on 256-word banks include.
+     - Sign-off ``sdc`` and ``slack`` of run 025 (setup +28.3 ps, hold +9.1 ps); the released levels rebuilt byte for byte in run 026.
+   * - H3
+     - ``make drop`` took its bank power from the locked ``macro_mw`` of 2.0 mW, and the workload reads table 1 alone, so the upper macros never draw current in it.
+     - serious
+     - The specification's case is a bound with 4 mW on each of the sixteen macros (``drop_macro_mw`` in the level's settings), held to the block's 0.5% share. Static drop is linear in the currents, so the case covers every split of a pair's accesses (specification, section 14.5).
+     - ``make drop`` within ``make signoff`` of run 025 (0.30% or 1.90 mV on ``VDD``, 0.32% or 2.04 mV on ``VSS``), and its bad input (``make drop-case``).
+   * - H4
+     - The 1.4 testbench's latency bench probes one macro a bank, the kit's model of ``fakeram7_128x64`` is an empty black box, and behind a gate a capture in the wrong cycle would read valid held data.
+     - serious
+     - A checking model of the macro, sixteen probes in the latency bench, and its capture and select checks (specification, section 14.6).
+     - The own latency check on the final netlist of run 025 (6 to 9 cycles, 4,320 weights each), ``make sram128-latency`` and the wrapper mutants (``make sram128-mutants``, 7 of 7 caught).
+   * - H5
+     - The ungated-clock mutant cannot fail a port-level test, since the macro still reads and writes only with ``ce_in`` and the data at the capture are unchanged.
+     - minor
+     - The checking model raises an error at a clock edge with ``ce_in`` low in functional mode. The model has no ``test_mode`` pin and sign-off builds it on its own, so a bench that holds ``test_mode`` high starts with ``+test_mode``.
+     - The mutant ``gate_open`` among the wrapper mutants, caught by the model's error (7 of 7 caught); the locked power goal of 75.26 mW in run 025.
+   * - H6
+     - The power estimate left out the macros' leakage, 0.129 mW each.
+     - minor
+     - The estimate is restated with it, about 40 mW of banks and about 58.5 mW for the block, and marked as resting on the typical view (specification, section 14.5).
+     - Sign-off ``power_mw`` in run 025 (58.29 mW, of which 39.79 mW in the macros).
+
+5 Budgets that closed
 =====================
 
 The budgets that closed on recomputation were the SRAM read to the center

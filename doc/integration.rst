@@ -26,7 +26,8 @@ lays both levels out again with spare cells in the same pins and outlines
 (section 12), and release 1.4 adds the ``REVISION`` register to release 1.3
 in the metal layers alone (section 13). Release 1.5 is a faster speed grade,
 ``precoder_engine_fast``, at 1228.8 MHz in the engine's footprint (section
-14).
+14), and release 1.6 is a derivative, ``precoder_engine_sram128``, on
+sixteen 128-word macros in the same footprint (section 15).
 
 2 Views
 =======
@@ -1070,7 +1071,7 @@ following table.
 Release             Read of 0x02C
 ==================  ===================================
 1.0 to 1.3          ``SLVERR``, read data 0
-1.4 and 1.5         ``OKAY``, 0x0000_0104
+1.4 to 1.6          ``OKAY``, 0x0000_0104
 ==================  ===================================
 
 Software should read 0x02C first. ``OKAY`` gives the release in the data,
@@ -1078,8 +1079,9 @@ and only on ``SLVERR`` does a read of 0x028 tell releases 1.2 and 1.3 from
 1.0 and 1.1. Releases 1.2 and 1.3 answer every address alike. ``REVISION``
 gives the release of the function, not of the layout. A later change of the
 function sets the minor field to the minor number of the release that
-brings it, and a new layout of the same function keeps it, so release 1.5
-reads 0x0000_0104 (section 14.4). ``ID`` is the same in every release.
+brings it, and a new layout of the same function keeps it, so releases 1.5
+and 1.6 read 0x0000_0104 (sections 14.4 and 15.5). ``ID`` is the same in
+every release.
 
 13.4 Taking release 1.4
 -----------------------
@@ -1215,4 +1217,139 @@ An SoC of the next product takes the faster grade as follows.
 - The power grid takes 83 mW a macro at the workload, and the SoC holds
   its drop to the M9 pins within 2.0% per rail.
 - The tester takes the chain lengths and the polarity of section 14.2.
+- Software reads 0x02C as in section 13.3.
+
+15 Release 1.6, the derivative on 128-word banks
+================================================
+
+Release 1.6 is the macro ``precoder_engine_sram128``, a new layout of the
+function of release 1.4 on sixteen ``fakeram7_128x64`` macros in place of
+the eight ``fakeram_256x64``, at the engine's clocks and in the engine's
+footprint (Precoder Engine Specification, section 14). ``make views
+LEVEL=precoder_engine_sram128`` writes its views under that name, and
+``make views-read`` compares them with the views of release 1.0. Every
+figure below is from run 025, the record run, unless it names another. The
+items of section 9 apply to release 1.6 as well.
+
+15.1 Footprint and views
+------------------------
+
+The die, the pins, their order and the M9 supply pins are those of release
+1.0 (sections 3.1 to 3.3), so the derivative fits the slot planned for
+``precoder_engine``. Sign-off's frozen table holds the ports, pins, pin
+order and outline to release 1.0's final DEF. The views are listed below
+against the engine's.
+
+=====================  ===================================================
+View                   Release 1.6 against release 1.0
+=====================  ===================================================
+LEF                    macro ``precoder_engine_sram128``, the same size,
+                       signal pins and supply pins
+Liberty, SS and FF     cell ``precoder_engine_sram128``, the same 41 pins,
+                       new timing
+netlist, SPEF          module and design ``precoder_engine_sram128``, a new
+                       layout with sixteen ``fakeram7_128x64``
+GDS                    top cell ``precoder_engine_sram128``, a new layout
+SDC                    the derivative's functional constraints
+=====================  ===================================================
+
+The macro names differ, so an SoC library can hold the engine, the faster
+grade and the derivative together, and each takes the same slot with its
+own views.
+
+15.2 Memories
+-------------
+
+Each bank is a pair of ``fakeram7_128x64`` macros of 16.72 x 21.6 um,
+stacked along the bank's pin edge where the engine's bank stood. The
+memory set of the SoC must therefore hold ``fakeram7_128x64`` in place of
+``fakeram_256x64``. The GDS holds the sixteen macros as empty layout cells
+named ``fakeram7_128x64``, and the real memory's layout must replace them
+with the same name, size and pins as the kit's LEF of the macro. The
+macro's Liberty view is typical only, as the engine's bank is, so the
+timing views carry its arcs with the 10% derate, and every figure that
+touches a macro is an estimate.
+
+15.3 Clocks and port budgets
+----------------------------
+
+The clocks, the uncertainty, the port budgets, the derates, the loads and
+the reset and scan rules are those of sections 5.1 and 6 to 8. Each macro
+is clocked through a clock gate of its own, which ``test_mode`` opens in
+shift. The chains of the final netlist hold 1,503 flops each on chains 0 to 5,
+1,500 on chain 6 and 108 on the ``ctrl_clk`` chain 7, as the level's
+``reports/scan_chains.rpt`` lists them, so the longest chain takes 1,503
+shift cycles at 100 MHz. The own scan check traced and shifted every chain.
+
+The clock figures of ``make own-clock`` and the pin loads of the Liberty
+views are listed below in ps and fF, against release 1.0's of sections 5.2
+and 5.3.
+
+===================================  ================  ================  ================
+Figure                               SS                TT                FF
+===================================  ================  ================  ================
+``core_clk`` mean insertion          228.6             169.9             137.4
+(release 1.0)                        (221.7)           (164.8)           (133.5)
+``ctrl_clk`` mean insertion          235.6             172.6             135.8
+(release 1.0)                        (227.4)           (168.3)           (133.4)
+``core_clk`` pin load                2.48              not read          2.93
+(release 1.0)                        (2.96)                              (3.42)
+``ctrl_clk`` pin load                0.62              not read          0.69
+(release 1.0)                        (0.65)                              (0.72)
+===================================  ================  ================  ================
+
+The figures are stated against release 1.0 but not held to it. The SoC
+balances its tree against the clock-tree-path arcs of the derivative's own
+Liberty views, so the drop-in check of a second revision is left out of its
+own checks. The clock-pin slew is at most 53.1 ps at TT, within the
+60 ps that the own clock check holds at every clock tree pin, the macro
+clock pins and their gates' outputs included.
+
+15.4 Power and drop
+-------------------
+
+Sign-off measured 58.29 mW at TT on the workload, against 75.3 mW for
+the engine, with 2.0 mW added for each macro. Each macro's clock runs only
+on its accesses, so the banks draw less than the engine's. The static drop
+with the M9 pins as ideal supplies is listed below. Both cases stay within
+the block's 0.5% share of section 4.3, so the SoC's budget to the M9 pins
+stays 2.0% per rail.
+
+=====================================================  ======================  ======================
+Case                                                   VDD                     VSS
+=====================================================  ======================  ======================
+workload power at SS, 4 mW a macro (``make drop``)     0.30% (1.90 mV)         0.32% (2.04 mV)
+sign-off, TT, workload power, macros at their Liberty  0.24% (1.67 mV)         0.21% (1.47 mV)
+power plus 2.0 mW
+=====================================================  ======================  ======================
+
+15.5 Registers
+--------------
+
+The register map and every rule of the Precoder Engine Interface are those
+of release 1.4. ``REVISION`` reads 0x0000_0104, as in release 1.5, since it
+gives the release of the function. Software tells the derivative from
+release 1.4 by the macro name, ``precoder_engine_sram128``, that the SoC's
+build records. ``STALL_COUNT`` saturates after 59.3 us of stalled output,
+as in release 1.4.
+
+15.6 Taking release 1.6
+-----------------------
+
+An SoC takes the derivative as follows.
+
+- The slot, pins, pin order, supply pins and keep-outs are those of
+  ``precoder_engine`` (sections 3.1 to 3.5).
+- Every view of each engine instance is that of
+  ``precoder_engine_sram128``, all together, and the macro name in the
+  SoC's netlist changes with them.
+- The memory set holds ``fakeram7_128x64``, whose layout replaces the
+  sixteen empty cells of the GDS (section 15.2).
+- The SoC's clocks are those of section 5.1, and its tree is balanced
+  against the derivative's Liberty views.
+- The port budgets and the scan and reset rules are those of sections 6
+  to 8.
+- The power grid takes 58.29 mW an engine instance at the workload,
+  and the SoC holds its drop to the M9 pins within 2.0% per rail.
+- The tester takes the chain lengths of section 15.3.
 - Software reads 0x02C as in section 13.3.

@@ -17,7 +17,8 @@ SRAMs, closed at 1105.92 MHz at the slow corner (SS, 0.63 V, 100 C). It was
 planned at about 50,000 standard cells, an estimate that trial synthesis
 corrected. Run 005 measured 33,987 synthesized cells and 42,229 placed cells
 after repair. A faster speed grade at 1228.8 MHz lays out the function of
-release 1.4 again in the same die (section 13).
+release 1.4 again in the same die (section 13), and a derivative on sixteen
+128-word macros does so at the engine's clocks (section 14).
 
 For each frequency unit t, layer l and antenna a the engine computes
 
@@ -1546,3 +1547,355 @@ runs the own checks of a revision without the clock drop-in (section 13.4),
 and the floorplan and scan target check with its bad inputs, 19 in all,
 which passed in run 022. The own latency check measured 6 to 9 cycles, a
 quarter of the 17,280 weights each, on the final netlist.
+
+14 Derivative on 128-word banks
+===============================
+
+The 128-word bank derivative lays out the function of release 1.4 again on
+sixteen ``fakeram7_128x64`` macros in place of the eight
+``fakeram_256x64``, two macros behind each bank wrapper. It runs at the
+engine's clocks, in the engine's die and with release 1.0's pins, so that
+the SoC can place it in the slot planned for ``precoder_engine``. Its level
+is ``precoder_engine_sram128``, released as 1.6, and its views carry the
+macro name ``precoder_engine_sram128``, because its memories, timing views
+and power differ from the engine's.
+
+The derivative changes the ECO 2 copies of the RTL and the testbench only
+through the patches in ``derivatives/sram128/``, which ``make
+sram128-sources`` applies to copies under ``build/sram128/``. A patch that
+needs an offset or fuzz fails. The RTL patch rewrites the bank wrapper
+``bank_sram``, adds the module ``bank_clock_gate`` and joins ``test_mode``
+to each bank, and no other unit changes. The testbench patch adds the
+checking model of the macro and the probes and checks of the latency bench
+(section 14.6). The design file
+``derivatives/sram128/design.json`` names the patched copies with the
+engine's clocks of 0.904225 and 1.80845 ns and the macro
+``fakeram7_128x64``. The functional and scan-shift constraints
+(``constraints/precoder_engine_sram128_func.sdc`` and
+``constraints/precoder_engine_sram128_scan.sdc``) are the engine's, with the
+10% SRAM derate on ``fakeram7_128x64``. The settings file sources those of
+the engine's second revision, so the die, core, pins, power grid, density
+target and spare plan are those of ``precoder_engine_rev2``, and it adds the
+memories, the utilization band, the drop case and the bank clocks.
+
+The register map, the function, the throughput in cycles and the 9-cycle
+latency are those of release 1.4, and ``REVISION`` reads 0x0000_0104, the
+release of the function. The interface's patch for the derivative
+(``derivatives/sram128/doc.patch``, applied by ``make sram128-doc`` to the
+faster grade's copy) lists release 1.6 among the releases that read 0x0104.
+The targets of section 2 hold as in the second revision, with the
+utilization band of section 14.3. The power is held to release 1.4's
+75.26 mW at the workload, the budget of the engine's slot, and the drop
+case takes 4 mW on each macro (section 14.5).
+
+14.1 Memories and bank map
+--------------------------
+
+The macro has the timing and power tables of ``fakeram_256x64``, half its
+words and one address bit less. The two macros are listed in the following
+table.
+
+=====================  ======================  ======================
+Item                   Engine                  Derivative
+=====================  ======================  ======================
+macro                  ``fakeram_256x64``      ``fakeram7_128x64``
+words x bits           256 x 64                128 x 64
+address bits           8                       7
+size                   16.72 x 42.0 um         16.72 x 21.6 um
+macros                 8, one a bank           16, two a bank
+SRAM area              5,617.9 um2             5,778.4 um2
+clock pin              25 fF                   25 fF
+leakage, typical view  0.129 mW a macro        0.129 mW a macro
+=====================  ======================  ======================
+
+The ports keep their banks and slots of section 4.2, and the bank address
+stays {table[1:0], slot[1:0], row[3:0]}. Bit 7, the high bit of the table,
+chooses the macro, and bits 6:0 address both macros of the bank, as listed
+in the following table.
+
+=====  ==============  ===============  ======================
+Table  Address bit 7   Macro            Macro address, 6:0
+=====  ==============  ===============  ======================
+0      0               ``u_ram_lower``  0 to 63
+1      0               ``u_ram_lower``  64 to 127
+2      1               ``u_ram_upper``  0 to 63
+3      1               ``u_ram_upper``  64 to 127
+=====  ==============  ===============  ======================
+
+Every read and load beat reaches one macro of its bank, the one that its
+table names, and the other macro stays idle in that cycle.
+
+14.2 Wrapper and its timing
+---------------------------
+
+The wrapper keeps one set of pin registers, whose address bits 6:0, write
+data and write enable drive both macros. Two enable registers take the
+access of the cycle for the half that bit 7 of its address names, the read
+address when a read is issued and the write address otherwise. Each is the
+``ce_in`` of its macro and the enable of the macro's clock gate. The read
+data pass a 64-bit 2:1 select at the wrapper's output. The registers are
+listed in the following table.
+
+==================  ============================  ===============================
+Register            Loads                         Drives
+==================  ============================  ===============================
+``ce_q``, ``we_q``  every edge, reset to 0        ``we_in`` of both macros
+                                                  (``we_q``), the select
+                                                  register's load
+``addr_q``          at a read or write, as in     bits 6:0 to both macros, bit 7
+                    release 1.4                   to the select register
+``wd_q``            at a write, as in release     ``wd_in`` of both macros
+                    1.4
+``ce_lower_q``      every edge, reset to 0        ``ce_in`` and gate enable of
+                                                  ``u_ram_lower``
+``ce_upper_q``      every edge, reset to 0        ``ce_in`` and gate enable of
+                                                  ``u_ram_upper``
+``rd_upper_q``      ``addr_q[7]`` at an edge      the 2:1 select of the read data
+                    with ``ce_q`` high and
+                    ``we_q`` low, no reset
+==================  ============================  ===============================
+
+The select register loads at the macro's read edge (edge 0 of section 4.3)
+and holds through writes, so it changes together with ``rd_out`` and names
+the macro whose data the center captures at edge 1. Loaded at the issue of
+a read, it would turn to the next read's half one edge before the capture
+of two reads back to back in different halves.
+
+Each macro is clocked through ``bank_clock_gate``, which instantiates
+``ICGx8DC_ASAP7_75t_R``, the strongest gate of the library. The layout swaps
+it for its LVT flavour, ``ICGx8DC_ASAP7_75t_L`` (section 14.4). The gate is
+enabled by the macro's registered ``ce_in`` and opened by ``test_mode``. It
+is not opened by reset, unlike the gates of ``clock_gate``, because the
+macro must see no edge without ``ce_in``, and both enable registers are 0
+during reset.
+
+The read path runs from the macro's clock through ``rd_out`` and the select
+to the capture registers at the center, within the budget of section 7. It
+had about 480 to 550 ps of slack at SS at global route in the trials (run
+024). Sign-off's setup at SS in ``func`` is +28.3 ps and its hold at FF
++9.1 ps (run 025).
+
+14.3 Floorplan and pin channels
+-------------------------------
+
+Each pair of macros stands where the engine's bank stood, in the rows,
+slots and orientations of section 6. The two macros of a bank are stacked
+along the pin edge, 2.16 um apart, and both are turned alike, so that their
+pins face the bank's pin channel. The upper macro lines the core edge and
+the lower macro stands toward the middle band, because the workload reads
+table 1, whose data then take the shorter wire to the capture registers.
+The rows are compared with the engine's in the following table.
+
+================================  ===================  ========================
+Item                              Engine               Derivative
+================================  ===================  ========================
+bank height                       42.0 um              45.36 um, two macros
+                                                       and the gap
+pins on a bank's pin edge         139                  276, at 0.144 um pitch
+pin channel                       16 um                16 um
+keep-out around the banks         1.08 um              1.08 um
+density target                    0.60                 0.60
+utilization, first placement      48.7% (second        49.7%
+                                  revision)
+utilization band                  48.0% to 49.5%       48.5% to 51.0%
+================================  ===================  ========================
+
+The stacks are 3.36 um higher than the engine's banks, so the middle band
+is 6.7 um lower. The larger macros add 0.6 point of utilization to the
+second revision's, and the band is moved up to hold the first placement.
+
+The gap and the channel follow from the global-route congestion of the
+trials (run 024). With abutting macros the first trial overflowed 3 gcell
+edges on M6 at the pin edges of the inner banks (1, 2, 5 and 6), where the
+table loader's write data and the pin registers' data cross the banks.
+Above a macro only M6 is free for horizontal wires, and its straps cross
+every 2.16 um. Channels of 18 and 20 um and a keep-out of 2.16 um moved the
+overflow about without removing it. The abutting edge also broke the M4
+spacing at the upper macro's ``rd_out[0]``, 0.048 um from its edge, in
+eight places. A gap of 2.16 um holds no row, because both keep-outs cover
+it, and its M2 and M4 tracks cross the bank. With that gap the global
+route has no overflow and the channels reach at most 100% on M3, M5 and M7
+at the pin edges, so the channel width and the density target are kept
+from the engine.
+
+14.4 Clock gates and bank clocks
+--------------------------------
+
+In the engine each bank is clocked from a buffer of its own, fed three
+levels above its nearest register leaf (section 5). In the derivative each
+macro's clock net is the output of its gate. The clock tree stage's bank
+step therefore takes each gate's ``CLK`` pin off the root before the trees
+are built. Afterwards a ``BUFx12f_ASAP7_75t_L`` at the driver of the net
+four buffer levels above the register leaf nearest to the macro drives the
+gate's clock input, and the gate stands beside the macro's clock pin. The
+step swaps the gate for ``ICGx8DC_ASAP7_75t_L``, about 7 ps faster at FF
+than the RTL's RVT cell. The pin registers of each bank take their clock
+one ``BUFx8_ASAP7_75t_L`` later, one buffer for each leaf that they share,
+placed at their mean position, and the ``core_clk`` port drives a
+``BUFx12f_ASAP7_75t_L`` fixed at its pin, which drives the wire to the
+root.
+
+Fed directly, the gate's 5.75 fF input hung at the end of a long wire on a
+net high in the tree, and that input and the tree's nets around it reached
+105 ps of slew at SS. Fed through the buffer, the tree's net sees one
+2.26 fF input and a short stub, and the buffer drives the long wire. The
+lead is the mean arrival at a macro's pin registers less the arrival at its
+clock pin, which ``make bank-clocks`` reports for each macro at SS, TT and
+FF. The trials of run 024 and the final layout are listed in the following
+table.
+
+===========================================  ================  =======================
+Bank clocks                                  Smallest lead,    SRAM-input hold
+                                             FF                buffers
+===========================================  ================  =======================
+RVT gate fed 3 levels up, run 024            12.1 ps           768
+LVT gate fed 3 levels up, run 024            14.1 to 19.0 ps   439 to 756
+LVT gate fed 3 levels up, register delay,    34.1 ps           21
+run 024 (105 ps of slew at SS)
+LVT gate behind a buffer at the feed, 4      35.1 ps    0
+levels up, register delay, final layout of
+run 025
+===========================================  ================  =======================
+
+Fed two levels up, the gate led by 3.9 ps, and fed four levels up without
+the buffer, it took a long wire from its feed and 810 buffers. Release
+1.3's engine leads its registers by 29.0 to 34.3 ps at FF by the same
+measure (run 006 gave 20.7 ps by another) and took 54 SRAM-input hold
+buffers. The project's gate cell, ``ICGx2``, would drive the 25 fF clock
+pin at about 188 ps of slew at SS, and its delay would turn that lead into
+a lag (Precoder Engine Design Review, section 4).
+
+The own clock check holds every clock tree pin to a slew of 60 ps in every
+mode and corner (``clock_slew_limit`` in the settings), each macro clock pin
+and each gate output included. The largest slews are listed in the
+following table.
+
+===========================================  ===============  ===============  ===============
+Largest clock slew, final layout, run 025    SS               TT               FF
+===========================================  ===============  ===============  ===============
+gate outputs and macro clock pins            43.5 ps          28.9 ps          21.1 ps
+every clock tree pin                         57.5 ps          53.1 ps          52.6 ps
+===========================================  ===============  ===============  ===============
+
+The largest slew at a tree pin lies at the clock input of bank 3's upper
+gate, at the end of the wire from its buffer. With the gates fed directly,
+that pin and the tree's nets around it had reached 105 ps at SS (run 024).
+
+14.5 Power and drop
+-------------------
+
+The Liberty view of either macro charges about 2.98 mW of clock power at TT
+to a macro on every cycle that its clock runs. The engine's banks are
+clocked on every cycle. Behind its gate, a macro's clock runs only on its
+accesses, and a bank is read in one cycle of four while the weights stream
+(section 4.2), so the sixteen gated clocks draw about 8 x 2.98 / 4 = 6.0
+mW. The locked limits give each macro 2.0 mW, half of a bank's 4 mW,
+because a pair makes at most one access a cycle. The banks are estimated
+in the following table.
+
+====================================  ======================  ======================
+Banks, TT, workload                   Engine, run 006         Derivative, estimate
+====================================  ======================  ======================
+locked power                          32.0 mW, 4.0 mW a bank  32.0 mW, 2.0 mW a
+                                                              macro
+Liberty view, clock and pins          23.95 mW                about 6.0 mW
+Liberty view, leakage                 1.03 mW                 2.1 mW
+banks in all                          56.98 mW                about 40 mW
+====================================  ======================  ======================
+
+With the logic of release 1.4 (18.3 mW, its 75.26 mW less the banks), the
+derivative is expected at about 58.5 mW against the goal of 75.26 mW. These
+figures rest on the SRAM's typical view and are estimates. Sign-off
+measured 58.29 mW at TT on the workload (run 025).
+
+The locked 2.0 mW cannot size the drop, because the workload reads table 1
+alone and the upper macros then draw no current in it. The specification's
+case therefore puts 4 mW on each of the sixteen macros, set in the level's
+settings as ``drop_macro_mw``. Static drop is linear in the currents, so
+this case bounds every split of a pair's accesses and every mix of halves.
+It is held within 3% per rail and the block's 0.5% share of section 6.
+``make drop`` at SS with the workload's activity read 0.30% (1.90 mV) on
+``VDD`` and 0.32% (2.04 mV) on ``VSS`` on the engine's grid (run 025).
+
+14.6 Verification and sign-off
+------------------------------
+
+Sign-off reads ``signoff/precoder_engine_sram128.toml``, which includes the
+derivative's locked limits and the shared settings, declares
+``fakeram7_128x64`` with the bench's checking model, and names the
+derivative's functional and scan-shift constraints as its modes. The
+``fakeram_256x64`` entry stands in ``signoff/banks_256.toml``, which only
+the levels on 256-word banks include. Its frozen table keeps the ports,
+pins, pin order and outline of release 1.0's final DEF. Sign-off runs the
+patched testbench on the RTL and on the synthesized and final netlists, and
+its ``rtl`` and ``equiv`` checks compare the netlist with the patched
+sources.
+
+``make signoff LEVEL=precoder_engine_sram128`` runs the own checks of a
+revision without the release 1.0 clock drop-in check, as the faster grade
+does, and the floorplan and scan target check, 19 in all. They are listed
+in the following table, and each runs with its bad input.
+
+==============  ===========================================================
+Check           Content
+==============  ===========================================================
+scan            every chain of the final netlist traced and shifted
+reset           the four-state reset of the RTL and the netlist, and resets
+                from random start states
+latency         at most 9 cycles in netlist simulation, with the sixteen
+                macros probed
+cell mix        SLVT share and utilization
+clock           balance at every corner and mode, and the settings' 60 ps
+                slew at every clock tree pin
+spares          every spare cell as the spare stage listed it
+drop            the specification's case, 4 mW a macro, in the 0.5% share
+floorplan       the bank rows and stacks, their orientation, channels and
+                keep-outs, and the utilization band
+==============  ===========================================================
+
+The kit's model of ``fakeram7_128x64`` is an empty black box, so every
+simulation takes the bench's checking model of the macro. It reads and
+writes as the model of ``fakeram_256x64`` does, and its output is unknown
+after a write and after an edge without ``ce_in``. It also raises an error
+at a rising clock edge with ``ce_in`` low in functional mode, since behind a
+closed gate such an edge means an ungated clock. The model has no
+``test_mode`` pin, and sign-off also builds it on its own, where no name
+above it resolves, so a bench that holds ``test_mode`` high starts with
+``+test_mode``, as the own scan check does. The check is armed by the
+macro's first falling clock edge, so that an unknown clock before the reset
+and a gate latch from a random start state cannot raise it.
+
+Behind a gate the macro holds a read until its next edge, so a capture in
+the wrong cycle would read valid data. The latency bench therefore probes
+both macros of every bank and holds the checks of the macro pairs, as
+listed in the following table.
+
+=======================  ==========================================================
+Check                    Failure
+=======================  ==========================================================
+capture                  a capture at the center where the macro that the bank's
+                         select names did not read exactly one cycle before, or
+                         where the select is unknown
+select                   a select register that changes at an edge without a read
+                         of its bank
+=======================  ==========================================================
+
+``make sram128-mutants`` runs the latency bench, ``+test=loads`` and
+``+test=random +seed=1`` on seven mutants of the wrapper, and fails where a
+mutant passes all three. The mutants load the select from bit 6 or at every
+access, enable both macros at every access, send writes to the other half,
+and hold the lower gate's enable at 1, at 0 or one cycle late. The checks of
+the sources and the layout and their results are listed in the following
+table.
+
+===============================  ============================  =====================
+Check                            Input                         Result
+===============================  ============================  =====================
+``make sram128-bench``           patched RTL                   12 of 12 runs pass
+``make sram128-latency``         patched RTL                   pass, 6 to 9 cycles, 4,320 weights each
+``make sram128-mutants``         seven mutants of the wrapper  7 of 7 caught
+``make front-sram128``           sign-off's lock, design,      design, bench, coverage,
+                                 bench, coverage and mutants   mutants pass
+own checks in ``make signoff``   final layout of run 025       19 of 19 pass
+own latency check                final netlist of run 025      6 to 9 cycles, 4,320 weights each
+===============================  ============================  =====================

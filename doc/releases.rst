@@ -249,3 +249,50 @@ An SoC of the next product takes release 1.5 in the slot planned for
 ``precoder_engine``, with the grade's views, its clocks at 1228.8 and 614.4
 MHz and its tree balanced against the grade's Liberty views (Precoder Engine
 Integration Notes, section 14).
+
+7 Release 1.6
+=============
+
+Release 1.6 is commit aee5bff, the derivative
+``precoder_engine_sram128``. It is a new layout of the function of release
+1.4 on sixteen ``fakeram7_128x64`` macros, two behind each bank wrapper, in
+place of the eight ``fakeram_256x64``, at the engine's clocks, in the
+engine's die and with release 1.0's pins, under a macro name of its own
+(Precoder Engine Specification, section 14). The trials of run 024 set its
+bank clocks and floorplan. The level was written to the record by run 025
+and signed off with the release bars from a clean checkout by run 026. The
+figures are listed in the following table.
+
+=================================  ==========================================
+Figure                             ``precoder_engine_sram128``
+=================================  ==========================================
+macro                              ``precoder_engine_sram128``
+footprint                          release 1.0's die, pins, pin order and M9
+                                   supply pins
+memories                           16 ``fakeram7_128x64``, 5,778.4 um2
+sign-off run                       026, with ``--release``, SIGNOFF PASS,
+                                   within the record of run 025
+core clock                         1105.92 MHz (904.225 ps)
+setup slack, SS, ``func``          +28.3 ps
+hold slack, FF, both modes         +9.1 ps
+cells                              34,525 synthesized,
+                                   40,533 placed
+utilization                        49.7% first placement, 50.6% final
+spare groups, cells                77, 1,309
+power, TT, workload                58.29 mW
+static drop, sign-off's case       0.24% (1.67 mV) ``VDD``,
+                                   0.21% (1.47 mV) ``VSS``
+static drop, specification's case  0.30% (1.90 mV) ``VDD``, 0.32% (2.04 mV)
+                                   ``VSS``, 4 mW a macro
+mean clock insertion, SS           ``core_clk`` 228.6 ps, ``ctrl_clk``
+                                   235.6 ps
+bank clock lead, FF                35.1 ps at the smallest
+scan chains                        6 x 1,503, 1,500 and 108 flops
+``REVISION``                       0x0000_0104, the release of the function
+=================================  ==========================================
+
+Every figure that touches a macro rests on the SRAM's typical view and is
+an estimate. An SoC takes release 1.6 in the slot planned for
+``precoder_engine``, with the derivative's views, ``fakeram7_128x64`` in its
+memory set and its tree balanced against the derivative's Liberty views
+(Precoder Engine Integration Notes, section 15).
