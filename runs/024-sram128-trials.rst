@@ -258,6 +258,13 @@ within_core_clk     24, +10.1 ps         27, +11.6 ps
 between_clocks      14, +22.9 ps         1, +18.9 ps
 ==================  ===================  ===================
 
+The placer put each bank's 64 selects beside its lower macro's ``rd_out``
+pins (y 115 to 128 um in the north row and 35 to 49 um in the south row, at
+the pin edge), from where their outputs leave toward the middle band, and
+the pin registers along the pin edge of both macros, so neither took a
+region of its own. The gates stand at their macros' clock pins by the tree
+stage, and the final layout has no SRAM-input hold cell.
+
 The worst path at placement runs from a MAC lane's product to the adder
 tree (12 cells, 727.9 ps), and on the routed wires within the normalizer
 (25 cells, 734.0 ps). No endpoint fails at any stage. The map of the last
