@@ -46,7 +46,7 @@ hold at FF, global route                      +6.8 ps              +3.7 ps
 global route overflow                         3 edges on M6        none
 SRAM-input hold buffers                       768                  54
 SRAM-input ends below 10 ps before repair     625 of 1,168         18 of 592
-smallest bank clock lead at FF, tree          12.1 ps              (see section 3)
+smallest bank clock lead at FF, tree          12.1 ps              (see section 5)
 largest slew at a gate or macro clock pin     55.7 ps SS, 35.7 TT  \-
 bank read through the select, SS              +484 to +548 ps      \-
 ============================================  ===================  ===================
