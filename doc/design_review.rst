@@ -323,12 +323,12 @@ and the release run 026.
      - The 1.4 testbench's latency bench probes one macro a bank, the kit's model of ``fakeram7_128x64`` is an empty black box, and behind a gate a capture in the wrong cycle would read valid held data.
      - serious
      - A checking model of the macro, sixteen probes in the latency bench, and its capture and select checks (specification, section 14.6).
-     - The own latency check on the final netlist of run 025 (6 to 9 cycles, 4,320 weights each), ``make sram128-latency`` and the wrapper mutants (``make sram128-mutants``, 7 of 7 caught).
+     - The own latency check on the final netlist of run 025 (6 to 9 cycles, 4,320 weights each), ``make sram128-latency`` and the wrapper mutants (``make sram128-mutants``, 8 of 8 caught).
    * - H5
      - The ungated-clock mutant cannot fail a port-level test, since the macro still reads and writes only with ``ce_in`` and the data at the capture are unchanged.
      - minor
      - The checking model raises an error at a clock edge with ``ce_in`` low in functional mode. The model has no ``test_mode`` pin and sign-off builds it on its own, so a bench that holds ``test_mode`` high starts with ``+test_mode``.
-     - The mutant ``gate_open`` among the wrapper mutants, caught by the model's error (7 of 7 caught); the locked power goal of 75.26 mW in run 025.
+     - The mutant ``gate_open`` among the wrapper mutants, caught by the model's error (8 of 8 caught); the locked power goal of 75.26 mW in run 025.
    * - H6
      - The power estimate left out the macros' leakage, 0.129 mW each.
      - minor

@@ -1881,10 +1881,16 @@ select                   a select register that changes at an edge without a rea
 =======================  ==========================================================
 
 ``make sram128-mutants`` runs the latency bench, ``+test=loads`` and
-``+test=random +seed=1`` on seven mutants of the wrapper, and fails where a
+``+test=random +seed=1`` on eight mutants of the wrapper, and fails where a
 mutant passes all three. The mutants load the select from bit 6 or at every
 access, enable both macros at every access, send writes to the other half,
-and hold the lower gate's enable at 1, at 0 or one cycle late. The checks of
+enable the upper macros on idle cycles whenever the address bit 7 in front
+of them is high, and hold the lower gate's enable at 1, at 0 or one cycle
+late. The idle-cycle mutant is the one that survived sign-off's bench in
+runs 025 and 026 (its mutant 98, the ``rd_en | wr_en`` term of
+``ce_upper_q`` stuck at 1 in bank 7): it changes only power and the macro's
+idle read data, which no port shows, and the latency bench catches it
+because every macro read must pair with a weight. The checks of
 the sources and the layout and their results are listed in the following
 table.
 
@@ -1893,7 +1899,7 @@ Check                            Input                         Result
 ===============================  ============================  =====================
 ``make sram128-bench``           patched RTL                   12 of 12 runs pass
 ``make sram128-latency``         patched RTL                   pass, 6 to 9 cycles, 4,320 weights each
-``make sram128-mutants``         seven mutants of the wrapper  7 of 7 caught
+``make sram128-mutants``         eight mutants of the wrapper  8 of 8 caught
 ``make front-sram128``           sign-off's lock, design,      design, bench, coverage,
                                  bench, coverage and mutants   mutants pass
 own checks in ``make signoff``   final layout of run 025       19 of 19 pass

@@ -138,6 +138,17 @@ main grid 16.75 um (limit 18 um). The floorplan check found 49.7% at the
 first placement, the sixteen macros in their stacks and rows, and the
 three bad inputs failed.
 
+Sign-off's mutant check passed with 30 of 30 and 19 of 20 control mutants
+caught, one set aside (103). Control mutant 98 survived sign-off's bench:
+the ``rd_en | wr_en`` term of ``ce_upper_q`` stuck at 1 in bank 7, which
+enables the upper macro on idle cycles whenever the write address holds
+bit 7 high. It changes only power and the macro's idle read data, which no
+port shows. The latency bench catches it: the wrapper mutant ``upper_idle``
+(the same term stuck at 1 in all eight banks, added after this run) fails
+it with a weight left 1,284 cycles after its bank read, because every macro
+read must pair with a weight, and passes ``+test=loads`` and
+``+test=random``. Run 026 drew the same survivor.
+
 5 Views
 =======
 

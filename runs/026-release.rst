@@ -35,7 +35,21 @@ seconds, and the read-back passed. The read-back's three bad inputs (a pin moved
 view under another level's macro name and a ``core_clk`` pin longer than
 release 1.0's) failed as they must. The own drop check read 0.30% on
 ``VDD`` and 0.32% on ``VSS`` with 4 mW on each macro, and the largest clock
-tree pin slew was 57.5 ps at SS, as in run 025.
+tree pin slew was 57.5 ps at SS, as in run 025. Sign-off's mutant check
+passed with 30 of 30 and 19 of 20 control mutants caught and one set aside
+(103), and listed control mutant 98 as a survivor of its bench, as in run
+025:
+
+.. code-block:: text
+
+    PASS  mutants      2 of 2 items passed, 1240 s
+            note: control: set aside by rule, without proof, and redrawn: 103. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+            note: survivor 98 (control): ../build/sram128/rtl/bank_sram.sv:43: 'rd_en | wr_en' stuck at 1, in the logic of g_bank[7].u_bank.ce_upper_q
+
+The survivor enables the upper macro of bank 7 on idle cycles while the
+write address holds bit 7 high, which changes only power and the macro's
+idle read data. The latency bench catches it (run 025's record, section 4,
+and the wrapper mutant ``upper_idle`` of ``make sram128-mutants``).
 
 The derivative's ``final.def`` and ``final.v`` are byte for byte those of
 run 025 (SHA-256 90b38fb5b75446da and 228cc6b2d6171de3), and release 1.0's

@@ -31,6 +31,7 @@ def mutants():
     yield ("write_other_half", [(HALF_LINE, "  assign upper = rd_en ? rd_addr[7] : ~wr_addr[7];\n")])
     yield ("gate_open", [(LOWER_GATE_LINE, "    .enable    (1'b1),\n")])
     yield ("gate_closed", [(LOWER_GATE_LINE, "    .enable    (1'b0),\n")])
+    yield ("upper_idle", [(UPPER_ENABLE_LINE, "      ce_upper_q <= upper;\n")])
     yield ("gate_late", [(GATE_REGISTER_ANCHOR, GATE_REGISTER_ANCHOR + LATE_ENABLE_REGISTER),
                          (LOWER_GATE_LINE, "    .enable    (ce_lower_late_q),\n")])
 
