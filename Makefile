@@ -1843,11 +1843,14 @@ fast-doc: $(FAST_DIR)/patched
 # through the patches in derivatives/sram128, applied to copies in
 # build/sram128. The copies are made again when the content of ECO 2's
 # copies or of a patch changes. A patch that needs an offset or fuzz fails.
+# The clock gate of a bank macro has one source, gates/bank_clock_gate.sv,
+# which the derivative and the third revision copy beside their patched RTL.
 SRAM128_DIR      := build/sram128
 SRAM128_DESIGN   := derivatives/sram128/design.json
 SRAM128_PATCHES  := derivatives/sram128/rtl.patch derivatives/sram128/tb.patch
+BANK_GATE_RTL    := gates/bank_clock_gate.sv
 SRAM128_INPUTS    = $(sort $(shell find $(ECO2_DIR)/rtl $(ECO2_DIR)/tb $(ECO2_DIR)/doc -type f)) \
-                    $(SRAM128_PATCHES)
+                    $(SRAM128_PATCHES) $(BANK_GATE_RTL)
 SRAM128_RTL       = $(shell python3 -c "import json; print(' '.join(json.load(open('$(SRAM128_DESIGN)'))['files']))")
 SRAM128_BENCH     = $(shell python3 -c "import json; print(' '.join(json.load(open('$(SRAM128_DESIGN)'))['bench']['files']))")
 SRAM128_RUNS     := python3 -c "import json; print('\n'.join(json.load(open('$(SRAM128_DESIGN)'))['bench']['plusargs']))"
@@ -1869,6 +1872,7 @@ $(SRAM128_DIR)/patched: $(SRAM128_DIR)/sources.hash
 	@rm -rf $@ $(SRAM128_DIR)/rtl $(SRAM128_DIR)/tb $(SRAM128_DIR)/doc
 	@cp -r $(ECO2_DIR)/rtl $(ECO2_DIR)/tb $(ECO2_DIR)/doc $(SRAM128_DIR)/
 	@$(call apply_patches,SRAM128,$(SRAM128_DIR),$(SRAM128_PATCHES))
+	@cp $(BANK_GATE_RTL) $(SRAM128_DIR)/rtl/
 	@touch $@
 
 sram128-sources: $(SRAM128_DIR)/patched
