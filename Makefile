@@ -11,11 +11,13 @@ REV2_LEVELS      := $(addsuffix _rev2,$(LEVELS))
 ECO2_LEVELS      := $(addsuffix _eco2,$(REV2_LEVELS))
 FAST_LEVELS      := precoder_engine_fast
 SRAM128_LEVELS   := precoder_engine_sram128
+REV3_LEVELS      := precoder_engine_rev3
 LEVEL            ?= precoder_engine
 THREADS          ?= 4
 export FLOW_HOME ?= /opt/orfs/flow
 
-ALL_LEVELS       := $(LEVELS) $(ECO_LEVELS) $(REV2_LEVELS) $(ECO2_LEVELS) $(FAST_LEVELS) $(SRAM128_LEVELS)
+ALL_LEVELS       := $(LEVELS) $(ECO_LEVELS) $(REV2_LEVELS) $(ECO2_LEVELS) $(FAST_LEVELS) $(SRAM128_LEVELS) \
+                    $(REV3_LEVELS)
 ifeq ($(filter $(LEVEL),$(ALL_LEVELS)),)
 $(error LEVEL '$(LEVEL)' is none of $(ALL_LEVELS))
 endif
@@ -28,12 +30,16 @@ endif
 # faster grade is a new layout of the ECO 2 sources at its own clocks, built
 # like a second revision in the engine's die and pins. The 128-word bank
 # derivative is built the same way from the ECO 2 sources patched for its
-# memories, at the engine's clocks.
+# memories, at the engine's clocks. The third revision is built like a second
+# revision from the ECO 2 sources patched for gated bank clocks, under the
+# released macro name; GATED marks the levels whose bank macros sit behind
+# clock gates.
 ECO              :=
 REVISION         :=
 SOURCES          :=
 GRADE            :=
 DERIVATIVE       :=
+GATED            :=
 BASE_LEVEL       := $(LEVEL)
 RELEASED_LEVEL   := $(LEVEL)
 ifneq ($(filter $(LEVEL),$(ECO_LEVELS)),)
@@ -64,6 +70,13 @@ ifneq ($(filter $(LEVEL),$(SRAM128_LEVELS)),)
 REVISION         := rev2
 SOURCES          := sram128
 DERIVATIVE       := sram128
+GATED            := sram128
+RELEASED_LEVEL   := precoder_engine
+endif
+ifneq ($(filter $(LEVEL),$(REV3_LEVELS)),)
+REVISION         := rev2
+SOURCES          := rev3
+GATED            := rev3
 RELEASED_LEVEL   := precoder_engine
 endif
 # A level with constraints and settings of its own beside the revision's
@@ -90,6 +103,10 @@ ifeq ($(SOURCES),sram128)
 RTL              ?= $(shell python3 -c "import json; print(' '.join(json.load(open('derivatives/sram128/design.json'))['files']))")
 TB_DIR           := build/sram128/tb
 DESIGN_JSON      := derivatives/sram128/design.json
+else ifeq ($(SOURCES),rev3)
+RTL              ?= $(shell python3 -c "import json; print(' '.join(json.load(open('revisions/rev3/design.json'))['files']))")
+TB_DIR           := build/rev3/tb
+DESIGN_JSON      := revisions/rev3/design.json
 else ifeq ($(SOURCES),eco2)
 RTL              ?= $(addprefix $(ECO2_DIR)/,$(RELEASED_RTL))
 TB_DIR           := $(ECO2_DIR)/tb
@@ -151,7 +168,7 @@ stamp = mkdir -p $(LOGS) $(REPORTS) && \
 
 FLOW_COMMON      := flow/config.tcl flow/levels/$(BASE_LEVEL).tcl flow/setup.tcl $(FUNC_SDC) tools/tools.mk \
                     $(if $(REVISION),flow/levels/$(RELEASED_LEVEL).tcl) \
-                    $(if $(OWN_VARIANT),flow/levels/$(RELEASED_LEVEL)_rev2.tcl)
+                    $(if $(OWN_VARIANT)$(filter rev3,$(GATED)),flow/levels/$(RELEASED_LEVEL)_rev2.tcl)
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -559,7 +576,7 @@ $(REPORTS)/route.png: $(BUILD)/11_route.odb scripts/picture.tcl
 # clock gates as well.
 ifeq ($(ECO),eco2)
 UNIT_MARKS       := --mark $(REPORTS)/eco2_spares.lst --mark-label "spares used by ECO 2"
-else ifneq ($(DERIVATIVE),)
+else ifneq ($(GATED),)
 UNIT_MARKS       := --mark $(REPORTS)/spares.lst --mark-label "spare cells" \
                     --mark $(REPORTS)/bank_gates.lst --mark-label "bank clock gates"
 else ifneq ($(REVISION),)
@@ -571,7 +588,7 @@ endif
 $(BUILD)/final-units.png: $(BUILD)/final.odb scripts/unit_picture.py
 	$(if $(filter rev2,$(REVISION)),$(if $(ECO),,awk 'NR > 1 { print $$1 }' $(REPORTS)/spares.rpt > $(REPORTS)/spares.lst))
 	$(if $(filter eco2,$(ECO)),awk '!/^#/ && $$1 != "instance" { print $$1 }' $(ECO2_SPARES) > $(REPORTS)/eco2_spares.lst)
-	$(if $(DERIVATIVE),awk '$$1 == "-" && $$2 ~ /u_gate_(lower|upper)\.u_icg$$/ { print $$2 }' $(BUILD)/final.def \
+	$(if $(GATED),awk '$$1 == "-" && $$2 ~ /u_bank\.u_gate(_lower|_upper)?\.u_icg$$/ { print $$2 }' $(BUILD)/final.def \
 	  > $(REPORTS)/bank_gates.lst)
 	python3 scripts/unit_picture.py --def $(BUILD)/final.def --lef $(LEFS) --png $@ \
 	  --title "$(LEVEL)  final placement by unit" $(UNIT_MARKS) \
@@ -601,7 +618,9 @@ check-floorplan: $(BUILD)/7_stitch.odb
 # is one of them, since its utilization lies outside this level's band. The
 # 128-word bank derivative's macros are no other level's, so its own first
 # placement held to release 1.0's band stands in for that input.
-OTHER_LEVEL      := $(firstword $(filter-out $(LEVEL),$(LEVELS)))
+# The third revision's other level is the compact derivative, whose first
+# placement lies far outside the revision's band.
+OTHER_LEVEL      := $(if $(filter rev3,$(GATED)),precoder_engine_compact,$(firstword $(filter-out $(LEVEL),$(LEVELS))))
 
 check-floorplan-cases: $(BUILD)/7_stitch.odb
 	sed -f tests/cases/floorplan_turned_bank.sed $(BUILD)/7_stitch.def > $(BUILD)/turned_bank.def
@@ -732,7 +751,7 @@ signoff: $(BUILD)/final.gds $(BUILD)/final.def $(VIEWS)/$(VIEW_NAME)_SS.spef $(V
 # against the grade's own timing views, so the drop-in check of release
 # 1.0's insertion delays and pin loads is left out. Its figures are stated
 # in the grade's run records (Precoder Engine Specification, section 13.4).
-OWN_STEPS        := own-scan own-scan-case own-reset-rtl own-reset own-reset-case \
+OWN_STEPS        := own-scan own-scan-case $(if $(filter rev3,$(GATED)),own-scan-gate-case) own-reset-rtl own-reset own-reset-case \
                     own-reset-random own-reset-random-case \
                     own-latency own-latency-case own-cell-mix own-cell-mix-case \
                     own-clock own-clock-case \
@@ -740,7 +759,7 @@ OWN_STEPS        := own-scan own-scan-case own-reset-rtl own-reset own-reset-cas
                     $(if $(REVISION),own-spares own-spares-case \
                                      $(if $(OWN_VARIANT),,own-clock-dropin own-clock-dropin-case) drop drop-case) \
                     $(if $(filter eco2,$(ECO)),own-spares-used-case own-layers own-layers-case) \
-                    $(if $(OWN_VARIANT),check-floorplan check-floorplan-cases)
+                    $(if $(OWN_VARIANT)$(filter rev3,$(GATED)),check-floorplan check-floorplan-cases)
 
 own-checks:
 	@passed=0; failed=0; \
@@ -1002,7 +1021,7 @@ OWN_UTIL_LIMIT   ?=
 OWN_DIR          := $(BUILD)/own
 OWN_RUN           = $(OWN_DIR)/$(basename $(notdir $(OWN_NETLIST)))
 
-.PHONY: own-scan own-scan-case own-reset-rtl own-reset own-reset-case own-reset-random \
+.PHONY: own-scan own-scan-case own-scan-gate-case own-reset-rtl own-reset own-reset-case own-reset-random \
         own-reset-random-case own-latency own-latency-case own-cell-mix own-cell-mix-case \
         own-clock own-clock-case own-clock-dropin own-clock-dropin-case own-spares own-spares-case \
         own-spares-used-case own-layers own-layers-case own-windows
@@ -1046,7 +1065,7 @@ own-scan: $(OWN_CELLS)
 	  --out $(OWN_RUN)/scan_plusargs.f
 	@$(call simulate,$$(cat $(OWN_RUN)/scan_plusargs.f) +test_mode) > $(OWN_RUN)/scan_shift.log 2>&1; \
 	  python3 scripts/scan_shift.py verdict --report $(OWN_SCAN_REPORT) \
-	    --log $(OWN_RUN)/scan_shift.log --status $$?
+	    --log $(OWN_RUN)/scan_shift.log --status $$? $(if $(filter rev3,$(GATED)),--macro-clocks 8)
 
 # Control outputs after a minimum reset from X
 own-reset-rtl: BENCH     = $(TB_DIR)/reset_x_tb.sv
@@ -1286,6 +1305,19 @@ own-scan-case: $(OWN_CELLS)
 	    > $(OWN_DIR)/cases/scan_open_si.log 2>&1
 	grep -q '^OWN FAIL scan_chain_' $(OWN_DIR)/cases/scan_open_si.log
 	@echo "OWN case_scan_open_si failed as it must"
+
+# On the third revision, the eight bank clock gates with their test input
+# tied low must fail the macro clock count while every chain still shifts
+own-scan-gate-case: $(OWN_CELLS)
+	@$(own_need_netlist)
+	@mkdir -p $(OWN_DIR)/cases
+	sed -f tests/cases/own_scan_gate_closed.sed $(OWN_NETLIST) > $(OWN_DIR)/cases/scan_gate_closed.v
+	test $$(diff $(OWN_NETLIST) $(OWN_DIR)/cases/scan_gate_closed.v | grep -c "^> .*\.SE(1'b0)") -eq 8
+	! $(MAKE) --no-print-directory own-scan OWN_NETLIST=$(OWN_DIR)/cases/scan_gate_closed.v \
+	    > $(OWN_DIR)/cases/scan_gate_closed.log 2>&1
+	grep -q '^OWN FAIL scan_macro_clock_' $(OWN_DIR)/cases/scan_gate_closed.log
+	! grep -q '^OWN FAIL scan_chain_' $(OWN_DIR)/cases/scan_gate_closed.log
+	@echo "OWN case_scan_gate_closed failed as it must"
 
 own-reset-case: $(OWN_CELLS)
 	@$(own_need_netlist)
@@ -1916,45 +1948,59 @@ sram128-latency: sram128-sources
 
 # Each mutant of the bank wrapper must fail the latency bench or one of the
 # bench runs below. Every check runs on every mutant, and each verdict is
-# printed with the first error of a failed check.
+# printed with the first error of a failed check. A mutant's folder holds the
+# files that it changes, and every other file comes from the patched sources.
 SRAM128_MUTANTS      := $(SRAM128_DIR)/mutants
 SRAM128_MUTANT_TESTS ?= loads random
-SRAM128_BANK_RTL      = $(filter %/bank_sram.sv,$(SRAM128_RTL))
+SRAM128_MUTANT_RTL    = $(filter %/bank_sram.sv,$(SRAM128_RTL))
 
-# $(call sram128_mutant_verdict,NAME,CHECK,LOG)
-sram128_mutant_verdict = caught_by="$$caught_by $(2)"; \
-  echo "SRAM128 mutant $(1) fails $(2): $$(grep -h -m 1 -e '^BENCH ERROR ' -e 'ERROR: ' -e '%Error' $(3) | \
+# $(call bank_mutant_verdict,TAG,NAME,CHECK,LOG)
+bank_mutant_verdict = caught_by="$$caught_by $(3)"; \
+  echo "$(1) mutant $(2) fails $(3): $$(grep -h -m 1 -e '^BENCH ERROR ' -e 'ERROR: ' -e '%Error' $(4) | \
     head -1 | cut -c 1-150)"
 
+# $(call bank_mutants,TAG,PREFIX,KIND,TARGET)
+define bank_mutants
+@rm -rf $($(2)_MUTANTS)
+@python3 scripts/bank_mutants.py --kind $(3) --rtl $($(2)_MUTANT_RTL) --out $($(2)_MUTANTS) \
+  > $($(2)_MUTANTS).lst || { cat $($(2)_MUTANTS).lst; exit 1; }
+@caught=0; survived=0; \
+for name in $$(cat $($(2)_MUTANTS).lst); do \
+  rtl=""; \
+  for file in $($(2)_RTL); do \
+    if test -f $($(2)_MUTANTS)/$$name/$$(basename $$file); then \
+      rtl="$$rtl $($(2)_MUTANTS)/$$name/$$(basename $$file)"; \
+    else \
+      rtl="$$rtl $$file"; \
+    fi; \
+  done; \
+  caught_by=; \
+  if $(MAKE) --no-print-directory $(4)-latency RTL="$$rtl" \
+       $(2)_LATENCY_DIR=$($(2)_MUTANTS)/$$name > $($(2)_MUTANTS)/$$name/latency.out 2>&1; then \
+    echo "$(1) mutant $$name passes latency"; \
+  else \
+    $(call bank_mutant_verdict,$(1),$$name,latency,$($(2)_MUTANTS)/$$name/latency.log); \
+  fi; \
+  for test in $($(2)_MUTANT_TESTS); do \
+    if $(MAKE) --no-print-directory $(4)-bench RTL="$$rtl" $(2)_TESTS=$$test \
+         $(2)_SIM_DIR=$($(2)_MUTANTS)/$$name > $($(2)_MUTANTS)/$$name/$$test.out 2>&1; then \
+      echo "$(1) mutant $$name passes $$test"; \
+    else \
+      $(call bank_mutant_verdict,$(1),$$name,$$test,$($(2)_MUTANTS)/$$name/$$test*.log); \
+    fi; \
+  done; \
+  if test -n "$$caught_by"; then \
+    caught=$$((caught + 1)); echo "$(1) mutant $$name caught by$$caught_by"; \
+  else \
+    survived=$$((survived + 1)); echo "$(1) FAIL mutant $$name survived"; \
+  fi; \
+done; \
+echo "$(1) mutants of the bank wrapper: $$caught caught, $$survived survived"; \
+test $$survived -eq 0 -a $$caught -gt 0
+endef
+
 sram128-mutants: sram128-sources
-	@rm -rf $(SRAM128_MUTANTS)
-	@python3 scripts/sram128_mutants.py --rtl $(SRAM128_BANK_RTL) --out $(SRAM128_MUTANTS) > $(SRAM128_MUTANTS).lst
-	@caught=0; survived=0; \
-	for name in $$(cat $(SRAM128_MUTANTS).lst); do \
-	  rtl="$(patsubst $(SRAM128_BANK_RTL),$(SRAM128_MUTANTS)/$$name/bank_sram.sv,$(SRAM128_RTL))"; \
-	  caught_by=; \
-	  if $(MAKE) --no-print-directory sram128-latency RTL="$$rtl" \
-	       SRAM128_LATENCY_DIR=$(SRAM128_MUTANTS)/$$name > $(SRAM128_MUTANTS)/$$name/latency.out 2>&1; then \
-	    echo "SRAM128 mutant $$name passes latency"; \
-	  else \
-	    $(call sram128_mutant_verdict,$$name,latency,$(SRAM128_MUTANTS)/$$name/latency.log); \
-	  fi; \
-	  for test in $(SRAM128_MUTANT_TESTS); do \
-	    if $(MAKE) --no-print-directory sram128-bench RTL="$$rtl" SRAM128_TESTS=$$test \
-	         SRAM128_SIM_DIR=$(SRAM128_MUTANTS)/$$name > $(SRAM128_MUTANTS)/$$name/$$test.out 2>&1; then \
-	      echo "SRAM128 mutant $$name passes $$test"; \
-	    else \
-	      $(call sram128_mutant_verdict,$$name,$$test,$(SRAM128_MUTANTS)/$$name/$$test*.log); \
-	    fi; \
-	  done; \
-	  if test -n "$$caught_by"; then \
-	    caught=$$((caught + 1)); echo "SRAM128 mutant $$name caught by$$caught_by"; \
-	  else \
-	    survived=$$((survived + 1)); echo "SRAM128 FAIL mutant $$name survived"; \
-	  fi; \
-	done; \
-	echo "SRAM128 mutants of the bank wrapper: $$caught caught, $$survived survived"; \
-	test $$survived -eq 0 -a $$caught -gt 0
+	$(call bank_mutants,SRAM128,SRAM128,sram128,sram128)
 
 front-sram128: sram128-sources
 	signoff run signoff/precoder_engine_sram128.toml -j $(THREADS) --out build/signoff/front-sram128 --only lock,design,bench,mutants,coverage
@@ -1984,3 +2030,94 @@ $(SRAM128_DOC_DIR)/patched: $(SRAM128_DOC_DIR)/sources.hash
 	@touch $@
 
 sram128-doc: $(SRAM128_DOC_DIR)/patched
+
+# ------------------------------------------------------------------------------
+# Third revision sources
+# ------------------------------------------------------------------------------
+
+# The third revision puts a clock gate in front of each bank macro. It changes
+# the ECO 2 copies only through the patches in revisions/rev3, applied to
+# copies in build/rev3, beside which the bank clock gate's one source is
+# copied. The copies are made again when the content of ECO 2's copies, of a
+# patch or of the gate changes. A patch that needs an offset or fuzz fails.
+REV3_DIR         := build/rev3
+REV3_DESIGN      := revisions/rev3/design.json
+REV3_PATCHES     := revisions/rev3/rtl.patch revisions/rev3/tb.patch
+REV3_INPUTS       = $(sort $(shell find $(ECO2_DIR)/rtl $(ECO2_DIR)/tb $(ECO2_DIR)/doc -type f)) \
+                    $(REV3_PATCHES) $(BANK_GATE_RTL)
+REV3_RTL          = $(shell python3 -c "import json; print(' '.join(json.load(open('$(REV3_DESIGN)'))['files']))")
+REV3_BENCH        = $(shell python3 -c "import json; print(' '.join(json.load(open('$(REV3_DESIGN)'))['bench']['files']))")
+REV3_RUNS        := python3 -c "import json; print('\n'.join(json.load(open('$(REV3_DESIGN)'))['bench']['plusargs']))"
+REV3_MODEL       := $(REV3_DIR)/tb/models/fakeram_256x64.sv
+REV3_MODELS      := $(filter-out $(SRAM_MODEL),$(SIM_MODELS)) $(REV3_MODEL)
+
+# REV3_TESTS limits the runs to the tests that it names, and REV3_SIM_DIR
+# holds their logs
+REV3_TESTS       ?=
+REV3_SIM_DIR     ?= $(REV3_DIR)/sim
+
+.PHONY: rev3-sources rev3-bench rev3-bench-netlist rev3-latency front-rev3
+
+$(REV3_DIR)/sources.hash: eco2-sources FORCE
+	@mkdir -p $(@D)
+	@$(call stamp,$(REV3_INPUTS))
+
+$(REV3_DIR)/patched: $(REV3_DIR)/sources.hash
+	@rm -rf $@ $(REV3_DIR)/rtl $(REV3_DIR)/tb $(REV3_DIR)/doc
+	@cp -r $(ECO2_DIR)/rtl $(ECO2_DIR)/tb $(ECO2_DIR)/doc $(REV3_DIR)/
+	@$(call apply_patches,REV3,$(REV3_DIR),$(REV3_PATCHES))
+	@cp $(BANK_GATE_RTL) $(REV3_DIR)/rtl/
+	@touch $@
+
+rev3-sources: $(REV3_DIR)/patched
+
+# Every run of the revision's design file on the patched RTL and bench
+rev3-bench: RTL        = $(REV3_RTL)
+rev3-bench: BENCH      = $(REV3_BENCH)
+rev3-bench: SIM_MODELS = $(REV3_MODELS)
+rev3-bench: rev3-sources
+	$(call design_bench,REV3,REV3)
+
+# The same runs on a netlist (NETLIST=path), with the kit's cell models
+REV3_NETLIST_DIR  = $(REV3_DIR)/netlist/$(notdir $(abspath $(dir $(NETLIST))))_$(basename $(notdir $(NETLIST)))
+
+rev3-bench-netlist: RTL          = $(NETLIST)
+rev3-bench-netlist: BENCH        = $(REV3_BENCH)
+rev3-bench-netlist: SIM_MODELS   = $(OWN_CELLS) $(REV3_MODEL)
+rev3-bench-netlist: REV3_SIM_DIR = $(REV3_NETLIST_DIR)
+rev3-bench-netlist: rev3-sources $(OWN_CELLS)
+	@test -n "$(NETLIST)" -a -f "$(NETLIST)" || { echo "REV3 FAIL no netlist ('$(NETLIST)'), give NETLIST"; exit 1; }
+	@echo "REV3 netlist $(NETLIST)"
+	$(call design_bench,REV3,REV3)
+
+# Latency bench on the patched RTL, with the capture check of the gated
+# banks. The histogram is printed from the run's notes.
+REV3_LATENCY_DIR ?= $(REV3_DIR)/latency
+
+rev3-latency: RTL        = $(REV3_RTL)
+rev3-latency: SIM_MODELS = $(REV3_MODELS)
+rev3-latency: BENCH      = $(addprefix $(REV3_DIR)/tb/,precoder_if.sv bench_pkg.sv bench_agents_pkg.sv \
+                           bench_runs_pkg.sv latency_tb.sv)
+rev3-latency: BENCH_TOP  = latency_tb
+rev3-latency: rev3-sources
+	@scripts/bench_run.sh -q -t REV3 latency $(REV3_LATENCY_DIR)/latency.log \
+	  $(call simulate,+vectors=$(OWN_LATENCY_VECTORS) +limit=$(OWN_LATENCY_LIMIT)); \
+	status=$$?; \
+	sed -n 's/^bench: latency \([0-9-]*\) cycles: \([0-9]*\) weights$$/REV3 latency_\1 \2/p' \
+	  $(REV3_LATENCY_DIR)/latency.log; \
+	exit $$status
+
+# Each mutant of the gated bank or of the capture must fail the latency bench
+# or one of the bench runs below. The gate that test_mode does not open
+# changes nothing in functional mode, so it is a bad input of the scan shift
+# check on a netlist instead (own-scan-gate-case).
+REV3_MUTANTS      := $(REV3_DIR)/mutants
+REV3_MUTANT_TESTS ?= loads random
+REV3_MUTANT_RTL    = $(filter %/bank_sram.sv %/gather_crossbar.sv,$(REV3_RTL))
+
+.PHONY: rev3-mutants
+rev3-mutants: rev3-sources
+	$(call bank_mutants,REV3,REV3,rev3,rev3)
+
+front-rev3: rev3-sources
+	signoff run signoff/precoder_engine_rev3.toml -j $(THREADS) --out build/signoff/front-rev3 --only lock,design,bench,mutants,coverage

@@ -151,6 +151,20 @@ def verdict(arguments):
             faults.append(f"no measured length of chain {chain}")
         elif measured[chain] != str(length):
             faults.append(f"chain {chain} measured {measured[chain]}, expected {length}")
+    # A level whose bank macros sit behind clock gates gives --macro-clocks,
+    # and each macro clock pin must have seen one rising edge a shift cycle
+    if arguments.macro_clocks:
+        counted = {}
+        for line in lines:
+            match = re.fullmatch(r"OWN scan_macro_clock_(\d+) edges (\d+) shift_edges (\d+)", line)
+            if match:
+                counted[int(match.group(1))] = (int(match.group(2)), int(match.group(3)))
+        for macro in range(arguments.macro_clocks):
+            if macro not in counted:
+                faults.append(f"no edge count of macro clock {macro}")
+            elif counted[macro][1] == 0 or counted[macro][0] != counted[macro][1]:
+                faults.append(f"macro clock {macro} saw {counted[macro][0]} rising edges "
+                              f"in {counted[macro][1]} shift cycles")
     if "OWN scan_shift PASS" not in lines:
         faults.append("the testbench did not pass")
     if arguments.status != 0:
@@ -174,6 +188,8 @@ def main():
     verdict_parser.add_argument("--report", required=True)
     verdict_parser.add_argument("--log", required=True)
     verdict_parser.add_argument("--status", type=int, required=True)
+    verdict_parser.add_argument("--macro-clocks", type=int, default=0,
+                                help="number of gated macro clock pins that must shift")
 
     arguments = parser.parse_args()
     if arguments.command == "plan":
