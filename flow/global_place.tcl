@@ -4,13 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-# Where the settings give place_routability, the placer also inflates the
-# cells where its routing estimate finds congestion
-set place_args {}
-if {[info exists place_routability] && $place_routability} {
-  lappend place_args -routability_driven
-}
-global_placement -timing_driven -density $place_density {*}$place_args
+global_placement -timing_driven -density $place_density
 
 # ------------------------------------------------------------------------------
 # Reports
