@@ -759,7 +759,8 @@ OWN_STEPS        := own-scan own-scan-case $(if $(filter rev3,$(GATED)),own-scan
                     $(if $(REVISION),own-spares own-spares-case \
                                      $(if $(OWN_VARIANT),,own-clock-dropin own-clock-dropin-case) drop drop-case) \
                     $(if $(filter eco2,$(ECO)),own-spares-used-case own-layers own-layers-case) \
-                    $(if $(OWN_VARIANT)$(filter rev3,$(GATED)),check-floorplan check-floorplan-cases)
+                    $(if $(OWN_VARIANT)$(filter rev3,$(GATED)),check-floorplan check-floorplan-cases) \
+                    $(if $(filter rev3,$(GATED)),power-units idle-power idle-power-case)
 
 own-checks:
 	@passed=0; failed=0; \
@@ -800,7 +801,7 @@ drc-draw: $(BUILD)/final.gds
 # grid, over the 18 um that its final layout keeps (16.86 um, run 022). The
 # 128-word bank derivative's spare cells are checked there too.
 CI_DIR           := build/ci
-CI_LEVELS        := $(LEVELS) $(REV2_LEVELS) $(FAST_LEVELS) $(SRAM128_LEVELS)
+CI_LEVELS        := $(LEVELS) $(REV2_LEVELS) $(FAST_LEVELS) $(SRAM128_LEVELS) $(REV3_LEVELS)
 CI_LAYOUT_STEPS  := $(foreach level,$(CI_LEVELS),"stitch LEVEL=$(level)")
 
 # $(call ci_level_steps,LEVEL)
@@ -809,7 +810,9 @@ ci_level_steps    = "equivalence LEVEL=$(1) EQ_NETLIST=build/$(1)/7_stitch.v" \
                     "check-floorplan LEVEL=$(1)" \
                     "check-floorplan-cases LEVEL=$(1)" \
                     $(if $(filter $(1),$(REV2_LEVELS)),"own-spares LEVEL=$(1)" "own-spares-case LEVEL=$(1)" \
-                                                       "own-spares-used-case LEVEL=$(1)")
+                                                       "own-spares-used-case LEVEL=$(1)") \
+                    $(if $(filter $(1),$(REV3_LEVELS)),"own-scan LEVEL=$(1) OWN_NETLIST=build/$(1)/7_stitch.v" \
+                                                       "own-scan-gate-case LEVEL=$(1) OWN_NETLIST=build/$(1)/7_stitch.v")
 
 # The front of ECO 2: the patched bench with its bad inputs and mutants, the
 # patched synthesis and sign-off's checks of the sources, and the faster
@@ -821,6 +824,14 @@ CI_ECO2_STEPS    := "eco2-bench" "eco2-bench-cases" "eco2-mutants" \
 # and latency bench on the patched sources, the wrapper's mutants and
 # sign-off's checks of the sources, and its interface patch
 CI_SRAM128_STEPS := "sram128-bench" "sram128-latency" "sram128-mutants" "front-sram128" "sram128-doc"
+
+# The front of the third revision: its patch applied, the bench and the
+# latency bench with the capture check on the patched sources, the mutants of
+# the change and sign-off's checks of the sources, and its interface patch.
+# Its level lane adds the shift check with the macro clock count on the
+# stitched first placement, and that check's bad input of bank gates that
+# test_mode does not open.
+CI_REV3_STEPS    := "rev3-bench" "rev3-latency" "rev3-mutants" "front-rev3" "rev3-doc"
 
 # $(call ci_lane,NAME,STEPS)
 ci_lane = { passed=0; failed=0; \
@@ -834,18 +845,19 @@ ci_lane = { passed=0; failed=0; \
   done; \
   echo "$$passed passed, $$failed failed"; } > $(CI_DIR)/$(1).log 2>&1
 
-CI_LANES         := front front-eco1 front-eco2 front-sram128 layouts $(CI_LEVELS)
+CI_LANES         := front front-eco1 front-eco2 front-sram128 front-rev3 layouts $(CI_LEVELS)
 
 ci:
 	@$(tool_versions)
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
-	@$(MAKE) --no-print-directory sram128-sources
-	@echo "ci: round 1, lanes front, front-eco1, front-eco2, front-sram128 and layouts"
+	@$(MAKE) --no-print-directory sram128-sources rev3-sources
+	@echo "ci: round 1, lanes front, front-eco1, front-eco2, front-sram128, front-rev3 and layouts"
 	@$(call ci_lane,front,"front") & \
 	$(call ci_lane,front-eco1,"front-eco1") & \
 	$(call ci_lane,front-eco2,$(CI_ECO2_STEPS)) & \
 	$(call ci_lane,front-sram128,$(CI_SRAM128_STEPS)) & \
+	$(call ci_lane,front-rev3,$(CI_REV3_STEPS)) & \
 	$(call ci_lane,layouts,$(CI_LAYOUT_STEPS)) & \
 	wait
 	@echo "ci: round 2, lanes $(CI_LEVELS)"
@@ -2119,5 +2131,89 @@ REV3_MUTANT_RTL    = $(filter %/bank_sram.sv %/gather_crossbar.sv,$(REV3_RTL))
 rev3-mutants: rev3-sources
 	$(call bank_mutants,REV3,REV3,rev3,rev3)
 
+# ------------------------------------------------------------------------------
+# Power by unit and idle power of the third revision
+# ------------------------------------------------------------------------------
+
+# The workload's power from the level's whole sign-off run, broken into the
+# macros (with the specification's 4 mW on each), their gates, the clock
+# network, the spares and the logic by unit. The idle power is the project's
+# own: the idle bench dumps a window of the final netlist with every stream
+# and register port idle and every bank gate closed, and the timer reads that
+# activity with the routed stage's extraction at TT.
+POWER_TABLE      ?= build/signoff/$(LEVEL)-full/power/instances.tsv
+POWER_MACRO_MW   ?= 4
+IDLE_DIR          = $(OWN_DIR)/idle
+IDLE_CYCLES      ?= 4096
+IDLE_STAGE       ?= 12_eco
+POWER_UNITS       = python3 scripts/power_units.py --def $(BUILD)/final.def --lef $(LEFS)
+
+.PHONY: power-units idle-power idle-power-case
+power-units:
+	@test -f $(POWER_TABLE) || { echo "POWER FAIL no power table $(POWER_TABLE); run the level's sign-off"; exit 1; }
+	@$(POWER_UNITS) --table $(POWER_TABLE) --macro-mw $(POWER_MACRO_MW) --label workload \
+	  | tee $(REPORTS)/workload_power_units.rpt
+
+idle-power: RTL        = $(OWN_NETLIST)
+idle-power: SIM_MODELS = $(NETLIST_MODELS)
+idle-power: BENCH      = $(TB_DIR)/idle_tb.sv
+idle-power: BENCH_TOP  = idle_tb
+idle-power: $(OWN_CELLS)
+	@$(own_need_netlist)
+	@test -f $(BUILD)/$(IDLE_STAGE).odb -a -f $(BUILD)/$(IDLE_STAGE).spef || \
+	  { echo "OWN FAIL no stage $(IDLE_STAGE) with its extraction in $(BUILD)"; exit 1; }
+	@mkdir -p $(IDLE_DIR)
+	@$(call simulate,+cycles=$(IDLE_CYCLES) +vcd=$(IDLE_DIR)/idle.vcd) > $(IDLE_DIR)/idle.log 2>&1; \
+	  status=$$?; grep '^OWN ' $(IDLE_DIR)/idle.log; \
+	  test $$status -eq 0 && grep -q '^OWN idle PASS' $(IDLE_DIR)/idle.log && test -s $(IDLE_DIR)/idle.vcd || \
+	  { echo "OWN FAIL idle window, see $(IDLE_DIR)/idle.log"; exit 1; }
+	@FLOW_CORNERS=TT IDLE_VCD=$(IDLE_DIR)/idle.vcd IDLE_SCOPE=idle_tb/dut \
+	  $(call layout,$(BUILD)/$(IDLE_STAGE).odb,$(IDLE_DIR)/idle_power,scripts/idle_power.tcl)
+	@grep -E '^(Sequential|Combinational|Clock|Macro|Pad|Total) ' $(IDLE_DIR)/idle_power.rpt
+	@$(POWER_UNITS) --table $(IDLE_DIR)/idle_power.tsv --label "idle window of $(IDLE_CYCLES) cycles" \
+	  | tee $(REPORTS)/idle_power_units.rpt
+
+# The idle bench with test_mode raised, which opens every bank gate, must fail
+idle-power-case: RTL        = $(OWN_NETLIST)
+idle-power-case: SIM_MODELS = $(NETLIST_MODELS)
+idle-power-case: BENCH      = $(TB_DIR)/idle_tb.sv
+idle-power-case: BENCH_TOP  = idle_tb
+idle-power-case: $(OWN_CELLS)
+	@$(own_need_netlist)
+	@mkdir -p $(IDLE_DIR)
+	@if $(call simulate,+cycles=64 +open_gates +test_mode +vcd=$(IDLE_DIR)/open_gates.vcd) \
+	    > $(IDLE_DIR)/open_gates.log 2>&1; then \
+	  echo "OWN FAIL the idle bench passed with every bank gate open"; exit 1; \
+	fi; \
+	grep '^OWN FAIL idle_macro_clock_edges' $(IDLE_DIR)/open_gates.log
+	@rm -f $(IDLE_DIR)/open_gates.vcd
+	@echo "OWN case_idle_open_gates failed as it must"
+
 front-rev3: rev3-sources
 	signoff run signoff/precoder_engine_rev3.toml -j $(THREADS) --out build/signoff/front-rev3 --only lock,design,bench,mutants,coverage
+
+# ------------------------------------------------------------------------------
+# Interface of the third revision
+# ------------------------------------------------------------------------------
+
+# The third revision's interface is the 128-word bank derivative's copy with
+# revisions/rev3/doc.patch applied, which lists release 1.7 among the
+# releases that read 0x0104. It is written to build/rev3-doc/doc and not to
+# build/rev3/doc, which rev3-sources fills with ECO 2's copy. A patch that
+# needs an offset or fuzz fails.
+REV3_DOC_DIR     := build/rev3-doc
+REV3_DOC_PATCHES := revisions/rev3/doc.patch
+
+.PHONY: rev3-doc
+$(REV3_DOC_DIR)/sources.hash: sram128-doc FORCE
+	@mkdir -p $(@D)
+	@$(call stamp,$(SRAM128_DOC_DIR)/doc/interface.rst $(REV3_DOC_PATCHES))
+
+$(REV3_DOC_DIR)/patched: $(REV3_DOC_DIR)/sources.hash
+	@rm -rf $@ $(REV3_DOC_DIR)/doc
+	@mkdir -p $(REV3_DOC_DIR)/doc
+	@cp $(SRAM128_DOC_DIR)/doc/interface.rst $(REV3_DOC_DIR)/doc/
+	@$(call apply_patches,REV3,$(REV3_DOC_DIR),$(REV3_DOC_PATCHES))
+	@touch $@
+
+rev3-doc: $(REV3_DOC_DIR)/patched

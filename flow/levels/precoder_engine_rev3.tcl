@@ -13,6 +13,22 @@ set view_name          precoder_engine
 set released_level     precoder_engine
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# The spare grid and group content are the second revision's. The control
+# units' regions are derived again for this layout, from the final
+# placement of the revision's second trial (run 027) by scripts/unit_boxes.py.
+# The register file takes the box of all its cells.
+#                          x0     y0     x1     y1
+set spare_control_regions {
+  register_file         {  1.0   78.0   13.0  104.0 }
+  report_parser         {  2.0   66.0   48.0   87.0 }
+  table_loader          { 61.0   96.0   84.0  162.0 }
+  output_stage          {148.0   70.0  161.0  108.0 }
+}
+
+# ------------------------------------------------------------------------------
 # Clock trees
 # ------------------------------------------------------------------------------
 
@@ -26,6 +42,14 @@ set bank_gate_cell           ICGx8DC_ASAP7_75t_L
 set bank_gate_buffer_cell    BUFx12f_ASAP7_75t_L
 set bank_gate_buffer_at_feed 1
 set bank_register_delay_cell BUFx8_ASAP7_75t_L
+
+# The tree builder placed the core_clk root 7 um from its pin, and the
+# port's wire loaded the pin with 3.08 fF at SS and 3.53 fF at FF, above
+# release 1.0's 2.96 and 3.42 fF (run 027, trial 1). The cells behind both
+# clock ports are fixed at their pins, core_clk's with its own master and
+# ctrl_clk's as in the second revision.
+set clock_cells_at_pins  {core_clk ctrl_clk}
+set clock_pin_cell_ports {ctrl_clk}
 
 # The own clock check holds every clock tree pin, each macro clock pin and
 # the output of its gate included, to the specification's clock-pin slew in
