@@ -169,6 +169,22 @@ foreach {bank root} $bank_roots {
       }
       $buffer setLocation [lindex $at 0] [lindex $at 1]
       $buffer setPlacementStatus PLACED
+      # Where the settings give bank_gate_repeater_cell, a repeater of that
+      # cell halfway between the buffer and the gate splits the long wire
+      # from the feed into two, each driven by its own cell
+      if {[info exists bank_gate_repeater_cell]} {
+        set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $bank_gate_repeater_cell] \
+                        clkbuf_bank_rep_$bank_count]
+        set repeated [odb::dbNet_create $block clknet_bank_rep_$bank_count]
+        $repeated setSigType CLOCK
+        [$repeater findITerm A] connect $gate_clock
+        [$repeater findITerm Y] connect $repeated
+        set gate_clock $repeated
+        lassign $at bx by
+        lassign $xy gx gy
+        $repeater setLocation [expr {($bx + $gx) / 2}] [expr {($by + $gy) / 2}]
+        $repeater setPlacementStatus PLACED
+      }
       incr bank_count
     }
     [$gate findITerm CLK] connect $gate_clock
@@ -393,6 +409,88 @@ if {[info exists clock_port_buffer_cell]} {
       -buffer_name ${port}_port_buffer -net_name ${port}_port_buffered
     puts [format "Clock tree: %s behind %s at %.3f %.3f um" $clock_port_buffer_cell $port $x $y]
   }
+}
+
+# ------------------------------------------------------------------------------
+# Clock tree slew
+# ------------------------------------------------------------------------------
+
+# Where the settings give clock_tree_slew_target (ps), the driver of every
+# clock net with a load pin above it on the placement estimate at the slow
+# corner takes the next larger cell of its kind and threshold flavour, round
+# by round, until no pin is over or no driver can grow. Fixed cells stay as
+# they are. The own clock check holds the routed tree to the settings'
+# clock_slew_limit, and the target leaves room below it for the routed wires.
+set clock_size_ladders {
+  {BUFx4 BUFx8 BUFx12f BUFx16f BUFx24}
+  {ICGx1 ICGx2 ICGx2p67DC ICGx3 ICGx4 ICGx4DC ICGx5 ICGx5p33DC ICGx6p67DC ICGx8DC}
+}
+
+proc larger_clock_master {name} {
+  global clock_size_ladders
+  if {![regexp {^(.+)(_ASAP7_75t_[A-Z]+)$} $name -> base flavour]} {
+    return ""
+  }
+  foreach ladder $clock_size_ladders {
+    set at [lsearch -exact $ladder $base]
+    if {$at >= 0 && $at + 1 < [llength $ladder]} {
+      return [lindex $ladder [expr {$at + 1}]]$flavour
+    }
+  }
+  return ""
+}
+
+# The cells behind the clock ports keep their masters, so that the ports'
+# loads stay those of the settings
+proc at_clock_port {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && [llength [$net getBTerms]] > 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc clock_slew_drivers {target} {
+  set drivers {}
+  set worst 0.0
+  foreach pin [get_pins *] {
+    if {![sta::is_clock $pin] || [get_property $pin direction] ne "input"} continue
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    set worst [expr {max($worst, $slew)}]
+    if {$slew <= $target} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  return [list [dict keys $drivers] $worst]
+}
+
+if {[info exists clock_tree_slew_target]} {
+  estimate_parasitics -placement
+  set grown 0
+  for {set round 1} {$round <= 4} {incr round} {
+    lassign [clock_slew_drivers $clock_tree_slew_target] drivers worst
+    puts [format "Clock tree: round %d, %d drivers of pins over %s ps, the worst pin at %.1f ps" \
+            $round [llength $drivers] $clock_tree_slew_target $worst]
+    set changed 0
+    foreach name $drivers {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [$inst getPlacementStatus] eq "FIRM" ||
+          [$inst getPlacementStatus] eq "LOCKED" || [at_clock_port $inst]} continue
+      set master [larger_clock_master [[$inst getMaster] getName]]
+      if {$master eq "" || [[ord::get_db] findMaster $master] eq "NULL"} continue
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      incr changed
+    }
+    incr grown $changed
+    if {!$changed} break
+    estimate_parasitics -placement
+  }
+  lassign [clock_slew_drivers $clock_tree_slew_target] drivers worst
+  puts [format "Clock tree: %d clock drivers grown, %d drivers still over %s ps, the worst pin at %.1f ps" \
+          $grown [llength $drivers] $clock_tree_slew_target $worst]
 }
 
 # ------------------------------------------------------------------------------

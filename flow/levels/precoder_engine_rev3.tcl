@@ -43,6 +43,22 @@ set bank_gate_buffer_cell    BUFx12f_ASAP7_75t_L
 set bank_gate_buffer_at_feed 1
 set bank_register_delay_cell BUFx8_ASAP7_75t_L
 
+# Fed four levels up, all eight gates hung on the net under the tree's
+# root in the centre of the die, and each gate's clock input, at the end of
+# 60 to 80 um of wire from its buffer there, reached 69 ps of slew at SS on
+# the routed wires (run 027, trial 3). The buffer placed halfway moved that
+# wire onto the feed net, whose loads then reached 86 to 107 ps. A BUFx12f
+# repeater halfway between the buffer and the gate splits the wire in two.
+set bank_gate_repeater_cell  BUFx12f_ASAP7_75t_L
+
+# The tree left 43 clock pins over 60 ps at SS on the routed wires in trial
+# 3, the worst at the leaf buffers behind the normalizer's input gate
+# (70.6 ps), on the upper nets of the core_clk tree and at the output
+# stage's gates. The driver of every clock net with a load pin over 50 ps on
+# the placement estimate takes the next larger cell of its kind, which left
+# the routed tree at 58.5 ps at SS (run 027, trial 7).
+set clock_tree_slew_target   50
+
 # The tree builder placed the core_clk root 7 um from its pin, and the
 # port's wire loaded the pin with 3.08 fF at SS and 3.53 fF at FF, above
 # release 1.0's 2.96 and 3.42 fF (run 027, trial 1). The cells behind both
