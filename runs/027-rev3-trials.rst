@@ -22,7 +22,9 @@ lead and slew come from ``make bank-clocks`` (``scripts/bank_clocks.tcl``,
 one session a corner), the clock figures from ``make own-clock`` and
 ``make own-clock-dropin``, the paths from ``make trial-paths`` and the
 power from sign-off's ``--only power`` on the trial's final layout. Trial
-3, commit eff85d0, is the layout of the record run 028.
+3, commit eff85d0, was taken through a whole ``make signoff`` with the
+record (section 5), whose own clock check failed, and trials 4 to 8 answered
+it. Trial 7, commit 2b0a493, is the layout of the record run 028.
 
 1 First trial
 =============
@@ -173,9 +175,85 @@ sign-off's bench then passed 16 of 16 items, its mutant check 2 of 2 with
 no survivor and coverage 3 of 3 (``make front-rev3``). Why the first form
 failed there was not traced further.
 
-5 Not checked
+5 Whole run on trial 3
+======================
+
+``make signoff LEVEL=precoder_engine_rev3 THREADS=8 SIGNOFF_ARGS=--record``
+at commit eff85d0 gave SIGNOFF PASS with 29 checks passed (setup +29.2 ps
+at SS, hold +9.1 ps at FF, 57.21 mW at the workload, no survivor among the
+mutants), and 23 of its 25 own checks passed. The own clock check and its
+case failed: 43 clock tree pins lay over the settings' 60 ps at SS on the
+routed wires, and 6 at TT and FF.
+
+.. code-block:: text
+
+    SIGNOFF PASS precoder_engine_rev3: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    OWN FAIL clock_func_SS 43 clock tree slews over the settings' 60 ps, the worst 70.59 ps at clkbuf_leaf_7__11033_/A
+    OWN FAIL clock_func_TT 6 clock tree slews over the settings' 60 ps, the worst 64.54 ps at g_bank[0].u_bank.u_gate.u_icg/CLK
+    23 passed, 2 failed
+
+The pins over the limit were of three kinds. The fourteen leaf buffers
+behind the normalizer's input gate (``u_normalizer.u_in_gate``, an
+``ICGx5p33DC``) hung on the gate's output alone and reached 68 to 70.6 ps,
+where in trial 2 the gate drove one root buffer. All eight bank gates were
+fed from the one net under the tree's root at the centre of the die (four
+levels above the nearest leaf reached it for every bank), so their buffers
+stood there and drove 60 to 80 um of wire to the gates, whose clock inputs
+reached 60.7 to 68.9 ps; the same net, with the eight buffer inputs on it,
+reached 65 to 69 ps at its level-2 buffers. Upper nets of the trees and the
+output stage's gates made the rest (61 to 64 ps). Sign-off's own slew check
+of the register clock pins read 27.4 ps at TT. The run's record row was
+not kept, and its DRC draw was stopped.
+
+6 Trials on the clock slew
+==========================
+
+Each trial below started from trial 3's placement and rebuilt the tree
+(threads 4, flow figures on the routed wires, the own clock check, the
+drop-in check and ``make bank-clocks`` on the extracted 12_eco stage).
+
+==================================  ===============  ===============  ===========  ===========  ==========
+Trial                               largest clock    smallest lead    SRAM-input   setup at SS  overflow
+                                    tree slew, SS    at FF            hold
+                                                                      buffers
+==================================  ===============  ===============  ===========  ===========  ==========
+3, as above                         70.6 ps (43      42.2 ps          15           +23.4 ps     none
+                                    over)
+4a: gates fed 3 levels up           70.4 ps (28)     26.9 ps          255          +18.8 ps     none
+4b: 4a with a BUFx4 register delay  71.0 ps (31)     29.2 ps          144          +22.8 ps     none
+5a: drivers grown to 50 ps          63.0 ps (8, all  \-               18           +26.3 ps     2 edges
+                                    bank gates)
+5b: drivers grown to 45 ps          62.9 ps (6, all  \-               22           +16.6 ps     none
+                                    bank gates)
+6a: 5a with the gate buffer         85.9 ps (29,     \-               15           +24.4 ps     none
+halfway to the gate                 buffer inputs)
+6b: the same at 70% of the way      106.8 ps (30)    \-               32           +22.0 ps     1 edge
+7a: 5a with a repeater halfway      58.5 ps (none)   40.8 ps          15           +17.4 ps     none
+7b: the repeater alone              70.0 ps (35)     \-               15           +25.4 ps     none
+8a: 7a with a setup margin of 10    48.0 ps (none)   27.7 ps          121          +38.7 ps     none
+ps
+8b: 8a with drivers grown to 45 ps  44.2 ps (none)   27.4 ps          122          +28.8 ps     none
+==================================  ===============  ===============  ===========  ===========  ==========
+
+Feeding the gates lower (4a, 4b) left the normalizer's leaves over the
+limit and cost the lead and the hold buffers. Growing the drivers (5a, 5b)
+cleared every pin but the bank gates' clock inputs, which stayed at 61 to
+63 ps at every corner even behind a ``BUFx24``, so their slew came from the
+wire and not from the driver. Moving the buffer toward the gate (6a, 6b)
+moved that wire onto the feed net. A repeater halfway (7a) split it, and
+with the drivers grown every clock tree pin came within 58.5 ps at SS,
+50.8 ps at TT and 48.6 ps at FF, the bank gates leading their registers by
+40.8 ps at FF with 15 SRAM-input hold buffers, the drop-in check passing
+(mean insertion at most 7.0 ps from release 1.0's, ``ctrl_clk`` at SS) and
+no overflow. The setup margin of trials 8a and 8b placed the registers
+differently, and the gates of banks 2, 3 and 7 then led by 27.4 to 28.7 ps,
+under the second revision's 29.0 ps, with 121 hold buffers, so it was not
+taken. Trial 7a, the settings ``bank_gate_repeater_cell`` and
+``clock_tree_slew_target`` of commit 2b0a493, is the layout of run 028.
+
+7 Not checked
 =============
 
-The trials judged timing with the flow's own reports, and only trial 1 and
-trial 2 had sign-off's power check. No trial ran the whole sign-off; run
-028 did on trial 3's layout.
+The trials judged timing with the flow's own reports, and only trials 1
+and 2 had sign-off's power check. Trials 4 to 8 were not taken through
+sign-off; the lead of trials 5 and 6 was not measured.

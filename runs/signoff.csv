@@ -125,6 +125,20 @@ precoder_engine_rev2_eco2,setup_slack_ns,0.02951
 precoder_engine_rev2_eco2,synth_cells,33976
 precoder_engine_rev2_eco2,timed_endpoints,43248
 precoder_engine_rev2_eco2,wire_length_um,286568
+precoder_engine_rev3,bench_report_cycles,9728
+precoder_engine_rev3,cell_area_um2,7187.39
+precoder_engine_rev3,core_area_um2,26069.3
+precoder_engine_rev3,die_area_um2,26771.5
+precoder_engine_rev3,excepted_endpoints,8
+precoder_engine_rev3,exceptions,8
+precoder_engine_rev3,hold_slack_ns,0.009311
+precoder_engine_rev3,max_delays_ns,2.71267
+precoder_engine_rev3,period_ns,0.904225
+precoder_engine_rev3,power_mw,57.3056
+precoder_engine_rev3,setup_slack_ns,0.025123
+precoder_engine_rev3,synth_cells,34022
+precoder_engine_rev3,timed_endpoints,43200
+precoder_engine_rev3,wire_length_um,288474
 precoder_engine_sram128,bench_report_cycles,9728
 precoder_engine_sram128,cell_area_um2,7268
 precoder_engine_sram128,core_area_um2,26069.3
