@@ -344,3 +344,51 @@ ps), the port budgets (467, 512, 558 and 874 ps inside the block), the stage
 logic (about 450, 500 and 200 ps), the area (about 24,200 um2 at 48%, near 156
 um square), the pins per edge (177 west, 68 north, 43 east, 20 south) and the
 8-lane latency (antenna 3 at edge 9).
+
+6 Third revision with gated bank clocks
+=======================================
+
+The rows below give the findings of the review of the third revision's
+plan, the fix as built and the cover of each, in the form of section 1.
+They are numbered within this section. The trials are run 027, the record
+run 028 and the release run 030.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Cover
+   * - P1
+     - Behind a gate, a bank read at edge 0 holds its ``rd_out`` until the bank's next access, so a capture at the center at edge 2 in place of edge 1 takes the same 64 bits, every weight stays bit-exact and ``report_cycles`` stays 9,728. The engine's model made the data unknown at edge 1, an edge without ``ce_in``, which the gated macro no longer sees, and sign-off's bench sees only the ports.
+     - serious
+     - The checking model makes ``rd_out`` unknown a quarter period after the core clock edge that follows each of its edges, with the period from ``+period_ns``, and the latency bench checks that each capture follows a read of every bank's macro by one cycle (specification, section 15.1).
+     - The mutants ``capture_late`` and ``capture_late_xbar`` fail sign-off's ``+test=loads`` and ``+test=random`` on the patched sources with unknown weights and the latency bench's capture check (``make rev3-mutants``, 7 of 7 caught); the capture check on the final netlist of run 028 (4,320 captures, each one cycle after a read of every bank).
+   * - P2
+     - With the gate's test input tied low, functional runs are unchanged, and in shift the gate's enable is a shifting scan flop, so the macro sees an edge exactly when its ``ce_in`` is high and the model flags nothing. The macros are in no chain.
+     - serious
+     - The shift bench counts the rising edges at the eight macro clock pins while it shifts and fails unless there is one a shift cycle; the verdict script requires the eight counts on a gated level (``--macro-clocks 8``).
+     - The shift check on the final netlist of run 028 (each macro clock pin 2,392 edges in 2,392 shift cycles) with its bad input, the netlist with the eight gates' test inputs tied low (``make own-scan-gate-case``), which fails on the count while every chain shifts; the same pair on the stitched first placement in CI.
+   * - P3
+     - The specification and the integration notes say that every clock gate is open while its domain is in reset, and the bank gate stays closed, since its enable is the reset ``ce_q``.
+     - minor
+     - Closed is right, because the macro has no reset. Both documents state the exception (specification, sections 5 and 15.1; integration notes, sections 5.4 and 16).
+     - The four-state reset check and the resets from random starts on the revision's RTL and netlist in run 028; the exception is stated in the specification and the integration notes.
+   * - P4
+     - The shared 256-word macro entry names no model, so the released levels' sign-off ran the kit's model of ``fakeram_256x64``.
+     - minor
+     - The revision declares the macro with the patched checking model in its own configuration and does not include the shared entry; the released levels keep theirs.
+     - Sign-off's ``bench`` (16 of 16), ``rtl`` and ``gatesim`` (24 of 24 from four start states) with the checking model in run 028. Its first form failed sign-off's bench with stale rows where the project's simulator passed, and was rewritten (run 027, section 4).
+   * - P5
+     - The released views carry no power, and sign-off measures no idle power.
+     - minor
+     - The integration notes give the workload power from sign-off with its breakdown by unit (``make power-units``), and the idle power with every gate closed from the project's idle bench and the timer (``make idle-power``), with the method.
+     - Sign-off's ``power_mw`` of 57.31 mW with its breakdown (``make power-units``) and the idle power of 6.85 mW (``make idle-power``, with ``make idle-power-case`` failing on 512 macro clock edges) in run 028; integration notes, section 16.3.
+   * - P6
+     - The clock pin loads were bounded at SS only, and release 1.0's loads at FF are 3.42 fF on ``core_clk`` and 0.72 fF on ``ctrl_clk``.
+     - minor
+     - The drop-in clock check holds both loads to release 1.0's at SS and at FF.
+     - ``make own-clock-dropin`` in run 028: ``core_clk`` 2.48 and 2.94 fF, ``ctrl_clk`` 0.632 and 0.702 fF at SS and FF. The check failed on trial 1, where the ``core_clk`` root stood 7 um from its pin (3.08 and 3.53 fF), and the root was fixed at its pin (run 027).

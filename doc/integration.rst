@@ -378,7 +378,8 @@ run 006, 123 on ``core_clk`` and two on ``ctrl_clk`` (the ``IRQ_ENABLE`` and
 read-data gates of the register file). Each gate is a latch-based gate on the
 rising edge (``latch_posedge_precontrol``) with an enable and a test enable,
 and every test enable is driven from ``test_mode``. Every gate is open while
-its domain is in reset. The cells are listed in the following table.
+its domain is in reset, except the bank clock gates of release 1.7, which
+stay closed (section 16.2). The cells are listed in the following table.
 
 ==================  =====  =====
 Cell                LVT    SLVT
@@ -1352,4 +1353,125 @@ An SoC takes the derivative as follows.
 - The power grid takes 58.29 mW an engine instance at the workload,
   and the SoC holds its drop to the M9 pins within 2.0% per rail.
 - The tester takes the chain lengths of section 15.3.
+- Software reads 0x02C as in section 13.3.
+
+16 Release 1.7, the third revision with gated bank clocks
+=========================================================
+
+Release 1.7 is the third revision of the engine, ``precoder_engine_rev3``:
+the function of release 1.4 laid out again with a clock gate in front of
+each bank macro, in the engine's die and pins with spare cells, under the
+released macro name ``precoder_engine`` (Precoder Engine Specification,
+section 15). It replaces release 1.0, 1.2, 1.3 or 1.4 of the engine in the
+same slot. ``make views LEVEL=precoder_engine_rev3`` writes its views under
+``precoder_engine``, and ``make views-read`` compares them with the views
+of release 1.0. Every figure below is from run 028, the record run, unless
+it names another. The items of section 9 apply to release 1.7 as well.
+
+16.1 What stays equal
+---------------------
+
+The items of section 12.1 are kept equal to release 1.0 and checked on the
+revision as on release 1.3: the outline, the signal pins, their order and
+the M9 supply pins (sign-off's ``frozen`` and ``make views-read``), the LEF
+and Liberty pins (``make views-read``), and the clock figures of sections
+5.2 and 5.3 (``make own-clock-dropin``). The port budgets, clocks, resets
+and test of sections 5 to 8 stay those of the engine. The register map and
+every rule of the Precoder Engine Interface are those of release 1.4, and
+``REVISION`` reads 0x0000_0104. Software tells release 1.7 from release 1.4
+by the SoC's build records, since both carry the same macro name and read
+the same value.
+
+The clock figures of the final layout against release 1.0's (sections 5.2
+and 5.3) are listed below in ps and fF.
+
+===================================  ================  ================  ================
+Figure                               SS                TT                FF
+===================================  ================  ================  ================
+``core_clk`` mean insertion          223.5             169.2             138.9
+(release 1.0)                        (221.7)           (164.8)           (133.5)
+``ctrl_clk`` mean insertion          234.4             171.7             135.1
+(release 1.0)                        (227.4)           (168.3)           (133.4)
+``core_clk`` pin load                2.48              not held          2.94
+(release 1.0)                        (2.96)                              (3.42)
+``ctrl_clk`` pin load                0.632             not held          0.702
+(release 1.0)                        (0.647)                             (0.724)
+===================================  ================  ================  ================
+
+Every mean insertion lies within 7.0 ps of release 1.0's and both pin loads
+below it at SS and FF, so an SoC tree balanced against release 1.0 needs no
+change, but the SoC must time the revision with its own Liberty views.
+Every clock tree pin, the bank gates' outputs and the macro clock pins
+included, is within 58.5 ps of slew at SS.
+
+16.2 What changes
+-----------------
+
+Every cell inside the die is placed and routed anew, with the spare groups
+and the eight bank clock gates among them, so the GDS, the netlist, the
+SPEF, the Liberty arcs and the scan chains are new. Each bank macro is
+clocked through its own gate, enabled by the macro's registered ``ce_in``,
+so a macro sees a clock edge only in the cycles in which it is accessed.
+
+The chains of the final netlist hold 1,497 flops each on chains 0 to 5,
+1,496 on chain 6 and 104 on the ``ctrl_clk`` chain 7, as the level's
+``reports/scan_chains.rpt`` lists them, so the longest chain takes 1,497
+shift cycles at 100 MHz. The spare plan is the second revision's, with the
+control units' regions derived for this layout: 67 groups of 1,139 cells.
+
+Section 5.4 opens every clock gate while its domain is in reset. The eight
+bank gates are the exception: they stay closed while the core domain is in
+reset, because their enable is the macro's registered ``ce_in``, which the
+reset clears, and the macro has no reset. ``test_mode`` opens them in scan
+shift, so the macros see every shift edge, as the own shift check counts.
+A macro's read data hold until its bank's next access, which no port shows.
+
+16.3 Power and drop
+-------------------
+
+The views carry no power. Sign-off measured the power at the workload at TT,
+with the specification's 4 mW on each macro, and the project's own idle run
+measured the power with every bank gate closed (Precoder Engine
+Specification, sections 15.3 and 15.4). Both are estimates that rest on the
+SRAM's typical view.
+
+=====================================================  ======================  ======================
+Case, TT                                               Power                   Source
+=====================================================  ======================  ======================
+workload, with the specification's 4 mW on each macro  57.31 mW                sign-off, run 028
+of which the macros                                    38.83 mW (32.00 added,  sign-off's instance
+                                                       5.80 Liberty clock and  power by group
+                                                       pin, 1.03 leakage)
+of which the clock network and the logic               4.91 and 13.52 mW       the same
+idle, every bank gate closed, no 4 mW added            6.85 mW (3.50 clock     ``make idle-power``,
+                                                       network, 1.03 macro     run 028
+                                                       leakage)
+=====================================================  ======================  ======================
+
+The static drop with the M9 pins as ideal supplies is 0.26% (1.66 mV) on
+``VDD`` and 0.24% (1.53 mV) on ``VSS`` in the specification's case (SS, the
+workload's activity, 4 mW on each macro, ``make drop``), and 0.22% and
+0.20% in sign-off's, within the block's 0.5% share of section 4.3, so the
+SoC's budget to the M9 pins stays 2.0% per rail. Against releases 1.0 to
+1.4 at 75.3 mW, the SoC's four engine instances draw about 72 mW less at
+the workload.
+
+16.4 Taking release 1.7
+-----------------------
+
+An SoC takes the third revision as follows.
+
+- The slot, pins, pin order, supply pins and keep-outs are those of
+  ``precoder_engine`` (sections 3.1 to 3.5), and the memory set is the
+  engine's eight ``fakeram_256x64``.
+- Every view of each engine instance is that of release 1.7, all together;
+  the macro name in the SoC's netlist stays ``precoder_engine``.
+- The SoC's clocks are those of section 5.1. Its tree, balanced against
+  release 1.0's views, sees the insertion and loads of section 16.1, and it
+  must be timed again with the Liberty views of release 1.7.
+- The port budgets and the scan and reset rules are those of sections 6 to
+  8, with the bank gates' reset exception of section 16.2.
+- The power grid takes the power of section 16.3 an engine instance at the
+  workload, and the SoC holds its drop to the M9 pins within 2.0% per rail.
+- The tester takes the chain lengths of section 16.2.
 - Software reads 0x02C as in section 13.3.

@@ -17,8 +17,10 @@ SRAMs, closed at 1105.92 MHz at the slow corner (SS, 0.63 V, 100 C). It was
 planned at about 50,000 standard cells, an estimate that trial synthesis
 corrected. Run 005 measured 33,987 synthesized cells and 42,229 placed cells
 after repair. A faster speed grade at 1228.8 MHz lays out the function of
-release 1.4 again in the same die (section 13), and a derivative on sixteen
-128-word macros does so at the engine's clocks (section 14).
+release 1.4 again in the same die (section 13), a derivative on sixteen
+128-word macros does so at the engine's clocks (section 14), and the third
+revision does so with a clock gate in front of each bank macro (section
+15).
 
 For each frequency unit t, layer l and antenna a the engine computes
 
@@ -255,9 +257,10 @@ Precoder Engine Interface, section 8.
 
 Registers are clock-gated by group: the report buffers, the coefficient
 stages, the weight pipeline when idle, and each register group of the
-register file. Every gate is open while its domain is in reset. In
-``scan_shift``, ``test_mode`` opens every gate and bypasses both reset
-synchronizers. Every flip-flop is a scan flop, in eight chains, each within
+register file. Every gate is open while its domain is in reset, except
+the bank clock gates of the third revision, which stay closed (section
+15.1). In ``scan_shift``, ``test_mode`` opens every gate and bypasses both
+reset synchronizers. Every flip-flop is a scan flop, in eight chains, each within
 one clock domain.
 
 The SRAM needs 50 ps of hold on each of its 138 inputs at every corner,
@@ -1905,3 +1908,326 @@ Check                            Input                         Result
 own checks in ``make signoff``   final layout of run 025       19 of 19 pass
 own latency check                final netlist of run 025      6 to 9 cycles, 4,320 weights each
 ===============================  ============================  =====================
+
+15 Third revision with gated bank clocks
+========================================
+
+The engine clocks its eight ``fakeram_256x64`` on every cycle, and the
+SRAM's Liberty view charges 1.345 pJ to every clock edge, enabled or not, so
+each macro draws about 2.98 mW of clock power at TT and 1105.92 MHz whatever
+it does. The third revision lays out the function of release 1.4 again with
+a clock gate in front of each bank macro, in the engine's die and with its
+pins and spare plan, as a drop-in replacement under the released macro name
+``precoder_engine``. Its level is ``precoder_engine_rev3``, released as 1.7,
+with its own build folder, settings file, sign-off configuration, record
+row and views. ``REVISION`` reads 0x0000_0104, since the function is that
+of release 1.4, and the interface's patch for the revision
+(``revisions/rev3/doc.patch``, applied by ``make rev3-doc`` to the
+derivative's copy) lists release 1.7 among the releases that read 0x0104.
+Every target of section 2 holds unchanged, and the power at the workload is
+held to at most 60.0 mW, 20% below the second revision's 75.26 mW.
+
+The revision changes the ECO 2 copies of the RTL and the testbench only
+through the patches in ``revisions/rev3/``, which ``make rev3-sources``
+applies to copies under ``build/rev3/``; a patch that needs an offset or
+fuzz fails. The bank clock gate has one source, ``gates/bank_clock_gate.sv``,
+which the revision and the 128-word bank derivative both copy beside their
+patched RTL, and the derivative's patched sources and layout are unchanged
+by it. The design file ``revisions/rev3/design.json`` names the patched
+copies with the engine's clocks. The engine's functional and scan-shift
+constraints apply unchanged: the gates are library clock-gating cells, which
+the timer checks by their own setup and hold arcs, so nothing is added. The
+settings file sources those of the second revision and adds the bank
+clocks, the clock cells at the pins, the spare regions derived for this
+layout and the clock-pin slew of the own clock check.
+
+15.1 The change
+---------------
+
+Each bank wrapper gains one ``bank_clock_gate`` in front of its macro's
+clock pin (``g_bank[N].u_bank.u_gate``, the library's strongest gate,
+``ICGx8DC``), enabled by the registered ``ce_in`` that the macro already
+takes and opened by ``test_mode``. The gate latches its enable while the
+clock is low, so the macro sees a rising edge exactly in the cycles in which
+it samples ``ce_in`` high, as before, and no edge otherwise. The slots,
+load rules, stage plan, latency, throughput and the cycle behaviour at every
+port are those of release 1.4.
+
+Section 5 opens every clock gate while its domain is in reset. The bank
+gates are the exception: their enable is the pin register ``ce_q``, which
+the core domain's reset clears, so they stay closed during reset, because
+the macro has no reset and must see no edge without ``ce_in``. In scan
+shift ``test_mode`` opens them as it opens every other gate.
+
+Behind its gate the macro's read data hold until the bank's next access,
+where the ungated macro saw an edge without ``ce_in`` one cycle after the
+read, so a capture at the center one cycle late would take the same 64
+bits. The capture must still follow the read edge by exactly one cycle, and
+the bench's copy is changed where the gate forces it, as listed in the
+following table. Every check of the 1.4 bench stays.
+
+=========================  ==========================================================
+Bench item                 Change
+=========================  ==========================================================
+macro model                the checking model of ``fakeram_256x64`` raises an error at
+                           a rising clock edge with ``ce_in`` low in functional mode;
+                           test mode comes from ``+test_mode``, so a bench that holds
+                           ``test_mode`` high without it fails on that error
+held read data             the same model makes ``rd_out`` unknown a quarter period
+                           after the core clock edge that follows each of its edges,
+                           unless a newer edge has come, with the period from
+                           ``+period_ns``, which sign-off passes to every run
+capture check              the latency bench fails where a capture at the center does
+                           not follow a read of every bank's macro by one cycle, on
+                           the patched RTL (``make rev3-latency``, in CI) and on the
+                           final netlist (``make own-latency`` in ``make signoff``)
+scan shift check           the shift bench counts the rising edges at the eight macro
+                           clock pins while it shifts and fails unless there is one
+                           a shift cycle
+idle bench                 a new bench dumps an idle window of a netlist for the idle
+                           power, and fails where a macro clock pin sees an edge in it
+power workload             unchanged, so that the power of 1.4 and 1.7 comes from the
+                           same activity
+=========================  ==========================================================
+
+``make rev3-mutants`` runs the latency bench, ``+test=loads`` and
+``+test=random +seed=1`` on seven mutants of the change and fails where one
+passes all three: the gate's enable held at 1 (an ungated clock) or at 0,
+taken one cycle late or from the unregistered request, the macro enabled on
+idle cycles, the capture at the center one cycle late, and the capture and
+the crossbar load both one cycle late. The gate whose ``test_mode`` input is
+tied low changes nothing in functional mode, so it is the bad input of the
+scan shift check on a netlist (``make own-scan-gate-case``).
+
+15.2 Clocks and hold
+--------------------
+
+The gate adds its delay to the macro's clock, which would cancel the
+macro's lead over its pin registers and bring back the SRAM-input hold
+buffers. The clock tree stage's bank step for gated macros, as built for
+the derivative (section 14.4), takes each gate's clock input off the root
+while the trees are built, swaps the gate to its LVT flavour, places it at
+its macro's clock pin in the pin channel and feeds it from a
+``BUFx12f_ASAP7_75t_L`` at the driver of the net four buffer levels above
+the register leaf nearest to the macro, and the pin registers of each bank
+take their clock one ``BUFx8_ASAP7_75t_L`` later. The cells behind both
+clock ports stand at their pins, because the tree builder placed the
+``core_clk`` root 7 um from its pin in the first trial, and the port's wire
+then loaded the pin with 3.08 fF at SS and 3.53 fF at FF, above release
+1.0's (run 027).
+
+The drop-in rules of section 11 hold against release 1.0: the frozen
+table, the views, the mean insertion of both clocks within 10 ps of release
+1.0's at SS, TT and FF, and both clock pin loads no larger than release
+1.0's at SS and at FF. The figures of the final layout are listed in the
+following table.
+
+The clock tree stage grows the driver of every clock net with a load pin
+over 50 ps of slew on the placement estimate at SS to the next larger cell
+of its kind (``clock_tree_slew_target``), and puts a ``BUFx12f`` repeater
+halfway between each gate's buffer and the gate (``bank_gate_repeater_cell``).
+In trial 3 all eight gates were fed from the net under the root at the
+centre of the die, and their clock inputs, at the end of 60 to 80 um of
+wire, reached 69 ps at SS, while the leaves behind the normalizer's input
+gate reached 70.6 ps; the trials of run 027 showed that the gates' inputs
+took their slew from the wire, so a larger buffer did not help and a buffer
+moved toward the gate put the wire on the feed net.
+
+=============================================  ================  ================  ================
+Final layout, run 028                          SS                TT                FF
+=============================================  ================  ================  ================
+smallest bank clock lead (at least 29.0 ps)    66.1 ps           50.3 ps           40.8 ps
+largest slew, gate outputs and macro clock     44.3 ps           29.8 ps           22.0 ps
+pins
+largest slew, every clock tree pin             58.5 ps           50.8 ps           48.6 ps
+``core_clk`` mean insertion (release 1.0)      223.5 (221.7)     169.2 (164.8)     138.9 (133.5)
+``ctrl_clk`` mean insertion (release 1.0)      234.4 (227.4)     171.7 (168.3)     135.1 (133.4)
+``core_clk`` pin load (release 1.0)            2.48 (2.96) fF    not held          2.94 (3.42) fF
+``ctrl_clk`` pin load (release 1.0)            0.632 (0.647) fF  not held          0.702 (0.724) fF
+=============================================  ================  ================  ================
+
+The mean insertion stays within 7.0 ps of release 1.0's at every corner
+(``ctrl_clk`` at SS), and both pin loads lie below release 1.0's at SS and at
+FF. The lead is the mean arrival at a macro's pin registers less the
+arrival at its clock pin, on the extracted wires (``make bank-clocks`` on
+the routed stage). Hold is repaired by class, as in the second revision.
+The classes on the routed stage are listed in the following table, against
+release 1.3's 54 buffers on the SRAM inputs.
+
+==================  ========  =========  ==============
+Class               Buffers   Ends       Worst at FF
+==================  ========  =========  ==============
+SRAM inputs         15        592        +26.5 ps
+scan shift          214       10,582     +10.3 ps
+input ports         167       186        +11.4 ps
+between the clocks  14        119        +30.3 ps
+within core_clk     1         9,989      +13.3 ps
+==================  ========  =========  ==============
+
+15.3 Power
+----------
+
+In the workload each bank is read one cycle in four while the reports run.
+With the gates, each macro's clock runs on its accesses only, so the banks
+should draw the 32 mW of the specification's 4 mW on each macro, about
+8 x 2.98 / 4 = 6.0 mW of Liberty clock power and about 1.0 mW of leakage
+that no gate removes, about 39.0 mW in all, and the revision about 57.5 mW
+with the rest of the engine unchanged at about 18.4 mW. The locked goal is
+at most 60.0 mW. These figures rest on the SRAM's typical view and are
+estimates. Sign-off's measurement of run 028 is broken down below by ``make
+power-units`` (``scripts/power_units.py``), which groups sign-off's
+instance power into the macros, their gates, the clock network, the spares
+and the logic by unit, the unit of a synthesized or repair cell being that
+of the unit picture.
+
+===================================================  ============  ============================
+Power at the workload, TT, run 028                   Measured      Plan
+===================================================  ============  ============================
+macros, the specification's 4 mW on each             32.00 mW      32.0 mW
+macros, Liberty clock and pin power                  5.80 mW       about 6.0 mW (23.9 mW
+                                                                   ungated, run 006)
+macros, leakage                                      1.03 mW       1.0 mW
+bank clock gates                                     0.05 mW       a few microwatts each
+clock network (tree, delay and gate buffers, the     4.91 mW       \-
+engine's own clock gates)
+MAC lanes and adder tree                             7.73 mW       \-
+read scheduler and crossbar                          1.58 mW       \-
+bank pin registers                                   0.97 mW       \-
+basis expansion, normalizer                          0.94, 0.68    \-
+                                                     mW
+report parser, output stage, table loader            0.63, 0.38,   \-
+                                                     0.34 mW
+spare cells, register file, coefficient store,       0.27 mW       \-
+other cells
+total (leakage 1.06 mW, switching and internal       57.31 mW      about 57.5 mW, goal at most
+56.24 mW)                                                          60.0 mW
+===================================================  ============  ============================
+
+The banks took 38.83 mW against the plan's 39.0 mW, and the rest of the
+engine 18.47 mW against its 18.4 mW; against the second revision's 75.26 mW
+the revision saves 17.95 mW (24%), the Liberty clock power of the gated
+macros. The logic's leakage is 0.03 mW at TT; nearly all the leakage is the
+macros'. The next lever is the clock of registers that load rarely: the
+bank pin registers, the report parser and the table loader draw 1.79 mW of
+internal power at their clock pins at the workload with 0.15 mW of
+switching, and 1.57 mW at idle (section 15.4), and gating them by their
+load enables would recover most of it, about 3% of the total. The clock
+network's 4.91 mW is the larger item but runs every cycle that the MAC
+lanes work. The 32 mW of the specification's bank power is not a lever of
+this layout.
+
+15.4 Idle power
+---------------
+
+The views carry no power, and sign-off measures none at idle, so the idle
+power is the project's own. ``make idle-power`` simulates the final netlist
+in the idle bench: both resets for 16 cycles, 64 cycles to settle with
+every stream and register port idle and ``test_mode`` low, then a dumped
+window of 4,096 core clock cycles, in which the bench counts the edges at
+the eight macro clock pins and fails unless there are none. The timer
+reads the dump with the routed stage's extraction at TT and reports the
+power of every cell. ``make idle-power-case`` raises ``test_mode`` before
+the window, which opens every gate, and must fail. The specification's 4 mW
+of an active bank is not added, since no bank is accessed.
+
+The idle power of the final layout of run 028 is listed below against the
+workload's.
+
+===================================  ==============  ==============
+Group, TT                            Idle window     Workload
+===================================  ==============  ==============
+clock network                        3.50 mW         4.91 mW
+macros, leakage and Liberty power    1.03 mW         6.83 mW
+macros, the specification's 4 mW     not added       32.00 mW
+bank pin registers                   0.66 mW         0.97 mW
+report parser                        0.62 mW         0.63 mW
+read scheduler and crossbar          0.34 mW         1.58 mW
+table loader                         0.30 mW         0.34 mW
+spare cells                          0.18 mW         0.18 mW
+MAC lanes, adder tree and the rest   0.21 mW         9.87 mW
+total                                6.85 mW         57.31 mW
+===================================  ==============  ==============
+
+With every bank gate closed, the macros draw only their leakage, and the
+clock network, which runs whenever ``core_clk`` does, is half of the idle
+power. The registers that take no new data at idle but are clocked each
+cycle (the bank pin registers, the report parser and the table loader)
+draw 1.57 mW, the lever named in section 15.3.
+
+15.5 Drop
+---------
+
+The drop cases stay those of the engine, 4 mW on each of the eight macros,
+because a bank at its peak still draws the active bank's power, within 3%
+per rail and the block's 0.5% share.
+
+``make drop`` at SS with the workload's activity and 4 mW on each macro
+read 0.26% (1.66 mV) on ``VDD``, at the ``core_clk`` tree's central buffer,
+and 0.24% (1.53 mV) on ``VSS`` (run 028), within the block's 0.5% share, and
+sign-off's case read 0.22% and 0.20%. The grid is the second revision's.
+
+15.6 Verification and sign-off
+------------------------------
+
+Sign-off reads ``signoff/precoder_engine_rev3.toml``, which includes the
+revision's locked limits, the shared settings and the engine's modes, and
+declares ``fakeram_256x64`` with the patched checking model. It does not
+include the shared 256-word entry, which names no model, so the revision is
+the first level on 256-word banks whose sign-off simulates the checking
+model; the released levels keep their entry. Its frozen table keeps the
+ports, pins, pin order and outline of release 1.0's final DEF, and its
+``rtl`` and ``equiv`` checks compare the netlist with the patched sources.
+
+``make signoff LEVEL=precoder_engine_rev3`` runs the own checks of a
+revision with the drop-in clock check, the floorplan and scan target
+check, the shift check's case of gates that ``test_mode`` does not open,
+and the power breakdown and idle power, each check with its bad input.
+
+=================  ==========================================================
+Check              Content and result in run 028
+=================  ==========================================================
+scan               every chain traced and shifted; the eight macro clock pins
+                   saw 2,392 edges in 2,392 shift cycles; with the gates' test
+                   inputs tied low the count fails while the chains shift
+reset              the four-state reset of the RTL and the netlist, and
+                   resets from random start states
+latency            6 to 9 cycles in netlist simulation, 4,320 weights each,
+                   and 4,320 captures each one cycle after a read of every
+                   bank
+cell mix           SLVT 2.14% at the first placement and 2.78% final
+clock              balance at every corner and mode, every clock tree pin
+                   within 60 ps (58.5 ps at SS)
+drop-in clock      insertion within 10 ps of release 1.0's and both pin loads
+                   no larger, at SS, TT and FF
+spares             67 groups, 1,139 cells, 16.70 um at most to a group
+drop               the specification's case, 4 mW a macro, in the 0.5% share
+floorplan          48.6% at the first placement, bank rows, channels,
+                   keep-outs
+power              the workload's breakdown by group, and the idle power with
+                   its open-gates case
+=================  ==========================================================
+
+Sign-off gave SIGNOFF PASS with 29 checks passed in run 028, its mutant
+check catching 30 of 30 and 20 of 20 control mutants with no survivor. The
+checks of the sources are listed in the following table.
+
+===============================  ============================  =====================
+Check                            Input                         Result
+===============================  ============================  =====================
+``make rev3-bench``              patched RTL                   12 of 12 runs pass
+``make rev3-latency``            patched RTL                   pass, 6 to 9 cycles,
+                                                               4,320 captures
+``make rev3-mutants``            seven mutants of the change   7 of 7 caught
+``make front-rev3``              sign-off's lock, design,      5 of 5 pass, no
+                                 bench, coverage and mutants   survivor
+``make own-scan-gate-case``      netlist with the gates' test  fails on the macro
+                                 inputs tied low               clock count
+===============================  ============================  =====================
+
+The late-capture mutants fail sign-off's ``+test=loads`` and
+``+test=random`` runs on the patched sources with unknown weights, from the
+model's held-data expiry, and the latency bench's capture check. The mutant
+of a macro enabled on idle cycles fails the latency bench alone, since
+every macro read must pair with a weight. A first form of the model, with
+an intra-assignment delay, passed the project's simulator but failed
+sign-off's bench with stale rows (run 027, section 4).

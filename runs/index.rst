@@ -108,3 +108,12 @@ Records
 - ``026-release.rst``: release 1.6, the derivative signed off with the release bars from a
   clean checkout after a first attempt that lacked the frozen start, its views read back,
   the released levels rebuilt byte for byte
+- ``027-rev3-trials.rst``: trials of the third revision, which set the clock roots at
+  their pins, the spare regions, a repeater on each bank gate's feed and the growing of
+  clock drivers, with a first whole sign-off whose own clock check failed, and the
+  finding on the checking model's first form
+- ``028-rev3-record.rst``: whole sign-off of the third revision with the record, SIGNOFF
+  PASS with the power goal, every own check, the power by unit and the idle power, DRC
+  draws and windows
+- ``029-rebuild.rst``: releases 1.0 to 1.6 rebuilt byte for byte after the third
+  revision's changes to the clock tree stage and the bank gate's source
