@@ -200,7 +200,19 @@ release run 030, whose record gives their result.
 6 DRC windows
 =============
 
-@@DRC@@
+The whole run drew 58 of the die's 289 windows, and ``make drc-draw
+DRC_SEED=2`` and ``DRC_SEED=3`` (``--only drc --seed N``, each in a folder
+of its own, on the same final layout) drew 58 each; every draw passed with
+no violation in a judged rule. ``make drc-windows`` counts 115 of the 289
+windows drawn by the three, and lists the other 174 in
+``runs/028-rev3-drc-windows.txt``, which it generated. The undrawn windows
+were not checked.
+
+.. code-block:: text
+
+    PASS  drc          3 of 3 items passed, 1144 s
+            note: the deck ran on 58 of the die's 289 windows; --seed draws others
+    WINDOWS union 115 of 289
 
 7 Picture
 =========
