@@ -296,3 +296,52 @@ an estimate. An SoC takes release 1.6 in the slot planned for
 ``precoder_engine``, with the derivative's views, ``fakeram7_128x64`` in its
 memory set and its tree balanced against the derivative's Liberty views
 (Precoder Engine Integration Notes, section 15).
+
+8 Release 1.7
+=============
+
+Release 1.7 is commit 2e02a8b, the third revision ``precoder_engine_rev3``.
+It is a new layout of the function of release 1.4 with a clock gate in
+front of each of the eight ``fakeram_256x64``, enabled by the macro's
+registered ``ce_in``, in release 1.0's die and pins with spare cells, under
+the released macro name ``precoder_engine`` (Precoder Engine
+Specification, section 15). The trials of run 027 set its clock trees. The
+level was written to the record by run 028 and signed off with the release
+bars from a clean checkout by run 030. The figures are listed in the
+following table.
+
+=================================  ==========================================
+Figure                             ``precoder_engine_rev3``
+=================================  ==========================================
+macro                              ``precoder_engine``
+footprint                          release 1.0's die, pins, pin order and M9
+                                   supply pins
+memories                           8 ``fakeram_256x64``, each behind an
+                                   ``ICGx8DC`` gate
+sign-off run                       030, with ``--release``, SIGNOFF PASS,
+                                   within the record of run 028
+core clock                         1105.92 MHz (904.225 ps)
+setup slack, SS, ``func``          +25.1 ps
+hold slack, FF, both modes         +9.3 ps
+cells                              34,022 synthesized (sign-off's count),
+                                   40,048 placed
+utilization                        48.6% first placement, 49.6% final
+spare groups, cells                67, 1,139
+power, TT, workload                57.31 mW (goal at most 60.0 mW)
+power, TT, idle                    6.85 mW, the project's own run
+static drop, sign-off's case       0.22% ``VDD``, 0.20% ``VSS``
+static drop, specification's case  0.26% (1.66 mV) ``VDD``, 0.24% (1.53 mV)
+                                   ``VSS``, 4 mW a macro
+mean clock insertion, SS           ``core_clk`` 223.5 ps, ``ctrl_clk``
+                                   234.4 ps
+clock pin loads, SS and FF         ``core_clk`` 2.48 and 2.94 fF,
+                                   ``ctrl_clk`` 0.632 and 0.702 fF
+bank clock lead, FF                40.8 ps at the smallest
+scan chains                        6 x 1,497, 1,496 and 104 flops
+``REVISION``                       0x0000_0104, the release of the function
+=================================  ==========================================
+
+Every figure that touches a macro rests on the SRAM's typical view and is
+an estimate. An SoC takes release 1.7 in the slot of ``precoder_engine``
+with the revision's views, the engine's memory set and its tree balanced as
+for release 1.0 (Precoder Engine Integration Notes, section 16).

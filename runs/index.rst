@@ -117,3 +117,6 @@ Records
   draws and windows
 - ``029-rebuild.rst``: releases 1.0 to 1.6 rebuilt byte for byte after the third
   revision's changes to the clock tree stage and the bank gate's source
+- ``030-release.rst``: release 1.7, the third revision signed off with the release bars
+  from a clean checkout, its views read back against release 1.0's, its layout byte for
+  byte that of run 028
