@@ -23,8 +23,10 @@ reference = gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(SS_LIBS)) \
 # Layout (laypnr)
 # ------------------------------------------------------------------------------
 
+# The stage scripts take laypnr's own options from hooks.tcl
 # $(call layout,INPUT,OUTPUT_STEM,SCRIPT)
 layout = FLOW_IN=$(1) FLOW_OUT=$(2) FLOW_REPORTS=$(REPORTS) THREADS=$(THREADS) \
+  FLOW_HOOKS=$(CURDIR)/tools/hooks.tcl \
   laypnr -exit $(3) > $(LOGS)/$(notdir $(2)).log 2>&1 \
   || { tail -30 $(LOGS)/$(notdir $(2)).log; exit 1; }
 
