@@ -167,6 +167,7 @@ stamp = mkdir -p $(LOGS) $(REPORTS) && \
   if cmp -s $@.new$$$$ $@; then rm $@.new$$$$; else mv $@.new$$$$ $@; fi
 
 FLOW_COMMON      := flow/config.tcl flow/levels/$(BASE_LEVEL).tcl flow/setup.tcl $(FUNC_SDC) tools/tools.mk \
+                    tools/hooks.tcl \
                     $(if $(REVISION),flow/levels/$(RELEASED_LEVEL).tcl) \
                     $(if $(OWN_VARIANT)$(filter rev3,$(GATED)),flow/levels/$(RELEASED_LEVEL)_rev2.tcl)
 

@@ -75,8 +75,7 @@ puts "Clock tree: [dict size $bank_roots] bank clock pins taken off the root"
 clock_tree_synthesis \
   -buf_list      $clock_buffers \
   -root_buf      $clock_root_buffer \
-  -max_skew      $clock_max_skew \
-  -max_sink_slew $clock_sink_slew
+  {*}[tree_options]
 
 # ------------------------------------------------------------------------------
 # Banks ahead of their registers

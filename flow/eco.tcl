@@ -54,11 +54,8 @@ global_route -start_incremental
 repair_design {*}[design_repair_options]
 repair_timing -setup {*}[setup_repair_options]
 report_hold_classes $report_dir/eco_hold_classes_before.rpt
-# Only the ends that miss the margin on the extracted wires are repaired.
-# By default the repair also pads every end that meets hold narrowly, which
-# on this layout added about 1,100 buffers for 24 missing ends.
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
 set_dont_use $hold_cells
 
 # Spare flops stayed open to the chains, the clock tree and hold repair, and

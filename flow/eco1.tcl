@@ -726,7 +726,7 @@ proc repair_new {} {
   repair_design
   repair_timing -setup
   unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+  repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
   set_dont_use $hold_cells
   hold_released 0
   legalize_new_cells

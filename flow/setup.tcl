@@ -22,6 +22,24 @@ file mkdir $report_dir
 set_thread_count $::env(THREADS)
 
 # ------------------------------------------------------------------------------
+# Hooks
+# ------------------------------------------------------------------------------
+
+# A tool may add options of its own to the tree builder and the hold repair
+# through FLOW_HOOKS. Without it both commands run with OpenROAD's options.
+proc tree_options {} {
+  return {}
+}
+
+proc hold_repair_options {} {
+  return {}
+}
+
+if {[info exists ::env(FLOW_HOOKS)]} {
+  source $::env(FLOW_HOOKS)
+}
+
+# ------------------------------------------------------------------------------
 # Libraries
 # ------------------------------------------------------------------------------
 
