@@ -6,9 +6,7 @@
 # LEVEL picks the outline, its build folder and its sign-off configuration.
 DESIGN           := precoder_engine
 LEVELS           := precoder_engine precoder_engine_compact
-ECO_LEVELS       := $(addsuffix _eco1,$(LEVELS))
-REV2_LEVELS      := $(addsuffix _rev2,$(LEVELS))
-ECO2_LEVELS      := $(addsuffix _eco2,$(REV2_LEVELS))
+REV2_LEVELS      := precoder_engine_compact_rev2
 FAST_LEVELS      := precoder_engine_fast
 SRAM128_LEVELS   := precoder_engine_sram128
 REV3_LEVELS      := precoder_engine_rev3
@@ -16,25 +14,19 @@ LEVEL            ?= precoder_engine
 THREADS          ?= 4
 export FLOW_HOME ?= /opt/orfs/flow
 
-ALL_LEVELS       := $(LEVELS) $(ECO_LEVELS) $(REV2_LEVELS) $(ECO2_LEVELS) $(FAST_LEVELS) $(SRAM128_LEVELS) \
-                    $(REV3_LEVELS)
+ALL_LEVELS       := $(LEVELS) $(REV2_LEVELS) $(FAST_LEVELS) $(SRAM128_LEVELS) $(REV3_LEVELS)
 ifeq ($(filter $(LEVEL),$(ALL_LEVELS)),)
 $(error LEVEL '$(LEVEL)' is none of $(ALL_LEVELS))
 endif
 
-# An ECO level is its released level's final layout changed by ECO 1, on the
-# released level's settings, and its RTL and testbench are patched copies.
-# A second revision is a new layout of the patched RTL with spare cells, in
-# the released level's die and pins. An ECO 2 level is a revision's final
-# layout changed in metal alone, with RTL and testbench patched again. The
-# faster grade is a new layout of the ECO 2 sources at its own clocks, built
-# like a second revision in the engine's die and pins. The 128-word bank
-# derivative is built the same way from the ECO 2 sources patched for its
-# memories, at the engine's clocks. The third revision is built like a second
-# revision from the ECO 2 sources patched for gated bank clocks, under the
-# released macro name; GATED marks the levels whose bank macros sit behind
-# clock gates.
-ECO              :=
+# The two released levels build the outlines and pins that every later level
+# keeps, from the base sources. The later levels take the sources patched by
+# ECO 1 (STALL_COUNT) and ECO 2 (REVISION) and are new layouts with spare
+# cells in a released level's die and pins: the derivative's second
+# revision, the faster grade at its own clocks, the 128-word bank derivative
+# with its memories patched in, and the third revision with gated bank
+# clocks under the released macro name. GATED marks the levels whose bank
+# macros sit behind clock gates.
 REVISION         :=
 SOURCES          :=
 GRADE            :=
@@ -42,23 +34,10 @@ DERIVATIVE       :=
 GATED            :=
 BASE_LEVEL       := $(LEVEL)
 RELEASED_LEVEL   := $(LEVEL)
-ifneq ($(filter $(LEVEL),$(ECO_LEVELS)),)
-ECO              := eco1
-SOURCES          := eco1
-BASE_LEVEL       := $(LEVEL:_eco1=)
-RELEASED_LEVEL   := $(BASE_LEVEL)
-endif
 ifneq ($(filter $(LEVEL),$(REV2_LEVELS)),)
 REVISION         := rev2
-SOURCES          := eco1
-RELEASED_LEVEL   := $(LEVEL:_rev2=)
-endif
-ifneq ($(filter $(LEVEL),$(ECO2_LEVELS)),)
-ECO              := eco2
-REVISION         := rev2
 SOURCES          := eco2
-BASE_LEVEL       := $(LEVEL:_eco2=)
-RELEASED_LEVEL   := $(BASE_LEVEL:_rev2=)
+RELEASED_LEVEL   := $(LEVEL:_rev2=)
 endif
 ifneq ($(filter $(LEVEL),$(FAST_LEVELS)),)
 REVISION         := rev2
@@ -111,10 +90,6 @@ else ifeq ($(SOURCES),eco2)
 RTL              ?= $(addprefix $(ECO2_DIR)/,$(RELEASED_RTL))
 TB_DIR           := $(ECO2_DIR)/tb
 DESIGN_JSON      := $(if $(GRADE),grades/$(GRADE)/design.json,eco/eco2/design.json)
-else ifeq ($(SOURCES),eco1)
-RTL              ?= $(addprefix $(ECO1_DIR)/,$(RELEASED_RTL))
-TB_DIR           := $(ECO1_DIR)/tb
-DESIGN_JSON      := eco/eco1/design.json
 else
 RTL              ?= $(RELEASED_RTL)
 TB_DIR           := tb
@@ -191,8 +166,6 @@ synth: $(BUILD)/1_synth.v
 # Layout stages
 # ------------------------------------------------------------------------------
 
-ifeq ($(ECO),)
-
 # The floorplan follows the content of the netlist itself
 $(BUILD)/2_floorplan.hash: $(BUILD)/1_synth.v FORCE
 	@$(call stamp,$(BUILD)/1_synth.v flow/floorplan.tcl flow/macros.tcl $(FLOW_COMMON))
@@ -265,80 +238,6 @@ eco:          $(BUILD)/12_eco.odb
 	@cat $(REPORTS)/eco_faults.rpt $(REPORTS)/eco_clock_slack.rpt
 final:        $(BUILD)/final.odb
 gds:          $(BUILD)/final.gds
-
-else ifeq ($(ECO),eco1)
-
-# The released layout is rebuilt by its own level's rules, and ECO 1 works
-# on its final database with the routed parasitics and chains of the release
-ECO_BASE         := build/$(BASE_LEVEL)
-
-.PHONY: eco-base
-eco-base:
-	@$(MAKE) --no-print-directory final LEVEL=$(BASE_LEVEL)
-
-$(ECO_BASE)/final.def $(ECO_BASE)/6_global_place.def: eco-base
-
-$(BUILD)/final.hash: eco-base FORCE
-	@$(call stamp,$(ECO_BASE)/final.hash flow/eco1.tcl $(FLOW_COMMON))
-
-$(BUILD)/final.odb: $(BUILD)/final.hash
-	@echo "layout: ECO 1 on the final layout of $(BASE_LEVEL)"
-	@ECO_SPEF=$(ECO_BASE)/12_eco.spef ECO_SCAN_REPORT=$(ECO_BASE)/reports/scan_chains.rpt \
-	  $(call layout,$(ECO_BASE)/final.odb,$(BUILD)/final,flow/eco1.tcl)
-	@cat $(REPORTS)/eco1_faults.rpt $(REPORTS)/eco1_clock_slack.rpt
-	@sed -n '1,8p' $(REPORTS)/eco1_cells.rpt
-
-final: $(BUILD)/final.odb
-gds:   $(BUILD)/final.gds
-
-else
-
-# ECO 2 changes the revision's final layout in metal alone. The spare gates
-# are wired by query, the changed nets are routed in a session where every
-# other net is held as special wiring, and their wires are spliced into the
-# revision's DEF, whose other lines stay as they are.
-ECO_BASE         := build/$(BASE_LEVEL)
-ECO2_SPARES      := eco/eco2/$(LEVEL).spares
-ECO2_SCRIPTS     := flow/eco2.tcl flow/eco2_route.tcl flow/eco2_load.tcl flow/eco2_final.tcl \
-                    scripts/def_hold.py
-
-.PHONY: eco-base eco2-spares
-eco-base:
-	@$(MAKE) --no-print-directory final LEVEL=$(BASE_LEVEL)
-
-$(ECO_BASE)/final.def: eco-base
-
-$(BUILD)/final.hash: eco-base FORCE
-	@$(call stamp,$(ECO_BASE)/final.hash $(ECO2_SCRIPTS) $(FLOW_COMMON))
-
-$(BUILD)/final.odb: $(BUILD)/final.hash
-	@echo "layout: ECO 2 on the final layout of $(BASE_LEVEL)"
-	@ECO_SPEF=$(ECO_BASE)/12_eco.spef ECO_LEVEL=$(LEVEL) ECO_SPARES_LIST=$(ECO_BASE)/reports/spares.rpt \
-	  $(call layout,$(ECO_BASE)/final.odb,$(BUILD)/eco2_edit,flow/eco2.tcl)
-	python3 scripts/def_hold.py hold --def $(BUILD)/eco2_edit.def --changed $(REPORTS)/eco2_nets.lst \
-	  --lef $(word 1,$(LEFS)) --out $(BUILD)/eco2_held.def
-	@$(call layout,$(BUILD)/eco2_held.def,$(BUILD)/eco2_routed,flow/eco2_route.tcl)
-	python3 scripts/def_hold.py splice --base $(ECO_BASE)/final.def --routed $(BUILD)/eco2_routed.def \
-	  --changed $(REPORTS)/eco2_nets.lst --out $(BUILD)/final.def
-	@$(call layout,$(BUILD)/final.def,$(BUILD)/eco2_load,flow/eco2_load.tcl)
-	@$(call layout,$(BUILD)/eco2_load.odb,$(BUILD)/final,flow/eco2_final.tcl)
-	@rm -f $(BUILD)/eco2_held.def $(BUILD)/eco2_load.odb
-	cp $(ECO_BASE)/reports/scan_chains.rpt $(REPORTS)/scan_chains.rpt
-	@cat $(REPORTS)/eco2_clock_slack.rpt $(REPORTS)/eco2_touched_after.rpt
-	@cmp -s $(ECO2_SPARES) $(REPORTS)/eco2_spares.rpt || \
-	  echo "layout: the used spares differ from $(ECO2_SPARES), which make eco2-spares writes"
-
-$(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
-
-# The list of used spares is written by the ECO stage and committed, and
-# the spare-cell check compares the layout with the committed list
-eco2-spares: $(BUILD)/final.odb
-	cp $(REPORTS)/eco2_spares.rpt $(ECO2_SPARES)
-
-final: $(BUILD)/final.odb
-gds:   $(BUILD)/final.gds
-
-endif
 
 # ------------------------------------------------------------------------------
 # GDS
@@ -571,24 +470,18 @@ $(REPORTS)/route.png: $(BUILD)/11_route.odb scripts/picture.tcl
 	test -s $@
 
 # The standard cells of the final placement, coloured by unit and counted.
-# The DEF's nets attribute the logic whose names carry no unit. On an ECO
-# level the cells that the ECO added are drawn framed in black, on a
-# revision the spare cells, and on the 128-word bank derivative the bank
-# clock gates as well.
-ifeq ($(ECO),eco2)
-UNIT_MARKS       := --mark $(REPORTS)/eco2_spares.lst --mark-label "spares used by ECO 2"
-else ifneq ($(GATED),)
+# The DEF's nets attribute the logic whose names carry no unit. On a
+# revision the spare cells are drawn framed in black, and on a level with
+# gated banks the bank clock gates as well.
+ifneq ($(GATED),)
 UNIT_MARKS       := --mark $(REPORTS)/spares.lst --mark-label "spare cells" \
                     --mark $(REPORTS)/bank_gates.lst --mark-label "bank clock gates"
 else ifneq ($(REVISION),)
 UNIT_MARKS       := --mark $(REPORTS)/spares.lst --mark-label "spare cells"
-else ifneq ($(ECO),)
-UNIT_MARKS       := --mark $(REPORTS)/eco1_cells.lst --mark-label "ECO 1 cells"
 endif
 
 $(BUILD)/final-units.png: $(BUILD)/final.odb scripts/unit_picture.py
-	$(if $(filter rev2,$(REVISION)),$(if $(ECO),,awk 'NR > 1 { print $$1 }' $(REPORTS)/spares.rpt > $(REPORTS)/spares.lst))
-	$(if $(filter eco2,$(ECO)),awk '!/^#/ && $$1 != "instance" { print $$1 }' $(ECO2_SPARES) > $(REPORTS)/eco2_spares.lst)
+	$(if $(filter rev2,$(REVISION)),awk 'NR > 1 { print $$1 }' $(REPORTS)/spares.rpt > $(REPORTS)/spares.lst)
 	$(if $(GATED),awk '$$1 == "-" && $$2 ~ /u_bank\.u_gate(_lower|_upper)?\.u_icg$$/ { print $$2 }' $(BUILD)/final.def \
 	  > $(REPORTS)/bank_gates.lst)
 	python3 scripts/unit_picture.py --def $(BUILD)/final.def --lef $(LEFS) --png $@ \
@@ -596,13 +489,6 @@ $(BUILD)/final-units.png: $(BUILD)/final.odb scripts/unit_picture.py
 	  > $(LOGS)/unit_picture.log 2>&1 || { tail -20 $(LOGS)/unit_picture.log; exit 1; }
 	@cat $(LOGS)/unit_picture.log
 	test -s $@
-
-# A close view of the register file with the spares that ECO 2 used
-eco2-picture: $(BUILD)/final-units.png
-	python3 scripts/unit_picture.py --def $(BUILD)/final.def --lef $(LEFS) --png $(BUILD)/final-regs.png \
-	  --title "$(LEVEL)  register file" $(UNIT_MARKS) --around-marked 12 --size 900 \
-	  > $(LOGS)/unit_picture_regs.log 2>&1 || { tail -20 $(LOGS)/unit_picture_regs.log; exit 1; }
-	test -s $(BUILD)/final-regs.png
 
 # ------------------------------------------------------------------------------
 # Floorplan and scan targets
@@ -662,47 +548,6 @@ equivalence: $(EQ_NETLIST) $(BUILD)/1_synth.v
 $(BUILD)/8_place.v: $(BUILD)/8_place.odb
 $(BUILD)/7_stitch.v: $(BUILD)/7_stitch.odb
 
-# An ECO level's netlist keeps the released synthesis' structure, which the
-# proof hints of the patched RTL's synthesis do not describe, and the direct
-# proof was left undecided after 14 minutes. The netlist is therefore proved
-# equal to the patched synthesis, with that netlist in the reference's place
-# and no hints, and the patched synthesis equal to the patched RTL.
-ECO_EQ_DIR       := $(BUILD)/eco_equivalence
-ECO_EQ_NETLIST   ?= $(BUILD)/final.v
-
-.PHONY: eco-equivalence eco-equivalence-case
-eco-equivalence: $(BUILD)/final.v $(BUILD)/1_synth.v
-	@test -n "$(ECO)" || { echo "equivalence: $(LEVEL) is no ECO level"; exit 1; }
-	@$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(BUILD)/1_synth.v
-	@echo "equivalence: $(ECO_EQ_NETLIST) against $(BUILD)/1_synth.v"
-	@rm -rf $(ECO_EQ_DIR)
-	@mkdir -p $(ECO_EQ_DIR)/in/stages
-	@python3 scripts/drop_ports.py scan_out < $(BUILD)/1_synth.v > $(ECO_EQ_DIR)/in/ref.v
-	@cp $(EQ_DIR)/in/ref.v.boxes $(ECO_EQ_DIR)/in/
-	@python3 scripts/drop_ports.py scan_out < $(ECO_EQ_NETLIST) > $(ECO_EQ_DIR)/in/net.v
-	@$(call equivalence,$(ECO_EQ_DIR))
-
-# The first OR gate of ECO 1, or the first used NAND2 spare of ECO 2, turned
-# into another gate must fail the second proof
-ECO_EQ_CASE      := $(BUILD)/eco_equivalence_case
-
-eco-equivalence-case: $(BUILD)/final.v
-	@mkdir -p $(ECO_EQ_CASE)
-ifeq ($(ECO),eco2)
-	awk -v gate=$$(awk '$$2 ~ /^NAND2/ { print $$1; exit }' $(ECO2_SPARES)) \
-	  '!done && $$1 == "NAND2x1_ASAP7_75t_L" && $$2 == gate { sub(/NAND2x1/, "NOR2x1"); done = 1 } { print }' \
-	  $(BUILD)/final.v > $(ECO_EQ_CASE)/final.v
-else
-	awk '!done && /^ OR2x2_ASAP7_75t_R eco1_cell_/ { sub(/OR2x2/, "AND2x2"); done = 1 } { print }' \
-	  $(BUILD)/final.v > $(ECO_EQ_CASE)/final.v
-endif
-	! cmp -s $(BUILD)/final.v $(ECO_EQ_CASE)/final.v
-	! $(MAKE) --no-print-directory eco-equivalence ECO_EQ_NETLIST=$(ECO_EQ_CASE)/final.v \
-	    ECO_EQ_DIR=$(ECO_EQ_CASE)/work > $(ECO_EQ_CASE)/eco_equivalence.log 2>&1
-	grep -q -e 'Verdict: NOT-EQUIVALENT (exit 1)' -e 'Verdict: [A-Z ]* (exit [12]): .*differ' \
-	  $(ECO_EQ_CASE)/eco_equivalence.log
-	@echo "equivalence case $(if $(filter eco2,$(ECO)),nand_to_nor,or_to_and) failed as it must"
-
 # ------------------------------------------------------------------------------
 # Sign-off before routing
 # ------------------------------------------------------------------------------
@@ -739,7 +584,7 @@ $(RELEASED_START): build/$(RELEASED_LEVEL)/final.def scripts/def_without_macros.
 	python3 scripts/def_without_macros.py --def $< --master fakeram_256x64 --out $@
 
 signoff: $(BUILD)/final.gds $(BUILD)/final.def $(VIEWS)/$(VIEW_NAME)_SS.spef $(VIEWS)/$(VIEW_NAME)_FF.spef \
-         $(if $(ECO),$(BUILD)/1_synth.v) $(if $(REVISION),$(if $(filter eco2,$(ECO)),eco-base,released-final)) \
+         $(if $(REVISION),released-final) \
          $(if $(DERIVATIVE),$(RELEASED_START))
 	@status=0; \
 	signoff run $(SIGNOFF) -j $(THREADS) --out build/signoff/$(LEVEL)-full $(SIGNOFF_ARGS) || status=1; \
@@ -756,10 +601,8 @@ OWN_STEPS        := own-scan own-scan-case $(if $(filter rev3,$(GATED)),own-scan
                     own-reset-random own-reset-random-case \
                     own-latency own-latency-case own-cell-mix own-cell-mix-case \
                     own-clock own-clock-case \
-                    $(if $(ECO),eco-equivalence eco-equivalence-case) \
                     $(if $(REVISION),own-spares own-spares-case \
                                      $(if $(OWN_VARIANT),,own-clock-dropin own-clock-dropin-case) drop drop-case) \
-                    $(if $(filter eco2,$(ECO)),own-spares-used-case own-layers own-layers-case) \
                     $(if $(OWN_VARIANT)$(filter rev3,$(GATED)),check-floorplan check-floorplan-cases) \
                     $(if $(filter rev3,$(GATED)),power-units idle-power idle-power-case)
 
@@ -791,8 +634,8 @@ drc-draw: $(BUILD)/final.gds
 # ------------------------------------------------------------------------------
 
 # CI runs in two rounds of lanes side by side, each lane a list of steps in a
-# log of its own. The first round runs the sources and bench, released and
-# with ECO 1, beside one lane that builds every level's stitched first
+# log of its own. The first round runs the sources and bench of each set of
+# sources, beside one lane that builds every level's stitched first
 # placement. The second round checks each level in a lane of its own: the
 # stitched netlist against the RTL, the constraints on that layout in both
 # modes, the floorplan and scan targets, and a revision's spare cells. Every
@@ -810,16 +653,13 @@ ci_level_steps    = "equivalence LEVEL=$(1) EQ_NETLIST=build/$(1)/7_stitch.v" \
                     "early LEVEL=$(1) EARLY_DEF=build/$(1)/7_stitch.def" \
                     "check-floorplan LEVEL=$(1)" \
                     "check-floorplan-cases LEVEL=$(1)" \
-                    $(if $(filter $(1),$(REV2_LEVELS)),"own-spares LEVEL=$(1)" "own-spares-case LEVEL=$(1)" \
-                                                       "own-spares-used-case LEVEL=$(1)") \
+                    $(if $(filter $(1),$(REV2_LEVELS)),"own-spares LEVEL=$(1)" "own-spares-case LEVEL=$(1)") \
                     $(if $(filter $(1),$(REV3_LEVELS)),"own-scan LEVEL=$(1) OWN_NETLIST=build/$(1)/7_stitch.v" \
                                                        "own-scan-gate-case LEVEL=$(1) OWN_NETLIST=build/$(1)/7_stitch.v")
 
-# The front of ECO 2: the patched bench with its bad inputs and mutants, the
-# patched synthesis and sign-off's checks of the sources, and the faster
-# grade's interface patch
-CI_ECO2_STEPS    := "eco2-bench" "eco2-bench-cases" "eco2-mutants" \
-                    "synth LEVEL=$(firstword $(ECO2_LEVELS))" "front-eco2" "fast-doc"
+# The front of ECO 2: the patched bench with its bad inputs and mutants,
+# sign-off's checks of the sources, and the faster grade's interface patch
+CI_ECO2_STEPS    := "eco2-bench" "eco2-bench-cases" "eco2-mutants" "front-eco2" "fast-doc"
 
 # The front of the 128-word bank derivative: its patch applied, the bench
 # and latency bench on the patched sources, the wrapper's mutants and
@@ -846,16 +686,15 @@ ci_lane = { passed=0; failed=0; \
   done; \
   echo "$$passed passed, $$failed failed"; } > $(CI_DIR)/$(1).log 2>&1
 
-CI_LANES         := front front-eco1 front-eco2 front-sram128 front-rev3 layouts $(CI_LEVELS)
+CI_LANES         := front front-eco2 front-sram128 front-rev3 layouts $(CI_LEVELS)
 
 ci:
 	@$(tool_versions)
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
 	@$(MAKE) --no-print-directory sram128-sources rev3-sources
-	@echo "ci: round 1, lanes front, front-eco1, front-eco2, front-sram128, front-rev3 and layouts"
+	@echo "ci: round 1, lanes front, front-eco2, front-sram128, front-rev3 and layouts"
 	@$(call ci_lane,front,"front") & \
-	$(call ci_lane,front-eco1,"front-eco1") & \
 	$(call ci_lane,front-eco2,$(CI_ECO2_STEPS)) & \
 	$(call ci_lane,front-sram128,$(CI_SRAM128_STEPS)) & \
 	$(call ci_lane,front-rev3,$(CI_REV3_STEPS)) & \
@@ -1036,8 +875,7 @@ OWN_RUN           = $(OWN_DIR)/$(basename $(notdir $(OWN_NETLIST)))
 
 .PHONY: own-scan own-scan-case own-scan-gate-case own-reset-rtl own-reset own-reset-case own-reset-random \
         own-reset-random-case own-latency own-latency-case own-cell-mix own-cell-mix-case \
-        own-clock own-clock-case own-clock-dropin own-clock-dropin-case own-spares own-spares-case \
-        own-spares-used-case own-layers own-layers-case own-windows
+        own-clock own-clock-case own-clock-dropin own-clock-dropin-case own-spares own-spares-case
 
 own_need_netlist = test -n "$(OWN_NETLIST)" -a -f "$(OWN_NETLIST)" || \
   { echo "OWN FAIL no layout netlist ('$(OWN_NETLIST)'), run make place or give OWN_NETLIST"; exit 1; }
@@ -1230,53 +1068,24 @@ own-clock:
 # Spare groups of a second revision against the floorplan's list, their ties,
 # clocks and chains in the netlist, and their reach over the logic cells,
 # whose distance to the main grid is limited in um. Clock and hold buffers
-# count as logic cells. An ECO 2 level keeps its revision's floorplan, and
-# its used spares are checked against the ECO's list.
-OWN_SPARES_LIST     ?= $(if $(filter eco2,$(ECO)),build/$(BASE_LEVEL)/reports/spares.rpt,$(REPORTS)/spares.rpt)
-OWN_SPARES_USED     ?= $(if $(filter eco2,$(ECO)),eco/eco2/$(LEVEL).spares)
+# count as logic cells.
+OWN_SPARES_LIST     ?= $(REPORTS)/spares.rpt
 OWN_SPARES_DISTANCE ?= 18
 
 own-spares:
 	@python3 scripts/spare_check.py --list "$(OWN_SPARES_LIST)" --def "$(OWN_DEF)" \
 	  --netlist "$(OWN_NETLIST)" --scan-report "$(OWN_SCAN_REPORT)" \
-	  $(if $(OWN_SPARES_USED),--used "$(OWN_SPARES_USED)") \
 	  --distance $(OWN_SPARES_DISTANCE) --lef $(LEFS)
 
-# Wiring of an ECO level against its start layout, layer by layer, with the
-# boxes of every changed shape for the DRC windows. The layers that sign-off
-# holds frozen must not change.
-OWN_LAYERS_START    ?= $(if $(ECO),build/$(BASE_LEVEL)/final.def)
-OWN_LAYERS_FINAL    ?= $(BUILD)/final.def
-OWN_LAYERS_HELD     ?= $(shell python3 -c "import tomllib; \
-                         print(','.join(tomllib.load(open('$(SIGNOFF)', 'rb')).get('frozen', {}).get('layers', [])))")
-OWN_LAYERS_REPORT   ?= $(REPORTS)/layers.rpt
-OWN_LAYERS_BOXES    ?= $(REPORTS)/layers_boxes.txt
-
-own-layers:
-	@test -n "$(OWN_LAYERS_START)" || \
-	  { echo "LAYERS FAIL $(LEVEL) is no ECO level, so it has no start layout"; exit 1; }
-	@test -n "$(OWN_LAYERS_HELD)" -o "$(ECO)" != eco2 || \
-	  { echo "LAYERS FAIL $(SIGNOFF) holds no [frozen] layers"; exit 1; }
-	@mkdir -p $(dir $(OWN_LAYERS_REPORT)) $(dir $(OWN_LAYERS_BOXES))
-	@python3 scripts/def_layers.py --start "$(OWN_LAYERS_START)" --final "$(OWN_LAYERS_FINAL)" \
-	  --lef $(LEFS) --report $(OWN_LAYERS_REPORT) --boxes $(OWN_LAYERS_BOXES) \
-	  $(if $(OWN_LAYERS_HELD),--held $(OWN_LAYERS_HELD))
-
-# The 10 um windows that hold a changed box of own-layers, and which of them
-# the DRC draws cover. The whole run's draw is taken unless OWN_WINDOWS_DRAWS
-# names others, such as seeded runs.
-OWN_WINDOWS_DRAWS   ?= build/signoff/$(LEVEL)-full/drc
-
-own-windows:
-	@test -f "$(OWN_LAYERS_BOXES)" || \
-	  { echo "WINDOWS FAIL no boxes file ('$(OWN_LAYERS_BOXES)'), run make own-layers"; exit 1; }
-	@python3 scripts/drc_windows.py --def "$(OWN_LAYERS_FINAL)" --boxes $(OWN_LAYERS_BOXES) $(OWN_WINDOWS_DRAWS)
+# Sign-off's DRC draws of the final layout. The whole run's draw is taken
+# unless DRC_DRAWS names others, such as seeded runs.
+DRC_DRAWS           ?= build/signoff/$(LEVEL)-full/drc
 
 # The windows that the DRC draws covered on a new layout, and every window
 # that none of them drew
 .PHONY: drc-windows
 drc-windows:
-	@python3 scripts/drc_windows.py --def "$(OWN_LAYERS_FINAL)" --list-undrawn $(OWN_WINDOWS_DRAWS)
+	@python3 scripts/drc_windows.py --def $(BUILD)/final.def --list-undrawn $(DRC_DRAWS)
 
 # A second revision against the clock figures of its released level, in the
 # functional mode at every corner, with the level file's released figures.
@@ -1415,70 +1224,6 @@ own-spares-case:
 	grep '^OWN FAIL spares_moved spare_g00_nand0 ' $(OWN_SPARES_CASES)/moved.log
 	! grep '^OWN FAIL ' $(OWN_SPARES_CASES)/moved.log | grep -v '^OWN FAIL spares_moved spare_g00_nand0 '
 	@echo "OWN case_spares_nand_output and case_spares_moved failed as they must"
-
-# A spare NAND2 between a logic cell's input and its net, inverting it with B
-# on its group's tie-high, must pass with a list line that states it. Then B
-# left on the tie-low in the netlist, the spare left out of the list, and A
-# left on the tie-low must each fail on that alone. The copies are edited as
-# text, in the DEF and the netlist alike.
-OWN_USED_CASES   := $(OWN_DIR)/cases/spares_used
-OWN_USED_HEADER  := instance cell group pins distance_um
-own_used_edit     = python3 tests/cases/own_spares_used.py --def $(OWN_DEF) --netlist $(OWN_NETLIST) \
-                      --lef $(LEFS) --spare spare_g00_nand0
-own_used_run      = $(MAKE) --no-print-directory own-spares OWN_DEF=$(OWN_USED_CASES)/$(1).def \
-                      OWN_NETLIST=$(OWN_USED_CASES)/$(2).v OWN_SPARES_USED=$(OWN_USED_CASES)/$(3).spares \
-                      > $(OWN_USED_CASES)/$(4).log 2>&1
-
-own-spares-used-case:
-	@$(own_need_netlist)
-	@test -n "$(OWN_DEF)" -a -f "$(OWN_DEF)" || { echo "OWN FAIL no layout DEF ('$(OWN_DEF)')"; exit 1; }
-	@rm -rf $(OWN_USED_CASES)
-	@mkdir -p $(OWN_USED_CASES)
-	$(own_used_edit) --pins A,B,Y --out $(OWN_USED_CASES)/used --line $(OWN_USED_CASES)/used.line
-	! cmp -s $(OWN_DEF) $(OWN_USED_CASES)/used.def
-	! cmp -s $(OWN_NETLIST) $(OWN_USED_CASES)/used.v
-	$(if $(OWN_SPARES_USED),cat $(OWN_SPARES_USED),echo "$(OWN_USED_HEADER)") > $(OWN_USED_CASES)/unlisted.spares
-	cat $(OWN_USED_CASES)/unlisted.spares $(OWN_USED_CASES)/used.line > $(OWN_USED_CASES)/used.spares
-	$(call own_used_run,used,used,used,used) || { grep '^OWN FAIL ' $(OWN_USED_CASES)/used.log; exit 1; }
-	grep -x 'OWN spares PASS' $(OWN_USED_CASES)/used.log
-	sed -f tests/cases/own_spares_used_b_low.sed $(OWN_USED_CASES)/used.v > $(OWN_USED_CASES)/b_low.v
-	! cmp -s $(OWN_USED_CASES)/used.v $(OWN_USED_CASES)/b_low.v
-	! $(call own_used_run,used,b_low,used,b_low)
-	grep -x 'OWN FAIL spares_used_pin spare_g00_nand0 B is on spare_g00_lo in the netlist, not spare_g00_hi as listed' \
-	  $(OWN_USED_CASES)/b_low.log
-	! grep '^OWN FAIL ' $(OWN_USED_CASES)/b_low.log | grep -v '^OWN FAIL spares_used_pin spare_g00_nand0 B '
-	! $(call own_used_run,used,used,unlisted,unlisted)
-	grep '^OWN FAIL spares_gate_input spare_g00_nand0 A ' $(OWN_USED_CASES)/unlisted.log
-	grep '^OWN FAIL spares_gate_input spare_g00_nand0 B is on net spare_g00_hi, ' $(OWN_USED_CASES)/unlisted.log
-	grep '^OWN FAIL spares_gate_output spare_g00_nand0 Y drives net eco2_case_net with 1 load$$' \
-	  $(OWN_USED_CASES)/unlisted.log
-	! grep '^OWN FAIL ' $(OWN_USED_CASES)/unlisted.log | \
-	  grep -v -e '^OWN FAIL spares_gate_input spare_g00_nand0 [AB] ' -e '^OWN FAIL spares_gate_output spare_g00_nand0 Y '
-	$(own_used_edit) --pins B,Y --out $(OWN_USED_CASES)/a_open
-	! cmp -s $(OWN_USED_CASES)/used.def $(OWN_USED_CASES)/a_open.def
-	! cmp -s $(OWN_USED_CASES)/used.v $(OWN_USED_CASES)/a_open.v
-	! $(call own_used_run,a_open,a_open,used,a_open)
-	grep '^OWN FAIL spares_used_pin spare_g00_nand0 A is on spare_g00_lo in the netlist and the DEF, not [^ ]* as listed$$' \
-	  $(OWN_USED_CASES)/a_open.log
-	! grep '^OWN FAIL ' $(OWN_USED_CASES)/a_open.log | grep -v '^OWN FAIL spares_used_pin spare_g00_nand0 A '
-	@echo "OWN case_spares_used_b_low, case_spares_used_unlisted and case_spares_used_a_open failed as they must"
-
-# One M5 wire of a net moved by a track must fail on M5 alone, on a level
-# whose sign-off configuration holds M5
-OWN_LAYERS_CASES := $(OWN_DIR)/cases/layers
-
-own-layers-case:
-	@test -f "$(OWN_LAYERS_FINAL)" || { echo "LAYERS FAIL no final layout ('$(OWN_LAYERS_FINAL)')"; exit 1; }
-	@mkdir -p $(OWN_LAYERS_CASES)
-	awk -f tests/cases/own_layers_m5_wire.awk $(OWN_LAYERS_FINAL) > $(OWN_LAYERS_CASES)/m5_wire.def
-	! cmp -s $(OWN_LAYERS_FINAL) $(OWN_LAYERS_CASES)/m5_wire.def
-	! $(MAKE) --no-print-directory own-layers OWN_LAYERS_START=$(OWN_LAYERS_FINAL) \
-	    OWN_LAYERS_FINAL=$(OWN_LAYERS_CASES)/m5_wire.def OWN_LAYERS_REPORT=$(OWN_LAYERS_CASES)/m5_wire.rpt \
-	    OWN_LAYERS_BOXES=$(OWN_LAYERS_CASES)/m5_wire_boxes.txt > $(OWN_LAYERS_CASES)/m5_wire.log 2>&1
-	grep -x 'LAYERS FAIL M5 changed' $(OWN_LAYERS_CASES)/m5_wire.log
-	! grep '^LAYERS FAIL ' $(OWN_LAYERS_CASES)/m5_wire.log | grep -vx 'LAYERS FAIL M5 changed'
-	grep -Ex 'M5 +yes +1 +1 +1' $(OWN_LAYERS_CASES)/m5_wire.rpt
-	@echo "LAYERS case_m5_wire failed as it must"
 
 # A drop-in limit of 0.01 ps must fail on the insertion delays alone, in the
 # SS session
@@ -1625,19 +1370,14 @@ bench-4lane-corrupt: lanes4-rtl
 # ECO 1 sources
 # ------------------------------------------------------------------------------
 
-# rtl/ and tb/ stay as released, and ECO 1 changes them only through the
-# patches in eco/eco1, applied to copies in build/eco1. The copies are made
+# ECO 1 changes rtl/ and tb/ only through the patches in eco/eco1, applied
+# to copies in build/eco1, which ECO 2 patches in turn. The copies are made
 # again when the content of rtl/, tb/ or a patch changes. A patch that needs
-# an offset or fuzz fails, since every patch is made against the released
-# files.
-ECO1_DESIGN      := eco/eco1/design.json
+# an offset or fuzz fails.
 ECO1_PATCHES     := eco/eco1/rtl.patch eco/eco1/tb.patch
 ECO1_INPUTS       = $(sort $(shell find rtl tb -type f)) $(ECO1_PATCHES)
-ECO1_RTL          = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO1_DESIGN)'))['files']))")
-ECO1_BENCH        = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO1_DESIGN)'))['bench']['files']))")
-ECO1_RUNS        := python3 -c "import json; print('\n'.join(json.load(open('$(ECO1_DESIGN)'))['bench']['plusargs']))"
 
-.PHONY: eco1-sources eco1-bench front-eco1
+.PHONY: eco1-sources
 
 $(ECO1_DIR)/sources.hash: FORCE
 	@mkdir -p $(@D)
@@ -1659,30 +1399,6 @@ $(ECO1_DIR)/patched: $(ECO1_DIR)/sources.hash
 	@touch $@
 
 eco1-sources: $(ECO1_DIR)/patched
-
-# Every run of the ECO's design file on the patched RTL and bench
-eco1-bench: RTL   = $(ECO1_RTL)
-eco1-bench: BENCH = $(ECO1_BENCH)
-eco1-bench: eco1-sources
-	@$(ECO1_RUNS) > $(ECO1_DIR)/runs.txt || { echo "ECO1 FAIL cannot read $(ECO1_DESIGN)"; exit 1; }
-	@test -s $(ECO1_DIR)/runs.txt || { echo "ECO1 FAIL no runs in $(ECO1_DESIGN)"; exit 1; }
-	@passed=0; failed=0; \
-	while read -r plusargs; do \
-	  label=$$(echo "$$plusargs" | sed -e 's/^+test=//' -e 's/ +/_/g' -e 's/=//g'); \
-	  start=$$(date +%s); \
-	  if scripts/bench_run.sh -q -t ECO1 $$label $(ECO1_DIR)/sim/$$label.log \
-	       $(call simulate,$$plusargs) < /dev/null; then \
-	    passed=$$((passed + 1)); \
-	  else \
-	    failed=$$((failed + 1)); \
-	  fi; \
-	  echo "ECO1 $$label $$(( $$(date +%s) - start )) s"; \
-	done < $(ECO1_DIR)/runs.txt; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0 -a $$passed -gt 0
-
-front-eco1: eco1-sources
-	signoff run signoff/precoder_engine_eco1.toml -j $(THREADS) --out build/signoff/front-eco1 --only lock,design,bench,mutants,coverage
 
 # ------------------------------------------------------------------------------
 # ECO 2 sources
@@ -1843,7 +1559,7 @@ eco2-mutants: eco2-sources
 	test $$survived -eq 0 -a $$caught -gt 0
 
 front-eco2: eco2-sources
-	signoff run signoff/precoder_engine_rev2_eco2.toml -j $(THREADS) --out build/signoff/front-eco2 --only lock,design,bench,mutants,coverage
+	signoff run signoff/precoder_engine_compact_rev2.toml -j $(THREADS) --out build/signoff/front-eco2 --only lock,design,bench,mutants,coverage
 
 # ------------------------------------------------------------------------------
 # Interface of the faster grade

@@ -4,7 +4,7 @@
 
 include = ["signoff/precoder_engine_compact_rev2.limits.toml", "signoff/levels.toml",
            "signoff/banks_256.toml", "signoff/modes.toml"]
-design  = "eco/eco1/design.json"
+design  = "eco/eco2/design.json"
 
 [files]
 synth = "build/precoder_engine_compact_rev2/1_synth.v"
