@@ -117,9 +117,10 @@ A report that breaks a rule below is dropped whole, and the drop counter
 advances by one. The first rule found decides the event flag. Rules are
 taken in the order in which their beats arrive, and in the order of the
 table within one beat. The table is checked once beat 3 has passed the range
-rules, so a report that also breaks a range rule in beats 0 to 3 gives
-``RANGE``. A report cut short by ``tlast`` or ``tuser`` gives ``LENGTH`` unless a
-range rule failed on the beats that did arrive.
+rules and did not end the report, so a report that also breaks a range rule
+in beats 0 to 3 gives ``RANGE`` and one with ``tlast`` on beat 3 gives
+``LENGTH``. A report cut short by ``tlast`` or ``tuser`` gives ``LENGTH`` unless a
+range or table rule failed on the beats that did arrive.
 
 ===================================================  ==================
 Rule                                                 Event on breach
@@ -149,17 +150,18 @@ report interrupted by the reset is never taken as a new one.
 =============
 
 A load writes one whole table: a header beat with ``s_axis_tbl_tuser`` set,
-whose bits 1:0 select the table, then 512 data beats, the last with
-``s_axis_tbl_tlast``. Data beat i (from 0) carries row r = i mod 16 of port
-p = i div 16. Weight w of the row, for antenna 4r + w, is at bits 16w+15:16w,
-with I at 16w+7:16w and Q at 16w+15:16w+8, both in two's complement.
+whose bits 1:0 select the table and whose other bits are ignored, then 512
+data beats, the last with ``s_axis_tbl_tlast``. Data beat i (from 0) carries
+row r = i mod 16 of port p = i div 16. Weight w of the row, for antenna
+4r + w, is at bits 16w+15:16w, with I at 16w+7:16w and Q at 16w+15:16w+8,
+both in two's complement.
 
 Each data beat writes one row of one bank at address
 {table, slot, row}, where the bank is (p mod 4) + 4 (p div 16) and the slot is
 (p div 4) mod 4.
 
 A table is valid only after a load of exactly 513 beats. A load that ends
-early, runs past 513 beats without ``tlast``, or meets a beat with ``tuser``
+early, whose 513th beat lacks ``tlast``, or that meets a beat with ``tuser``
 before its end leaves the table invalid and sets ``LOAD_ERROR``. A table is
 also invalid after a core reset, because a reset can cut a load short. A
 report that selects an invalid table is dropped with ``TABLE``. A beat without
@@ -172,7 +174,8 @@ after its header until it has the table.
 5 Weights out
 =============
 
-Weights leave in order of frequency unit, then layer, then antenna 0 to 63.
+Reports leave in the order in which they arrive. Weights leave in order of
+frequency unit, then layer, then antenna 0 to 63.
 ``tdata`` holds I in bits 15:0 and Q in bits 31:16, ``tuser`` holds the layer in
 bits 1:0 and the unit in bits 7:2, and ``tlast`` marks antenna 63 of the last
 layer of the last unit. A report of L layers and N3 units gives 64 L N3
@@ -201,7 +204,8 @@ load waiting, then a report for that table       the load takes the table first,
 reports and loads on different tables            independent, in any order
 load beat and a read slot on one bank            the read wins; a load beat is written in a cycle with no
                                                  read, so loads take up to three beats in four while a
-                                                 report runs, and every cycle otherwise
+                                                 report runs, and every cycle otherwise but one at the
+                                                 start of each load, so an idle load takes 514 cycles
 AXI4-Lite read and write in one cycle            both are taken; the read returns the value from before
                                                  the write
 two writes, or two reads                         taken one at a time; each response comes before the
@@ -219,7 +223,9 @@ A report requests its table once beat 3 has passed the range rules and a
 store buffer is free, and holds it from the grant until it has issued its
 last bank read, or until it is dropped. A dropped report leaves the table as
 it was. The order of a report and a load on one table is the order of the
-report's request and the load's header.
+report's request and the load's header. A load header taken up to three
+cycles after the report's beat 3 comes first, and one taken eight or more
+cycles after it comes second unless the report waits for a store buffer.
 
 7 Registers
 ===========
@@ -274,6 +280,13 @@ bit 5
 Counters saturate at 0xFFFF. Every register and field resets to 0 except
 ``ID``.
 
+Every event bit, counter and ``STATUS`` bit changes within 16 ``core_clk``
+cycles of the beat, weight or write that causes it, counted from the request
+for a report that waits for a store buffer or for its table. While a load
+waits for the holders of its table, the table's valid and loading bits keep
+their values. From the cycle in which the load takes the table until the
+load ends, the table reads not valid and loading.
+
 ``STALL_COUNT`` counts the ``core_clk`` cycles in which ``m_axis_wgt_tvalid``
 is high and ``m_axis_wgt_tready`` is low. The stall condition is registered
 in the output stage before it reaches the counter, so the count lags the
@@ -305,8 +318,8 @@ Bit  Name             Set when
 ===  ===============  ==================================================
 
 ``irq`` is high while any event bit is set whose enable bit is set. It is a
-register on ``ctrl_clk``, so it follows a change of the event bits within two
-``ctrl_clk`` cycles.
+register on ``ctrl_clk``, so it follows a change of the event bits or of
+``IRQ_ENABLE`` within two ``ctrl_clk`` cycles.
 
 8 Clocks, resets and crossings
 ==============================
@@ -366,8 +379,8 @@ Signal                      Direction              Rule
 event flags, counters,      core to control        levels, read directly; a read returns the
 table state, busy                                  value at the ``ctrl_clk`` edge that takes it
 event clear mask            control to core        held for exactly one ``ctrl_clk`` cycle;
-                                                   acted on once, at its first ``core_clk``
-                                                   edge
+                                                   acted on once, at the first ``core_clk``
+                                                   edge after the write's handshake
 counter clear mask (six     control to core        the same as the event clear mask
 bits from release 1.2)
 ==========================  =====================  ===========================================
@@ -396,7 +409,9 @@ The weights that waited in the skid FIFO leave late, which the applier's
 schedule does not allow for. From release 1.2, ``STALL_COUNT`` counts the
 stalled cycles, so that software can see afterwards that the schedule was
 broken. A count below 0xFFFF that is unchanged between two reads means
-that no weight waited between them, allowing for the lag of one cycle.
+that the output was not stalled between them, allowing for the lag of one
+cycle. Weights held by an earlier stall can still leave late in the cycles
+right after it.
 
 The clock ports must be driven from one divider, with the port-to-port skew
 given in 8.1 (Precoder Engine Integration Notes, section 5.1). The streams

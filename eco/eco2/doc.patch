@@ -1,6 +1,6 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -249,30 +249,44 @@
+@@ -255,30 +255,44 @@
                                                   in the order above, bit 5 ``STALL_COUNT``);
                                                   reads as 0
  0x028    ``STALL_COUNT``       RO      core      15:0 stalled output cycles
@@ -59,5 +59,5 @@
 +``ID`` and ``REVISION``, which are constants and read the same after either
 +reset.
  
- ``STALL_COUNT`` counts the ``core_clk`` cycles in which ``m_axis_wgt_tvalid``
- is high and ``m_axis_wgt_tready`` is low. The stall condition is registered
+ Every event bit, counter and ``STATUS`` bit changes within 16 ``core_clk``
+ cycles of the beat, weight or write that causes it, counted from the request
