@@ -601,6 +601,269 @@ package bench_runs_pkg;
     endfunction
 
     // =========================================================================
+    // Run: holds
+    // =========================================================================
+
+    // The one-set report whose first port a load writes earliest
+    function report_case one_set_report();
+      report_case best;
+      best = null;
+      foreach (random_reports[index])
+        if (random_reports[index].weights.size() == 64)
+          if (best == null || first_port(random_reports[index]) < first_port(best))
+            best = random_reports[index];
+      return best;
+    endfunction
+
+    function int first_port(input report_case report);
+      logic [31:0] bitmap;
+      bitmap = report.beats[0].data[47:16];
+      for (int port = 0; port < 32; port++)
+        if (bitmap[port])
+          return port;
+      return 32;
+    endfunction
+
+    // Twenty one-set reports on one table fill every stage behind the parser,
+    // so that the most reports hold the table when its load arrives. Each of
+    // them must read the old rows.
+    task test_holds();
+      localparam int HOLD_TABLE = 2;
+      localparam int REPORTS    = 20;
+
+      report_case  report;
+      int          source;
+      int          fresh;
+      int unsigned mark;
+
+      if (random_reports.size() == 0)
+        take_random_reports();
+      report = one_set_report();
+      if (report == null) begin
+        fail("random.vec has no one-set report");
+        return;
+      end
+      source = report.table_select();
+      fresh  = (source + 1) % 4;
+      wait_drain();
+      push_table_load(HOLD_TABLE, source);
+      wait_drain();
+
+      for (int index = 0; index < REPORTS; index++)
+        push_report(report, HOLD_TABLE);
+      while (!report_stream.idle())
+        @(posedge bus.core_clk);
+      mark = load_stream.lasts;
+      push_table_load(HOLD_TABLE, fresh);
+      wait_drain();
+      if (load_stream.lasts != mark + 1)
+        fail("load after the held reports did not end");
+
+      // The load has written the new rows
+      push_report(smallest_report(fresh), HOLD_TABLE);
+      wait_drain();
+    endtask
+
+    // =========================================================================
+    // Run: load_wait
+    // =========================================================================
+
+    function void push_report_beats(input report_case report, input int table_select,
+                                    input int first, input int count);
+      record_t beat;
+      for (int index = first; index < first + count; index++) begin
+        beat = report.beats[index];
+        if (index == 0)
+          beat.data = retarget(beat.data, table_select);
+        report_stream.push(beat);
+      end
+    endfunction
+
+    // A report holds its table from beat 3 while its coefficient beats are
+    // held back. A load of that table must take its header and no beat after
+    // it until the report has issued its last bank read.
+    task test_load_wait();
+      localparam int WAIT_TABLE   = 1;
+      localparam int READ_LATENCY = 9;
+
+      report_case  report;
+      int          source;
+      int          fresh;
+      int unsigned start;
+      longint      data_cycle;
+      longint      last_weight;
+
+      if (random_reports.size() == 0)
+        take_random_reports();
+      report = smallest_report(-1);
+      source = report.table_select();
+      fresh  = (source + 1) % 4;
+      wait_drain();
+      push_table_load(WAIT_TABLE, source);
+      wait_drain();
+
+      start = report_stream.accepted;
+      push_report_beats(report, WAIT_TABLE, 0, 4);
+      while (report_stream.accepted < start + 4)
+        @(posedge bus.core_clk);
+      core_cycles(40);
+
+      start = load_stream.accepted;
+      push_table_load(WAIT_TABLE, fresh);
+      core_cycles(200);
+      if (load_stream.accepted != start + 1)
+        fail($sformatf("load of held table %0d took %0d beats after its header",
+                       WAIT_TABLE, load_stream.accepted - start - 1));
+
+      // Coefficient beats let the report finish, and only then may the load
+      // take its data
+      push_report_beats(report, WAIT_TABLE, 4, report.beats.size() - 4);
+      foreach (report.weights[index])
+        expect_weight(report.weights[index]);
+      while (load_stream.accepted < start + 2)
+        @(posedge bus.core_clk);
+      data_cycle = core_cycle;
+      wait_drain();
+      last_weight = sink.tlast_cycles[sink.tlast_cycles.size() - 1];
+      if (data_cycle + READ_LATENCY < last_weight)
+        fail($sformatf("load data beat 0 taken at cycle %0d, before the last bank read of a report whose last weight left at %0d",
+                       data_cycle, last_weight));
+
+      push_report(smallest_report(fresh), WAIT_TABLE);
+      wait_drain();
+    endtask
+
+    // =========================================================================
+    // Run: load_order
+    // =========================================================================
+
+    // A valid table of zero rows, on which every report gives zero weights
+    function void push_zero_load(input int target);
+      int unsigned origin;
+      origin = add_origin($sformatf("zero load of table %0d", target));
+      load_stream.push(make_beat("L", 1'b1, 1'b0, 64'(target), origin));
+      for (int index = 0; index < 512; index++)
+        load_stream.push(make_beat("L", 1'b0, index == 511, 64'd0, origin));
+    endfunction
+
+    // A load of table 0 waits for a long report on table 0 and is cut short,
+    // as a header with tlast (cut_beats < 0) or by the header of the next
+    // load after cut_beats data beats. The next load is of the target table,
+    // and a report on the target follows 100 cycles later. The report reads
+    // the new rows when the load's header was taken before the report's beat
+    // 0, and the old ones (zero rows, or a TABLE drop) when the header was
+    // not taken by its beat 6, which the parser takes only after its request.
+    task order_case(input int target, input bit zero_before, input int cut_beats);
+      report_case  big;
+      report_case  report;
+      report_case  third;
+      string       where;
+      int unsigned origin;
+      int unsigned headers;
+      int unsigned beats;
+      int          cycles;
+      longint      first_edge;
+      longint      header_edge;
+      bit          load_first;
+      record_t     weight;
+
+      big    = largest_report(-1);
+      report = smallest_report(-1);
+      third  = smallest_report((report.table_select() + 1) % 4);
+      where  = $sformatf("order on table %0d, %s before, cut after %0d beats", target,
+                         zero_before ? "zero rows" : "invalid", cut_beats);
+
+      wait_drain();
+      push_table_load(0, big.table_select());
+      if (zero_before)
+        push_zero_load(target);
+      else
+        push_pattern_load(target, 100);
+      push_table_load(3, third.table_select());
+      wait_drain();
+      settle();
+      write_register(ADDR_EVENTS, 32'hFF);
+
+      push_report(big, 0);
+      while (!report_stream.idle())
+        @(posedge bus.core_clk);
+      core_cycles(50);
+
+      origin = add_origin($sformatf("cut load of table 0, %s", where));
+      load_stream.push(make_beat("L", 1'b1, cut_beats < 0, 64'd0, origin));
+      for (int index = 0; index < cut_beats; index++)
+        load_stream.push(make_beat("L", 1'b0, 1'b0, 64'(index), origin));
+      push_table_load(target, report.table_select());
+
+      // Handshakes are sampled at each edge from here on, as the sources
+      // see them. The report follows the first load's header by 100 cycles.
+      headers     = 0;
+      beats       = 0;
+      cycles      = 0;
+      first_edge  = -1;
+      header_edge = -1;
+      while (beats < 7 && cycles < STALL_LIMIT) begin
+        @(posedge bus.core_clk);
+        if (bus.s_axis_tbl_tvalid === 1'b1 && bus.s_axis_tbl_tready === 1'b1 &&
+            bus.s_axis_tbl_tuser === 1'b1) begin
+          headers++;
+          if (headers == 2)
+            header_edge = core_cycle;
+        end
+        if (bus.s_axis_rpt_tvalid === 1'b1 && bus.s_axis_rpt_tready === 1'b1) begin
+          if (beats == 0)
+            first_edge = core_cycle;
+          beats++;
+        end
+        cycles++;
+        if (cycles == 100)
+          push_report_beats(report, target, 0, report.beats.size());
+      end
+      if (beats < 7) begin
+        fail($sformatf("%s: report beat 6 not taken", where));
+        return;
+      end
+      if (header_edge >= 0 && header_edge <= first_edge) begin
+        load_first = 1'b1;
+      end else if (header_edge < 0) begin
+        load_first = 1'b0;
+      end else begin
+        fail($sformatf("%s: load header at cycle %0d, after report beat 0 at %0d and before beat 6",
+                       where, header_edge, first_edge));
+        return;
+      end
+      note($sformatf("%s: the %s comes first", where, load_first ? "load" : "report"));
+
+      if (load_first) begin
+        foreach (report.weights[index])
+          expect_weight(report.weights[index]);
+      end else if (zero_before) begin
+        foreach (report.weights[index]) begin
+          weight      = report.weights[index];
+          weight.data = '0;
+          expect_weight(weight);
+        end
+      end
+      push_report(third, 3);
+      wait_drain();
+      settle();
+      check_register(ADDR_EVENTS, load_first || zero_before ? 32'h0 : 32'(1) << EVENT_TABLE,
+                     where, 32'(1) << EVENT_TABLE);
+
+      // The load has written the new rows
+      push_report(report, target);
+      wait_drain();
+    endtask
+
+    task test_load_order();
+      if (random_reports.size() == 0)
+        take_random_reports();
+      order_case(2, 1'b1, -1);
+      order_case(1, 1'b0, 0);
+      order_case(1, 1'b0, 1);
+    endtask
+
+    // =========================================================================
     // Run: stall
     // =========================================================================
 
@@ -1521,24 +1784,39 @@ package bench_runs_pkg;
       master.armed = 1'b1;
     endtask
 
+    // A run may name several tests, separated by commas, which then follow
+    // each other in one simulation.
     task main();
+      int first;
       start();
-      case (test_name)
+      first = 0;
+      for (int index = 0; index <= test_name.len(); index++)
+        if (index == test_name.len() || test_name[index] == ",") begin
+          run_test(test_name.substr(first, index - 1));
+          first = index + 1;
+        end
+
+      finish();
+    endtask
+
+    task run_test(input string name);
+      case (name)
         "workload":   test_workload();
         "random":     test_random();
         "directed":   test_file("directed");
         "malformed":  test_file("malformed");
         "loads":      test_loads();
+        "holds":      test_holds();
+        "load_wait":  test_load_wait();
+        "load_order": test_load_order();
         "stall":      test_stall();
         "regs":       test_regs();
         "phases":     test_phases();
         "reset_core": test_reset_core();
         "reset_ctrl": test_reset_ctrl();
         "reset_min":  test_reset_min();
-        default:      fail($sformatf("unknown test %s", test_name));
+        default:      fail($sformatf("unknown test %s", name));
       endcase
-
-      finish();
     endtask
 
     task finish();

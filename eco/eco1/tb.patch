@@ -213,7 +213,7 @@
      endfunction
  
      // =========================================================================
-@@ -683,6 +691,7 @@
+@@ -946,6 +954,7 @@
        check_register(ADDR_IRQ_ENABLE, 32'd0, "reset value");
        check_counters(0, 0, 0, 0, 0, "reset value");
        check_register(ADDR_COUNT_CLEAR, 32'd0, "reset value");
@@ -221,7 +221,7 @@
        if (bus.irq !== 1'b0)
          fail("irq high after reset");
  
-@@ -724,12 +733,14 @@
+@@ -987,12 +996,14 @@
        write_register(ADDR_FLOOR_COUNT, 32'hFFFF_FFFF);
        write_register(ADDR_LOAD_COUNT, 32'hFFFF_FFFF);
        write_register(ADDR_LOAD_ERROR_COUNT, 32'hFFFF_FFFF);
@@ -237,7 +237,7 @@
        foreach (unmapped[index]) begin
          await_read(master.post_read(unmapped[index], "unmapped read", 1'b1, 32'd0, '1,
                                      RESP_SLVERR));
-@@ -1450,6 +1461,323 @@
+@@ -1713,6 +1724,323 @@
      endtask
  
      // =========================================================================
@@ -561,7 +561,7 @@
      // Sequence
      // =========================================================================
  
-@@ -1512,6 +1840,7 @@
+@@ -1775,6 +2103,7 @@
          sink.run();
          watchdog();
        join_none
@@ -569,27 +569,33 @@
        master.run();
        ctrl_cycles(8);
        bus.core_rst_n <= 1'b1;
-@@ -1524,18 +1853,19 @@
-     task main();
-       start();
-       case (test_name)
+@@ -1801,21 +2130,22 @@
+ 
+     task run_test(input string name);
+       case (name)
 -        "workload":   test_workload();
 -        "random":     test_random();
 -        "directed":   test_file("directed");
 -        "malformed":  test_file("malformed");
 -        "loads":      test_loads();
+-        "holds":      test_holds();
+-        "load_wait":  test_load_wait();
+-        "load_order": test_load_order();
 -        "stall":      test_stall();
 -        "regs":       test_regs();
 -        "phases":     test_phases();
 -        "reset_core": test_reset_core();
 -        "reset_ctrl": test_reset_ctrl();
 -        "reset_min":  test_reset_min();
--        default:      fail($sformatf("unknown test %s", test_name));
+-        default:      fail($sformatf("unknown test %s", name));
 +        "workload":    test_workload();
 +        "random":      test_random();
 +        "directed":    test_file("directed");
 +        "malformed":   test_file("malformed");
 +        "loads":       test_loads();
++        "holds":       test_holds();
++        "load_wait":   test_load_wait();
++        "load_order":  test_load_order();
 +        "stall":       test_stall();
 +        "regs":        test_regs();
 +        "phases":      test_phases();
@@ -597,10 +603,10 @@
 +        "reset_ctrl":  test_reset_ctrl();
 +        "reset_min":   test_reset_min();
 +        "stall_count": test_stall_count();
-+        default:       fail($sformatf("unknown test %s", test_name));
++        default:       fail($sformatf("unknown test %s", name));
        endcase
+     endtask
  
-       finish();
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -26,7 +26,7 @@
@@ -612,7 +618,7 @@
  ``bench_runs_pkg.sv``         the runs and their helpers
  ``precoder_tb.sv``            clocks, engine, reset monitors
  ``latency_tb.sv``             bank read to output register latency
-@@ -83,8 +83,24 @@
+@@ -98,8 +98,24 @@
                                 report, at each cycle of its first set period
                                 and then at every 11 cycles until its last
                                 weight has left
@@ -634,6 +640,6 @@
 +the first count after it, a core reset empties the count at its edge E2,
 +and the count saturates at 0xFFFF.
 +
- A one-cycle core pulse may or may not be seen by the engine. The bench takes
- a pulse as seen where a read of ``STATUS`` started eight cycles after it
- shows the report's table invalid. A seen pulse must leave ``STATUS``,
+ A run can name several tests separated by commas
+ (``+test=loads,holds,load_wait,load_order``), which then run in that order in
+ one simulation. The design files list the loads run in this form, because
