@@ -58,6 +58,13 @@ module table_loader
 
   localparam logic [8:0] LAST_BEAT = 9'd511;
 
+  // A table is held by at most eight reports: one in the parser with the
+  // store's write buffer, one in its read buffer, and two in each of the basis
+  // expansion, the normalizer and the read scheduler (a set in work and one
+  // at the output, or the shadow and the issuing set).
+  localparam int HOLDERS_MAX = 8;
+  localparam int HOLDER_W    = $clog2(HOLDERS_MAX + 1);
+
   // ---------------------------------------------------------------------------
   // Input registers and skid buffer
   // ---------------------------------------------------------------------------
@@ -114,18 +121,6 @@ module table_loader
     end
   end
 
-  // Ready counts the beats held, the one that may still arrive and the
-  // one taken if ready stays high, so a beat taken as ready falls still fits.
-  assign committed = 3'(skid_count) + 3'(arrival) + 3'(s_axis_tready) - 3'(pop);
-
-  always_ff @(posedge clk) begin
-    if (!rst_port_n) begin
-      s_axis_tready <= 1'b0;
-    end else begin
-      s_axis_tready <= (committed <= 3'd1);
-    end
-  end
-
   // ---------------------------------------------------------------------------
   // Write buffer
   // ---------------------------------------------------------------------------
@@ -178,38 +173,53 @@ module table_loader
   // Table state
   // ---------------------------------------------------------------------------
 
-  state_t          state;
-  state_t          state_next;
-  logic [3:0]      table_waiting;
-  logic [3:0][2:0] holders;
-  logic            load_start;
-  logic            load_begin;
-  logic            load_done;
-  logic            load_fail;
-  logic            load_stray;
-  logic            early_end;
-  logic            wait_clear;
+  state_t                   state;
+  state_t                   state_next;
+  logic [3:0]               table_waiting;
+  logic [3:0][HOLDER_W-1:0] holders;
+  logic                     load_start;
+  logic                     load_begin;
+  logic                     load_done;
+  logic                     load_fail;
+  logic                     load_stray;
+  logic                     early_end;
+  logic                     wait_clear;
 
-  assign table_waiting = (state == WAIT) ? (4'b0001 << load_table) : 4'b0000;
-  assign wait_clear    = (holders[load_table] == 3'd0);
+  // A load waits on its table from the cycle after its header is taken, so
+  // a header still in the input register or the skid buffer counts as well.
+  always_comb begin
+    table_waiting = 4'b0000;
+    if (state == WAIT) begin
+      table_waiting[load_table] = 1'b1;
+    end
+    if (arrival && pin_beat.user) begin
+      table_waiting[pin_beat.data[1:0]] = 1'b1;
+    end
+    if (!skid_empty && skid_beat[0].user) begin
+      table_waiting[skid_beat[0].data[1:0]] = 1'b1;
+    end
+    if (skid_count[1] && skid_beat[1].user) begin
+      table_waiting[skid_beat[1].data[1:0]] = 1'b1;
+    end
+  end
+
+  assign wait_clear = (holders[load_table] == '0);
 
   assign table_grant  = table_valid[table_req_sel] & ~table_loading[table_req_sel] &
                         ~table_waiting[table_req_sel];
   assign table_reject = ~table_valid[table_req_sel] & ~table_loading[table_req_sel] &
                         ~table_waiting[table_req_sel];
 
-  // Three bits cover every report that can hold one table at once, in the
-  // parser, the store, the coefficient stages and the weight path. A drop
-  // and a release on one table in one cycle free two holds.
+  // A drop and a release on one table in one cycle free two holds
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       holders <= '0;
     end else begin
       for (int index = 0; index < 4; index++) begin
         holders[index] <= holders[index]
-                        + 3'(table_req && table_grant && table_req_sel == 2'(index))
-                        - 3'(table_drop && table_drop_sel == 2'(index))
-                        - 3'(table_release && table_release_sel == 2'(index));
+                        + HOLDER_W'(table_req && table_grant && table_req_sel == 2'(index))
+                        - HOLDER_W'(table_drop && table_drop_sel == 2'(index))
+                        - HOLDER_W'(table_release && table_release_sel == 2'(index));
       end
     end
   end
@@ -355,6 +365,37 @@ module table_loader
   end
 
   // ---------------------------------------------------------------------------
+  // Stream ready
+  // ---------------------------------------------------------------------------
+
+  logic       port_header;
+  logic       held_header;
+  logic [1:0] next_table;
+  logic       ready_hold;
+
+  // Ready counts the beats held, the one that may still arrive and the
+  // one taken if ready stays high, so a beat taken as ready falls still fits.
+  assign committed = 3'(skid_count) + 3'(arrival) + 3'(s_axis_tready) - 3'(pop);
+
+  // The registered ready cannot see a header before the next beat, so ready
+  // falls for the cycle after every header taken at the port. It stays low
+  // while a header is held or its load waits for the holders of its table.
+  assign port_header = s_axis_tvalid & s_axis_tready & s_axis_tuser;
+  assign held_header = (~skid_empty & skid_beat[0].user & ~pop) |
+                       (skid_count[1] & skid_beat[1].user) |
+                       (keep & pin_beat.user);
+  assign next_table  = header ? head.data[1:0] : load_table;
+  assign ready_hold  = held_header | ((state_next == WAIT) & (holders[next_table] != '0));
+
+  always_ff @(posedge clk) begin
+    if (!rst_port_n) begin
+      s_axis_tready <= 1'b0;
+    end else begin
+      s_axis_tready <= (committed <= 3'd1) & ~ready_hold & ~port_header;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Assertions
   // ---------------------------------------------------------------------------
 
@@ -366,11 +407,12 @@ module table_loader
 
   for (genvar index = 0; index < 4; index++) begin : g_holder_check
     holder_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      !(holders[index] == 3'd7 && table_req && table_grant && table_req_sel == 2'(index)));
+      !(holders[index] == HOLDER_W'(HOLDERS_MAX) && table_req && table_grant &&
+        table_req_sel == 2'(index)));
 
     holder_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      3'(table_drop && table_drop_sel == 2'(index)) +
-      3'(table_release && table_release_sel == 2'(index)) <= holders[index]);
+      HOLDER_W'(table_drop && table_drop_sel == 2'(index)) +
+      HOLDER_W'(table_release && table_release_sel == 2'(index)) <= holders[index]);
   end
 
 endmodule
