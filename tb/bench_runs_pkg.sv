@@ -922,6 +922,321 @@ package bench_runs_pkg;
     endfunction
 
     // =========================================================================
+    // Run: floor_rate
+    // =========================================================================
+
+    localparam int WORKLOAD_WEIGHTS = 4 * 38 * 64;
+
+    // The report of random.vec with the given number of ports that has a
+    // layer of the most bases up to the given number, and that layer
+    function report_case floor_source(input int ports, input int bases, output int layer);
+      report_case  best;
+      logic [63:0] header;
+      int          best_bases;
+      int          layer_bases;
+      best       = null;
+      best_bases = 0;
+      layer      = 0;
+      foreach (random_reports[index]) begin
+        header = random_reports[index].beats[0].data;
+        if ($countones(header[47:16]) != ports)
+          continue;
+        for (int source_layer = 0; source_layer < header_layers(header); source_layer++) begin
+          layer_bases = int'(header[48 + 2 * source_layer +: 2]) + 1;
+          if (layer_bases <= bases && layer_bases > best_bases) begin
+            best       = random_reports[index];
+            best_bases = layer_bases;
+            layer      = source_layer;
+          end
+        end
+      end
+      return best;
+    endfunction
+
+    // Two layers of one unit, both with the given number of bases. Layer 0
+    // has zero coefficients only, so its set lies below the power floor and
+    // gives zero weights. Layer 1 is the given layer of the source, with
+    // zero coefficients in the bases that the source does not use. Unit 0
+    // has DFT phase 0, so its weights depend neither on N3 nor on the basis
+    // indices, and the source's weights of unit 0 still apply.
+    function report_case floor_pair(input report_case source, input int layer,
+                                    input int bases);
+      report_case  report;
+      logic [63:0] header;
+      logic [63:0] beat;
+      int          source_bases;
+      int unsigned origin;
+      record_t     weight;
+
+      header       = source.beats[0].data;
+      source_bases = int'(header[48 + 2 * layer +: 2]) + 1;
+      origin       = add_origin($sformatf("%s, layer %0d behind a zero layer, %0d bases",
+                                          origin_text(source.beats[0].origin), layer, bases));
+      report       = new();
+
+      // Header of N3 1 with every basis index 0
+      report.beats.push_back(make_beat("R", 1'b1, 1'b0,
+                                       report_header(header_table(header), 2, 1, header[47:16],
+                                                     {4'd0, 2'(bases - 1), 2'(bases - 1)}),
+                                       origin));
+      report.beats.push_back(make_beat("R", 1'b0, 1'b0, 64'd0, origin));
+      report.beats.push_back(make_beat("R", 1'b0, 1'b0, 64'd0, origin));
+      report.beats.push_back(make_beat("R", 1'b0, 1'b0,
+                                       {48'd0, source.beats[3].data[8 * layer +: 8], 8'h11},
+                                       origin));
+
+      // Coefficients
+      for (int row = 0; row < 4; row++)
+        report.beats.push_back(make_beat("R", 1'b0, 1'b0, 64'd0, origin));
+      for (int row = 0; row < 4; row++) begin
+        beat = source.beats[4 + 4 * layer + row].data;
+        for (int entry = 0; entry < 8; entry++)
+          if (entry % 4 >= source_bases)
+            beat[8 * entry +: 8] = 8'h00;
+        report.beats.push_back(make_beat("R", 1'b0, row == 3, beat, origin));
+      end
+
+      // Weights
+      for (int antenna = 0; antenna < 64; antenna++)
+        report.weights.push_back(make_weight(8'h00, 1'b0, 32'd0, origin));
+      for (int antenna = 0; antenna < 64; antenna++) begin
+        weight        = source.weights[64 * layer + antenna];
+        weight.user   = 8'h01;
+        weight.last   = antenna == 63;
+        weight.origin = origin;
+        report.weights.push_back(weight);
+      end
+      return report;
+    endfunction
+
+    // The source with zero coefficients in layer 0, whose sets then give
+    // zero weights while the other layers keep theirs
+    function report_case zero_first_layer(input report_case source);
+      report_case  report;
+      record_t     record;
+      int unsigned origin;
+      origin = add_origin($sformatf("%s with a zero layer 0",
+                                    origin_text(source.beats[0].origin)));
+      report = new();
+      foreach (source.beats[index]) begin
+        record        = source.beats[index];
+        record.origin = origin;
+        if (index >= 4 && index < 8)
+          record.data = 64'd0;
+        report.beats.push_back(record);
+      end
+      foreach (source.weights[index]) begin
+        record        = source.weights[index];
+        record.origin = origin;
+        if (record.user[1:0] == 2'd0)
+          record.data = 64'd0;
+        report.weights.push_back(record);
+      end
+      return report;
+    endfunction
+
+    // A report on table 0 from an idle engine with tready high, which must
+    // give one weight in every cycle from its first weight to its last
+    task check_report_rate(input report_case report, input string what);
+      int     mark;
+      longint cycles;
+      wait_drain();
+      settle();
+      mark = sink.report_starts.size();
+      push_report(report, 0);
+      wait_drain();
+      if (sink.report_starts.size() != mark + 1) begin
+        fail($sformatf("%s: %0d reports started, expected one", what,
+                       sink.report_starts.size() - mark));
+        return;
+      end
+      cycles = sink.last_cycle - sink.report_starts[mark] + 1;
+      note($sformatf("%s: %0d weights in %0d cycles", what, report.weights.size(), cycles));
+      if (cycles != report.weights.size())
+        fail($sformatf("%s: %0d weights in %0d cycles from the first to the last, tready high",
+                       what, report.weights.size(), cycles));
+    endtask
+
+    task test_floor_rate();
+      vector_file workload;
+      report_case reports[$];
+      report_case source;
+      report_case zero_layer;
+      int         layer;
+      int         ports[2];
+
+      // Two layers of one unit
+      take_random_reports();
+      ports = '{1, 8};
+      foreach (ports[index])
+        for (int bases = 3; bases <= 4; bases++) begin
+          source = floor_source(ports[index], bases, layer);
+          if (source == null) begin
+            fail($sformatf("random.vec has no report of %0d ports", ports[index]));
+            continue;
+          end
+          push_table_load(0, source.table_select());
+          check_report_rate(floor_pair(source, layer, bases),
+                            $sformatf("%0d port%s, %0d bases, zero layer 0", ports[index],
+                                      ports[index] == 1 ? "" : "s", bases));
+        end
+
+      // Four layers of 38 units
+      workload = open_vectors("workload");
+      if (!workload.split_reports(reports) || reports.size() == 0)
+        return;
+      tables     = workload;
+      zero_layer = zero_first_layer(reports[0]);
+      if (zero_layer.weights.size() != WORKLOAD_WEIGHTS)
+        fail($sformatf("workload report of %0d weights, expected %0d", zero_layer.weights.size(),
+                       WORKLOAD_WEIGHTS));
+      push_table_load(0, zero_layer.table_select());
+      check_report_rate(zero_layer, "workload report, zero layer 0");
+    endtask
+
+    // =========================================================================
+    // Run: busy
+    // =========================================================================
+
+    localparam int BUSY_LEAD    = 20;
+    localparam int BUSY_OFFSETS = 12;
+    localparam int BUSY_TAIL    = 32;
+    localparam int BUSY_FALL    = 2;
+
+    // STATUS is read back to back through one report that starts offset
+    // cycles into the reads. A read taken at edge E returns busy as it was
+    // just before E. Every read taken after the last beat and no later than
+    // the last weight must show busy, and every read taken before the
+    // header or more than BUSY_FALL cycles after the last weight must not.
+    // The distances of the reads from the last beat are added to seen.
+    task busy_pass(input report_case report, input bit zero, input int offset,
+                   ref bit seen[longint], output longint window,
+                   output int unsigned low, output int unsigned stray,
+                   output longint first_low);
+      longint edges[$];
+      logic   values[$];
+      longint taken[$];
+      bit     polling;
+      longint header_edge;
+      longint last_beat;
+      longint last_weight;
+
+      wait_drain();
+      settle();
+      core_phase(0);
+      polling = 1'b1;
+      fork
+        while (polling)
+          await_read(master.post_read(ADDR_STATUS, "STATUS through a report"));
+        while (polling || taken.size() != 0) begin
+          @(posedge bus.ctrl_clk);
+          if (bus.s_axil_rvalid === 1'b1 && bus.s_axil_rready === 1'b1 && taken.size() != 0) begin
+            edges.push_back(taken.pop_front());
+            values.push_back(bus.s_axil_rdata[8]);
+          end
+          if (bus.s_axil_arvalid === 1'b1 && bus.s_axil_arready === 1'b1)
+            taken.push_back(core_cycle);
+        end
+        begin
+          core_cycles(BUSY_LEAD + offset);
+          if (zero)
+            push_zero_report(0, 1, 1, report.beats[0].data[47:16], 1'b1);
+          else
+            push_report(report, 0);
+          wait_drain();
+          core_cycles(BUSY_TAIL);
+          polling = 1'b0;
+        end
+      join
+
+      header_edge = report_stream.header_cycle;
+      last_beat   = report_stream.last_cycle;
+      last_weight = sink.last_cycle;
+      window      = last_weight - last_beat;
+      low         = 0;
+      stray       = 0;
+      first_low   = -1;
+      foreach (edges[index]) begin
+        if (edges[index] > last_beat && edges[index] <= last_weight) begin
+          seen[edges[index] - last_beat] = 1'b1;
+          if (values[index] !== 1'b1) begin
+            low++;
+            if (first_low < 0)
+              first_low = edges[index] - last_beat;
+          end
+        end else if (edges[index] <= header_edge || edges[index] > last_weight + BUSY_FALL) begin
+          if (values[index] !== 1'b0)
+            stray++;
+        end
+      end
+    endtask
+
+    task test_busy();
+      report_case  report;
+      logic [63:0] header;
+      bit          seen[longint];
+      longint      window;
+      longint      shortest;
+      int unsigned low;
+      int unsigned stray;
+      longint      first_low;
+      int unsigned lows;
+      int unsigned strays;
+      int unsigned passes;
+      longint      earliest;
+      string       what;
+
+      take_random_reports();
+      report = null;
+      foreach (random_reports[index]) begin
+        header = random_reports[index].beats[0].data;
+        if (report == null && header_layers(header) == 1 && header_n3(header) == 1 &&
+            $countones(header[47:16]) == 8)
+          report = random_reports[index];
+      end
+      if (report == null) begin
+        fail("random.vec has no report of one layer, one unit and 8 ports");
+        return;
+      end
+      push_table_load(0, report.table_select());
+
+      // Model weights, then zero coefficients below the power floor
+      for (int zero = 0; zero < 2; zero++) begin
+        what     = zero ? "zero report" : origin_text(report.beats[0].origin);
+        lows     = 0;
+        strays   = 0;
+        passes   = 0;
+        earliest = -1;
+        shortest = -1;
+        seen.delete();
+        for (int offset = 0; offset < BUSY_OFFSETS; offset++) begin
+          busy_pass(report, zero, offset, seen, window, low, stray, first_low);
+          lows   += low;
+          strays += stray;
+          if (shortest < 0 || window < shortest)
+            shortest = window;
+          if (low != 0) begin
+            passes++;
+            if (earliest < 0 || first_low < earliest)
+              earliest = first_low;
+          end
+        end
+        note($sformatf("busy, %s: %0d cycles from the last beat to the last weight, %0d of them read",
+                       what, shortest, seen.num()));
+        for (longint distance = 1; distance <= shortest; distance++)
+          if (!seen.exists(distance)) begin
+            fail($sformatf("busy, %s: no read %0d cycles after the last beat", what, distance));
+            break;
+          end
+        if (lows != 0)
+          fail($sformatf("busy, %s: %0d reads show 0 after the last beat and before the last weight, at %0d of %0d offsets, the first at cycle %0d after the last beat",
+                         what, lows, passes, BUSY_OFFSETS, earliest));
+        if (strays != 0)
+          fail($sformatf("busy, %s: %0d reads of the idle engine show 1", what, strays));
+      end
+    endtask
+
+    // =========================================================================
     // Run: regs
     // =========================================================================
 
@@ -1810,6 +2125,8 @@ package bench_runs_pkg;
         "load_wait":  test_load_wait();
         "load_order": test_load_order();
         "stall":      test_stall();
+        "floor_rate": test_floor_rate();
+        "busy":       test_busy();
         "regs":       test_regs();
         "phases":     test_phases();
         "reset_core": test_reset_core();

@@ -213,7 +213,7 @@
      endfunction
  
      // =========================================================================
-@@ -946,6 +954,7 @@
+@@ -1261,6 +1269,7 @@
        check_register(ADDR_IRQ_ENABLE, 32'd0, "reset value");
        check_counters(0, 0, 0, 0, 0, "reset value");
        check_register(ADDR_COUNT_CLEAR, 32'd0, "reset value");
@@ -221,7 +221,7 @@
        if (bus.irq !== 1'b0)
          fail("irq high after reset");
  
-@@ -987,12 +996,14 @@
+@@ -1302,12 +1311,14 @@
        write_register(ADDR_FLOOR_COUNT, 32'hFFFF_FFFF);
        write_register(ADDR_LOAD_COUNT, 32'hFFFF_FFFF);
        write_register(ADDR_LOAD_ERROR_COUNT, 32'hFFFF_FFFF);
@@ -237,7 +237,7 @@
        foreach (unmapped[index]) begin
          await_read(master.post_read(unmapped[index], "unmapped read", 1'b1, 32'd0, '1,
                                      RESP_SLVERR));
-@@ -1713,6 +1724,323 @@
+@@ -2028,6 +2039,323 @@
      endtask
  
      // =========================================================================
@@ -561,7 +561,7 @@
      // Sequence
      // =========================================================================
  
-@@ -1775,6 +2103,7 @@
+@@ -2090,6 +2418,7 @@
          sink.run();
          watchdog();
        join_none
@@ -569,7 +569,7 @@
        master.run();
        ctrl_cycles(8);
        bus.core_rst_n <= 1'b1;
-@@ -1801,21 +2130,22 @@
+@@ -2116,23 +2445,24 @@
  
      task run_test(input string name);
        case (name)
@@ -582,6 +582,8 @@
 -        "load_wait":  test_load_wait();
 -        "load_order": test_load_order();
 -        "stall":      test_stall();
+-        "floor_rate": test_floor_rate();
+-        "busy":       test_busy();
 -        "regs":       test_regs();
 -        "phases":     test_phases();
 -        "reset_core": test_reset_core();
@@ -597,6 +599,8 @@
 +        "load_wait":   test_load_wait();
 +        "load_order":  test_load_order();
 +        "stall":       test_stall();
++        "floor_rate":  test_floor_rate();
++        "busy":        test_busy();
 +        "regs":        test_regs();
 +        "phases":      test_phases();
 +        "reset_core":  test_reset_core();
@@ -618,7 +622,7 @@
  ``bench_runs_pkg.sv``         the runs and their helpers
  ``precoder_tb.sv``            clocks, engine, reset monitors
  ``latency_tb.sv``             bank read to output register latency
-@@ -98,8 +98,24 @@
+@@ -114,8 +114,24 @@
                                 report, at each cycle of its first set period
                                 and then at every 11 cycles until its last
                                 weight has left
@@ -642,4 +646,4 @@
 +
  A run can name several tests separated by commas
  (``+test=loads,holds,load_wait,load_order``), which then run in that order in
- one simulation. The design files list the loads run in this form, because
+ one simulation. The design files list the loads run and the stall run
