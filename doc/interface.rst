@@ -242,7 +242,9 @@ write writes the whole register.
 Offset   Name                  Access  Domain    Content
 =======  ====================  ======  ========  =============================================
 0x000    ``ID``                RO      control   0x50524543
-0x004    ``STATUS``            RO      core      3:0 table valid, 7:4 table loading, 8 busy
+0x004    ``STATUS``            RO      core      3:0 table valid, 7:4 table loading,
+                                                 8 busy, set from the last beat of a report
+                                                 until its last weight has left
 0x008    ``EVENTS``            RW1C    core      event flags, see 7.2
 0x00C    ``IRQ_ENABLE``        RW      control   7:0 interrupt enable per event
 0x010    ``REPORT_COUNT``      RO      core      15:0 reports completed

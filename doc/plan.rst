@@ -185,9 +185,11 @@ cycles per set. The basis expansion performs up to 32 multiply-accumulates
 per set (eight ports, four bases) on one time-shared multiplier of the
 amplitude by the unit phasor. The normalizer sums the power, takes the
 reciprocal square root bit by bit (17 steps of shifts and adds) and scales
-the 16 coefficient components on one time-shared multiplier. The coefficient
-register at the MAC array is double-buffered and switches at the set
-boundary.
+the 16 coefficient components on one time-shared multiplier. A set below the
+power floor takes the same steps with a reciprocal of zero, so it spends as
+long in the normalizer as any other set, and a report that starts with such
+a set still gives one weight in every cycle. The coefficient register at the
+MAC array is double-buffered and switches at the set boundary.
 
 4.2 Banks
 ---------

@@ -24,7 +24,8 @@ module basis_expansion
   input  logic                         set_ready,
   output logic [LANES-1:0][COMB_W-1:0] set_comb_i,
   output logic [LANES-1:0][COMB_W-1:0] set_comb_q,
-  output set_info_t                    set_info
+  output set_info_t                    set_info,
+  output logic                         busy
 );
 
   // ---------------------------------------------------------------------------
@@ -504,5 +505,9 @@ module basis_expansion
   end
 
   assign set_valid = out_valid;
+
+  // A set is held from its first step until the output register takes it,
+  // which spans the release of the report's buffer after its last read.
+  assign busy = set_open | work_full;
 
 endmodule

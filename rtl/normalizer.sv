@@ -22,7 +22,8 @@ module normalizer
   output logic [LANES-1:0][COEF_W-1:0] norm_coef_i,
   output logic [LANES-1:0][COEF_W-1:0] norm_coef_q,
   output set_info_t                    norm_info,
-  output logic                         evt_floor
+  output logic                         evt_floor,
+  output logic                         busy
 );
 
   // Components are numbered 2k for yI[k] and 2k + 1 for yQ[k]
@@ -42,8 +43,7 @@ module normalizer
     PREP,
     ROOT,
     HOLD,
-    SCALE,
-    FLOOR
+    SCALE
   } state_t;
 
   state_t     state;
@@ -51,7 +51,6 @@ module normalizer
   logic       accept;
   logic       out_free;
   logic       out_take;
-  logic       floor_write;
   logic       power_done;
   logic       is_floor;
   logic       out_valid;
@@ -60,7 +59,6 @@ module normalizer
   assign accept      = set_valid & set_ready;
   assign out_free    = ~out_valid | norm_ready;
   assign out_take    = (state == HOLD) & out_free;
-  assign floor_write = (state == FLOOR) & out_free;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -86,7 +84,7 @@ module normalizer
           end
         end
         NORM: begin
-          state <= is_floor ? FLOOR : PREP;
+          state <= PREP;
         end
         PREP: begin
           state <= ROOT;
@@ -107,11 +105,6 @@ module normalizer
         SCALE: begin
           count <= count + 5'd1;
           if (count == 5'(COMPONENTS - 1)) begin
-            state <= IDLE;
-          end
-        end
-        FLOOR: begin
-          if (out_free) begin
             state <= IDLE;
           end
         end
@@ -276,6 +269,10 @@ module normalizer
   logic [3:0]         shift_next;
   logic [POWER_W-1:0] power_norm_next;
 
+  // A set below the floor takes the root and scaling steps of any other set
+  // with a reciprocal of zero. Its zero coefficients must not leave sooner,
+  // because the read scheduler would then start the report early and find
+  // the next set late.
   assign is_floor = power < POWER_W'(POWER_FLOOR);
 
   always_comb begin
@@ -302,6 +299,7 @@ module normalizer
   logic [16:0]         root_bits;
   logic [ROOT_W:0]     root_diff;
   logic                root_set;
+  logic                floor_set;
 
   assign root_diff = {1'b0, root_rem} - {1'b0, root_trial};
   assign root_set  = ~root_diff[ROOT_W];
@@ -319,6 +317,7 @@ module normalizer
       NORM: begin
         half_shift <= shift_next;
         power_norm <= power_norm_next;
+        floor_set  <= is_floor;
       end
       PREP: begin
         power_norm3 <= {power_norm, 1'b0} + (POWER_W+2)'(power_norm);
@@ -333,7 +332,7 @@ module normalizer
         root_bits  <= {root_bits[15:0], root_set};
       end
       HOLD: begin
-        recip <= 16'((root_bits + 17'd1) >> 1);
+        recip <= floor_set ? 16'd0 : 16'((root_bits + 17'd1) >> 1);
       end
       default: begin
       end
@@ -361,13 +360,13 @@ module normalizer
     clock_gate u_out_gate (
       .clk       (clk),
       .rst_n     (rst_n),
-      .enable    (floor_write | (scale_write & (product_index == 4'(i)))),
+      .enable    (scale_write & (product_index == 4'(i))),
       .test_mode (test_mode),
       .gated_clk (out_clk)
     );
 
     always_ff @(posedge out_clk) begin
-      out_coef[i] <= floor_write ? '0 : scale_coef;
+      out_coef[i] <= scale_coef;
     end
   end
 
@@ -381,7 +380,7 @@ module normalizer
   clock_gate u_info_gate (
     .clk       (clk),
     .rst_n     (rst_n),
-    .enable    (out_take | floor_write),
+    .enable    (out_take),
     .test_mode (test_mode),
     .gated_clk (info_clk)
   );
@@ -395,15 +394,20 @@ module normalizer
       out_valid <= 1'b0;
       evt_floor <= 1'b0;
     end else begin
-      if (floor_write || (scale_write && product_last)) begin
+      if (scale_write && product_last) begin
         out_valid <= 1'b1;
       end else if (norm_ready) begin
         out_valid <= 1'b0;
       end
-      evt_floor <= floor_write;
+      evt_floor <= scale_write & product_last & floor_set;
     end
   end
 
   assign norm_valid = out_valid;
+
+  // From the accept of a set until its output register is loaded. The last
+  // products of a set are still in the multiplier when the sequencer is
+  // back in IDLE.
+  assign busy = (state != IDLE) | product_valid;
 
 endmodule

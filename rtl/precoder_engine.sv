@@ -109,6 +109,7 @@ module precoder_engine
   logic           evt_length_error;
   logic           evt_table_error;
   logic           evt_framing;
+  logic           parser_busy;
 
   report_parser u_report_parser (
     .clk              (core_clk),
@@ -137,7 +138,8 @@ module precoder_engine
     .evt_range_error  (evt_range_error),
     .evt_length_error (evt_length_error),
     .evt_table_error  (evt_table_error),
-    .evt_framing      (evt_framing)
+    .evt_framing      (evt_framing),
+    .busy             (parser_busy)
   );
 
   logic           rpt_valid;
@@ -178,6 +180,7 @@ module precoder_engine
   logic [7:0][15:0] comb_i;
   logic [7:0][15:0] comb_q;
   set_info_t       comb_info;
+  logic            expansion_busy;
 
   basis_expansion u_basis_expansion (
     .clk         (core_clk),
@@ -194,7 +197,8 @@ module precoder_engine
     .set_ready   (comb_ready),
     .set_comb_i  (comb_i),
     .set_comb_q  (comb_q),
-    .set_info    (comb_info)
+    .set_info    (comb_info),
+    .busy        (expansion_busy)
   );
 
   logic            norm_valid;
@@ -203,6 +207,7 @@ module precoder_engine
   logic [7:0][11:0] norm_coef_q;
   set_info_t       norm_info;
   logic            evt_floor;
+  logic            normalizer_busy;
 
   normalizer u_normalizer (
     .clk         (core_clk),
@@ -218,7 +223,8 @@ module precoder_engine
     .norm_coef_i (norm_coef_i),
     .norm_coef_q (norm_coef_q),
     .norm_info   (norm_info),
-    .evt_floor   (evt_floor)
+    .evt_floor   (evt_floor),
+    .busy        (normalizer_busy)
   );
 
   // ---------------------------------------------------------------------------
@@ -426,7 +432,9 @@ module precoder_engine
 
   logic engine_busy;
 
-  assign engine_busy = weight_busy | rpt_valid | comb_valid | norm_valid;
+  // Busy from the last beat of a report until its last weight has left
+  assign engine_busy = parser_busy | rpt_valid | expansion_busy | comb_valid |
+                       normalizer_busy | norm_valid | weight_busy;
 
   control_regs u_control_regs (
     .ctrl_clk         (ctrl_clk),

@@ -39,7 +39,8 @@ module report_parser
   output logic              evt_range_error,
   output logic              evt_length_error,
   output logic              evt_table_error,
-  output logic              evt_framing
+  output logic              evt_framing,
+  output logic              busy
 );
 
   typedef struct packed {
@@ -589,6 +590,9 @@ module report_parser
       store_hdr_we  <= header_pending;
     end
   end
+
+  // A report is held from the grant of its table until its buffer is full
+  assign busy = (state == COEF) | commit_pending | store_commit;
 
   always_ff @(posedge clk) begin
     store_coef_addr <= write_index;

@@ -113,7 +113,7 @@
    end
 --- a/rtl/precoder_engine.sv
 +++ b/rtl/precoder_engine.sv
-@@ -289,6 +289,7 @@
+@@ -295,6 +295,7 @@
    localparam int SKID_DEPTH = 16;
  
    logic evt_report_done;
@@ -121,7 +121,7 @@
    logic weight_busy;
  
    logic                                         coef_load;
-@@ -417,7 +418,8 @@
+@@ -423,7 +424,8 @@
      .m_axis_tready (m_axis_wgt_tready),
      .fifo_empty    (skid_empty),
      .credit_return (credit_return),
@@ -131,7 +131,7 @@
    );
  
    // ---------------------------------------------------------------------------
-@@ -462,6 +464,7 @@
+@@ -470,6 +472,7 @@
      .evt_load_error   (evt_load_error),
      .evt_load_stray   (evt_load_stray),
      .evt_floor        (evt_floor),
