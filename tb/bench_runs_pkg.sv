@@ -681,35 +681,50 @@ package bench_runs_pkg;
 
     // A report holds its table from beat 3 while its coefficient beats are
     // held back. A load of that table must take its header and no beat after
-    // it until the report has issued its last bank read.
-    task test_load_wait();
+    // it until the report has issued its last bank read. Behind a load that
+    // runs beside the reads of a long report, the header can wait in the skid
+    // buffer behind that load's last beats.
+    task wait_case(input bit behind_load);
       localparam int WAIT_TABLE   = 1;
       localparam int READ_LATENCY = 9;
 
       report_case  report;
+      report_case  big;
       int          source;
       int          fresh;
       int unsigned start;
+      int unsigned headers;
       longint      data_cycle;
       longint      last_weight;
 
-      if (random_reports.size() == 0)
-        take_random_reports();
       report = smallest_report(-1);
+      big    = largest_report(-1);
       source = report.table_select();
       fresh  = (source + 1) % 4;
       wait_drain();
       push_table_load(WAIT_TABLE, source);
+      if (behind_load)
+        push_table_load(3, big.table_select());
       wait_drain();
 
+      if (behind_load)
+        push_report(big, 3);
       start = report_stream.accepted;
       push_report_beats(report, WAIT_TABLE, 0, 4);
       while (report_stream.accepted < start + 4)
         @(posedge bus.core_clk);
       core_cycles(40);
 
-      start = load_stream.accepted;
+      headers = load_stream.headers;
+      start   = load_stream.accepted;
+      if (behind_load) begin
+        wait_until_count(COUNT_WEIGHTS, sink.received + 1, "the first weight of the long report");
+        push_table_load(2, fresh);
+        start += 513;
+      end
       push_table_load(WAIT_TABLE, fresh);
+      wait_until_count(COUNT_LOAD_HEADERS, headers + (behind_load ? 2 : 1),
+                       "the header of the waiting load");
       core_cycles(200);
       if (load_stream.accepted != start + 1)
         fail($sformatf("load of held table %0d took %0d beats after its header",
@@ -731,6 +746,13 @@ package bench_runs_pkg;
 
       push_report(smallest_report(fresh), WAIT_TABLE);
       wait_drain();
+    endtask
+
+    task test_load_wait();
+      if (random_reports.size() == 0)
+        take_random_reports();
+      wait_case(1'b0);
+      wait_case(1'b1);
     endtask
 
     // =========================================================================

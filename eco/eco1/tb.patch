@@ -213,7 +213,7 @@
      endfunction
  
      // =========================================================================
-@@ -1261,6 +1269,7 @@
+@@ -1283,6 +1291,7 @@
        check_register(ADDR_IRQ_ENABLE, 32'd0, "reset value");
        check_counters(0, 0, 0, 0, 0, "reset value");
        check_register(ADDR_COUNT_CLEAR, 32'd0, "reset value");
@@ -221,7 +221,7 @@
        if (bus.irq !== 1'b0)
          fail("irq high after reset");
  
-@@ -1302,12 +1311,14 @@
+@@ -1324,12 +1333,14 @@
        write_register(ADDR_FLOOR_COUNT, 32'hFFFF_FFFF);
        write_register(ADDR_LOAD_COUNT, 32'hFFFF_FFFF);
        write_register(ADDR_LOAD_ERROR_COUNT, 32'hFFFF_FFFF);
@@ -237,7 +237,7 @@
        foreach (unmapped[index]) begin
          await_read(master.post_read(unmapped[index], "unmapped read", 1'b1, 32'd0, '1,
                                      RESP_SLVERR));
-@@ -2028,6 +2039,323 @@
+@@ -2050,6 +2061,323 @@
      endtask
  
      // =========================================================================
@@ -561,7 +561,7 @@
      // Sequence
      // =========================================================================
  
-@@ -2090,6 +2418,7 @@
+@@ -2112,6 +2440,7 @@
          sink.run();
          watchdog();
        join_none
@@ -569,7 +569,7 @@
        master.run();
        ctrl_cycles(8);
        bus.core_rst_n <= 1'b1;
-@@ -2116,23 +2445,24 @@
+@@ -2138,23 +2467,24 @@
  
      task run_test(input string name);
        case (name)
@@ -622,7 +622,7 @@
  ``bench_runs_pkg.sv``         the runs and their helpers
  ``precoder_tb.sv``            clocks, engine, reset monitors
  ``latency_tb.sv``             bank read to output register latency
-@@ -114,8 +114,24 @@
+@@ -115,8 +115,24 @@
                                 report, at each cycle of its first set period
                                 and then at every 11 cycles until its last
                                 weight has left
