@@ -18,6 +18,9 @@ every output is driven by a register. Three ready inputs reach their
 registers through a gate: ``m_axis_wgt_tready`` enables the output register,
 and ``s_axil_bready`` and ``s_axil_rready`` clear the response valids, since
 a registered ready would let one response be taken twice.
+``s_axis_tbl_tvalid`` and ``s_axis_tbl_tuser`` reach the register of
+``s_axis_tbl_tready`` through a gate, so that no beat is taken in the cycle
+after a load header (section 6).
 
 2 Ports
 =======
@@ -223,8 +226,8 @@ A report requests its table once beat 3 has passed the range rules and a
 store buffer is free, and holds it from the grant until it has issued its
 last bank read, or until it is dropped. A dropped report leaves the table as
 it was. The order of a report and a load on one table is the order of the
-report's request and the load's header. A load header taken up to three
-cycles after the report's beat 3 comes first, and one taken eight or more
+report's request and the load's header. A load header taken up to four
+cycles after the report's beat 3 comes first, and one taken five or more
 cycles after it comes second unless the report waits for a store buffer.
 
 7 Registers

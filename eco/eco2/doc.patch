@@ -1,6 +1,6 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -257,30 +257,44 @@
+@@ -260,30 +260,44 @@
                                                   in the order above, bit 5 ``STALL_COUNT``);
                                                   reads as 0
  0x028    ``STALL_COUNT``       RO      core      15:0 stalled output cycles
