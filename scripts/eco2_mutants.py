@@ -9,7 +9,7 @@ from pathlib import Path
 
 WRITE_LINE = "  assign write_mapped = (write_addr_q <= REG_REVISION);\n"
 READ_LINE = "      REG_REVISION:         read_value = REVISION_VALUE;\n"
-VALUE_LINE = "  localparam logic [31:0] REVISION_VALUE       = 32'h0000_0104;\n"
+VALUE_LINE = "  localparam logic [31:0] REVISION_VALUE       = 32'h0000_0108;\n"
 
 
 def mutants():
@@ -25,7 +25,7 @@ def mutants():
     yield ("read_unmapped", READ_LINE,
            "      REG_REVISION:         begin read_value = REVISION_VALUE; read_mapped = 1'b0; end\n")
     for bit in range(32):
-        value = 0x104 ^ (1 << bit)
+        value = 0x108 ^ (1 << bit)
         yield (f"value_bit{bit}", VALUE_LINE,
                f"  localparam logic [31:0] REVISION_VALUE       = 32'h{value >> 16:04x}_{value & 0xffff:04x};\n")
 

@@ -1,24 +1,18 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -260,30 +260,44 @@
+@@ -260,30 +260,49 @@
                                                   in the order above, bit 5 ``STALL_COUNT``);
                                                   reads as 0
  0x028    ``STALL_COUNT``       RO      core      15:0 stalled output cycles
-+0x02C    ``REVISION``          RO      control   0x00000104 (15:8 major release 1, 7:0
-+                                                 minor release 4, 31:16 zero)
++0x02C    ``REVISION``          RO      control   0x00000108 (15:8 major release 1, 7:0
++                                                 minor release 8, 31:16 zero)
  =======  ====================  ======  ========  =============================================
  
 -The map is that of release 1.2. ``STALL_COUNT`` and bit 5 of ``COUNT_CLEAR``
 -were added by ECO 1 in release 1.2. In releases 1.0 and 1.1, 0x028 is an
 -unlisted address and bit 5 of ``COUNT_CLEAR`` is ignored. Accesses to 0x028
 -are answered as listed in the following table.
-+The map is that of release 1.4. ``STALL_COUNT`` and bit 5 of ``COUNT_CLEAR``
-+were added by ECO 1 in release 1.2, and ``REVISION`` by ECO 2 in release 1.4.
-+Release 1.3 is a new layout of the logic of release 1.2 and has its map. In
-+releases 1.0 and 1.1, 0x028 is an unlisted address and bit 5 of
-+``COUNT_CLEAR`` is ignored. Up to release 1.3, 0x02C is an unlisted address.
-+Accesses to 0x028 and 0x02C are answered as listed in the following table.
- 
+-
 -=================================  =========================  ==========================
 -Access                             Releases 1.0 and 1.1       Release 1.2
 -=================================  =========================  ==========================
@@ -29,6 +23,13 @@
 -write of 1 to ``COUNT_CLEAR``      ignored                    clears ``STALL_COUNT``
 -bit 5
 -=================================  =========================  ==========================
++The map is that of release 1.4. ``STALL_COUNT`` and bit 5 of ``COUNT_CLEAR``
++were added by ECO 1 in release 1.2, and ``REVISION`` by ECO 2 in release 1.4.
++Release 1.3 is a new layout of the logic of release 1.2 and has its map. In
++releases 1.0 and 1.1, 0x028 is an unlisted address and bit 5 of
++``COUNT_CLEAR`` is ignored. Up to release 1.3, 0x02C is an unlisted address.
++Accesses to 0x028 and 0x02C are answered as listed in the following table.
++
 +=========================  ====================  ====================  ====================
 +Access                     Releases 1.0, 1.1     Releases 1.2, 1.3     Release 1.4
 +=========================  ====================  ====================  ====================
@@ -58,6 +59,11 @@
 -``ID``.
 +``ID`` and ``REVISION``, which are constants and read the same after either
 +reset.
++
++Release 1.8 mends the table holds, the load stream, the schedule of a set
++below the power floor and ``STATUS`` busy (sections 4, 6 and 7.1). It
++answers accesses to 0x028 and 0x02C as release 1.4 does, with 0x00000108 in
++``REVISION``.
  
  Every event bit, counter and ``STATUS`` bit changes within 16 ``core_clk``
  cycles of the beat, weight or write that causes it, counted from the request
