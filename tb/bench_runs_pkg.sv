@@ -877,12 +877,88 @@ package bench_runs_pkg;
       wait_drain();
     endtask
 
+    // From an idle engine, a load of the report's table is taken offset
+    // cycles after the report's beat 3, bringing zero rows or the model's.
+    // A header taken up to four cycles later is still buffered or waiting
+    // when the report requests the table, so the report must read the new
+    // rows. From five cycles on the report must read the old ones.
+    task offset_case(input report_case report, input int target, input int offset,
+                     input bit zero_rows);
+      localparam int HEADER_LEAD = 3;
+
+      string   where;
+      int      beats;
+      int      cycles;
+      int      beat_edge;
+      int      header_edge;
+      bit      load_first;
+      record_t weight;
+
+      where      = $sformatf("load of table %0d %0d cycles after report beat 3", target, offset);
+      load_first = offset <= 4;
+      wait_drain();
+      core_cycles(16);
+
+      // Beats are queued at falling edges to avoid racing the sources, so
+      // the report's beat 3 is taken at edge 4 and the load header at edge
+      // offset + 4.
+      beats       = 0;
+      beat_edge   = -1;
+      header_edge = -1;
+      for (cycles = 0; cycles < STALL_LIMIT && (beat_edge < 0 || header_edge < 0); cycles++) begin
+        @(negedge bus.core_clk);
+        if (cycles == 0) begin
+          push_report(report, target, 1'b0);
+          foreach (report.weights[index]) begin
+            weight = report.weights[index];
+            if (load_first == zero_rows)
+              weight.data = '0;
+            expect_weight(weight);
+          end
+        end
+        if (cycles == offset + HEADER_LEAD) begin
+          if (zero_rows)
+            push_zero_load(target);
+          else
+            push_table_load(target, report.table_select());
+        end
+        @(posedge bus.core_clk);
+        if (bus.s_axis_tbl_tvalid === 1'b1 && bus.s_axis_tbl_tready === 1'b1 &&
+            bus.s_axis_tbl_tuser === 1'b1)
+          header_edge = cycles;
+        if (bus.s_axis_rpt_tvalid === 1'b1 && bus.s_axis_rpt_tready === 1'b1) begin
+          if (beats == 3)
+            beat_edge = cycles;
+          beats++;
+        end
+      end
+      if (beat_edge < 0 || header_edge < 0)
+        fail($sformatf("%s: report beat 3 or load header not taken", where));
+      else if (header_edge - beat_edge != offset)
+        fail($sformatf("%s: header taken %0d cycles after beat 3", where,
+                       header_edge - beat_edge));
+      note($sformatf("%s: the report must read the %s rows", where, load_first ? "new" : "old"));
+      wait_drain();
+    endtask
+
     task test_load_order();
+      localparam int OFFSET_TABLE = 2;
+
+      report_case report;
+
       if (random_reports.size() == 0)
         take_random_reports();
       order_case(2, 1'b1, -1);
       order_case(1, 1'b0, 0);
       order_case(1, 1'b0, 1);
+
+      // Load header at each offset from beat 3, the table alternating
+      // between model rows and zero rows
+      report = smallest_report(-1);
+      wait_drain();
+      push_table_load(OFFSET_TABLE, report.table_select());
+      for (int offset = 0; offset <= 6; offset++)
+        offset_case(report, OFFSET_TABLE, offset, offset % 2 == 0);
     endtask
 
     // =========================================================================

@@ -213,7 +213,7 @@
      endfunction
  
      // =========================================================================
-@@ -1283,6 +1291,7 @@
+@@ -1359,6 +1367,7 @@
        check_register(ADDR_IRQ_ENABLE, 32'd0, "reset value");
        check_counters(0, 0, 0, 0, 0, "reset value");
        check_register(ADDR_COUNT_CLEAR, 32'd0, "reset value");
@@ -221,7 +221,7 @@
        if (bus.irq !== 1'b0)
          fail("irq high after reset");
  
-@@ -1324,12 +1333,14 @@
+@@ -1400,12 +1409,14 @@
        write_register(ADDR_FLOOR_COUNT, 32'hFFFF_FFFF);
        write_register(ADDR_LOAD_COUNT, 32'hFFFF_FFFF);
        write_register(ADDR_LOAD_ERROR_COUNT, 32'hFFFF_FFFF);
@@ -237,7 +237,7 @@
        foreach (unmapped[index]) begin
          await_read(master.post_read(unmapped[index], "unmapped read", 1'b1, 32'd0, '1,
                                      RESP_SLVERR));
-@@ -2050,6 +2061,323 @@
+@@ -2126,6 +2137,323 @@
      endtask
  
      // =========================================================================
@@ -561,7 +561,7 @@
      // Sequence
      // =========================================================================
  
-@@ -2112,6 +2440,7 @@
+@@ -2188,6 +2516,7 @@
          sink.run();
          watchdog();
        join_none
@@ -569,7 +569,7 @@
        master.run();
        ctrl_cycles(8);
        bus.core_rst_n <= 1'b1;
-@@ -2138,23 +2467,24 @@
+@@ -2214,23 +2543,24 @@
  
      task run_test(input string name);
        case (name)
@@ -622,7 +622,7 @@
  ``bench_runs_pkg.sv``         the runs and their helpers
  ``precoder_tb.sv``            clocks, engine, reset monitors
  ``latency_tb.sv``             bank read to output register latency
-@@ -115,8 +115,24 @@
+@@ -117,8 +117,24 @@
                                 report, at each cycle of its first set period
                                 and then at every 11 cycles until its last
                                 weight has left

@@ -80,7 +80,7 @@
            else
 --- a/tb/bench_runs_pkg.sv
 +++ b/tb/bench_runs_pkg.sv
-@@ -1292,11 +1292,13 @@
+@@ -1368,11 +1368,13 @@
        check_counters(0, 0, 0, 0, 0, "reset value");
        check_register(ADDR_COUNT_CLEAR, 32'd0, "reset value");
        check_register(ADDR_STALL_COUNT, 32'd0, "reset value");
@@ -94,7 +94,7 @@
        write_register(12'h00E, 32'h0000_005A);
        check_register(ADDR_IRQ_ENABLE, 32'h0000_005A, "write at 0x00E");
  
-@@ -1334,13 +1336,15 @@
+@@ -1410,13 +1412,15 @@
        write_register(ADDR_LOAD_COUNT, 32'hFFFF_FFFF);
        write_register(ADDR_LOAD_ERROR_COUNT, 32'hFFFF_FFFF);
        write_register(ADDR_STALL_COUNT, 32'hFFFF_FFFF);
@@ -111,7 +111,7 @@
        foreach (unmapped[index]) begin
          await_read(master.post_read(unmapped[index], "unmapped read", 1'b1, 32'd0, '1,
                                      RESP_SLVERR));
-@@ -1441,6 +1445,7 @@
+@@ -1517,6 +1521,7 @@
        wait_drain();
        settle();
        check_register(ADDR_EVENTS, 32'hFF, "every event");
@@ -119,7 +119,7 @@
  
        // Each event alone raises irq and clears alone
        events = 32'hFF;
-@@ -1482,6 +1487,20 @@
+@@ -1558,6 +1563,20 @@
        if (first !== ID_VALUE || second !== 32'h0000_0055)
          fail($sformatf("two reads returned %08h and %08h", first, second));
  
@@ -140,7 +140,7 @@
        // Clear of FRAMING against a new FRAMING beat, swept over the cycles
        for (int offset = -8; offset <= 40; offset++) begin
          push_framing_beat();
-@@ -1591,6 +1610,35 @@
+@@ -1667,6 +1686,35 @@
        check_register(ADDR_STATUS, 32'h01, "load of its header only");
      endtask
  
@@ -176,7 +176,7 @@
      // A sweep of an event against its clear must hold the old outcome up to
      // one offset and the new one from there on.
      function void check_sweep(input int outcome[$], input string what,
-@@ -1703,6 +1751,7 @@
+@@ -1779,6 +1827,7 @@
            count++;
          end
        wait_until_count(COUNT_WEIGHTS, 200, "weights before the core reset");
@@ -184,7 +184,7 @@
        start = load_stream.accepted;
        push_table_load(3, 3);
        wait_until_count(COUNT_LOAD_BEATS, start + 100, "load beats before the core reset");
-@@ -1734,6 +1783,7 @@
+@@ -1810,6 +1859,7 @@
              fail($sformatf("STATUS %08h in core reset", value));
            check_counters(0, 0, 0, 0, 0, "in core reset");
            check_register(ADDR_IRQ_ENABLE, 32'hFF, "in core reset");
@@ -192,7 +192,7 @@
            if (bus.irq !== 1'b0)
              fail("irq high in core reset");
          end
-@@ -1743,7 +1793,9 @@
+@@ -1819,7 +1869,9 @@
        while (bus.ctrl_clk !== 1'b1)
          @(posedge bus.core_clk);
        bus.core_rst_n <= 1'b1;
@@ -203,7 +203,7 @@
  
        // Rest of the cut report discarded, then a report on an empty table
        report_stream.gap_percent = 0;
-@@ -1764,6 +1816,7 @@
+@@ -1840,6 +1892,7 @@
        wait_drain();
        settle();
        check_counters(3, 1, 32'hFFFF_FFFF, 4, 0, "reports after the core reset");
@@ -211,7 +211,7 @@
      endtask
  
      // =========================================================================
-@@ -1801,8 +1854,9 @@
+@@ -1877,8 +1930,9 @@
        await_read(ticket);
        if (master.read_results[ticket].done)
          fail("read answered across a control reset");
@@ -223,7 +223,7 @@
        check_irq(1'b0, "after the control reset");
  
        // Write in flight with bready low
-@@ -1817,6 +1871,7 @@
+@@ -1893,6 +1947,7 @@
        if (master.write_results[ticket].done)
          fail("write answered across a control reset");
        check_register(ADDR_IRQ_ENABLE, 32'd0, "after a control reset during a write");
@@ -231,7 +231,7 @@
  
        // Core traffic unchanged
        wait_drain();
-@@ -1825,6 +1880,7 @@
+@@ -1901,6 +1956,7 @@
        check_counters(count, 0, 32'hFFFF_FFFF, 1, 0, "after the control resets");
        check_register(ADDR_EVENTS, 32'h21, "after the control resets", 32'h7F);
        check_register(ADDR_STATUS, 32'h0F, "after the control resets");
@@ -239,7 +239,7 @@
      endtask
  
      // =========================================================================
-@@ -1848,6 +1904,7 @@
+@@ -1924,6 +1980,7 @@
                       inout int unsigned reports, inout int unsigned loads,
                       input string where);
        core_cycles(8);
@@ -249,7 +249,7 @@
        if (ctrl_reset)
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -100,17 +100,25 @@
+@@ -102,17 +102,25 @@
                                 weight, and 0 before the header and from the
                                 third cycle after the last weight
  ``+test=regs``                 reset values, read and write, RW1C, irq,
@@ -281,7 +281,7 @@
                                 one-cycle core pulses after the last beat of a
                                 report, at each cycle of its first set period
                                 and then at every 11 cycles until its last
-@@ -124,6 +132,14 @@
+@@ -126,6 +134,14 @@
                                 mid-traffic, read in the first cycle after each
  =============================  ===============================================
  
