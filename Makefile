@@ -184,33 +184,30 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).hash | $(BUILD)/$(2).odb
 	@$$(call layout,$(BUILD)/$(2).odb,$(BUILD)/$(1),$(3))
 endef
 
-ifeq ($(REVISION),)
-$(eval $(call layout_stage,3_pins,2_floorplan,flow/pins.tcl))
-$(eval $(call layout_stage,4_power,3_pins,flow/power.tcl))
-$(eval $(call layout_stage,5_scan,4_power,flow/scan_swap.tcl))
-else
-# The pins are those of the released level's layout, built by its own rules.
-# Sign-off holds the outline and pins to that level's final layout.
-RELEASED_DIR     := build/$(RELEASED_LEVEL)
+# Every level places its pins from the table of its released die, so that
+# each macro keeps the released pins whatever its netlist. The tables were
+# written by scripts/pin_table.py from the final layouts of releases 1.0
+# and 1.1, whose pins flow/pins.tcl placed from the pin plan.
+PINS_TABLE       := flow/pins/$(RELEASED_LEVEL).pins
 
-.PHONY: released-pins released-final
-released-pins:
-	@$(MAKE) --no-print-directory $(RELEASED_DIR)/3_pins.odb LEVEL=$(RELEASED_LEVEL)
-
-released-final:
-	@$(MAKE) --no-print-directory final LEVEL=$(RELEASED_LEVEL)
-
-$(RELEASED_DIR)/3_pins.def: released-pins
-
-$(BUILD)/3_pins.hash: $(BUILD)/2_floorplan.hash $(RELEASED_DIR)/3_pins.def FORCE
-	@$(call stamp,$(BUILD)/2_floorplan.hash $(RELEASED_DIR)/3_pins.def flow/pins_released.tcl $(FLOW_COMMON))
+$(BUILD)/3_pins.hash: $(BUILD)/2_floorplan.hash FORCE
+	@$(call stamp,$(BUILD)/2_floorplan.hash $(PINS_TABLE) flow/pins_released.tcl $(FLOW_COMMON))
 
 $(BUILD)/3_pins.odb: $(BUILD)/3_pins.hash | $(BUILD)/2_floorplan.odb
-	@echo "layout: 3_pins from $(RELEASED_DIR)/3_pins.def"
-	@FLOW_PINS_DEF=$(RELEASED_DIR)/3_pins.def \
+	@echo "layout: 3_pins from $(PINS_TABLE)"
+	@FLOW_PINS_TABLE=$(PINS_TABLE) \
 	  $(call layout,$(BUILD)/2_floorplan.odb,$(BUILD)/3_pins,flow/pins_released.tcl)
 
 $(eval $(call layout_stage,4_power,3_pins,flow/power.tcl))
+ifeq ($(REVISION),)
+$(eval $(call layout_stage,5_scan,4_power,flow/scan_swap.tcl))
+else
+# Sign-off holds the outline and pins to the released level's final layout,
+# built by its own rules from the base sources.
+.PHONY: released-final
+released-final:
+	@$(MAKE) --no-print-directory final LEVEL=$(RELEASED_LEVEL)
+
 $(eval $(call layout_stage,4_spares,4_power,flow/spares.tcl))
 $(eval $(call layout_stage,5_scan,4_spares,flow/scan_swap.tcl))
 endif
@@ -222,6 +219,14 @@ $(eval $(call layout_stage,10_global_route,9_cts,flow/global_route.tcl))
 $(eval $(call layout_stage,11_route,10_global_route,flow/detail_route.tcl))
 $(eval $(call layout_stage,12_eco,11_route,flow/eco.tcl))
 $(eval $(call layout_stage,final,12_eco,flow/final.tcl))
+
+# The pin plan of flow/pins.tcl on the level's floorplan and its table, as
+# a new die would take them. The released dies keep their tables.
+.PHONY: pin-plan
+pin-plan: $(BUILD)/2_floorplan.odb
+	@$(call layout,$(BUILD)/2_floorplan.odb,$(BUILD)/pin_plan,flow/pins.tcl)
+	python3 scripts/pin_table.py --def $(BUILD)/pin_plan.def --source "the pin plan of $(LEVEL)" \
+	  --out $(BUILD)/pin_plan.pins
 
 floorplan:    $(BUILD)/5_scan.odb
 global-place: $(BUILD)/6_global_place.odb

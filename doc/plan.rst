@@ -199,7 +199,20 @@ table lies in bank (p mod 4) + 4 (p div 16) and slot (p div 4) mod 4. The bank
 address is {table, slot, row}, and row r holds antennas 4r to 4r+3. Every
 codebook-legal selection therefore reads one port per bank, and all banks
 read the same row in one cycle of every four. A load beat is written in any
-cycle without a read, so loads use the free slots while a report runs. The
+cycle without a read, so loads use the free slots while a report runs.
+
+A report holds its table from the grant of its request until its last bank
+read. The table loader counts the holders of each table, and a load takes
+its table only when the count is zero. At most eight reports hold one table
+at once: one in the parser with the store's write buffer, one in the store's
+read buffer, and two in each of the basis expansion, the normalizer and the
+read scheduler, a set in work and one at its output. The count therefore
+has four bits, and an assertion fails a grant beyond eight. The load port's
+ready is registered, so it falls for the cycle after every load header, and
+stays low while a header is held or its load waits for the holders of its
+table. A header in the input register or the skid buffer makes grants and
+rejects on its table wait, as a waiting load does, so a report and a load
+on one table are ordered by the report's request and the load's header. The
 SRAM's Liberty view is typical only, so timing derates it by 10% and every
 figure that rests on it is an estimate.
 
@@ -509,7 +522,12 @@ Each interface keeps the edge and layers of section 6. The report pins take
 the west edge of the middle band, the weight pins the east edge of the band,
 and the AXI4-Lite pins the whole west edge. The pin counts per edge are those
 of release 1.0. Their measured positions are given in the Precoder Engine
-Integration Notes.
+Integration Notes. ``flow/pins.tcl`` placed the pins of releases 1.0 and
+1.1 from this plan. Their places are kept in the pin tables of
+``flow/pins/``, which ``scripts/pin_table.py`` wrote from the final layouts
+of those releases, and every level places its pins from the table of its
+die, so that no change of the netlist moves a pin. ``make pin-plan`` runs
+the plan on a level's floorplan for a new die.
 
 9.5 Power grid
 --------------
@@ -567,9 +585,10 @@ ECO level                         Start                          Macro name
 ================================  =============================  ===========================
 
 Each ECO level has its own build folder and sign-off configuration, and its
-views keep the released level's macro name (section 9.6). The RTL and the
-testbench stay as released. The change to them is a patch in ``eco/eco1/``,
-which the build applies to a copy under ``build/eco1/``.
+views keep the released level's macro name (section 9.6). The change to
+the RTL and the testbench is a patch in ``eco/eco1/``, which the build
+applies to a copy under ``build/eco1/``. The ECO levels run at commit
+f7effdc and are no longer built (section 16.2).
 
 10.1 Change
 -----------
@@ -744,7 +763,7 @@ level it replaces and names that level, so the outline, the bank rows, the
 power grid and the density target are the released ones. Synthesis,
 placement and routing are run anew, and no placement or wire of the released
 layout is kept. The flow differs from the released one in two stages. The
-pins are copied from the released level's pin stage, and a spare stage
+pins are placed from the released die's pin table, and a spare stage
 follows the power grid.
 
 11.1 Drop-in rules
@@ -777,10 +796,10 @@ power grid, bank rows, density       the released settings        the settings f
 
 Sign-off's frozen table is taken against the released level's final DEF and
 keeps ports, pins, pin order and outline. Placement is not kept, because
-every cell inside the die is placed anew. The pins are copied from the
-released layout (``flow/pins_released.tcl``) rather than placed again,
-because the pin placer takes the netlist's connections into account and
-would move them for the new netlist. For a revision, ``make views-read``
+every cell inside the die is placed anew. The pins are placed from the
+table of the released die (``flow/pins/``, ``flow/pins_released.tcl``)
+rather than by the pin placer, because the pin placer takes the netlist's
+connections into account and would move them for the new netlist. For a revision, ``make views-read``
 compares each view with the released level's view as well as reading it
 back. The clock rules keep the SoC's clock tree valid, since it was
 balanced against the released insertion delays and pin loads. In the
@@ -1030,10 +1049,11 @@ ECO 2 level                            Start                               Macro
                                        ``precoder_engine_compact_rev2``
 =====================================  ==================================  ===========================
 
-The RTL, the testbench and the Precoder Engine Interface stay as committed.
-The change to them is a set of patches in ``eco/eco2/``, which ``make
-eco2-sources`` applies to copies of ECO 1's RTL and testbench and of the
-interface under ``build/eco2/``. Sign-off reads the design file
+The change to the RTL, the testbench and the Precoder Engine Interface is a
+set of patches in ``eco/eco2/``, which ``make eco2-sources`` applies to
+copies of ECO 1's RTL and testbench and of the interface under
+``build/eco2/``. The ECO 2 levels run at commit f7effdc and are no longer
+built (section 16.2). Sign-off reads the design file
 ``eco/eco2/design.json``, which names the patched copies, and takes each
 level's frozen table against its revision's final DEF.
 
@@ -1353,10 +1373,11 @@ functional constraints are ``constraints/precoder_engine_fast_func.sdc``.
 The scan-shift constraints are the engine's, since shift runs at the
 tester's 100 MHz in every level. The register map, the function, the
 throughput in cycles and the 9-cycle latency are those of release 1.4, and
-``REVISION`` reads 0x0000_0104, the release of the function. The
-interface's patch for the grade (``grades/fast/doc.patch``, applied by
-``make fast-doc`` to ECO 2's copy) says so and lists release 1.5 among the
-releases that read 0x0104.
+``REVISION`` reads the release of the function, 0x0000_0104 up to release
+1.7 and 0x0000_0108 from release 1.8 (section 16). The interface's patch
+for the grade (``grades/fast/doc.patch``, applied by ``make fast-doc`` to
+ECO 2's copy) says so and lists release 1.5 among the releases that read
+0x0104.
 
 13.1 Targets
 ------------
@@ -1584,8 +1605,8 @@ target and spare plan are those of ``precoder_engine_rev2``, and it adds the
 memories, the utilization band, the drop case and the bank clocks.
 
 The register map, the function, the throughput in cycles and the 9-cycle
-latency are those of release 1.4, and ``REVISION`` reads 0x0000_0104, the
-release of the function. The interface's patch for the derivative
+latency are those of release 1.4, and ``REVISION`` reads the release of the
+function, as in the faster grade. The interface's patch for the derivative
 (``derivatives/sram128/doc.patch``, applied by ``make sram128-doc`` to the
 faster grade's copy) lists release 1.6 among the releases that read 0x0104.
 The targets of section 2 hold as in the second revision, with the
@@ -1922,8 +1943,8 @@ a clock gate in front of each bank macro, in the engine's die and with its
 pins and spare plan, as a drop-in replacement under the released macro name
 ``precoder_engine``. Its level is ``precoder_engine_rev3``, released as 1.7,
 with its own build folder, settings file, sign-off configuration, record
-row and views. ``REVISION`` reads 0x0000_0104, since the function is that
-of release 1.4, and the interface's patch for the revision
+row and views. ``REVISION`` reads the release of the function, as in the
+faster grade, and the interface's patch for the revision
 (``revisions/rev3/doc.patch``, applied by ``make rev3-doc`` to the
 derivative's copy) lists release 1.7 among the releases that read 0x0104.
 Every target of section 2 holds unchanged, and the power at the workload is
@@ -2233,3 +2254,73 @@ of a macro enabled on idle cycles fails the latency bench alone, since
 every macro read must pair with a weight. A first form of the model, with
 an intra-assignment delay, passed the project's simulator but failed
 sign-off's bench with stale rows (run 027, section 4).
+
+16 Release 1.8
+==============
+
+Release 1.8 mends five faults of the function that every level carried up
+to release 1.7, and lays out the four released macros again from the
+mended sources, each with its own limits and settings unchanged.
+``REVISION`` reads 0x0000_0108 in every level.
+
+16.1 Repairs
+------------
+
+The repairs are listed in the following table. Each fault has a testbench
+run that failed on release 1.7's sources and passes on release 1.8's.
+
+=============================  ======================================  =============================
+Fault                          Mend                                    Run
+=============================  ======================================  =============================
+a load took a table that       holder count of four bits for the       ``+test=holds``
+eight one-set reports still    eight reports that can hold a table
+read, as the three-bit count   (section 4.2)
+wrapped
+a waiting load took up to two  the load port's ready falls for the     ``+test=load_wait``
+beats after its header         cycle after each header and while its
+                               load waits
+a header still in the load's   a buffered header makes grants and      ``+test=load_order``, with
+input buffers did not hold     rejects on its table wait               headers 0 to 6 cycles after
+back later reports                                                     beat 3
+a set below the power floor    a floor set takes the root and          ``+test=floor_rate``
+left the normalizer early and  scaling steps of any other set
+the output paused 5 to 13
+cycles
+``STATUS`` busy read 0 while   busy adds the parser's commit, the      ``+test=busy``
+a set was in the basis         basis expansion's set in work and the
+expansion or the normalizer    normalizer's set before its output
+=============================  ======================================  =============================
+
+The design files list the new runs with the loads run and the stall run
+(``+test=loads,holds,load_wait,load_order`` and
+``+test=stall,floor_rate,busy``), since sign-off takes at most twelve runs.
+
+16.2 Levels
+-----------
+
+The macros of release 1.8 are listed in the following table. Each is a new
+layout with the settings, limits and drop-in rules of its last release.
+
+================================  ===========================  ====================================
+Level                             Macro name                   Sources
+================================  ===========================  ====================================
+``precoder_engine_rev3``          ``precoder_engine``          ECO 2 sources patched for gated
+                                                               bank clocks (section 15)
+``precoder_engine_compact_rev2``  ``precoder_engine_compact``  ECO 2 sources
+``precoder_engine_fast``          ``precoder_engine_fast``     ECO 2 sources, at 1228.8 MHz
+``precoder_engine_sram128``       ``precoder_engine_sram128``  ECO 2 sources patched for 128-word
+                                                               banks (section 14)
+================================  ===========================  ====================================
+
+The derivative's second revision now takes the ECO 2 sources, so the
+compact macro carries ``REVISION`` from a new layout instead of the
+metal-only change of section 12. The levels ``precoder_engine`` and
+``precoder_engine_compact`` lay out the base sources in the released dies
+with the released pins, and serve as the start of each frozen table. Every
+level places its pins from the pin table of its die (section 9.4), since
+the pin placer moved 274 of the 308 pins of the base level for the mended
+netlist (run 031).
+The ECO 1 and ECO 2 levels and the engine's second revision are no longer
+built. Their stages, scripts and patches stay in the repository and run at
+commit f7effdc, where releases 1.0 to 1.7 rebuild.
+

@@ -1,5 +1,5 @@
 # ==============================================================================
-# pins_released.tcl  Block pins copied from the released layout
+# pins_released.tcl  Block pins placed from the released pin table
 # ==============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -7,32 +7,39 @@ source [file join [file dirname [info script]] setup.tcl]
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
 
-# A revision takes the place of its released macro in the SoC, so every pin
-# keeps the released shape, layer and place. The pin placer would take the
-# new netlist's connections into account and could move them.
+# Every level keeps the pins of its released die, because each macro takes
+# the place of a released one in the SoC. The pin placer would take the
+# netlist's connections into account and move them, so the pins are placed
+# from the released layout's table, with their shape, layer and place.
 
 # ------------------------------------------------------------------------------
 # Released pins
 # ------------------------------------------------------------------------------
 
-set def_file $::env(FLOW_PINS_DEF)
-set in [open $def_file]
-set text [read $in]
+set table_file $::env(FLOW_PINS_TABLE)
+set in [open $table_file]
+set lines [split [read $in] "\n"]
 close $in
-if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> section]} {
-  error "no PINS section in $def_file"
-}
 
 set pins {}
-regsub -all {\n\s*- } $section "\x01" section
-foreach entry [lrange [split $section "\x01"] 1 end] {
-  set entry [string map {"\n" " "} $entry]
-  regsub -all {\s+} $entry " " entry
-  if {![regexp {^\s*(\S+) \+ NET \S+ .*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) \+ PLACED \( (\d+) (\d+) \) N ;\s*$} \
-          $entry -> name layer x0 y0 x1 y1 x y]} {
-    error "unread pin entry in $def_file: [string range [string trim $entry] 0 80]"
+set die {}
+foreach line $lines {
+  if {[regexp {^# die (\d+) (\d+) DBU$} $line -> die_x die_y]} {
+    set die [list 0 0 $die_x $die_y]
   }
-  dict set pins $name [list $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+  if {[string match "#*" $line] || [string trim $line] eq ""} {
+    continue
+  }
+  if {[llength $line] != 6} {
+    error "unread line in $table_file: $line"
+  }
+  lassign $line name layer x0 y0 x1 y1
+  dict set pins $name [list $layer $x0 $y0 $x1 $y1]
+}
+
+set area [$block getDieArea]
+if {$die ne [list [$area xMin] [$area yMin] [$area xMax] [$area yMax]]} {
+  error "the die differs from the released die in $table_file ($die)"
 }
 
 # ------------------------------------------------------------------------------
@@ -55,6 +62,6 @@ foreach bterm [$block getBTerms] {
   odb::dbBox_create $bpin [$tech findLayer $layer] $x0 $y0 $x1 $y1
   $bpin setPlacementStatus PLACED
 }
-puts "Pins: [dict size $pins] pins copied from $def_file"
+puts "Pins: [dict size $pins] pins placed from $table_file"
 
 save_stage

@@ -95,5 +95,26 @@ RTL, so the record runs (run 032) take these layouts as they are. The
 load port's new gate on ``s_axis_tbl_tvalid``, ``s_axis_tbl_tready`` and
 ``s_axis_tbl_tuser`` is timed by sign-off's port budgets in run 032.
 
+4 Pins of the mended netlist
+============================
+
+The first record run was stopped in its first sign-off, because the pins
+of the base level ``precoder_engine`` had moved: its pin stage runs the pin
+placer, which takes the netlist's connections into account, and on the
+mended netlist it placed 274 of the 308 signal pins elsewhere than release
+1.0 (the same ports, die and edges). Every macro copied its pins from that
+stage, and sign-off's frozen table compared them with the same base level,
+so the check would have passed on macros that no longer drop into the
+released slots.
+
+The released pins are now kept as tables (``flow/pins/``), written by
+``scripts/pin_table.py`` from the final DEFs of releases 1.0 and 1.1 built
+at commit 9d397be, which are byte for byte those of run 029
+(4fa9bb735f26f80d and 21e9e3990153b706). Every level, the base levels
+included, places its pins from the table of its die. The pin stages of
+``precoder_engine``, ``precoder_engine_rev3`` and
+``precoder_engine_compact_rev2`` on the mended sources then matched the
+released pin stages in all 308 entries of their PINS sections.
+
 What was not run here: sign-off of these layouts, which run 032 does, and
 the mutant checks of the other levels' sources, which CI's front lanes run.
