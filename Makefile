@@ -510,9 +510,9 @@ check-floorplan: $(BUILD)/7_stitch.odb
 # is one of them, since its utilization lies outside this level's band. The
 # 128-word bank derivative's macros are no other level's, so its own first
 # placement held to release 1.0's band stands in for that input.
-# The third revision's other level is the compact derivative, whose first
-# placement lies far outside the revision's band.
-OTHER_LEVEL      := $(if $(filter rev3,$(GATED)),precoder_engine_compact,$(firstword $(filter-out $(LEVEL),$(LEVELS))))
+# The other level of a level in the engine's die is the compact derivative,
+# whose first placement lies far outside the engine's bands.
+OTHER_LEVEL      := $(if $(filter precoder_engine,$(RELEASED_LEVEL)),precoder_engine_compact,precoder_engine)
 
 check-floorplan-cases: $(BUILD)/7_stitch.odb
 	sed -f tests/cases/floorplan_turned_bank.sed $(BUILD)/7_stitch.def > $(BUILD)/turned_bank.def
@@ -1381,6 +1381,7 @@ bench-4lane-corrupt: lanes4-rtl
 # an offset or fuzz fails.
 ECO1_PATCHES     := eco/eco1/rtl.patch eco/eco1/tb.patch
 ECO1_INPUTS       = $(sort $(shell find rtl tb -type f)) $(ECO1_PATCHES)
+ECO1_RTL          = $(shell python3 -c "import json; print(' '.join(json.load(open('eco/eco1/design.json'))['files']))")
 
 .PHONY: eco1-sources
 

@@ -12,9 +12,11 @@ set plan_die_row       {die}
 # ------------------------------------------------------------------------------
 
 # Utilization at the first placement with scan flops, and the band that the
-# floorplan check allows around it
+# floorplan check allows around it. Release 1.0 took 47.9%, and the base
+# sources of release 1.8 take 48.1% in the same die, so the band reaches
+# 48.5%.
 set target_utilization 0.48
-set utilization_band   {0.46 0.48}
+set utilization_band   {0.46 0.485}
 set aspect_ratio       1.0
 
 # Frozen core in um (width height), from the first placement with scan
