@@ -77,6 +77,43 @@ clock_tree_synthesis \
   -root_buf      $clock_root_buffer \
   {*}[tree_options]
 
+# The root cell behind a clock port moves to the pin below, and where it
+# drives the tree's branches itself, its net would then run from the pin to
+# every branch across the die. Where the settings list the port in
+# clock_trunk_ports, a trunk buffer of clock_trunk_cell at the root's place
+# takes over its loads, so that the root drives one wire to the trunk.
+if {[info exists clock_trunk_ports]} {
+  foreach port $clock_trunk_ports {
+    set root [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
+    set root_net [[$root findITerm Y] getNet]
+    set loads [lmap iterm [$root_net getITerms] {
+      if {[$iterm getInst] eq $root} continue
+      set iterm
+    }]
+    if {[llength $loads] < 2} continue
+    set trunk [odb::dbInst_create $block [[ord::get_db] findMaster $clock_trunk_cell] clkbuf_trunk_$port]
+    set trunk_net [odb::dbNet_create $block clknet_trunk_$port]
+    $trunk_net setSigType CLOCK
+    $trunk_net setNonDefaultRule [$root_net getNonDefaultRule]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $trunk_net
+    }
+    [$trunk findITerm A] connect $root_net
+    [$trunk findITerm Y] connect $trunk_net
+    lassign [$root getLocation] x y
+    $trunk setLocation $x $y
+    $trunk setPlacementStatus PLACED
+
+    # The root goes to its pin now, so that the balance of the two trees
+    # below sees the wire from the pin to the trunk. The fix at the pin
+    # below puts it on a free site.
+    set pin [[$block findBTerm $port] getBBox]
+    $root setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    puts "Clock tree: trunk [$trunk getName] takes the [llength $loads] loads of [$root getName]"
+  }
+}
+
 # ------------------------------------------------------------------------------
 # Banks ahead of their registers
 # ------------------------------------------------------------------------------

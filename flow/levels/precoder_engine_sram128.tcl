@@ -101,6 +101,12 @@ set clock_pin_cell_ports     {ctrl_clk}
 # every mode and corner
 set clock_slew_limit   60
 
+# On the netlist of release 1.8 the routed tree left 15 pins over 60 ps at
+# SS, the worst 68.3 ps at the input of a leaf buffer (run 032). The driver
+# of every clock pin over 50 ps on the placement estimate grows, as in the
+# third revision.
+set clock_tree_slew_target 50
+
 # ------------------------------------------------------------------------------
 # Repair on the routed wires
 # ------------------------------------------------------------------------------
