@@ -29,6 +29,24 @@ detailed_placement
 # inputs and the shift paths by guesses that the tree then makes wrong.
 estimate_parasitics -placement
 repair_timing -setup {*}[setup_repair_options]
+
+# Where global placement had put a buffer of its own at an input port,
+# buffer_ports passes the port over, and the setup repair can then take
+# that buffer out and leave the port on logic. Such a port gets its buffer
+# again, as every input must meet a buffer first.
+set clock_sources [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
+set rebuffered 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_sources} continue
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} continue
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R \
+    -buffer_name port_buffer_$rebuffered -net_name port_buffered_$rebuffered
+  incr rebuffered
+}
+puts "Place: $rebuffered input ports buffered again after the repair"
 detailed_placement
 check_placement
 

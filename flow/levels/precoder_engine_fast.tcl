@@ -38,6 +38,14 @@ set setup_margin       20
 set clock_cells_at_pins   {core_clk ctrl_clk}
 set clock_pin_cell_ports  {ctrl_clk}
 
+# On the netlist of release 1.8 the root drove the tree's three branches,
+# and after it moved to the pin ctrl_clk arrived 35.3 ps after core_clk at
+# SS on the routed wires, over the 30 ps that the clock check allows (run
+# 032). A trunk at the root's place takes the branches, and the root goes
+# to its pin before the trees are balanced, as in the third revision.
+set clock_trunk_ports     {core_clk}
+set clock_trunk_cell      BUFx16f_ASAP7_75t_L
+
 # ------------------------------------------------------------------------------
 # Spare cells
 # ------------------------------------------------------------------------------
