@@ -544,13 +544,16 @@ proc insertion_gap {corner} {
 }
 
 # Buffers are added while the gap exceeds half of what the last one
-# added. The first guess of that step is 15 ps.
-set root  [[$block findBTerm ctrl_clk] getNet]
-set delay 0
-set step  15.0
-set gap   [insertion_gap SS]
+# added. The first guess of that step is 15 ps. Where the settings give
+# clock_balance_margin (ps), the gap is held that much above zero on the
+# placement estimate.
+set root   [[$block findBTerm ctrl_clk] getNet]
+set delay  0
+set step   15.0
+set margin [expr {[info exists clock_balance_margin] ? $clock_balance_margin : 0.0}]
+set gap    [insertion_gap SS]
 puts [format "Clock tree: ctrl_clk arrives %.1f ps before core_clk at SS" $gap]
-while {$gap > $step / 2} {
+while {$gap > $margin + $step / 2} {
   insert_buffer -net $root -buffer_cell $clock_delay_cell \
     -buffer_name ctrl_clk_delay_$delay -net_name ctrl_clk_delay_$delay
   estimate_parasitics -placement

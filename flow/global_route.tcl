@@ -16,7 +16,6 @@ set_global_routing_layer_adjustment [join $route_layers -] $route_adjustment
 # Route
 # ------------------------------------------------------------------------------
 
-# Without -allow_congestion the stage stops on any overflow that is left.
 # The router writes its congestion report only where edges overflow, so the
 # report of an earlier run is removed first.
 file delete $report_dir/global_route_congestion.rpt
@@ -24,6 +23,13 @@ global_route \
   -congestion_iterations  $route_rounds \
   -congestion_report_file $report_dir/global_route_congestion.rpt \
   -verbose
+
+# The router can also end with overflow left and no error, so the stage
+# fails where it wrote a congestion report
+if {[file exists $report_dir/global_route_congestion.rpt] &&
+    [file size $report_dir/global_route_congestion.rpt] > 0} {
+  error "global route overflow is left, see $report_dir/global_route_congestion.rpt"
+}
 
 # ------------------------------------------------------------------------------
 # Reports

@@ -75,6 +75,21 @@ set clock_pin_cell_ports {ctrl_clk}
 set clock_trunk_ports    {core_clk}
 set clock_trunk_cell     BUFx16f_ASAP7_75t_L
 
+# With the trunk the routed core_clk arrived 17 to 27 ps earlier than the
+# placement estimate that balances the two trees, and ctrl_clk arrived up
+# to 34.3 ps after it at SS, so the balance holds ctrl_clk 15 ps early on
+# the estimate (run 032)
+set clock_balance_margin 15
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+# The global route left 7 tracks of overflow on 7 gcell edges beside the
+# crossbar in the middle band at the released density of 0.60, and 3 to 4
+# with 12% to 20% more track capacity; at 0.59 it leaves none (run 032)
+set place_density        0.59
+
 # The own clock check holds every clock tree pin, each macro clock pin and
 # the output of its gate included, to the specification's clock-pin slew in
 # every mode and corner
