@@ -36,4 +36,7 @@ set bank_center_gap    24.0
 # Placement
 # ------------------------------------------------------------------------------
 
-set place_density      0.60
+# The base sources of release 1.8 left 9 tracks of overflow in the global
+# route beside the crossbar at release 1.0's density of 0.60, and none at
+# 0.59 (run 032)
+set place_density      0.59

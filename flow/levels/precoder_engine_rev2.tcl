@@ -10,6 +10,9 @@ source [file join [file dirname [info script]] precoder_engine.tcl]
 set view_name          precoder_engine
 set released_level     precoder_engine
 
+# Release 1.0's density, which the base level no longer takes
+set place_density      0.60
+
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
