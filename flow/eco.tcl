@@ -51,7 +51,21 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# The nets of ports under case analysis are constant, and the timer checks
+# no slew on them. Where the settings list such ports in repair_case_ports,
+# their case is lifted for the design repair, so that their trees meet the
+# slew limit as well.
+if {[info exists repair_case_ports]} {
+  foreach port $repair_case_ports {
+    unset_case_analysis [get_ports $port]
+  }
+}
 repair_design {*}[design_repair_options]
+if {[info exists repair_case_ports]} {
+  foreach port $repair_case_ports {
+    set_case_analysis 0 [get_ports $port]
+  }
+}
 repair_timing -setup {*}[setup_repair_options]
 report_hold_classes $report_dir/eco_hold_classes_before.rpt
 unset_dont_use $hold_cells

@@ -90,6 +90,16 @@ set clock_balance_margin 15
 # with 12% to 20% more track capacity; at 0.59 it leaves none (run 032)
 set place_density        0.59
 
+# ------------------------------------------------------------------------------
+# Routed repair
+# ------------------------------------------------------------------------------
+
+# At 0.59 the test_mode tree reached 382 ps of slew at the clock gates'
+# test inputs in the normalizer in sign-off's extraction at SS, against
+# 320 ps, where the flow's timer, with the port under case analysis, saw
+# none (run 032)
+set repair_case_ports    {test_mode scan_en}
+
 # The own clock check holds every clock tree pin, each macro clock pin and
 # the output of its gate included, to the specification's clock-pin slew in
 # every mode and corner
