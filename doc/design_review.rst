@@ -392,3 +392,47 @@ run 028 and the release run 030.
      - minor
      - The drop-in clock check holds both loads to release 1.0's at SS and at FF.
      - ``make own-clock-dropin`` in run 028: ``core_clk`` 2.48 and 2.94 fF, ``ctrl_clk`` 0.632 and 0.702 fF at SS and FF. The check failed on trial 1, where the ``core_clk`` root stood 7 um from its pin (3.08 and 3.53 fF), and the root was fixed at its pin (run 027).
+
+7 Faults of the function, release 1.8
+=====================================
+
+The rows below give five faults of the function that were found by driving
+the engine at its ports, after release 1.7, in the form of section 1. Every
+level up to release 1.7 carried them. The fix of each is release 1.8's
+(specification, section 16), and each run named below failed on release
+1.7's sources. The record runs are run 032 and the release runs run 033.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Cover
+   * - F1
+     - A load of table 2 follows twenty one-set reports on table 2. The three-bit holder count wraps from 7 to 0 at the eighth grant, so the load takes the table under reports still in flight, and report 13 gives weights of neither table.
+     - critical
+     - The count has four bits for the eight reports that can hold a table (specification, section 4.2), and the assertion fails a grant beyond eight.
+     - ``+test=holds``, which checks every weight of the twenty reports, in the loads run of sign-off's bench on every level.
+   * - F2
+     - A load of a table held by a report takes its header and two data beats on consecutive cycles, then waits with its beats in the skid buffer.
+     - serious
+     - The load port's ready falls for the cycle after every header taken and stays low while a header is held or its load waits.
+     - ``+test=load_wait``, which counts the beats taken at the port after a waiting header, alone and right behind a load beside a report's reads.
+   * - F3
+     - A load header taken behind a waiting load sits in the skid buffer, and a report on its table requested 100 cycles later reads the old table or is dropped with ``TABLE``.
+     - critical
+     - A header in the input register or the skid buffer makes grants and rejects on its table wait, and the Interface gives the cycles after beat 3 at which a header comes first (section 6).
+     - ``+test=load_order``, with a header cut by the next header, one after a failed load, and headers 0 to 6 cycles after a report's beat 3; the last case fails at 4 cycles with the buffered term removed.
+   * - F4
+     - From an idle engine, a report whose first set lies below the power floor pauses the output for 5 or 13 cycles after that set, so a report of four layers and 38 units takes 9,741 cycles with ``tready`` high.
+     - serious
+     - A floor set takes the root and scaling steps of any other set with a reciprocal of zero, so its zero coefficients leave at the time of a normal set.
+     - ``+test=floor_rate``, which requires one weight in every cycle of each report and 9,728 cycles for the large one.
+   * - F5
+     - ``STATUS`` busy reads 0 for about 70 cycles between the last beat of a one-set report and its first weight.
+     - minor
+     - Busy adds the parser's commit, the basis expansion's set in work and the normalizer's set before its output register.
+     - ``+test=busy``, which reads ``STATUS`` at every cycle from the last beat to the last weight.

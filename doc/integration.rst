@@ -1060,8 +1060,9 @@ level, with the net of every pin.
 13.3 Reading ``REVISION``
 -------------------------
 
-``REVISION`` reads 0x0000_0104 with ``OKAY``. Bits 15:8 hold the major
-release (1), bits 7:0 the minor release (4), and bits 31:16 are zero. A write
+``REVISION`` reads 0x0000_0108 with ``OKAY`` from release 1.8 on, and
+0x0000_0104 in releases 1.4 to 1.7. Bits 15:8 hold the major release (1),
+bits 7:0 the minor release (8 or 4), and bits 31:16 are zero. A write
 to it answers ``OKAY`` and changes nothing. It is a constant and reads the
 same after either reset. 0x030 and above stay unlisted. Its register map and
 rules are given in the Precoder Engine Interface, section 7.1, of release
@@ -1072,7 +1073,8 @@ following table.
 Release             Read of 0x02C
 ==================  ===================================
 1.0 to 1.3          ``SLVERR``, read data 0
-1.4 to 1.6          ``OKAY``, 0x0000_0104
+1.4 to 1.7          ``OKAY``, 0x0000_0104
+1.8                 ``OKAY``, 0x0000_0108
 ==================  ===================================
 
 Software should read 0x02C first. ``OKAY`` gives the release in the data,
@@ -1081,7 +1083,8 @@ and only on ``SLVERR`` does a read of 0x028 tell releases 1.2 and 1.3 from
 gives the release of the function, not of the layout. A later change of the
 function sets the minor field to the minor number of the release that
 brings it, and a new layout of the same function keeps it, so releases 1.5
-and 1.6 read 0x0000_0104 (sections 14.4 and 15.5). ``ID`` is the same in
+to 1.7 read 0x0000_0104 (sections 14.4 and 15.5), and every macro of
+release 1.8 reads 0x0000_0108 (section 17). ``ID`` is the same in
 every release.
 
 13.4 Taking release 1.4
@@ -1475,3 +1478,55 @@ An SoC takes the third revision as follows.
   workload, and the SoC holds its drop to the M9 pins within 2.0% per rail.
 - The tester takes the chain lengths of section 16.2.
 - Software reads 0x02C as in section 13.3.
+
+17 Release 1.8
+==============
+
+Release 1.8 mends five faults of the function in every macro: the holds of
+a table by its reports, a load that waits for its table, the order of a
+report behind a load header, the schedule of a set below the power floor,
+and ``STATUS`` busy (Precoder Engine Specification, section 16). The four
+macros ``precoder_engine``, ``precoder_engine_compact``,
+``precoder_engine_fast`` and ``precoder_engine_sram128`` are laid out again,
+each in the slot, pins and views of its last release.
+
+17.1 What changes at the ports
+------------------------------
+
+The changes that an SoC can see are listed in the following table (Precoder
+Engine Interface, sections 4, 6 and 7.1).
+
+==================================  ==========================================
+Item                                Release 1.8
+==================================  ==========================================
+``s_axis_tbl_tready``               low in the cycle after every load header,
+                                    and while a load waits for the reports that
+                                    hold its table; an idle load of 513 beats
+                                    still takes 514 cycles
+order of a report and a load on     a load header taken up to four cycles after
+one table                           the report's beat 3 comes first, one taken
+                                    five or more cycles after it second
+weights of a report below the       one weight in every cycle with ``tready``
+power floor                         high
+``STATUS`` bit 8                    set from the last beat of a report until
+                                    its last weight has left
+``REVISION``                        0x0000_0108
+==================================  ==========================================
+
+The beam-management block must hold its load beats while
+``s_axis_tbl_tready`` is low, as AXI4-Stream requires, and loses no
+throughput on an idle engine. Software that waits for the engine to go idle
+can poll busy alone.
+
+17.2 Taking release 1.8
+-----------------------
+
+An SoC takes release 1.8 in place of each macro's last release with every
+view of that macro from release 1.8. The slot, pins, pin order, supply
+pins, keep-outs, clocks, port budgets, scan and reset rules of each macro
+are those of its last release (sections 10, 14, 15 and 16). The SoC's
+timing is run again with the Liberty views of release 1.8, and its power
+grid takes the power of release 1.8's record (Precoder Engine Releases,
+section 9). The tester takes the chain lengths of the new layouts, which
+the views' netlist gives.
+

@@ -2324,3 +2324,35 @@ The ECO 1 and ECO 2 levels and the engine's second revision are no longer
 built. Their stages, scripts and patches stay in the repository and run at
 commit f7effdc, where releases 1.0 to 1.7 rebuild.
 
+
+16.3 Layouts
+------------
+
+The mended netlist moved the pins, the clock trees and the congestion of
+the released layouts, and the steps below keep each macro within its
+targets and drop-in rules. Each step acts only where a level's settings
+give it, except the port buffers and the overflow check, which hold for
+every level. The trials that set them are in run 032.
+
+=================================  =============================================  ==========================
+Step                               Rule                                           Levels
+=================================  =============================================  ==========================
+pins                               placed from the pin table of the released      all
+                                   die (section 9.4)
+clock trunk                        a trunk buffer at the root's place takes the   third revision, faster
+(``clock_trunk_ports``)            root's loads, and the root goes to its pin     grade
+                                   before the trees are balanced
+balance margin                     ``ctrl_clk`` held 15 ps early on the           third revision
+(``clock_balance_margin``)         placement estimate
+clock driver growth                drivers grown to 50 ps on the placement        third revision, 128-word
+(``clock_tree_slew_target``)       estimate                                       derivative
+placement density                  0.59, against release 1.0's 0.60               base level, third revision
+case ports in the routed repair    ``test_mode`` and ``scan_en`` released from    third revision
+(``repair_case_ports``)            case analysis for the design repair
+input port buffers                 every input port that the setup repair left    all
+                                   on logic is buffered again
+global route overflow              the stage fails on any overflow left           all
+=================================  =============================================  ==========================
+
+The figures of each macro are given in the Precoder Engine Releases,
+section 9.

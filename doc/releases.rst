@@ -345,3 +345,43 @@ Every figure that touches a macro rests on the SRAM's typical view and is
 an estimate. An SoC takes release 1.7 in the slot of ``precoder_engine``
 with the revision's views, the engine's memory set and its tree balanced as
 for release 1.0 (Precoder Engine Integration Notes, section 16).
+
+9 Release 1.8
+=============
+
+Release 1.8 is commit 93fe43d. It mends five faults of the function in
+every macro (Precoder Engine Specification, section 16) and lays out the
+four macros again from the mended sources, each with the limits, die, pins
+and drop-in rules of its last release. ``REVISION`` reads 0x0000_0108. The
+levels were written to the record by run 032 and signed off with the
+release bars from one clean checkout by run 033. The figures are listed in
+the following table, those of the third revision from run 033 and the
+others from run 032, which run 033 matched within the record's 2%.
+
+=============================  ======================  ======================  ======================  ======================
+Figure                         Engine                  Compact                 Faster grade            128-word banks
+=============================  ======================  ======================  ======================  ======================
+level                          ``..._rev3``            ``..._compact_rev2``    ``..._fast``            ``..._sram128``
+macro                          ``precoder_engine``     ``..._compact``         ``..._fast``            ``..._sram128``
+memories                       8 of 256 x 64, gated    8 of 256 x 64           8 of 256 x 64           16 of 128 x 64
+core clock                     904.225 ps              904.225 ps              813.802 ps              904.225 ps
+record run                     032, 033                032                     032                     032
+setup slack, SS, ``func``      +28.0 ps                +25.1 ps                +38.9 ps                +27.4 ps
+hold slack, FF, both modes     +9.0 ps                 +7.5 ps                 +8.9 ps                 +9.5 ps
+cells, synthesized             34,291                  34,516                  34,705                  35,103
+cells, placed                  40,381                  40,612                  40,417                  41,301
+utilization, first and final   48.7%, 49.8%            65.7%, 66.8%            48.9%, 49.8%            49.9%, 51.0%
+power, TT, workload            57.25 mW                74.36 mW                83.79 mW                58.62 mW
+drop, sign-off's case          0.22%                   0.39%                   0.36%                   0.24%
+drop, specification's case,    0.26%, 0.22%            0.40%, 0.38%            0.26%, 0.38%            0.30%, 0.32%
+VDD and VSS
+SRAM-input hold buffers        21                      77                      18                      2
+scan chain lengths             104, 1495, 1498         104, 1491, 1496         104, 1497, 1501         108, 1499, 1504
+own checks                     25 of 25                19 of 19                19 of 19                19 of 19
+``REVISION``                   0x0000_0108             0x0000_0108             0x0000_0108             0x0000_0108
+=============================  ======================  ======================  ======================  ======================
+
+Every figure that touches a macro rests on the SRAM's typical view and is
+an estimate. An SoC takes release 1.8 in the slot of each macro's last
+release with every view of that macro from release 1.8 (Precoder Engine
+Integration Notes, section 17).

@@ -53,6 +53,19 @@ Run    Commit   Stage reached    WNS (ps)  TNS (ps)  Hold      Overflow   DRC   
 024    51f729b  sign-off, trial  +36.7     0         +3.2      0          0      13,072      34,525
 025    24cd208  sign-off         +28.3     0         +9.1      0          0      13,046      34,525
 026    aee5bff  release 1.6      +28.3     0         +9.1      0          0      13,046      34,525
+027    eff85d0  sign-off, trial  +29.2     0         +9.1      0          0      not kept    not kept
+028    2b0a493  sign-off         +25.1     0         +9.3      0          0      12,805      34,022
+029    2b0a493  final database   not kept  not kept  not kept  not kept   n/a    not kept    not kept
+030    2e02a8b  release 1.7      +25.1     0         +9.3      0          0      12,805      34,022
+031    a5e01cc  trial, flow      +27.3     0         +10.2     not kept   n/a    12,815      34,459
+032    aa1e096  sign-off fail    +28.0     0         +9.0      0          0      12,836      34,291
+       b65341e  sign-off         +25.1     0         +7.5      0          0      12,804      34,516
+       b65341e  sign-off         +38.9     0         +8.9      0          0      12,860      34,705
+       880e4c2  sign-off         +27.4     0         +9.5      0          0      13,162      35,103
+033    93fe43d  release 1.8      +28.0     0         +9.0      0          0      12,836      34,291
+                                 +25.1     0         +7.5      0          0      12,804      34,516
+                                 +38.9     0         +8.9      0          0      12,860      34,705
+                                 +27.4     0         +9.5      0          0      13,162      35,103
 =====  =======  ===============  ========  ========  ========  =========  =====  ==========  ======
 
 Records
@@ -120,3 +133,11 @@ Records
 - ``030-release.rst``: release 1.7, the third revision signed off with the release bars
   from a clean checkout, its views read back against release 1.0's, its layout byte for
   byte that of run 028
+- ``031-repairs.rst``: the five runs of release 1.8's repairs against release 1.7's RTL,
+  the tools' hook with the same layout, the first layouts of the mended sources, and the
+  pins that the mended netlist moved
+- ``032-record.rst``: record runs of the four macros of release 1.8, with the trials that
+  set the clock trunk, the balance margin, the density and the repair of the test_mode
+  tree, and the rebuffered input port
+- ``033-release.rst``: release 1.8, the four macros signed off with the release bars from
+  one clean checkout, their layouts byte for byte those of run 032
