@@ -1503,9 +1503,8 @@ Item                                Release 1.8
                                     and while a load waits for the reports that
                                     hold its table; an idle load of 513 beats
                                     still takes 514 cycles
-order of a report and a load on     a load header taken up to four cycles after
-one table                           the report's beat 3 comes first, one taken
-                                    five or more cycles after it second
+order of a report and a load on     as the Precoder Engine Interface, section 6,
+one table                           states
 weights of a report below the       one weight in every cycle with ``tready``
 power floor                         high
 ``STATUS`` bit 8                    set from the last beat of a report until

@@ -286,11 +286,13 @@ Counters saturate at 0xFFFF. Every register and field resets to 0 except
 ``ID``.
 
 Every event bit, counter and ``STATUS`` bit changes within 16 ``core_clk``
-cycles of the beat, weight or write that causes it, counted from the request
-for a report that waits for a store buffer or for its table. While a load
-waits for the holders of its table, the table's valid and loading bits keep
-their values. From the cycle in which the load takes the table until the
-load ends, the table reads not valid and loading.
+cycles of the beat, weight or write that causes it, counted from beat 3, or
+from the beat that ends the report before it, for a range rule of beats 0 to
+3, from the request for a report that waits for a store buffer or for its
+table, and from the end of its wait for a load that waits for the holders of
+its table. While a load waits for the holders of its table, the table's
+valid and loading bits keep their values. From the cycle in which the load
+takes the table until the load ends, the table reads not valid and loading.
 
 ``STALL_COUNT`` counts the ``core_clk`` cycles in which ``m_axis_wgt_tvalid``
 is high and ``m_axis_wgt_tready`` is low. The stall condition is registered

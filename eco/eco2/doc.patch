@@ -66,4 +66,4 @@
 +``REVISION``.
  
  Every event bit, counter and ``STATUS`` bit changes within 16 ``core_clk``
- cycles of the beat, weight or write that causes it, counted from the request
+ cycles of the beat, weight or write that causes it, counted from beat 3, or
