@@ -2126,6 +2126,159 @@ package bench_runs_pkg;
     endtask
 
     // =========================================================================
+    // Run: load_behind
+    // =========================================================================
+
+    localparam int BEHIND_TABLE   = 2;
+    localparam int BEHIND_LEAD    = 100;
+    localparam int BEHIND_SHORT   = 350;
+    localparam int BEHIND_OFFSETS = 7;
+    localparam int TAIL_WEIGHTS   = 16;
+
+    localparam int ENDING_NORMAL  = 0;
+    localparam int ENDING_FAIL    = 1;
+    localparam int ENDING_CUT     = 2;
+
+    // Load A of a table runs while a report on that table waits for it, and
+    // the header of load B of the same table is taken offset cycles after
+    // A's last beat. The report requested the table long before that header,
+    // so it comes first. Where A ends on its last data beat the report reads
+    // A's rows, and B may take no beat after its header until the report has
+    // at most TAIL_WEIGHTS weights to go, when it still has bank reads to
+    // issue. Where A fails on an early tlast or is cut by B's header, the
+    // report is dropped with TABLE. A later report must then read B's zero
+    // rows.
+    task behind_case(input report_case report, input int ending, input int offset);
+      string       where;
+      int unsigned origin;
+      int          load_beats;
+      int          taken;
+      int          weights;
+      int          cycles;
+      int          last_edge;
+      int          header_edge;
+      int          data_edge;
+      bit          report_sent;
+      bit          header_sent;
+      bit          queue_header;
+      bit          reading;
+      record_t     weight;
+
+      case (ending)
+        ENDING_NORMAL: where = "load ending on beat 512";
+        ENDING_FAIL:   where = $sformatf("load failing on beat %0d", BEHIND_SHORT);
+        default:       where = $sformatf("load cut after beat %0d", BEHIND_SHORT);
+      endcase
+      where   = $sformatf("%s of table %0d, next header %0d cycles behind", where,
+                          BEHIND_TABLE, offset);
+      reading = ending == ENDING_NORMAL;
+      wait_drain();
+      settle();
+      write_register(ADDR_EVENTS, 32'hFF);
+
+      // Load A
+      case (ending)
+        ENDING_NORMAL: begin
+          push_table_load(BEHIND_TABLE, report.table_select());
+          load_beats = 513;
+        end
+        ENDING_FAIL: begin
+          push_pattern_load(BEHIND_TABLE, BEHIND_SHORT);
+          load_beats = 1 + BEHIND_SHORT;
+        end
+        default: begin
+          origin = add_origin($sformatf("load of table %0d without tlast", BEHIND_TABLE));
+          load_stream.push(make_beat("L", 1'b1, 1'b0, 64'(BEHIND_TABLE), origin));
+          for (int index = 0; index < BEHIND_SHORT; index++)
+            load_stream.push(make_beat("L", 1'b0, 1'b0, 64'(index), origin));
+          load_beats = 1 + BEHIND_SHORT;
+        end
+      endcase
+
+      // Beats are queued at falling edges and handshakes sampled at rising
+      // edges. A header queued at the falling edge of cycle N is taken at
+      // edge N + 1, so for an offset of 1 it must be queued while A's last
+      // beat is still on offer.
+      taken       = 0;
+      weights     = 0;
+      last_edge   = -1;
+      header_edge = -1;
+      data_edge   = -1;
+      report_sent = 1'b0;
+      header_sent = 1'b0;
+      for (cycles = 0; cycles < STALL_LIMIT && data_edge < 0; cycles++) begin
+        @(negedge bus.core_clk);
+        if (!report_sent && taken > BEHIND_LEAD) begin
+          push_report(report, BEHIND_TABLE, reading);
+          report_sent = 1'b1;
+        end
+        if (offset == 1)
+          queue_header = taken == load_beats - 1;
+        else
+          queue_header = last_edge >= 0 && cycles - last_edge == offset - 1;
+        if (queue_header && !header_sent) begin
+          push_zero_load(BEHIND_TABLE);
+          header_sent = 1'b1;
+        end
+        @(posedge bus.core_clk);
+        if (bus.m_axis_wgt_tvalid === 1'b1 && bus.m_axis_wgt_tready === 1'b1)
+          weights++;
+        if (bus.s_axis_tbl_tvalid === 1'b1 && bus.s_axis_tbl_tready === 1'b1) begin
+          if (taken < load_beats) begin
+            taken++;
+            if (taken == load_beats)
+              last_edge = cycles;
+          end else if (header_edge < 0) begin
+            header_edge = cycles;
+          end else begin
+            data_edge = cycles;
+          end
+        end
+      end
+
+      // Offset at the port and the first data beat of B
+      if (data_edge < 0) begin
+        fail($sformatf("%s: the next load took no data beat", where));
+        return;
+      end
+      if (header_edge - last_edge != offset)
+        fail($sformatf("%s: header taken %0d cycles after the last beat", where,
+                       header_edge - last_edge));
+      note($sformatf("%s: first data beat %0d cycles after the header, %0d report weights out",
+                     where, data_edge - header_edge, weights));
+      if (reading && weights < report.weights.size() - TAIL_WEIGHTS)
+        fail($sformatf("%s: load took a data beat with %0d of the report's %0d weights out",
+                       where, weights, report.weights.size()));
+
+      wait_drain();
+      settle();
+      check_register(ADDR_EVENTS, reading ? 32'h0 : 32'(1) << EVENT_TABLE, where,
+                     32'(1) << EVENT_TABLE);
+
+      // The load has written zero rows
+      push_report(report, BEHIND_TABLE, 1'b0);
+      foreach (report.weights[index]) begin
+        weight      = report.weights[index];
+        weight.data = '0;
+        expect_weight(weight);
+      end
+      wait_drain();
+    endtask
+
+    task test_load_behind();
+      report_case report;
+
+      if (random_reports.size() == 0)
+        take_random_reports();
+      report = smallest_report(-1);
+      wait_drain();
+      push_table_load(BEHIND_TABLE, (report.table_select() + 1) % 4);
+      for (int ending = ENDING_NORMAL; ending <= ENDING_CUT; ending++)
+        for (int offset = 1; offset <= BEHIND_OFFSETS; offset++)
+          behind_case(report, ending, offset);
+    endtask
+
+    // =========================================================================
     // Sequence
     // =========================================================================
 
@@ -2214,23 +2367,24 @@ package bench_runs_pkg;
 
     task run_test(input string name);
       case (name)
-        "workload":   test_workload();
-        "random":     test_random();
-        "directed":   test_file("directed");
-        "malformed":  test_file("malformed");
-        "loads":      test_loads();
-        "holds":      test_holds();
-        "load_wait":  test_load_wait();
-        "load_order": test_load_order();
-        "stall":      test_stall();
-        "floor_rate": test_floor_rate();
-        "busy":       test_busy();
-        "regs":       test_regs();
-        "phases":     test_phases();
-        "reset_core": test_reset_core();
-        "reset_ctrl": test_reset_ctrl();
-        "reset_min":  test_reset_min();
-        default:      fail($sformatf("unknown test %s", name));
+        "workload":    test_workload();
+        "random":      test_random();
+        "directed":    test_file("directed");
+        "malformed":   test_file("malformed");
+        "loads":       test_loads();
+        "holds":       test_holds();
+        "load_wait":   test_load_wait();
+        "load_order":  test_load_order();
+        "load_behind": test_load_behind();
+        "stall":       test_stall();
+        "floor_rate":  test_floor_rate();
+        "busy":        test_busy();
+        "regs":        test_regs();
+        "phases":      test_phases();
+        "reset_core":  test_reset_core();
+        "reset_ctrl":  test_reset_ctrl();
+        "reset_min":   test_reset_min();
+        default:       fail($sformatf("unknown test %s", name));
       endcase
     endtask
 

@@ -237,7 +237,7 @@
        foreach (unmapped[index]) begin
          await_read(master.post_read(unmapped[index], "unmapped read", 1'b1, 32'd0, '1,
                                      RESP_SLVERR));
-@@ -2126,6 +2137,323 @@
+@@ -2279,6 +2290,323 @@
      endtask
  
      // =========================================================================
@@ -561,7 +561,7 @@
      // Sequence
      // =========================================================================
  
-@@ -2188,6 +2516,7 @@
+@@ -2341,6 +2669,7 @@
          sink.run();
          watchdog();
        join_none
@@ -569,48 +569,14 @@
        master.run();
        ctrl_cycles(8);
        bus.core_rst_n <= 1'b1;
-@@ -2214,23 +2543,24 @@
- 
-     task run_test(input string name);
-       case (name)
--        "workload":   test_workload();
--        "random":     test_random();
--        "directed":   test_file("directed");
--        "malformed":  test_file("malformed");
--        "loads":      test_loads();
--        "holds":      test_holds();
--        "load_wait":  test_load_wait();
--        "load_order": test_load_order();
--        "stall":      test_stall();
--        "floor_rate": test_floor_rate();
--        "busy":       test_busy();
--        "regs":       test_regs();
--        "phases":     test_phases();
--        "reset_core": test_reset_core();
--        "reset_ctrl": test_reset_ctrl();
--        "reset_min":  test_reset_min();
--        default:      fail($sformatf("unknown test %s", name));
-+        "workload":    test_workload();
-+        "random":      test_random();
-+        "directed":    test_file("directed");
-+        "malformed":   test_file("malformed");
-+        "loads":       test_loads();
-+        "holds":       test_holds();
-+        "load_wait":   test_load_wait();
-+        "load_order":  test_load_order();
-+        "stall":       test_stall();
-+        "floor_rate":  test_floor_rate();
-+        "busy":        test_busy();
-+        "regs":        test_regs();
-+        "phases":      test_phases();
-+        "reset_core":  test_reset_core();
-+        "reset_ctrl":  test_reset_ctrl();
-+        "reset_min":   test_reset_min();
+@@ -2384,6 +2713,7 @@
+         "reset_core":  test_reset_core();
+         "reset_ctrl":  test_reset_ctrl();
+         "reset_min":   test_reset_min();
 +        "stall_count": test_stall_count();
-+        default:       fail($sformatf("unknown test %s", name));
+         default:       fail($sformatf("unknown test %s", name));
        endcase
      endtask
- 
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -26,7 +26,7 @@
@@ -622,7 +588,7 @@
  ``bench_runs_pkg.sv``         the runs and their helpers
  ``precoder_tb.sv``            clocks, engine, reset monitors
  ``latency_tb.sv``             bank read to output register latency
-@@ -117,8 +117,24 @@
+@@ -122,8 +122,24 @@
                                 report, at each cycle of its first set period
                                 and then at every 11 cycles until its last
                                 weight has left
@@ -645,5 +611,5 @@
 +and the count saturates at 0xFFFF.
 +
  A run can name several tests separated by commas
- (``+test=loads,holds,load_wait,load_order``), which then run in that order in
- one simulation. The design files list the loads run and the stall run
+ (``+test=loads,holds,load_wait,load_order,load_behind``), which then run in
+ that order in one simulation. The design files list the loads run and the

@@ -249,7 +249,7 @@
        if (ctrl_reset)
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -102,17 +102,25 @@
+@@ -107,17 +107,25 @@
                                 weight, and 0 before the header and from the
                                 third cycle after the last weight
  ``+test=regs``                 reset values, read and write, RW1C, irq,
@@ -281,7 +281,7 @@
                                 one-cycle core pulses after the last beat of a
                                 report, at each cycle of its first set period
                                 and then at every 11 cycles until its last
-@@ -126,6 +134,14 @@
+@@ -131,6 +139,14 @@
                                 mid-traffic, read in the first cycle after each
  =============================  ===============================================
  

@@ -37,7 +37,8 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=random +seed=1", "+test=directed",
-                 "+test=malformed", "+test=loads,holds,load_wait,load_order",
+                 "+test=malformed",
+                 "+test=loads,holds,load_wait,load_order,load_behind",
                  "+test=stall,floor_rate,busy", "+test=regs", "+test=phases",
                  "+test=reset_core",
                  "+test=reset_ctrl", "+test=reset_min", "+test=stall_count"]
