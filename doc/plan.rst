@@ -211,9 +211,12 @@ has four bits, and an assertion fails a grant beyond eight. The load port's
 ready is registered, so it falls for the cycle after every load header, and
 stays low while a header is held or its load waits for the holders of its
 table. A header in the input register or the skid buffer makes grants and
-rejects on its table wait, as a waiting load does, so a report and a load
-on one table are ordered by the report's request and the load's header. The
-SRAM's Liberty view is typical only, so timing derates it by 10% and every
+rejects on its table wait, as a waiting load does, but only for a request
+made after the header was taken, so a report and a load on one table are
+ordered by the report's request and the load's header. A request that was
+pending when the header was taken is answered as soon as a running load of
+its table ends, and ready stays low in the cycle in which that grant meets
+the header's move to the wait. The SRAM's Liberty view is typical only, so timing derates it by 10% and every
 figure that rests on it is an estimate.
 
 4.3 Weight path

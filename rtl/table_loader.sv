@@ -186,20 +186,36 @@ module table_loader
   logic                     wait_clear;
 
   // A load waits on its table from the cycle after its header is taken, so
-  // a header still in the input register or the skid buffer counts as well.
+  // a header still in the input register or the skid buffer counts as well,
+  // but only against a request made after the header was taken. A request
+  // already pending then goes first, once a running load of its table ends.
+  logic request_first;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_first <= 1'b0;
+    end else if (!table_req || table_grant || table_reject) begin
+      request_first <= 1'b0;
+    end else if (s_axis_tvalid && s_axis_tready && s_axis_tuser) begin
+      request_first <= 1'b1;
+    end
+  end
+
   always_comb begin
     table_waiting = 4'b0000;
     if (state == WAIT) begin
       table_waiting[load_table] = 1'b1;
     end
-    if (arrival && pin_beat.user) begin
-      table_waiting[pin_beat.data[1:0]] = 1'b1;
-    end
-    if (!skid_empty && skid_beat[0].user) begin
-      table_waiting[skid_beat[0].data[1:0]] = 1'b1;
-    end
-    if (skid_count[1] && skid_beat[1].user) begin
-      table_waiting[skid_beat[1].data[1:0]] = 1'b1;
+    if (!request_first) begin
+      if (arrival && pin_beat.user) begin
+        table_waiting[pin_beat.data[1:0]] = 1'b1;
+      end
+      if (!skid_empty && skid_beat[0].user) begin
+        table_waiting[skid_beat[0].data[1:0]] = 1'b1;
+      end
+      if (skid_count[1] && skid_beat[1].user) begin
+        table_waiting[skid_beat[1].data[1:0]] = 1'b1;
+      end
     end
   end
 
@@ -371,6 +387,7 @@ module table_loader
   logic       port_header;
   logic       held_header;
   logic [1:0] next_table;
+  logic       next_grant;
   logic       ready_hold;
 
   // Ready counts the beats held, the one that may still arrive and the
@@ -379,13 +396,17 @@ module table_loader
 
   // The registered ready cannot see a header before the next beat, so ready
   // falls for the cycle after every header taken at the port. It stays low
-  // while a header is held or its load waits for the holders of its table.
+  // while a header is held or its load waits for the holders of its table,
+  // including a grant made as the header moves to WAIT, which holders shows
+  // only a cycle later.
   assign port_header = s_axis_tvalid & s_axis_tready & s_axis_tuser;
   assign held_header = (~skid_empty & skid_beat[0].user & ~pop) |
                        (skid_count[1] & skid_beat[1].user) |
                        (keep & pin_beat.user);
   assign next_table  = header ? head.data[1:0] : load_table;
-  assign ready_hold  = held_header | ((state_next == WAIT) & (holders[next_table] != '0));
+  assign next_grant  = table_req & table_grant & (table_req_sel == next_table);
+  assign ready_hold  = held_header |
+                       ((state_next == WAIT) & ((holders[next_table] != '0) | next_grant));
 
   always_ff @(posedge clk) begin
     if (!rst_port_n) begin
