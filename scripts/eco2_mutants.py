@@ -9,7 +9,7 @@ from pathlib import Path
 
 WRITE_LINE = "  assign write_mapped = (write_addr_q <= REG_REVISION);\n"
 READ_LINE = "      REG_REVISION:         read_value = REVISION_VALUE;\n"
-VALUE_LINE = "  localparam logic [31:0] REVISION_VALUE       = 32'h0000_0108;\n"
+VALUE_LINE = "  localparam logic [31:0] REVISION_VALUE       = 32'h0000_0109;\n"
 
 
 def mutants():

@@ -1,11 +1,11 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -260,30 +260,49 @@
+@@ -260,30 +260,50 @@
                                                   in the order above, bit 5 ``STALL_COUNT``);
                                                   reads as 0
  0x028    ``STALL_COUNT``       RO      core      15:0 stalled output cycles
-+0x02C    ``REVISION``          RO      control   0x00000108 (15:8 major release 1, 7:0
-+                                                 minor release 8, 31:16 zero)
++0x02C    ``REVISION``          RO      control   0x00000109 (15:8 major release 1, 7:0
++                                                 minor release 9, 31:16 zero)
  =======  ====================  ======  ========  =============================================
  
 -The map is that of release 1.2. ``STALL_COUNT`` and bit 5 of ``COUNT_CLEAR``
@@ -60,9 +60,10 @@
 +``ID`` and ``REVISION``, which are constants and read the same after either
 +reset.
 +
-+Release 1.8 mends the table holds, the load stream, the schedule of a set
-+below the power floor and ``STATUS`` busy (sections 4, 6 and 7.1). It
-+answers accesses to 0x028 and 0x02C as release 1.4 does, with 0x00000108 in
++Releases 1.8 and 1.9 mend the table holds, the load stream, the order of a
++report and a load on one table, the schedule of a set below the power floor
++and ``STATUS`` busy (sections 4, 6 and 7.1). They answer accesses to 0x028
++and 0x02C as release 1.4 does, with 0x00000108 and 0x00000109 in
 +``REVISION``.
  
  Every event bit, counter and ``STATUS`` bit changes within 16 ``core_clk``

@@ -7,7 +7,7 @@
 +  localparam logic [9:0]  REG_REVISION         = 10'd11;
  
    localparam logic [31:0] ID_VALUE             = 32'h5052_4543;
-+  localparam logic [31:0] REVISION_VALUE       = 32'h0000_0108;
++  localparam logic [31:0] REVISION_VALUE       = 32'h0000_0109;
    localparam logic [1:0]  RESP_OKAY            = 2'b00;
    localparam logic [1:0]  RESP_SLVERR          = 2'b10;
    localparam int          COUNTERS             = 6;

@@ -10,7 +10,7 @@
  
 -  localparam logic [31:0] ID_VALUE = 32'h5052_4543;
 +  localparam logic [31:0] ID_VALUE       = 32'h5052_4543;
-+  localparam logic [31:0] REVISION_VALUE = 32'h0000_0108;
++  localparam logic [31:0] REVISION_VALUE = 32'h0000_0109;
  
    localparam logic [1:0] RESP_OKAY   = 2'b00;
    localparam logic [1:0] RESP_SLVERR = 2'b10;
@@ -285,7 +285,7 @@
                                 mid-traffic, read in the first cycle after each
  =============================  ===============================================
  
-+``REVISION`` must read 0x00000108 with ``OKAY`` in every run that reads it,
++``REVISION`` must read 0x00000109 with ``OKAY`` in every run that reads it,
 +after either reset as before it. The register monitor fails a response that
 +changes before its ready. In the regs run, bready is held low after a write to
 +0x030, so its ``SLVERR`` waits while a write to ``REVISION`` is offered at the
