@@ -94,6 +94,8 @@ set clock_route_layers {M4 M7}
 # platform's own setting
 set route_adjustment   0.25
 set route_rounds       100
+# Routes drawn again with another net order where overflow is left
+set route_redraws      3
 # Setup slack in ps that timing repair aims for beyond the constraints. At
 # zero the repair keeps its default. A level that runs close to its clock
 # sets more, for the difference between the flow's timing and sign-off's.

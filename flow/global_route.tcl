@@ -16,19 +16,35 @@ set_global_routing_layer_adjustment [join $route_layers -] $route_adjustment
 # Route
 # ------------------------------------------------------------------------------
 
-# The router writes its congestion report only where edges overflow, so the
-# report of an earlier run is removed first.
-file delete $report_dir/global_route_congestion.rpt
-global_route \
-  -congestion_iterations  $route_rounds \
-  -congestion_report_file $report_dir/global_route_congestion.rpt \
-  -verbose
-
-# The router can also end with overflow left and no error, so the stage
-# fails where it wrote a congestion report
-if {[file exists $report_dir/global_route_congestion.rpt] &&
-    [file size $report_dir/global_route_congestion.rpt] > 0} {
-  error "global route overflow is left, see $report_dir/global_route_congestion.rpt"
+# The router's extra rounds end once every edge above the reserve of
+# route_adjustment still has free tracks, and can leave one to four such
+# edges. The route is then drawn again with another net order, seeded by
+# the attempt's number, and the stage fails where overflow is left after
+# route_redraws of them. The router writes its congestion report only where
+# edges overflow, and copies the markers of an earlier route into it, so
+# each attempt removes both first.
+set congestion_report $report_dir/global_route_congestion.rpt
+for {set attempt 0} {1} {incr attempt} {
+  if {$attempt > 0} {
+    set_global_routing_random -seed $attempt
+    set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$markers ne "NULL"} {
+      odb::dbMarkerCategory_destroy $markers
+    }
+  }
+  file delete $congestion_report
+  global_route \
+    -congestion_iterations  $route_rounds \
+    -congestion_report_file $congestion_report \
+    -verbose
+  if {![file exists $congestion_report] || [file size $congestion_report] == 0} {
+    puts "global route: no overflow after [expr {$attempt + 1}] attempts"
+    break
+  }
+  if {$attempt == $route_redraws} {
+    error "global route overflow is left after [expr {$attempt + 1}] attempts, see $congestion_report"
+  }
+  puts "global route: overflow left, attempt [expr {$attempt + 2}] draws another net order"
 }
 
 # ------------------------------------------------------------------------------

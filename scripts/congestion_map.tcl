@@ -22,7 +22,8 @@ foreach net [$block getNets] {
 }
 
 # A stage saved before global routing is routed as the flow's stage routes
-# it. Its overflow is accepted, because the map is meant to show it.
+# it in its first attempt. Its overflow is accepted, because the map is meant
+# to show it.
 if {$guided} {
   set routing "saved guides"
 } else {
