@@ -25,7 +25,7 @@ def mutants():
     yield ("read_unmapped", READ_LINE,
            "      REG_REVISION:         begin read_value = REVISION_VALUE; read_mapped = 1'b0; end\n")
     for bit in range(32):
-        value = 0x108 ^ (1 << bit)
+        value = 0x109 ^ (1 << bit)
         yield (f"value_bit{bit}", VALUE_LINE,
                f"  localparam logic [31:0] REVISION_VALUE       = 32'h{value >> 16:04x}_{value & 0xffff:04x};\n")
 
