@@ -570,7 +570,9 @@ puts [format "Clock tree: %d delay buffers on ctrl_clk, %.1f ps apart at SS, %.1
 # A second revision must load the SoC's clock no more than its release did,
 # so the cell behind each clock port that its settings list is fixed at the
 # site nearest to the pin, clear of taps, end caps and fixed cells, and the
-# repair's detailed placement moves any other cell out of its way. The cell
+# repair's detailed placement moves any other cell out of its way. Where
+# clock_pin_cell_share gives a port a share below one, the cell goes only
+# that share of the way from its place in the tree to the pin. The cell
 # takes the master that the settings name, on every listed port or on those
 # of clock_pin_cell_ports where they list some.
 set pin_cells {}
@@ -586,8 +588,14 @@ if {[info exists clock_cells_at_pins]} {
     set pin    [$bterm getBBox]
     set pin_x  [expr {([$pin xMin] + [$pin xMax]) / 2}]
     set pin_y  [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    if {[info exists clock_pin_cell_share] && [dict exists $clock_pin_cell_share $port]} {
+      set share   [dict get $clock_pin_cell_share $port]
+      set cell    [$inst getBBox]
+      set pin_x   [expr {round(([$cell xMin] + [$cell xMax]) / 2 * (1.0 - $share) + $pin_x * $share)}]
+      set pin_y   [expr {round(([$cell yMin] + [$cell yMax]) / 2 * (1.0 - $share) + $pin_y * $share)}]
+    }
 
-    # Sites within 5 um of the pin
+    # Sites within 5 um of the pin, or of the point on its way
     set reach [ord::microns_to_dbu 5.0]
     set best ""
     foreach row [$block getRows] {
@@ -623,8 +631,7 @@ if {[info exists clock_cells_at_pins]} {
     }
     lassign $best gap x y orient
 
-    # The stub from the pin is about a micron long, and the tree's double
-    # width and spacing would only add to the port's load
+    # The tree's double width and spacing would only add to the port's load
     [$bterm getNet] setNonDefaultRule NULL
     if {[info exists clock_pin_cell] &&
         (![info exists clock_pin_cell_ports] || $port in $clock_pin_cell_ports)} {

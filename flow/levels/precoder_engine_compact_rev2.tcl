@@ -46,8 +46,17 @@ set spare_ctrl_region  register_file
 # as short as the release's. Its RVT flavour has a 0.014 fF smaller input
 # than the LVT delay buffer, which keeps the pin load below the release's
 # where the stub's coupling differs by a few aF (run 014).
-set clock_cells_at_pins {ctrl_clk}
-set clock_pin_cell      BUFx4_ASAP7_75t_R
+#
+# On the netlist of release 1.9 the tree builder put the core_clk root 75 um
+# from its pin, and the port's wire loaded the pin with 11.70 fF at SS
+# against the release's 10.84. Fixed at the pin, the root drove that wire
+# itself and the insertion at FF rose 11.3 ps over the release's, past the
+# 10 ps allowed. Halfway, the pin load is 7.03 fF and the insertion within
+# 4.0 ps of the release's at every corner (run 034).
+set clock_cells_at_pins  {core_clk ctrl_clk}
+set clock_pin_cell_ports {ctrl_clk}
+set clock_pin_cell       BUFx4_ASAP7_75t_R
+set clock_pin_cell_share {core_clk 0.5}
 
 # ------------------------------------------------------------------------------
 # Released clock figures
