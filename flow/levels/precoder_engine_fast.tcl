@@ -42,7 +42,9 @@ set clock_pin_cell_ports  {ctrl_clk}
 # and after it moved to the pin ctrl_clk arrived 35.3 ps after core_clk at
 # SS on the routed wires, over the 30 ps that the clock check allows (run
 # 032). A trunk at the root's place takes the branches, and the root goes
-# to its pin before the trees are balanced, as in the third revision.
+# to its pin before the trees are balanced, as in the third revision. On
+# the netlist of release 1.9 the root drove one load and took no trunk
+# (run 034).
 set clock_trunk_ports     {core_clk}
 set clock_trunk_cell      BUFx16f_ASAP7_75t_L
 

@@ -70,8 +70,10 @@ set clock_pin_cell_ports {ctrl_clk}
 # On the netlist of release 1.8 the tree's root drove its branches and the
 # bank feeds itself, and at the pin its net ran across the die: 138.7 ps of
 # slew at SS at the far branch and a core_clk insertion at FF 11.2 ps over
-# release 1.0's (run 032). A trunk at the root's place in the centre takes
-# those loads, as the tree of release 1.7 had one.
+# release 1.0's (run 032). A trunk at the root's place takes those loads, as
+# the tree of release 1.7 had one. The step acts only where the root drives
+# more than one load, and on the netlist of release 1.9 it drove one, so no
+# trunk was added (run 034).
 set clock_trunk_ports    {core_clk}
 set clock_trunk_cell     BUFx16f_ASAP7_75t_L
 
