@@ -117,3 +117,10 @@ set clock_tree_slew_target 50
 # routed stage's design repair keeps 5% of each slew limit in hand.
 set slew_margin        5
 
+
+# On the netlist of release 1.9 the test_mode tree reached 355 ps of slew at
+# the test inputs of the normalizer's output clock gates in sign-off's
+# extraction at SS, against 320 ps, where the flow's timer saw none with the
+# port under case analysis (run 034). The routed repair lifts the case of
+# both test ports, as in the third revision.
+set repair_case_ports  {test_mode scan_en}
