@@ -42,19 +42,19 @@ precoder_engine_compact_eco1,synth_cells,34031
 precoder_engine_compact_eco1,timed_endpoints,42916
 precoder_engine_compact_eco1,wire_length_um,264548
 precoder_engine_compact_rev2,bench_report_cycles,9728
-precoder_engine_compact_rev2,cell_area_um2,7186.32
+precoder_engine_compact_rev2,cell_area_um2,7180.34
 precoder_engine_compact_rev2,core_area_um2,19334.9
 precoder_engine_compact_rev2,die_area_um2,19940.3
-precoder_engine_compact_rev2,excepted_endpoints,10
+precoder_engine_compact_rev2,excepted_endpoints,14
 precoder_engine_compact_rev2,exceptions,8
-precoder_engine_compact_rev2,hold_slack_ns,0.007464
+precoder_engine_compact_rev2,hold_slack_ns,0.009055
 precoder_engine_compact_rev2,max_delays_ns,2.71267
 precoder_engine_compact_rev2,period_ns,0.904225
-precoder_engine_compact_rev2,power_mw,74.365
-precoder_engine_compact_rev2,setup_slack_ns,0.025115
-precoder_engine_compact_rev2,synth_cells,34516
-precoder_engine_compact_rev2,timed_endpoints,43173
-precoder_engine_compact_rev2,wire_length_um,277134
+precoder_engine_compact_rev2,power_mw,74.9358
+precoder_engine_compact_rev2,setup_slack_ns,0.029874
+precoder_engine_compact_rev2,synth_cells,34310
+precoder_engine_compact_rev2,timed_endpoints,43179
+precoder_engine_compact_rev2,wire_length_um,274319
 precoder_engine_compact_rev2_eco2,bench_report_cycles,9728
 precoder_engine_compact_rev2_eco2,cell_area_um2,7182.15
 precoder_engine_compact_rev2_eco2,core_area_um2,19334.9
@@ -84,19 +84,19 @@ precoder_engine_eco1,synth_cells,34031
 precoder_engine_eco1,timed_endpoints,42916
 precoder_engine_eco1,wire_length_um,278019
 precoder_engine_fast,bench_report_cycles,9728
-precoder_engine_fast,cell_area_um2,7242.08
+precoder_engine_fast,cell_area_um2,7225.54
 precoder_engine_fast,core_area_um2,26069.3
 precoder_engine_fast,die_area_um2,26771.5
-precoder_engine_fast,excepted_endpoints,10
+precoder_engine_fast,excepted_endpoints,14
 precoder_engine_fast,exceptions,8
-precoder_engine_fast,hold_slack_ns,0.008858
+precoder_engine_fast,hold_slack_ns,0.009996
 precoder_engine_fast,max_delays_ns,2.44141
 precoder_engine_fast,period_ns,0.813802
-precoder_engine_fast,power_mw,83.7913
-precoder_engine_fast,setup_slack_ns,0.038857
-precoder_engine_fast,synth_cells,34705
-precoder_engine_fast,timed_endpoints,43245
-precoder_engine_fast,wire_length_um,283113
+precoder_engine_fast,power_mw,83.1259
+precoder_engine_fast,setup_slack_ns,0.02604
+precoder_engine_fast,synth_cells,34550
+precoder_engine_fast,timed_endpoints,43251
+precoder_engine_fast,wire_length_um,281976
 precoder_engine_rev2,bench_report_cycles,9728
 precoder_engine_rev2,cell_area_um2,7250.58
 precoder_engine_rev2,core_area_um2,26069.3
@@ -126,30 +126,30 @@ precoder_engine_rev2_eco2,synth_cells,33976
 precoder_engine_rev2_eco2,timed_endpoints,43248
 precoder_engine_rev2_eco2,wire_length_um,286568
 precoder_engine_rev3,bench_report_cycles,9728
-precoder_engine_rev3,cell_area_um2,7217.79
+precoder_engine_rev3,cell_area_um2,7288.94
 precoder_engine_rev3,core_area_um2,26069.3
 precoder_engine_rev3,die_area_um2,26771.5
-precoder_engine_rev3,excepted_endpoints,12
+precoder_engine_rev3,excepted_endpoints,10
 precoder_engine_rev3,exceptions,8
-precoder_engine_rev3,hold_slack_ns,0.008992
+precoder_engine_rev3,hold_slack_ns,0.009805
 precoder_engine_rev3,max_delays_ns,2.71267
 precoder_engine_rev3,period_ns,0.904225
-precoder_engine_rev3,power_mw,57.2517
-precoder_engine_rev3,setup_slack_ns,0.027995
-precoder_engine_rev3,synth_cells,34291
-precoder_engine_rev3,timed_endpoints,43222
-precoder_engine_rev3,wire_length_um,290300
+precoder_engine_rev3,power_mw,57.3677
+precoder_engine_rev3,setup_slack_ns,0.047915
+precoder_engine_rev3,synth_cells,34332
+precoder_engine_rev3,timed_endpoints,43225
+precoder_engine_rev3,wire_length_um,284469
 precoder_engine_sram128,bench_report_cycles,9728
-precoder_engine_sram128,cell_area_um2,7384.49
+precoder_engine_sram128,cell_area_um2,7315.68
 precoder_engine_sram128,core_area_um2,26069.3
 precoder_engine_sram128,die_area_um2,26771.5
 precoder_engine_sram128,excepted_endpoints,8
 precoder_engine_sram128,exceptions,8
-precoder_engine_sram128,hold_slack_ns,0.009453
+precoder_engine_sram128,hold_slack_ns,0.009674
 precoder_engine_sram128,max_delays_ns,2.71267
 precoder_engine_sram128,period_ns,0.904225
-precoder_engine_sram128,power_mw,58.6156
-precoder_engine_sram128,setup_slack_ns,0.02744
-precoder_engine_sram128,synth_cells,35103
-precoder_engine_sram128,timed_endpoints,44524
-precoder_engine_sram128,wire_length_um,306253
+precoder_engine_sram128,power_mw,58.3192
+precoder_engine_sram128,setup_slack_ns,0.030462
+precoder_engine_sram128,synth_cells,34952
+precoder_engine_sram128,timed_endpoints,44528
+precoder_engine_sram128,wire_length_um,304029
