@@ -51,6 +51,65 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# The tree's stages grew the clock drivers on the placement estimate alone.
+# Where the settings give clock_repeater_slew (ps), every clock net with a
+# load pin over it on the routed wires takes a repeater of
+# clock_repeater_cell halfway between its driver and the centre of its
+# loads, which then drives all of them.
+if {[info exists clock_repeater_slew]} {
+  set slow_nets {}
+  foreach pin [get_pins *] {
+    if {![sta::is_clock $pin] || [get_property $pin direction] ne "input"} continue
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew <= $clock_repeater_slew} continue
+    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+    if {$net eq "NULL"} {
+      error "no net found for clock pin [get_full_name $pin]"
+    }
+    if {$net ni $slow_nets} {
+      lappend slow_nets $net
+    }
+  }
+  set repeater_count 0
+  foreach net $slow_nets {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || ![llength $loads]} {
+      error "clock net [$net getName] has no driver or no load"
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set load_x 0
+    set load_y 0
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      set load_x [expr {$load_x + $x / double([llength $loads])}]
+      set load_y [expr {$load_y + $y / double([llength $loads])}]
+    }
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $clock_repeater_cell] \
+                    clkbuf_repeater_$repeater_count]
+    set repeated [odb::dbNet_create $block clknet_repeater_$repeater_count]
+    $repeated setSigType CLOCK
+    $repeated setNonDefaultRule [$net getNonDefaultRule]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $repeated
+    }
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $repeated
+    $repeater setLocation [expr {round(($driver_x + $load_x) / 2)}] [expr {round(($driver_y + $load_y) / 2)}]
+    $repeater setPlacementStatus PLACED
+    puts [format "ECO: clock repeater %s on %s, %d loads" [$repeater getName] [$net getName] [llength $loads]]
+    incr repeater_count
+  }
+}
+
 # The nets of ports under case analysis are constant, and the timer checks
 # no slew on them. Where the settings list such ports in repair_case_ports,
 # their case is lifted for the design repair, so that their trees meet the

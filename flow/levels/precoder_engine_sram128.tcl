@@ -124,3 +124,12 @@ set slew_margin        5
 # port under case analysis (run 034). The routed repair lifts the case of
 # both test ports, as in the third revision.
 set repair_case_ports  {test_mode scan_en}
+
+# The routed tree of release 1.9 left the clock inputs of the upper macros'
+# gates in banks 6 and 7 at 60.8 and 63.9 ps of slew at SS, and one load of
+# the crossbar's capture gate at 60.5 ps, against 60 ps, with their drivers
+# already at the largest cell (run 034). A repeater in the tree stage moved
+# the placement enough that global routing kept overflow in four draws, so
+# the routed repair splits every clock net with a load over 55 ps.
+set clock_repeater_slew  55
+set clock_repeater_cell  BUFx12f_ASAP7_75t_L
