@@ -140,16 +140,16 @@ precoder_engine_rev3,synth_cells,34332
 precoder_engine_rev3,timed_endpoints,43225
 precoder_engine_rev3,wire_length_um,284469
 precoder_engine_sram128,bench_report_cycles,9728
-precoder_engine_sram128,cell_area_um2,7315.68
+precoder_engine_sram128,cell_area_um2,7317.16
 precoder_engine_sram128,core_area_um2,26069.3
 precoder_engine_sram128,die_area_um2,26771.5
 precoder_engine_sram128,excepted_endpoints,8
 precoder_engine_sram128,exceptions,8
-precoder_engine_sram128,hold_slack_ns,0.009674
+precoder_engine_sram128,hold_slack_ns,0.005712
 precoder_engine_sram128,max_delays_ns,2.71267
 precoder_engine_sram128,period_ns,0.904225
-precoder_engine_sram128,power_mw,58.3192
+precoder_engine_sram128,power_mw,58.3488
 precoder_engine_sram128,setup_slack_ns,0.030462
 precoder_engine_sram128,synth_cells,34952
 precoder_engine_sram128,timed_endpoints,44528
-precoder_engine_sram128,wire_length_um,304029
+precoder_engine_sram128,wire_length_um,304039
