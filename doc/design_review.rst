@@ -436,3 +436,28 @@ level up to release 1.7 carried them. The fix of each is release 1.8's
      - minor
      - Busy adds the parser's commit, the basis expansion's set in work and the normalizer's set before its output register.
      - ``+test=busy``, which reads ``STATUS`` at every cycle from the last beat to the last weight.
+
+8 Fault of the function, release 1.9
+====================================
+
+The row below gives a fault that release 1.8's fix of F3 brought in, found
+by driving the engine at its ports after release 1.8. Every macro of
+release 1.8 carried it. The fix is release 1.9's (specification, section
+17), and the run named below failed on release 1.8's sources. The record
+run is run 034 and the release run run 035.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Cover
+   * - F6
+     - A report on table 2 requests its table while load A of table 2 runs, about 400 cycles before A ends. The header of load B of table 2, taken 1 to 3 cycles after A's last beat, holds the request off from the skid buffer, then takes the table, and the report gives B's weights. The same happens where A fails on an early ``tlast`` or is cut by B's header, where the report must be dropped with ``TABLE``.
+     - critical
+     - A buffered header holds off only a request made after it was taken, and the load port's ready stays low in the cycle in which such a grant meets the header's move to the wait (specification, section 4.2).
+     - ``+test=load_behind``, with A ending normally, on an early ``tlast`` and cut by B's header, and B's header 1 to 7 cycles after A's last beat, in the loads run of sign-off's bench on every level. 11 of its 21 cases failed on release 1.8's sources.
+

@@ -1060,9 +1060,10 @@ level, with the net of every pin.
 13.3 Reading ``REVISION``
 -------------------------
 
-``REVISION`` reads 0x0000_0108 with ``OKAY`` from release 1.8 on, and
-0x0000_0104 in releases 1.4 to 1.7. Bits 15:8 hold the major release (1),
-bits 7:0 the minor release (8 or 4), and bits 31:16 are zero. A write
+``REVISION`` reads 0x0000_0109 with ``OKAY`` from release 1.9 on,
+0x0000_0108 in release 1.8 and 0x0000_0104 in releases 1.4 to 1.7. Bits
+15:8 hold the major release (1), bits 7:0 the minor release (9, 8 or 4),
+and bits 31:16 are zero. A write
 to it answers ``OKAY`` and changes nothing. It is a constant and reads the
 same after either reset. 0x030 and above stay unlisted. Its register map and
 rules are given in the Precoder Engine Interface, section 7.1, of release
@@ -1075,6 +1076,7 @@ Release             Read of 0x02C
 1.0 to 1.3          ``SLVERR``, read data 0
 1.4 to 1.7          ``OKAY``, 0x0000_0104
 1.8                 ``OKAY``, 0x0000_0108
+1.9                 ``OKAY``, 0x0000_0109
 ==================  ===================================
 
 Software should read 0x02C first. ``OKAY`` gives the release in the data,
@@ -1083,9 +1085,9 @@ and only on ``SLVERR`` does a read of 0x028 tell releases 1.2 and 1.3 from
 gives the release of the function, not of the layout. A later change of the
 function sets the minor field to the minor number of the release that
 brings it, and a new layout of the same function keeps it, so releases 1.5
-to 1.7 read 0x0000_0104 (sections 14.4 and 15.5), and every macro of
-release 1.8 reads 0x0000_0108 (section 17). ``ID`` is the same in
-every release.
+to 1.7 read 0x0000_0104 (sections 14.4 and 15.5), every macro of
+release 1.8 reads 0x0000_0108 (section 17) and every macro of release 1.9
+reads 0x0000_0109 (section 18). ``ID`` is the same in every release.
 
 13.4 Taking release 1.4
 -----------------------
@@ -1529,3 +1531,43 @@ grid takes the power of release 1.8's record (Precoder Engine Releases,
 section 9). The tester takes the chain lengths of the new layouts, which
 the views' netlist gives.
 
+18 Release 1.9
+==============
+
+Release 1.9 mends the order of a report and a load on one table in every
+macro. A report whose request waited for a running load of its table could
+be passed by the header of the next load of that table, taken while the
+running load ended, and then read the next load's rows (Precoder Engine
+Specification, section 17). The four macros of release 1.8 are laid out
+again, each in the slot, pins and views of its last release.
+
+18.1 What changes at the ports
+------------------------------
+
+The changes that an SoC can see are listed in the following table (Precoder
+Engine Interface, sections 4 and 6).
+
+==================================  ==========================================
+Item                                Release 1.9
+==================================  ==========================================
+report waiting for a running load   answered when the load ends, with the
+of its table                        load's rows or a ``TABLE`` drop, ahead of
+                                    any load header taken after its request
+load header taken behind it         waits until the report's last bank read,
+                                    and takes no beat until then
+``REVISION``                        0x0000_0109
+==================================  ==========================================
+
+Nothing else changes at the ports, and the order of a report and a load on
+one table is as the Precoder Engine Interface, section 6, states.
+
+18.2 Taking release 1.9
+-----------------------
+
+An SoC takes release 1.9 in place of each macro's last release with every
+view of that macro from release 1.9. The slot, pins, pin order, supply
+pins, keep-outs, clocks, port budgets, scan and reset rules of each macro
+are those of release 1.8 (section 17.2). The SoC's timing is run again with
+the Liberty views of release 1.9, and its power grid takes the power of
+release 1.9's record (Precoder Engine Releases, section 10). The tester
+takes the chain lengths of the new layouts, which the views' netlist gives.

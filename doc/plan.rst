@@ -1377,7 +1377,8 @@ The scan-shift constraints are the engine's, since shift runs at the
 tester's 100 MHz in every level. The register map, the function, the
 throughput in cycles and the 9-cycle latency are those of release 1.4, and
 ``REVISION`` reads the release of the function, 0x0000_0104 up to release
-1.7 and 0x0000_0108 from release 1.8 (section 16). The interface's patch
+1.7, 0x0000_0108 in release 1.8 (section 16) and 0x0000_0109 from release
+1.9 (section 17). The interface's patch
 for the grade (``grades/fast/doc.patch``, applied by ``make fast-doc`` to
 ECO 2's copy) says so and lists release 1.5 among the releases that read
 0x0104.
@@ -2263,8 +2264,8 @@ sign-off's bench with stale rows (run 027, section 4).
 
 Release 1.8 mends five faults of the function that every level carried up
 to release 1.7, and lays out the four released macros again from the
-mended sources, each with its own limits and settings unchanged.
-``REVISION`` reads 0x0000_0108 in every level.
+mended sources, each with its own limits and settings unchanged. Its
+levels read 0x0000_0108 in ``REVISION``.
 
 16.1 Repairs
 ------------
@@ -2359,3 +2360,59 @@ global route overflow              the stage fails on any overflow left         
 
 The figures of each macro are given in the Precoder Engine Releases,
 section 9.
+
+17 Release 1.9
+==============
+
+Release 1.9 mends a fault of the order of a report and a load on one table
+that release 1.8 brought in, and lays out the four macros of section 16.2
+again from the mended sources, each with its own limits and settings
+unchanged. Its levels read 0x0000_0109 in ``REVISION``.
+
+17.1 Repair
+-----------
+
+The repair is given in the following table. Its run failed on release 1.8's
+sources in 11 of its 21 cases and passes on release 1.9's.
+
+=============================  ======================================  =============================
+Fault                          Mend                                    Run
+=============================  ======================================  =============================
+the header of a load taken     a buffered header holds off only the    ``+test=load_behind``, with
+while the running load of its  requests made after it was taken, and   the running load ending, failing
+table ended held off a report  ready stays low in the cycle in which   or cut, and the next header 1
+that had requested the table   a request made before it is granted     to 7 cycles after its last
+before it, and the report      as the header moves to the wait         beat
+read the next load's rows      (section 4.2)
+=============================  ======================================  =============================
+
+The design files list the run with the loads run
+(``+test=loads,holds,load_wait,load_order,load_behind``).
+
+17.2 Layouts
+------------
+
+The layouts take the steps of section 16.3 and the steps below, which the
+mended netlist called for (run 034). Each acts only where a level's
+settings give it, except the redraw, which holds for every level.
+
+===================================  =============================================  ==========================
+Step                                 Rule                                           Levels
+===================================  =============================================  ==========================
+global route redraw                  where overflow is left, the route is drawn     all (the base compact
+(``route_redraws``)                  again with the net order seeded by the         level and the 128-word
+                                     attempt, up to three times, and the stage      derivative took a second
+                                     fails on overflow left after the last          draw)
+``core_clk`` root halfway to its     the cell behind ``core_clk`` moves half the    derivative's second
+pin (``clock_pin_cell_share``)       way from its place in the tree to the pin      revision
+case ports in the routed repair      as in section 16.3                             128-word derivative
+(``repair_case_ports``)
+clock repeaters in the routed        a clock net with a load over 55 ps on the      128-word derivative
+repair (``clock_repeater_slew``)     routed wires takes a repeater halfway between
+                                     its driver and its loads
+===================================  =============================================  ==========================
+
+The clock trunk of section 16.3 found one load under the root of
+``core_clk`` on the third revision and the faster grade, and added none.
+The figures of each macro are given in the Precoder Engine Releases,
+section 10.
