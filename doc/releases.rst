@@ -385,3 +385,44 @@ Every figure that touches a macro rests on the SRAM's typical view and is
 an estimate. An SoC takes release 1.8 in the slot of each macro's last
 release with every view of that macro from release 1.8 (Precoder Engine
 Integration Notes, section 17).
+
+10 Release 1.9
+==============
+
+Release 1.9 is commit b18a79d. It mends the order of a report and a load
+on one table in every macro (Precoder Engine Specification, section 17)
+and lays out the four macros again from the mended sources, each with the
+limits, die, pins and drop-in rules of its last release. ``REVISION`` reads
+0x0000_0109. The levels were written to the record by run 034 and signed
+off with the release bars from one clean checkout by run 035, whose final
+layouts are byte for byte those of run 034. The figures are listed in the
+following table.
+
+=============================  ======================  ======================  ======================  ======================
+Figure                         Engine                  Compact                 Faster grade            128-word banks
+=============================  ======================  ======================  ======================  ======================
+level                          ``..._rev3``            ``..._compact_rev2``    ``..._fast``            ``..._sram128``
+macro                          ``precoder_engine``     ``..._compact``         ``..._fast``            ``..._sram128``
+memories                       8 of 256 x 64, gated    8 of 256 x 64           8 of 256 x 64           16 of 128 x 64
+core clock                     904.225 ps              904.225 ps              813.802 ps              904.225 ps
+record run                     034, 035                034, 035                034, 035                034, 035
+setup slack, SS, ``func``      +47.9 ps                +29.9 ps                +26.0 ps                +30.5 ps
+hold slack, FF, both modes     +9.8 ps                 +9.1 ps                 +10.0 ps                +5.7 ps
+cells, synthesized             34,332                  34,310                  34,550                  34,952
+cells, placed                  40,640                  40,123                  40,391                  41,070
+utilization, first and final   48.8%, 50.0%            65.5%, 66.8%            48.9%, 49.8%            49.8%, 50.8%
+power, TT, workload            57.37 mW                74.94 mW                83.13 mW                58.35 mW
+drop, sign-off's case          0.22%                   0.37%                   0.39%                   0.24%
+drop, specification's case,    0.24%, 0.28%            0.39%, 0.38%            0.26%, 0.40%            0.30%, 0.32%
+VDD and VSS
+SRAM-input hold buffers        104                     275                     267                     150
+scan chain lengths             104, 1496, 1498         104, 1492, 1496         104, 1498, 1501         108, 1500, 1504
+own checks                     25 of 25                19 of 19                19 of 19                19 of 19
+``REVISION``                   0x0000_0109             0x0000_0109             0x0000_0109             0x0000_0109
+=============================  ======================  ======================  ======================  ======================
+
+Every figure that touches a macro rests on the SRAM's typical view and is
+an estimate. An SoC takes release 1.9 in the slot of each macro's last
+release with every view of that macro from release 1.9 (Precoder Engine
+Integration Notes, section 18).
+

@@ -66,6 +66,17 @@ Run    Commit   Stage reached    WNS (ps)  TNS (ps)  Hold      Overflow   DRC   
                                  +25.1     0         +7.5      0          0      12,804      34,516
                                  +38.9     0         +8.9      0          0      12,860      34,705
                                  +27.4     0         +9.5      0          0      13,162      35,103
+034    535aaf0  sign-off         +47.9     0         +9.8      0          0      12,907      34,332
+       535aaf0  own check fail   +22.1     0         +9.3      0          0      12,781      34,310
+       a28b136  sign-off         +29.9     0         +9.1      0          0      12,798      34,310
+       535aaf0  sign-off         +26.0     0         +10.0     0          0      12,844      34,550
+       535aaf0  sign-off fail    +30.5     0         +9.7      0          0      13,094      34,952
+       d6b2f47  own check fail   +30.5     0         +9.7      0          0      13,094      34,952
+       4d74f77  sign-off         +30.5     0         +5.7      0          0      13,096      34,952
+035    b18a79d  release 1.9      +47.9     0         +9.8      0          0      12,907      34,332
+                                 +29.9     0         +9.1      0          0      12,798      34,310
+                                 +26.0     0         +10.0     0          0      12,844      34,550
+                                 +30.5     0         +5.7      0          0      13,096      34,952
 =====  =======  ===============  ========  ========  ========  =========  =====  ==========  ======
 
 Records
@@ -141,3 +152,9 @@ Records
   tree, and the rebuffered input port
 - ``033-release.rst``: release 1.8, the four macros signed off with the release bars from
   one clean checkout, their layouts byte for byte those of run 032
+- ``034-record.rst``: the run of release 1.9's repair against release 1.8's RTL, the
+  global route redraw, and record runs of the four macros, with the trials that set the
+  compact revision's clock root halfway to its pin and the 128-word derivative's case
+  ports and clock repeaters in the routed repair
+- ``035-release.rst``: release 1.9, the four macros signed off with the release bars from
+  one clean checkout, their layouts byte for byte those of run 034
